@@ -1,0 +1,310 @@
+# ============================================================================
+# make_cases.py  Writes the testbench cases from the reference model
+# ============================================================================
+
+import argparse
+from pathlib import Path
+
+import numpy as np
+
+from . import block, fields
+from . import transmitter as tx
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+FULL = ROOT / "build" / "cases"
+
+# ----------------------------------------------------------------------------
+# Frame builders
+# ----------------------------------------------------------------------------
+
+
+def random_plp(rng, plp_id, start, size, **values):
+    ti_mode = int(rng.integers(0, 3))
+    settings = dict(L1D_plp_mod=int(rng.integers(0, 6)), L1D_plp_cod=int(rng.integers(0, 12)),
+                    L1D_plp_fec_type=int(rng.integers(0, 6)), L1D_plp_TI_mode=ti_mode,
+                    L1D_plp_lls_flag=int(rng.integers(0, 2)))
+    if ti_mode == 0:
+        settings["L1D_plp_fec_block_start"] = int(rng.integers(0, 1 << 15))
+    settings.update(values)
+    return tx.plp(plp_id, start, size, **settings)
+
+
+def contiguous(rng, ids, sizes, start=0):
+    plps = []
+    for plp_id, size in zip(ids, sizes):
+        plps.append(random_plp(rng, plp_id, start, size))
+        start += size
+    return plps
+
+
+def select(plp_id):
+    return 0x40 | plp_id
+
+
+def simple_frame(rng, basic_mode, detail_mode, ids=(3, 9, 17), sizes=(240, 120, 300),
+                 slot=0, chosen=1, **values):
+    """One subframe of type 0 PLPs, one of them selected."""
+    plps = contiguous(rng, ids, sizes)
+    selects = [0, 0, 0, 0]
+    selects[slot] = select(ids[chosen])
+    detail = tx.detail_fields([tx.subframe(plps)], L1D_bsid=int(rng.integers(0, 1 << 16)))
+    settings = dict(subframe_cells=(sum(sizes) + 16,), selects=tuple(selects),
+                    errors=tuple(int(e) for e in rng.integers(0, 7, 8)))
+    settings.update(values)
+    return tx.FrameSpec(basic_mode, detail_mode, detail, **settings)
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+
+def run_modes(rng):
+    frames = []
+    for mode in range(1, 8):
+        basic = tx.basic_fields(L1B_time_info_flag=mode % 4,
+                                L1B_frame_length_mode=mode % 2,
+                                L1B_time_offset=1000 + mode, L1B_additional_samples=mode,
+                                L1B_First_Sub_sbs_first=int(mode == 3))
+        errors = (12, 0) if mode % 2 else (0, 12)
+        spec = simple_frame(rng, mode, mode, slot=(mode - 1) % 4, basic=basic,
+                            errors=errors, shortened_errors=(mode, mode))
+        spec.detail.update(L1D_time_sec=1700000000 + mode, L1D_time_msec=mode,
+                           L1D_time_usec=2 * mode, L1D_time_nsec=3 * mode)
+        if mode == 3:
+            spec.detail["subframes"][0]["L1D_sbs_null_cells"] = 77
+        frames.append(spec)
+    return frames
+
+
+def run_large(rng):
+    return [
+        simple_frame(rng, 2, 3, size_bytes=789, errors=(4, 9)),
+        simple_frame(rng, 3, 1, size_bytes=199, errors=(2, 11)),
+    ]
+
+
+def dispersed_subframes(rng, first_ids, second_ids, sizes):
+    subframes = []
+    for index, ids in enumerate((first_ids, second_ids)):
+        plps = [
+            random_plp(rng, ids[0], 0, sizes[index][0], L1D_plp_type=1,
+                       L1D_plp_num_subslices=8, L1D_plp_subslice_interval=100),
+            random_plp(rng, ids[1], 40, sizes[index][1], L1D_plp_type=1,
+                       L1D_plp_num_subslices=8, L1D_plp_subslice_interval=100),
+            random_plp(rng, ids[2], 800, 60),
+        ]
+        subframes.append(tx.subframe(plps, index=index, L1D_subframe_multiplex=index))
+    return subframes
+
+
+def run_subframes(rng):
+    frames = []
+    detail = tx.detail_fields(dispersed_subframes(rng, (1, 2, 30), (5, 6, 31),
+                                                  ((320, 400), (325, 407))))
+    frames.append(tx.FrameSpec(4, 4, detail, symbols=2, size_bytes=520,
+                               subframe_cells=(870, 900), preamble_data_cells=150,
+                               selects=(select(1), select(2), select(5), select(6)),
+                               errors=(3, 2, 5)))
+    detail = tx.detail_fields(dispersed_subframes(rng, (11, 12, 40), (13, 14, 41),
+                                                  ((312, 402), (321, 416))))
+    frames.append(tx.FrameSpec(5, 2, detail, symbols=2, size_bytes=301,
+                               subframe_cells=(880, 860), preamble_data_cells=97,
+                               selects=(select(13), select(11), select(14), select(12)),
+                               errors=(1, 6)))
+    return frames
+
+
+def run_stalls(rng):
+    return [
+        simple_frame(rng, 3, 5, size_bytes=1400, slot=1, chosen=2),
+        simple_frame(rng, 6, 1, symbols=3, slot=2, chosen=0),
+        simple_frame(rng, 1, 6, slot=3, chosen=1),
+    ]
+
+
+def run_errors(rng):
+    return [
+        simple_frame(rng, 4, 3, size_bytes=400, errors=(2, 16), uncorrectable=(1,)),
+        simple_frame(rng, 5, 4, errors=(0, 3)),
+        simple_frame(rng, 6, 5, crc_error=True, errors=(1, 1)),
+        simple_frame(rng, 2, 2, errors=(0, 0)),
+        simple_frame(rng, 3, 4, size_bytes=1000, errors=(12, 12, 12),
+                     shortened_errors=(25, 19, 31)),
+    ]
+
+
+def run_overflow(rng):
+    # Thirteen subframes of eight PLPs fill 222 general words with the next
+    # subframe entry, so its first PLP entry is the one that does not fit.
+    subframes = []
+    cells = []
+    for index in range(14):
+        if index < 13:
+            ids = [(8 * index + j) % 63 for j in range(8)]
+            sizes = [3] * 8
+        else:
+            ids = [(8 * index + j) % 63 for j in range(23)] + [63]
+            sizes = [5] * 23 + [40]
+        subframes.append(tx.subframe(contiguous(rng, ids, sizes), index=index,
+                                     L1D_subframe_multiplex=index % 2))
+        cells.append(sum(sizes) + 5)
+    detail = tx.detail_fields(subframes)
+    return [tx.FrameSpec(4, 5, detail, subframe_cells=tuple(cells),
+                         selects=(select(63), 0, select(2), 0), errors=(1, 2, 3, 4))]
+
+
+def run_short(rng):
+    return [
+        simple_frame(rng, 7, 2, slot=0, chosen=0),
+        simple_frame(rng, 5, 6, slot=1, chosen=2),
+        simple_frame(rng, 6, 7, slot=2, chosen=1),
+    ]
+
+
+def run_registers(rng):
+    frames = run_short(rng) + [simple_frame(rng, 4, 4, slot=3, chosen=0)]
+    frames[1].selects = (select(9), select(10), 0x05, select(17))
+    frames[2].selects = (select(17), select(9), select(17), select(63))
+    return frames
+
+
+def run_workload(rng):
+    frames = []
+    for symbols in (1, 2):
+        first = contiguous(rng, (1, 2, 3, 4), (400, 500, 300, 600))
+        second = contiguous(rng, (5, 6, 7), (500, 400, 300))
+        detail = tx.detail_fields([tx.subframe(first), tx.subframe(second, index=1)])
+        frames.append(tx.FrameSpec(7, 7, detail, size_bytes=3945, symbols=symbols,
+                                   subframe_cells=(1800, 1200),
+                                   selects=(select(2), select(4), select(6), select(7)),
+                                   errors=tuple(int(e) for e in rng.integers(0, 13, 6))))
+    return frames
+
+
+RUNS = {
+    "modes": (101, run_modes),
+    "large": (102, run_large),
+    "subframes": (103, run_subframes),
+    "stalls": (104, run_stalls),
+    "errors": (105, run_errors),
+    "overflow": (106, run_overflow),
+    "core_reset": (107, run_short),
+    "apb_reset": (108, run_short),
+    "registers": (109, run_registers),
+    "workload": (110, run_workload),
+}
+
+# ----------------------------------------------------------------------------
+# Expected results
+# ----------------------------------------------------------------------------
+
+
+def check_frame(frame, result):
+    """Compare the block's expected decode with what was sent."""
+    spec = frame.spec
+    expect_good = not spec.uncorrectable and not spec.crc_error
+    assert result.good == expect_good, (result.good, result.error_cause)
+    if not result.good:
+        return
+    assert result.basic == fields.parse_basic(frame.basic_bits[:168])
+    sent = fields.detail_field_bits(frame.basic, spec.detail)
+    parsed = fields.detail_field_bits(result.basic, result.detail)
+    assert np.array_equal(sent, parsed)
+
+
+def simulate(name):
+    seed, builder = RUNS[name]
+    rng = np.random.default_rng(seed)
+    frames = [tx.build_frame(spec, rng) for spec in builder(rng)]
+    results = []
+    for frame in frames:
+        hard_bits = [cw.hb_words() for cw in frame.codewords]
+        result = block.run_frame(frame.spec.basic_mode, frame.cells, hard_bits,
+                                 frame.spec.selects)
+        check_frame(frame, result)
+        results.append(result)
+    return seed, frames, results
+
+
+def write_hex(path, values, digits):
+    path.write_text("".join("%0*x\n" % (digits, value) for value in values))
+
+
+def write_run(name, folder):
+    seed, frames, results = simulate(name)
+    folder.mkdir(parents=True, exist_ok=True)
+
+    cells, frame_lines, selects, l1b, maps = [], [], [], [], []
+    codewords, llr, hard_bits, plp = [], [], [], []
+    for number, (frame, result) in enumerate(zip(frames, results)):
+        cells.extend((flags << 32) | word for word, flags in frame.cells)
+        frame_lines.append((int(result.good) << 31) | (result.mode << 28)
+                           | (len(result.codewords) << 16) | result.error_cause)
+        selects.extend(frame.spec.selects)
+        l1b.extend(result.l1b_words)
+        maps.extend(result.map_words if result.good else [0] * len(result.map_words))
+        for sent, expected in zip(frame.codewords, result.codewords):
+            sizes = expected.sizes
+            codewords.append((number << 24) | (int(sizes.code == "B") << 23)
+                             | (int(expected.uncorrectable) << 22) | (sizes.hb_words << 8))
+            llr.extend([expected.memory.signature(), expected.memory.twice_count, 16200])
+            hard_bits.extend(sent.hb_words())
+        plp.extend((slot << 34) | (int(first) << 33) | (int(last) << 32) | word
+                   for slot, first, last, word in result.plp_cells)
+
+    meta = [len(cells), len(frames), len(codewords), len(plp), len(hard_bits), seed]
+    write_hex(folder / "meta.hex", meta, 8)
+    write_hex(folder / "cells.hex", cells, 9)
+    write_hex(folder / "frames.hex", frame_lines, 8)
+    write_hex(folder / "select.hex", selects, 8)
+    write_hex(folder / "l1b.hex", l1b, 8)
+    write_hex(folder / "map.hex", maps, 8)
+    write_hex(folder / "cw.hex", codewords, 8)
+    write_hex(folder / "llr.hex", llr, 8)
+    write_hex(folder / "hb.hex", hard_bits, 8)
+    write_hex(folder / "plp.hex", plp, 9)
+    return frames, results
+
+
+def write_full(name, folder):
+    """Full message memories, 16,200 signature bytes a codeword."""
+    _, _, results = simulate(name)
+    folder.mkdir(parents=True, exist_ok=True)
+    values = []
+    for result in results:
+        for expected in result.codewords:
+            values.extend(expected.memory.signature_bytes().tolist())
+    write_hex(folder / "memory.hex", values, 2)
+
+
+def summary(name, frames, results):
+    cells = sum(len(frame.cells) for frame in frames)
+    l1 = [sum(c.sizes.rows for c in result.codewords) for result in results]
+    plp = sum(len(result.plp_cells) for result in results)
+    state = "".join("G" if result.good else "B" for result in results)
+    return "%-11s %2d frames %s  cells %6d  L1 cells %s  PLP cells %d" % (
+        name, len(frames), state, cells, l1, plp)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--full", metavar="RUN", choices=sorted(RUNS),
+                        help="write the full message memories of RUN to build/cases")
+    parser.add_argument("runs", nargs="*", metavar="RUN", help="runs to write (all)")
+    arguments = parser.parse_args()
+
+    if arguments.full:
+        write_full(arguments.full, FULL / arguments.full)
+        print("wrote", FULL / arguments.full / "memory.hex")
+        return
+    for name in arguments.runs or RUNS:
+        if name not in RUNS:
+            parser.error("unknown run %s" % name)
+        frames, results = write_run(name, CASES / name)
+        print(summary(name, frames, results))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,24 @@
+# ============================================================================
+# registers.py  Register values seen after a frame
+# ============================================================================
+
+import numpy as np
+
+# ERROR_CAUSE bits
+UNCORRECTABLE = 1 << 0
+CRC_ERROR = 1 << 1
+SIZE_ERROR = 1 << 2
+PREAMBLE_ERROR = 1 << 3
+HARD_BIT_COUNT = 1 << 4
+NO_BOOTSTRAP = 1 << 5
+UNSUPPORTED = 1 << 6
+
+L1B_FIELD_WORDS = 6
+
+
+def l1b_words(field_bits):
+    """L1B_FIELDS0 to 5, field bit 32w + i in word w at [31 - i]."""
+    bits = np.zeros(32 * L1B_FIELD_WORDS, dtype=np.uint8)
+    bits[:len(field_bits)] = field_bits
+    return [int.from_bytes(np.packbits(bits[32 * w:32 * w + 32]).tobytes(), "big")
+            for w in range(L1B_FIELD_WORDS)]

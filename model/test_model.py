@@ -1,0 +1,359 @@
+# ============================================================================
+# test_model.py  Self-tests of the reference model
+# ============================================================================
+
+import sys
+import tempfile
+import traceback
+from pathlib import Path
+
+import numpy as np
+
+from . import bch, block, crc, extractor, fec, fields, make_cases, plp_map, registers
+from . import scrambler
+from . import transmitter as tx
+from .constellations import (FIRST_QUADRANT, NUC16_R8, NUC64_R9, NUC256_R9, NUC256_R13,
+                             label_bits, points)
+from .demapper import demap, unpack_cells
+from .formatter import message_memory
+
+# ----------------------------------------------------------------------------
+# Tables and sizes
+# ----------------------------------------------------------------------------
+
+
+def test_basic_sizes_match_figures():
+    sizes = fec.basic_sizes(1)
+    assert (sizes.n_outer, sizes.n_punc, sizes.n_fec, sizes.n_repeat) == (368, 9360, 3968, 3672)
+    assert (sizes.n_total, sizes.rows) == (7640, 3820)
+    sizes = fec.basic_sizes(7)
+    assert (sizes.n_fec, sizes.rows) == (568, 71)
+    cells = [fec.basic_sizes(mode).rows for mode in range(1, 8)]
+    assert cells == [3820, 934, 484, 259, 163, 112, 71]
+
+
+def test_detail_sizes():
+    assert fec.sizes(True, 3, 6312).rows == 5774
+    assert fec.sizes(True, 7, 6312).rows == 995
+    assert fec.sizes(True, 2, 3072).rows == 5082
+    assert fec.sizes(True, 1, 1592).n_repeat <= 12960
+    try:
+        fec.sizes(True, 1, 1600)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("K_sig 1600 in mode 1 accepted")
+    assert fec.detail_segments(31560, 7) == (5, 6312)
+    assert fec.detail_segments(8000, 4) == (2, 4000)
+    assert fec.detail_segments(1592, 1) == (1, 1592)
+
+
+def test_tables_are_permutations():
+    for row, order in enumerate(fec.SHORTENING):
+        assert sorted(order) == list(range(len(order))), row
+    for row, order in enumerate(fec.PARITY_ORDER):
+        first = 9 if row < 3 else 18
+        assert sorted(order) == list(range(first, 45)), row
+
+
+def test_constellations_unit_power():
+    for table in (NUC16_R8, NUC64_R9, NUC256_R9, NUC256_R13):
+        power = np.mean(np.sum(np.square(table), axis=1))
+        assert abs(power - 1.0) < 1e-4, power
+    assert FIRST_QUADRANT[1] == ((362, 362),)
+
+
+# ----------------------------------------------------------------------------
+# Outer code, scrambler and CRC
+# ----------------------------------------------------------------------------
+
+
+def test_bch_generator_degree():
+    assert len(bch.GENERATOR) - 1 == 168
+    assert bch.GENERATOR[0] == 1 and bch.GENERATOR[-1] == 1
+
+
+def test_bch_corrects_twelve_errors():
+    rng = np.random.default_rng(7)
+    for k_sig in (200, 1592, 6312):
+        word = bch.encode(rng.integers(0, 2, k_sig))
+        assert not any(bch.syndromes(word))
+        for errors in (0, 1, 12):
+            received = word.copy()
+            received[rng.choice(len(word), errors, replace=False)] ^= 1
+            decoded, corrected, uncorrectable = bch.decode(received)
+            assert not uncorrectable and corrected == errors
+            assert np.array_equal(decoded, word)
+
+
+def test_bch_thirteen_errors_not_accepted():
+    rng = np.random.default_rng(8)
+    for trial in range(20):
+        word = bch.encode(rng.integers(0, 2, 3072))
+        received = word.copy()
+        received[rng.choice(len(word), 13, replace=False)] ^= 1
+        decoded, _, uncorrectable = bch.decode(received)
+        assert uncorrectable or not np.array_equal(decoded, word)
+
+
+def test_every_mode_decodes_twelve_errors():
+    rng = np.random.default_rng(16)
+    for sizes in all_codewords():
+        information = rng.integers(0, 2, sizes.k_sig).astype(np.uint8)
+        bits = tx.encode_codeword(sizes, information, rng)
+        shortened = 5 if sizes.k_ldpc > sizes.n_outer else 0
+        for errors in (0, 12):
+            hard = tx.corrupt(sizes, bits, errors, shortened, rng)
+            assert np.count_nonzero(hard != bits[:sizes.k_ldpc]) == errors + shortened
+            padded = np.zeros(32 * sizes.hb_words, dtype=np.uint8)
+            padded[:sizes.k_ldpc] = hard
+            words = np.packbits(padded).view(">u4").tolist()
+            decoded, corrected, uncorrectable = block.decode(sizes, words)
+            assert not uncorrectable and corrected == errors, sizes
+            assert np.array_equal(decoded, information), sizes
+
+
+def test_scrambler_round_trip():
+    rng = np.random.default_rng(9)
+    bits = rng.integers(0, 2, 6312).astype(np.uint8)
+    scrambled = scrambler.scramble(bits)
+    assert not np.array_equal(scrambled, bits)
+    assert np.array_equal(scrambler.descramble(scrambled), bits)
+    zeros = scrambler.scramble(np.zeros(16, dtype=np.uint8))
+    assert zeros[:8].tolist() == [(0x018F >> tap) & 1 for tap in scrambler.MASK_TAPS]
+
+
+def test_crc_round_trip():
+    rng = np.random.default_rng(10)
+    bits = rng.integers(0, 2, 168).astype(np.uint8)
+    with_crc = crc.append(bits)
+    assert crc.check(with_crc)
+    assert crc.crc32(with_crc) == 0
+    with_crc[5] ^= 1
+    assert not crc.check(with_crc)
+    assert crc.crc32([]) == 0xFFFFFFFF
+
+
+# ----------------------------------------------------------------------------
+# Bit mapping and demapper
+# ----------------------------------------------------------------------------
+
+
+def all_codewords():
+    for mode in range(1, 8):
+        yield fec.basic_sizes(mode)
+        yield fec.sizes(True, mode, 200 if mode > 1 else 400)
+        yield fec.sizes(True, mode, fec.K_SEG[mode])
+
+
+def test_stream_map_covers_codeword_once():
+    for sizes in all_codewords():
+        codeword_bit = fec.stream_map(sizes)
+        assert len(codeword_bit) == sizes.n_total
+        count = np.bincount(codeword_bit, minlength=fec.N_LDPC)
+        shortened = np.zeros(fec.N_LDPC, dtype=bool)
+        shortened[:sizes.k_ldpc] = fec.shortened_mask(sizes)
+        assert shortened.sum() == sizes.k_ldpc - sizes.n_outer
+        assert not count[shortened].any()
+        assert count.max() <= 2
+        punctured = (count == 0) & ~shortened
+        assert punctured.sum() == fec.N_LDPC - sizes.k_ldpc - max(sizes.p_tx, sizes.n_repeat)
+        assert (count == 2).sum() == min(sizes.p_tx, sizes.n_repeat)
+        first_copies = np.unique(codeword_bit)
+        assert len(first_copies) + shortened.sum() + punctured.sum() == fec.N_LDPC
+        assert np.array_equal(codeword_bit[:sizes.n_outer], fec.info_positions(sizes))
+        parity = fec.parity_positions(sizes)
+        assert np.array_equal(np.sort(parity[max(sizes.p_tx, sizes.n_repeat):]),
+                              np.nonzero(punctured)[0])
+
+    # L1-Basic mode 1 by hand: groups 20 and 11 of parity row 0
+    codeword_bit = fec.stream_map(fec.basic_sizes(1))
+    assert codeword_bit[368] == 20 * 360 and codeword_bit[368 + 3672] == 20 * 360
+    assert codeword_bit[-1] == 11 * 360 + 359
+
+
+def test_label_positions_cover_stream_once():
+    for sizes in all_codewords():
+        stream = fec.label_stream(sizes).ravel()
+        assert np.array_equal(np.sort(stream), np.arange(sizes.n_total))
+    assert np.array_equal(fec.arrival_rows(7, 2), [0, 2, 4, 6, 1, 3, 5])
+    assert np.array_equal(fec.arrival_rows(5, 1), np.arange(5))
+
+
+def test_high_snr_llr_signs():
+    rng = np.random.default_rng(11)
+    for sizes in all_codewords():
+        bits = tx.encode_codeword(sizes, rng.integers(0, 2, sizes.k_sig), rng)
+        words = np.array(tx.modulate(sizes, bits, rng, 0.0), dtype=np.int64)
+        words = (words & 0xFFFFFF) | (255 << 24)
+        llr = demap(words, sizes.mode)
+        sent = bits[fec.stream_map(sizes)][fec.label_stream(sizes)]
+        expected_sign = 1 - 2 * sent.astype(np.int64)
+        assert np.all(llr * expected_sign >= 0), sizes
+
+        # Close NUC points leave a zero LLR where the nearest point of the
+        # other bit value lies within sqrt(1280) of the sent point.
+        x, y = points(sizes.mode)
+        labels = label_bits(sizes.mode)
+        i, q, _ = unpack_cells(words)
+        distance = (i[:, None] - x[None, :]) ** 2 + (q[:, None] - y[None, :]) ** 2
+        for k in range(sizes.eta):
+            other = labels[None, :, k] != sent[:, k, None]
+            nearest = np.where(other, distance, 1 << 30).min(axis=1)
+            assert np.array_equal(llr[:, k] != 0, nearest >= 1280), (sizes, k)
+
+
+def test_memory_of_clean_codeword():
+    rng = np.random.default_rng(12)
+    for sizes in all_codewords():
+        bits = tx.encode_codeword(sizes, rng.integers(0, 2, sizes.k_sig), rng)
+        sent = bits[fec.stream_map(sizes)][fec.label_stream(sizes)]
+        memory = message_memory(sizes, 9 * (1 - 2 * sent.astype(np.int64)))
+        count = np.bincount(fec.stream_map(sizes), minlength=fec.N_LDPC)
+        expected = 9 * (1 - 2 * bits.astype(np.int64)) * count
+        expected[:sizes.k_ldpc][fec.shortened_mask(sizes)] = 31
+        assert np.array_equal(memory.llr, expected)
+        assert memory.twice_count == min(sizes.p_tx, sizes.n_repeat)
+
+
+def test_demapper_saturation_and_zero_csi():
+    words = np.array([(255 << 24) | (0x800 << 12) | 0x7FF, (0 << 24) | (362 << 12) | 362])
+    llr = demap(words, 1)
+    assert llr[0].tolist() == [-31, 31]
+    assert llr[1].tolist() == [0, 0]
+
+
+# ----------------------------------------------------------------------------
+# Fields, map and extraction
+# ----------------------------------------------------------------------------
+
+
+def test_fields_round_trip():
+    rng = np.random.default_rng(13)
+    basic = tx.basic_fields(L1B_time_info_flag=3, L1B_num_subframes=1)
+    plps = [make_cases.random_plp(rng, n, 10 * n, 10) for n in range(6)]
+    plps.append(tx.plp(9, 0, 90, L1D_plp_type=1, L1D_plp_num_subslices=3,
+                       L1D_plp_subslice_interval=40))
+    detail = tx.detail_fields([tx.subframe(plps[:4]), tx.subframe(plps[4:], index=1)])
+    bits = fields.detail_field_bits(basic, detail)
+    parsed, used, overrun = fields.parse_detail(basic, bits)
+    assert used == len(bits) and not overrun
+    assert np.array_equal(fields.detail_field_bits(basic, parsed), bits)
+    basic_bits = fields.build_basic(basic)
+    assert len(basic_bits) == 168
+    assert fields.parse_basic(basic_bits) == {
+        name: basic[name] for name in fields.parse_basic(basic_bits)}
+
+
+def test_l1b_register_words():
+    bits = np.zeros(168, dtype=np.uint8)
+    bits[[0, 31, 32, 167]] = 1
+    words = registers.l1b_words(bits)
+    assert words == [0x80000001, 0x80000000, 0, 0, 0, 0x01000000]
+
+
+def test_extractor_type_0_and_type_1():
+    slot0 = plp_map.make_slot(0, tx.plp(1, 10, 25))
+    slot1 = plp_map.make_slot(0, tx.plp(2, 5, 30, L1D_plp_type=1, L1D_plp_num_subslices=4,
+                                         L1D_plp_subslice_interval=20))
+    assert slot1.length == 7 and slot1.members == 28
+    cells = [(n, False) for n in range(120)]
+    out = extractor.extract(cells, [slot0, plp_map.Slot(), plp_map.Slot(), plp_map.Slot()])
+    assert [word for _, _, _, word in out] == list(range(10, 35))
+    assert out[0][1] and out[-1][2] and sum(first + last for _, first, last, _ in out) == 2
+    out = extractor.extract(cells, [plp_map.Slot(), slot1, plp_map.Slot(), plp_map.Slot()])
+    expected = [n for n in range(5, 120) if (n - 5) // 20 < 4 and (n - 5) % 20 < 7]
+    assert [word for _, _, _, word in out] == expected and len(expected) == 28
+    assert out[0][1] and out[-1][2] and all(slot == 1 for slot, _, _, _ in out)
+
+    # overlap goes out once on the lower slot
+    out = extractor.extract(cells, [plp_map.Slot(), slot1, slot0, plp_map.Slot()])
+    words = [word for _, _, _, word in out]
+    assert len(words) == len(set(words)) == len(set(expected) | set(range(10, 35)))
+    assert all(slot == 1 for slot, _, _, word in out if word in expected)
+    own = [(first, last) for slot, first, last, _ in out if slot == 2]
+    assert own[0] == (True, False) and not any(last for _, last in own)
+
+    # the second subframe restarts the count
+    slot2 = plp_map.make_slot(1, tx.plp(3, 2, 3))
+    cells = [(n, n == 50) for n in range(60)]
+    out = extractor.extract(cells, [slot2])
+    assert [word for _, _, _, word in out] == [52, 53, 54]
+
+
+def test_map_overflow():
+    rng = np.random.default_rng(14)
+    basic = tx.basic_fields(L1B_num_subframes=9)
+    subframes = [tx.subframe(make_cases.contiguous(rng, [n % 63 for n in range(12 * i, 12 * i + 12)], [5] * 12),
+                             index=i) for i in range(10)]
+    subframes[-1]["plps"][-1]["L1D_plp_id"] = 63
+    detail = tx.detail_fields(subframes)
+    words, slots, overflow = plp_map.build(basic, detail, (0x40 | 63, 0, 0x40 | 1, 0x41))
+    assert overflow and slots[0].found and slots[0].subframe == 9
+    assert slots[2].found and slots[2].subframe == 0
+    assert not slots[1].found and words[8:16] == [0] * 8
+    used = (words[32] >> 8) & 0xFF
+    assert used <= 223 and words[33 + used:] == [0] * (223 - used)
+    assert words[32] & 0xFF == 10 and (words[32] >> 16) & 1
+    assert (words[32] >> 17) == 120
+
+
+# ----------------------------------------------------------------------------
+# Frames and cases
+# ----------------------------------------------------------------------------
+
+
+def test_frame_with_corrected_and_uncorrectable_errors():
+    rng = np.random.default_rng(15)
+    spec = make_cases.simple_frame(rng, 3, 4, size_bytes=1000, errors=(12, 12, 12),
+                                   shortened_errors=(9, 9, 9))
+    frame = tx.build_frame(spec, rng)
+    hard_bits = [cw.hb_words() for cw in frame.codewords]
+    result = block.run_frame(3, frame.cells, hard_bits, spec.selects)
+    assert result.good and [c.corrected for c in result.codewords] == [12, 12, 12]
+    assert len(result.plp_cells) == 120
+
+    spec = make_cases.simple_frame(rng, 5, 2, errors=(0, 14), uncorrectable=(1,))
+    frame = tx.build_frame(spec, rng)
+    hard_bits = [cw.hb_words() for cw in frame.codewords]
+    result = block.run_frame(5, frame.cells, hard_bits, spec.selects)
+    assert not result.good and result.error_cause == registers.UNCORRECTABLE
+    assert not result.plp_cells
+
+
+def test_cases_are_current():
+    with tempfile.TemporaryDirectory() as scratch:
+        for name in make_cases.RUNS:
+            committed = make_cases.CASES / name
+            if not committed.is_dir():
+                raise AssertionError("case %s is missing" % name)
+            make_cases.write_run(name, Path(scratch) / name)
+            for path in sorted((Path(scratch) / name).iterdir()):
+                assert path.read_bytes() == (committed / path.name).read_bytes(), path.name
+                assert path.stat().st_size < 1 << 20, path.name
+
+
+# ----------------------------------------------------------------------------
+# Runner
+# ----------------------------------------------------------------------------
+
+
+def main():
+    failures = 0
+    for name, test in sorted(globals().items()):
+        if not name.startswith("test_") or not callable(test):
+            continue
+        try:
+            test()
+        except Exception:
+            failures += 1
+            print("FAIL", name)
+            traceback.print_exc()
+        else:
+            print("pass", name)
+    print("%d failed" % failures)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
