@@ -2,17 +2,365 @@
 .. interface.rst  Ports, registers and their rules
 .. ===========================================================================
 
+=====================================
 Lismoren-L1P interface
-======================
+=====================================
 
-(Seed text; to be completed as a datasheet section.)
+Lismoren-L1P has five data interfaces and a register interface. Cells arrive
+from the frequency deinterleaver on the north edge with the bootstrap's
+L1-Basic mode. LLR beats go to the shared LDPC decoder and hard bits return
+from it on the south edge, where the selected PLP cells also leave for the
+time deinterleaver. Registers are reached over APB on the east edge, in the
+``apb_clk`` domain. Every other port is synchronous to ``clk``.
 
-Registers
+Every output is driven from a register, every input is taken into a register,
+and every ready signal comes from a two-entry skid buffer. An output responds
+to an input one clock edge later at the earliest, so no path runs from an
+input pin to an output pin. On every
+valid/ready link a transfer takes place at a rising edge of ``clk`` at which
+both are high, and a valid word and its side signals are held stable until
+they move.
+
+1. Ports
+========
+
+Budgets are the external delays, maximum input and output delay in ns, that
+the specification's port constraints give. Every port sees a
+``sky130_fd_sc_hd__buf_2`` driver and a 15 fF load.
+
+1.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed below.
+
+===================  ===  =====  ===========  ======  ==============================
+port                 dir  width  clock        budget  meaning
+===================  ===  =====  ===========  ======  ==============================
+``clk``              in   1                           core clock, 12.5 ns (50 ns in
+                                                      ``shift``)
+``rst_n``            in   1      async                core reset, active low
+``apb_clk``          in   1                           APB clock, 40 ns (50 ns in
+                                                      ``shift``)
+``apb_rst_n``        in   1      async                APB reset, active low
+``test_mode``        in   1      static               1 in ``shift``, bypasses the
+                                                      reset synchronizers
+``scan_en``          in   1      static               1 in ``shift``, also the test
+                                                      enable of every clock gate
+``scan_in[7:0]``     in   8      ``clk``,     20.0    chain inputs, chain 7 on
+                                 ``apb_clk``          ``apb_clk``, 0 to 6 on ``clk``
+``scan_out[7:0]``    out  8      ``clk``,     20.0    chain outputs
+                                 ``apb_clk``
+===================  ===  =====  ===========  ======  ==============================
+
+In ``func``, ``test_mode`` and ``scan_en`` must be 0. The scan budgets apply in
+``shift`` only.
+
+1.2 Cell input and bootstrap
+----------------------------
+
+The cell input and bootstrap ports are synchronous to ``clk``.
+
+========================  ===  =====  ======  ===========================================
+port                      dir  width  budget  meaning
+========================  ===  =====  ======  ===========================================
+``cell_valid``            in   1      5.6     a cell is offered
+``cell_ready``            out  1      5.6     the block takes the cell
+``cell_data[31:0]``       in   32     5.6     I in [11:0] and Q in [23:12], two's
+                                              complement with 1.0 = 512, channel state
+                                              in [31:24], unsigned
+``cell_frame_start``      in   1      5.6     the cell is the first of a frame
+``cell_preamble``         in   1      5.6     the cell belongs to a preamble symbol
+``cell_subframe_start``   in   1      5.6     the cell is the first of a subframe
+``bs_valid``              in   1      5.6     ``bs_l1b_mode`` is valid in this cycle
+``bs_l1b_mode[2:0]``      in   3      5.6     L1-Basic FEC mode from the bootstrap, 1
+                                              to 7
+========================  ===  =====  ======  ===========================================
+
+1.3 LLR link
+------------
+
+The LLR link ports go to the LDPC decoder and are synchronous to ``clk``.
+
+===================  ===  =====  ======  ===============================================
+port                 dir  width  budget  meaning
+===================  ===  =====  ======  ===============================================
+``llr_valid``        out  1      6.25    a beat is offered
+``llr_ready``        in   1      6.25    the decoder takes the beat
+``llr_data[47:0]``   out  48     6.25    lane i in [6i+5:6i], a 6-bit two's complement
+                                         LLR from -31 to +31, positive for bit 0
+``llr_addr[10:0]``   out  11     6.25    the beat covers codeword bits 8 x
+                                         ``llr_addr`` to 8 x ``llr_addr`` + 7
+``llr_mask[7:0]``    out  8      6.25    lane i is written or added when bit i is 1
+``llr_add``          out  1      6.25    add the masked lanes to the stored LLRs
+``llr_first``        out  1      6.25    first beat of a codeword
+``llr_last``         out  1      6.25    last beat of a codeword
+``llr_code``         out  1      6.25    0 for rate 3/15 Type A, 1 for rate 6/15
+                                         Type B
+``llr_abort``        out  1      6.25    drop this block's codewords in flight
+===================  ===  =====  ======  ===============================================
+
+1.4 Hard-bit link
+-----------------
+
+The hard-bit link ports come from the LDPC decoder and are synchronous to
+``clk``.
+
+===================  ===  =====  ======  ===============================================
+port                 dir  width  budget  meaning
+===================  ===  =====  ======  ===============================================
+``hb_valid``         in   1      6.25    a word is offered
+``hb_ready``         out  1      6.25    the block takes the word
+``hb_data[31:0]``    in   32     6.25    32 information bits, the first in [31]
+``hb_last``          in   1      6.25    last word of a codeword
+===================  ===  =====  ======  ===============================================
+
+1.5 PLP cell output
+-------------------
+
+The PLP output ports go to the time deinterleaver and are synchronous to
+``clk``.
+
+===================  ===  =====  ======  ===============================================
+port                 dir  width  budget  meaning
+===================  ===  =====  ======  ===============================================
+``plp_valid``        out  1      5.0     a member cell is offered
+``plp_ready``        in   1      5.0     the time deinterleaver takes the cell
+``plp_data[31:0]``   out  32     5.0     the cell word as it arrived on ``cell_data``
+``plp_slot[1:0]``    out  2      5.0     slot whose PLP the cell belongs to
+``plp_first``        out  1      5.0     first cell of the slot's PLP in the subframe
+``plp_last``         out  1      5.0     last cell of the slot's PLP in the subframe
+===================  ===  =====  ======  ===============================================
+
+1.6 APB
+-------
+
+The APB ports are synchronous to ``apb_clk``. The interface has no
+``pprot`` and no ``pstrb``, and every write is of a whole word.
+
+=====================  ===  =====  ======  =============================================
+port                   dir  width  budget  meaning
+=====================  ===  =====  ======  =============================================
+``apb_paddr[11:0]``    in   12     16.0    byte address of a word
+``apb_psel``           in   1      16.0    select
+``apb_penable``        in   1      16.0    access phase
+``apb_pwrite``         in   1      16.0    1 for a write
+``apb_pwdata[31:0]``   in   32     16.0    write data
+``apb_prdata[31:0]``   out  32     16.0    read data, 0 on an error and outside reads
+``apb_pready``         out  1      16.0    ends the access phase
+``apb_pslverr``        out  1      16.0    the transfer failed and had no effect
+``apb_irq``            out  1      16.0    interrupt, active high level
+=====================  ===  =====  ======  =============================================
+
+2. Cell input
+=============
+
+2.1 Routing by count
+--------------------
+
+The block does not use ``cell_preamble`` to route cells. It counts the cells
+of a frame from the one with ``cell_frame_start``. The first N cells are
+L1-Basic, where N depends on the L1-Basic mode as the table below gives. The
+next L1B_L1_Detail_total_cells cells are L1-Detail, and every later cell is a
+data cell.
+
+============  =====  =====  =====  =====  =====  =====  =====
+mode          1      2      3      4      5      6      7
+============  =====  =====  =====  =====  =====  =====  =====
+N (cells)     3,820  934    484    259    163    112    71
+============  =====  =====  =====  =====  =====  =====  =====
+
+The L1-Basic mode of a frame is the last value of ``bs_l1b_mode`` sampled with
+``bs_valid`` high before the frame's first cell is accepted. A ``bs_valid``
+during a frame applies from the next frame. A ``bs_valid`` with
+``bs_l1b_mode`` = 0 is ignored. A frame that starts before any mode has been
+captured since reset is marked bad with ERROR_CAUSE[5].
+
+2.2 Rules for the frequency deinterleaver
+-----------------------------------------
+
+The following rules bind the cell source.
+
+* Every L1 cell of a frame arrives before its first data cell, and every frame
+  delivers all its L1 cells before the next ``cell_frame_start``.
+* ``cell_frame_start`` is high on the first cell of every frame and only there.
+* ``cell_preamble`` is high on every L1 cell. An L1 cell with
+  ``cell_preamble`` low marks the frame bad with ERROR_CAUSE[3].
+  ``cell_preamble`` is not checked on data cells.
+* L1-Basic cells arrive in row order. L1-Detail codewords arrive one after
+  another, and the rows of each are dealt over the P =
+  L1B_preamble_num_symbols + 1 preamble symbols as the microarchitecture
+  document gives in section 3.4.
+
+2.3 Subframes
+-------------
+
+Data cells are counted per subframe from 0. Subframe 0 starts with the first
+data cell of the frame, which may lie in a preamble symbol. Every data cell
+with ``cell_subframe_start`` high starts the next subframe, so the source
+raises it on the first cell of subframe 1 and of each later subframe.
+``cell_subframe_start`` is ignored on L1 cells.
+
+2.4 When ``cell_ready`` is low
+------------------------------
+
+``cell_ready`` is low in the cases below. No cell is lost in any of them.
+
+* ``rst_n`` is asserted or the core has not yet left reset.
+* The cell store is full (4,096 cells).
+* The cell is beyond the L1-Basic count and L1-Basic has not yet been decoded,
+  checked and parsed.
+* The cell is a data cell and ``table_valid`` is low in a frame that is not
+  bad.
+* The cell carries ``cell_frame_start`` and the previous frame is still open,
+  that is, its table has not become valid and it has not been marked bad.
+* The PLP output is stalled and the extractor's pipeline is full.
+
+After a reset, cells are accepted and dropped until one with
+``cell_frame_start`` arrives. In a bad frame, cells are accepted and dropped
+until the next ``cell_frame_start``.
+
+3. LLR link
+===========
+
+3.1 Beats
 ---------
 
-All registers are 32 bits wide at word addresses. A write to a read-only or
-unmapped address, or a read of an unmapped address, completes with
-``apb_pslverr`` high, read data 0 and no effect.
+A codeword is sent as beats of up to eight LLRs. Lane i of a beat carries
+codeword bit 8 x ``llr_addr`` + i, for ``llr_addr`` from 0 to 2,024. Only
+the lanes whose bit in ``llr_mask`` is 1 are valid. The other lanes carry no
+defined value and must be ignored. With ``llr_add`` low the valid lanes are
+written into the decoder's message memory. With ``llr_add`` high they are
+added to the LLRs already written there and saturated to the range -31 to
++31. ``llr_code`` is constant on every beat of a codeword, and it is 0 for
+L1-Basic and L1-Detail modes 1 and 2, and 1 for L1-Detail modes 3 to 7.
+
+3.2 Rules
+---------
+
+The block keeps the following rules on every codeword.
+
+* The first beat has ``llr_first`` high and the last has ``llr_last`` high.
+  No other beat has either.
+* Each of the 16,200 codeword bits is written in exactly one beat.
+* Each bit that is sent twice (repetition, mode 1) is added in exactly one
+  further beat, and that beat comes after the beat that wrote the bit.
+* A codeword's beats all come before the next codeword's first beat.
+* No beat is presented while ``llr_abort`` is high.
+
+The final message memory then holds the values that the microarchitecture
+document gives in section 3.2: +31 for a shortened bit, 0 for a punctured
+bit, the bit's LLR for a bit sent once, and the saturated sum of both LLRs
+for a bit sent twice.
+
+The order is otherwise free. The block chooses the order and grouping of its
+beats, where the fill beats of shortened and punctured bits fall among the
+beats of the cells, and which copy of a repeated bit is written and which is
+added. The decoder must accept beats in any order that keeps the rules above,
+and the testbench checks only the final memory and these rules.
+
+3.3 Abort
+---------
+
+``llr_abort`` is high while ``rst_n`` is asserted and for at least 16 ``clk``
+cycles after the core leaves reset. It falls between 16 and 32 cycles after
+``rst_n`` rises. While it is high, the decoder must drop every codeword of
+this block that it holds, both beats received and hard bits not yet returned.
+The decoder must return no word of a dropped codeword after it has accepted
+the first beat of the next codeword.
+
+4. Hard-bit link
+================
+
+For each codeword sent, the decoder returns the K_ldpc information bits in
+order, 32 bits a word, in the order in which the codewords were sent. Word w
+holds codeword bits 32w to 32w + 31, bit 32w in ``hb_data[31]``. The last word
+of a codeword has ``hb_last`` high and holds its remaining bits in its upper
+lanes, and its lower lanes are ignored.
+
+==========  ======  =====  ==========================
+code        K_ldpc  words  bits in the last word
+==========  ======  =====  ==========================
+A           3,240   102    8, in ``hb_data[31:24]``
+B           6,480   203    16, in ``hb_data[31:16]``
+==========  ======  =====  ==========================
+
+``hb_ready`` is low while the hard-bit buffer holds a codeword that the BCH
+decoder has not released, and while ``rst_n`` is asserted. Words that arrive
+beyond the expected count are accepted and not stored. When ``hb_last``
+arrives after a number of words other than the table's, the codeword has a
+length error. It is not decoded, and the frame is marked bad with
+ERROR_CAUSE[4].
+
+From the assertion of ``llr_abort`` until the block's first beat with
+``llr_first`` has been accepted, ``hb_ready`` is high whenever the core is out
+of reset, and every word is accepted and discarded.
+
+5. PLP output
+=============
+
+5.1 Slots and membership
+------------------------
+
+Four slots are set by PLP_SELECT0 to PLP_SELECT3. A slot matches the first
+PLP in parse order whose ``plp_id`` equals the slot's and whose layer is 0,
+and takes that PLP's subframe index, start S, size Z, type, subslice count N,
+interval V and subslice length L from the map. A slot that is not enabled, or
+whose PLP is not found, extracts nothing.
+
+Data cell n of the slot's subframe is a member when S <= n < S + Z for a PLP
+of type 0. For a PLP of type 1, it is a member when n >= S,
+floor((n - S) / V) < N and (n - S) mod V < L, where L = floor(Z / N). A cell
+that is a member of several slots goes out once, with the lowest slot number,
+and counts as a cell of that slot only. ``plp_first`` marks a slot's first
+member cell in the subframe and ``plp_last`` its last, the Z-th for type 0 and
+the (N x L)-th for type 1. Cells that are not members are dropped.
+
+5.2 Timing and back-pressure
+----------------------------
+
+A member cell accepted at ``cell_*`` at a rising edge of ``clk`` is
+presented on ``plp_*``, with ``plp_valid`` high, no more than 4 edges later,
+provided ``plp_ready`` has been high since its acceptance. Cells leave in
+arrival order. When ``plp_ready`` is low the cells wait in the extractor's
+pipeline, and when it is full ``cell_ready`` falls. No cell is lost. Data cells of a bad frame are
+dropped until the next ``cell_frame_start``.
+
+6. APB
+======
+
+6.1 Transfers
+-------------
+
+Transfers follow APB with wait states. The bridge captures address, direction
+and data in the first cycle of the access phase and holds ``apb_pready`` low
+until the core has answered through the crossing.
+Read data and ``apb_pslverr`` are valid in the cycle in which ``apb_pready``
+is high. A register access ends at most 8 ``apb_clk`` cycles after its setup
+phase, and a MAP read at most 20.
+
+A transfer ends with ``apb_pslverr`` high, read data 0 and no effect in the
+cases below.
+
+* A write to a read-only or unmapped address.
+* A read of an unmapped address.
+* An address whose bits [1:0] are not 0, which counts as unmapped.
+* Any transfer that the APB side completes while it sees the core in reset,
+  including one outstanding when ``rst_n`` is asserted that the core had
+  not yet answered.
+
+6.2 Interrupt
+-------------
+
+``apb_irq`` is high while IRQ_STATUS & IRQ_ENABLE is not 0. It is synchronized
+into ``apb_clk`` and follows a change in the core within 4 ``apb_clk``
+cycles, so it can stay high for up to 4 cycles after the write that clears
+its cause has ended.
+
+6.3 Register map
+----------------
+
+All registers are 32 bits wide at word addresses. The register map is given
+below.
 
 =======  =================  ======  ======  ======================================
 offset   name               access  reset   fields
@@ -50,22 +398,193 @@ offset   name               access  reset   fields
                                             0x400 + 4i
 =======  =================  ======  ======  ======================================
 
-Counters are 32 bits and wrap. ``apb_irq`` is high while
-(IRQ_STATUS & IRQ_ENABLE) is not 0.
+Addresses 0x030 to 0x03C, 0x050 to 0x07C, 0x098 to 0x3FC and 0x800 to 0xFFC
+are unmapped. Bits not listed below read 0, and writes to them are ignored.
+Every register except MAP is cleared by ``rst_n`` and kept through
+``apb_rst_n``.
 
-Requests that meet
-------------------
+6.4 Fields
+----------
 
-=========================================  ====================================
-case                                       outcome
-=========================================  ====================================
-MAP read and extractor slot load           the extractor goes first, the read
-                                           completes a cycle later
-MAP read of a word the parser writes in    returns the written word
-the same or the previous cycle
-IRQ_STATUS write-one-to-clear in the       the new event wins, the bit stays 1
-cycle of a new event
-PLP_SELECT write during a parse            takes effect at the next frame's
-                                           L1-Detail parse
-counter read in the cycle it counts        returns the value before the count
-=========================================  ====================================
+ID holds the constant 0x4C315031.
+
+STATUS reports the current frame. When a frame's first cell is accepted, bits
+0, 1, 2 and 4 are cleared and bit 3 is set.
+
+======  =================  =====================================================
+bits    name               meaning
+======  =================  =====================================================
+0       table_valid        the PLP map of the current frame is valid and data
+                           cells are extracted
+1       frame_bad          the current frame has been marked bad
+2       map_overflow       the parse dropped map entries that did not fit
+3       busy               a frame is open, from its first cell until its table
+                           becomes valid or it is marked bad
+4       unsupported        the frame carries a field value flagged as
+                           unsupported
+10:8    l1b_mode           last L1-Basic mode captured from ``bs_*``, 0 before
+                           the first
+11      mode_captured      a mode has been captured since reset
+======  =================  =====================================================
+
+IRQ_STATUS records events. A bit is set by its event, whatever IRQ_ENABLE
+holds, and cleared by writing 1 to it. IRQ_ENABLE bits [2:0] enable the bits
+of the same number.
+
+======  =================  =====================================================
+bits    name               set when
+======  =================  =====================================================
+0       table_valid_rose   STATUS.table_valid rises
+1       frame_bad          a frame is marked bad
+2       map_overflow       a parse ends with entries dropped
+======  =================  =====================================================
+
+ERROR_CAUSE is cleared when a frame's first cell is accepted. The failure that
+marks the frame bad sets its bit, and the frame's cells are then drained, so
+no later failure of the same frame is recorded. A preamble error marks the
+frame bad when the codeword in whose cells it was found has been decoded, so
+bit 3 can come with bit 0 of that codeword.
+
+======  =================  =====================================================
+bits    name               failure
+======  =================  =====================================================
+0       uncorrectable      a codeword is uncorrectable (BCH)
+1       crc                the CRC of L1-Basic or L1-Detail fails
+2       size               a codeword size is out of range, the L1-Detail
+                           codewords do not add up to
+                           L1B_L1_Detail_total_cells, or
+                           L1B_L1_Detail_fec_type is 7
+3       preamble           an L1 cell arrived with ``cell_preamble`` low
+4       hardbit_count      a codeword returned the wrong number of words
+5       no_mode            the frame started with no mode captured
+6       unsupported        a field value flagged as unsupported
+======  =================  =====================================================
+
+The counters are 32 bits wide, wrap, and are cleared only by ``rst_n``.
+
+=====================  ========================================================
+counter                counts
+=====================  ========================================================
+FRAME_COUNT            cells accepted with ``cell_frame_start``
+GOOD_FRAMES            rises of STATUS.table_valid
+CW_COUNT               codewords whose BCH decoding ended, uncorrectable ones
+                       included, not those with a length error
+CW_CORRECTED           decoded codewords with at least one bit corrected
+CW_UNCORRECTABLE       uncorrectable codewords
+CRC_ERRORS             failed CRC checks, of L1-Basic and L1-Detail
+BIT_CORRECTIONS        bits corrected in correctable codewords
+=====================  ========================================================
+
+PLP_SELECT0 to PLP_SELECT3 select the PLPs of slots 0 to 3. Bit [6] enables
+the slot and bits [5:0] hold its ``plp_id``. The four registers are sampled
+when a frame's L1-Detail parse starts.
+
+L1B_FIELDS0 to L1B_FIELDS5 hold the 168 field bits of the current frame's
+L1-Basic, the first transmitted bit in L1B_FIELDS0[31], without the CRC.
+They are cleared when a frame's first cell is accepted and loaded, all six
+together, when its L1-Basic passes the CRC.
+
+MAP gives read access to the 256 words of the PLP map, whose layout is given
+in section 5 of the microarchitecture document. Its content is defined while
+STATUS.table_valid is 1. Words that the parse does not fill then read 0, and
+so do the eight words of a slot that is disabled or whose PLP is not found.
+At other times a read returns what the macro holds, which may be a previous
+frame's map or a partly written one.
+
+7. Requests that meet
+=====================
+
+The outcome of every case in which two requests meet on one address or
+resource is given below.
+
+=============================================  ====================================
+case                                           outcome
+=============================================  ====================================
+MAP read and extractor slot load               The extractor goes first. The read
+                                               takes the port in the next free
+                                               cycle, one cycle later for each
+                                               extractor read that it meets, at
+                                               most 32.
+MAP read of a word the parser writes in the    Returns the written word.
+same or the previous cycle
+Cell write and cell read in one store bank     Both proceed, on port 0 and port 1.
+                                               A cell is never read in the cycle
+                                               in which it is written.
+Hard-bit words and BCH reads                   Never meet. The next codeword's
+                                               words wait (``hb_ready`` low) until
+                                               the BCH decoder releases the
+                                               buffer.
+Back-pressure on every link at once            Each link waits. No cell, beat or
+                                               word is lost, and the order on
+                                               every link is kept.
+IRQ_STATUS write-one-to-clear in the cycle     The new event wins, and the bit
+of a new event                                 stays 1.
+PLP_SELECT write during a parse                Takes effect at the next frame's
+                                               L1-Detail parse. A write that ends
+                                               before the frame's first cell is
+                                               accepted applies to that frame.
+Counter read in the cycle it counts            Returns the value before the count.
+Any register read in the cycle of an event     Returns the value before the event.
+``bs_valid`` during a frame                    Applies from the next frame.
+``cell_frame_start`` while the previous        The cell waits until that frame's
+frame is open                                  table is valid or it is marked bad.
+A data cell in several slots                   Goes out once, with the lowest slot
+                                               number.
+=============================================  ====================================
+
+8. Resets
+=========
+
+Each reset acts alone. The ports behave as follows during each reset and
+after its release.
+
+==================  ===================================  ===================================
+port                ``rst_n`` asserted                   ``apb_rst_n`` asserted
+==================  ===================================  ===================================
+``cell_ready``      low                                  unaffected
+``llr_valid``       low                                  unaffected
+``llr_abort``       high                                 unaffected
+``hb_ready``        low                                  unaffected
+``plp_valid``       low                                  unaffected
+``apb_pready``      transfers end with ``apb_pslverr``   low, no transfer is taken
+                    and read data 0
+``apb_irq``         falls within 4 ``apb_clk`` cycles,   low
+                    since IRQ_STATUS is cleared
+registers           cleared to their reset values        kept
+==================  ===================================  ===================================
+
+Cells, beats, words and PLP cells held inside the block when ``rst_n`` is
+asserted are discarded. However short the ``rst_n`` pulse, the APB side sees
+the core in reset for at least two ``apb_clk`` cycles.
+
+The first cycles after each reset ends give the outcomes below.
+
+==============================================  ====================================
+case                                            outcome
+==============================================  ====================================
+cell offered in the first cycle after           Waits for ``cell_ready``. Cells
+``rst_n`` rises                                 before the first with
+                                                ``cell_frame_start`` are dropped.
+hard-bit word offered after ``rst_n`` rises     Waits for ``hb_ready``, then is
+                                                discarded until the first beat with
+                                                ``llr_first``.
+APB transfer starting in the first              Ends with ``apb_pslverr`` and no
+``apb_clk`` cycles after ``rst_n`` rises        effect while the APB side sees the
+                                                core in reset, otherwise normally.
+                                                Every transfer starting 6 or more
+                                                ``apb_clk`` cycles after the rise
+                                                ends normally.
+APB transfer in the first ``apb_clk`` cycle     Held with ``apb_pready`` low until
+after ``apb_rst_n`` rises                       the bridge leaves reset, then ends
+                                                normally.
+transfer outstanding when ``rst_n`` is          Ends with ``apb_pslverr``, or
+asserted                                        normally if the core had already
+                                                answered it. It is never replayed
+                                                after the release.
+transfer outstanding when ``apb_rst_n`` is      Dropped. A write takes effect once
+asserted                                        or not at all.
+==============================================  ====================================
+
+While ``apb_rst_n`` is asserted the core goes on processing, and IRQ_STATUS
+keeps collecting events. ``apb_irq`` follows them again once the APB side
+leaves reset.

@@ -187,24 +187,24 @@ codewords, and is followed by the 32 CRC bits. Padding is not covered.
 The 256-word map macro holds a reserved area for the four slots and a
 general area.
 
-=====  ==========  ===========================================================
-words  content     layout
-=====  ==========  ===========================================================
-0-31   slot k at   w0: [31] found, [30] type, [29:28] layer, [23:16]
-       8k to 8k+7  subframe index, [5:0] plp_id.  w1: [23:0] plp_start.
-                   w2: [23:0] plp_size.  w3: [13:0] num_subslices.
-                   w4: [23:0] subslice_interval.  w5: [23:0] subslice_length.
-                   w6: [3:0] plp_mod, [7:4] plp_cod, [11:8] plp_fec_type,
-                   [13:12] TI_mode.  w7: 0
-32     header      [7:0] subframe count, [15:8] general words used,
-                   [16] overflow, [23:17] PLP count of the frame (saturating)
-33-255 general     entries in parse order. A subframe entry is one word:
-                   [31:30] = 01, [23:16] subframe index, [15:10] num_plp - 1,
-                   [9:8] fft_size, [7:4] guard_interval, [0] mimo.
-                   A PLP entry is two words: [31:30] = 10, [23:16] subframe
-                   index, [13] type, [12:11] layer, [5:0] plp_id; then
-                   [23:0] plp_start with [31:28] plp_mod.
-=====  ==========  ===========================================================
+======  ==========  ===========================================================
+words   content     layout
+======  ==========  ===========================================================
+0-31    slot k at   w0: [31] found, [30] type, [29:28] layer, [23:16]
+        8k to 8k+7  subframe index, [5:0] plp_id.  w1: [23:0] plp_start.
+                    w2: [23:0] plp_size.  w3: [13:0] num_subslices.
+                    w4: [23:0] subslice_interval.  w5: [23:0] subslice_length.
+                    w6: [3:0] plp_mod, [7:4] plp_cod, [11:8] plp_fec_type,
+                    [13:12] TI_mode.  w7: 0
+32      header      [7:0] subframe count, [15:8] general words used,
+                    [16] overflow, [23:17] PLP count of the frame (saturating)
+33-255  general     entries in parse order. A subframe entry is one word:
+                    [31:30] = 01, [23:16] subframe index, [15:10] num_plp - 1,
+                    [9:8] fft_size, [7:4] guard_interval, [0] mimo.
+                    A PLP entry is two words: [31:30] = 10, [23:16] subframe
+                    index, [13] type, [12:11] layer, [5:0] plp_id; then
+                    [23:0] plp_start with [31:28] plp_mod.
+======  ==========  ===========================================================
 
 An entry that does not fit whole is not written, later entries are dropped,
 and the overflow bit is set. For type 0 the subslice length is ``plp_size``
@@ -248,10 +248,13 @@ wrapper                ports
 =====================  =======================================================
 ``l1p_sram_512x32``    ``clk``, ``rst_n``, ``wr_en``, ``wr_addr`` [8:0],
                        ``wr_data`` [31:0] (port 0), ``rd_en``, ``rd_addr``
-                       [8:0] (port 1), ``rd_data`` [31:0]. ``rd_data`` is
-                       the word read with ``rd_en`` in the previous cycle,
-                       from a register right after the macro, and holds
-                       until the next read. A read of the word written in the
+                       [8:0] (port 1), ``rd_data`` [31:0]. The macro
+                       samples ``rd_en`` at the end of the cycle in which it
+                       is high and drives its output after the next falling
+                       edge, and a register right after the macro takes it
+                       at the following edge. ``rd_data`` therefore holds
+                       the word in the second cycle after ``rd_en`` and
+                       keeps it until the next read. A read of the word written in the
                        same cycle is not allowed.
 ``l1p_sram_256x32``    as above with 8-bit addresses
 ``l1p_clock_gate``     ``clk``, ``enable``, ``test_enable`` (tied to
@@ -275,27 +278,27 @@ wrapper                ports
 Owns the cell and bootstrap ports with their input registers and the skid
 buffer behind ``cell_ready``. Routes by count.
 
-===================  ====  ====  ===============================================
-port                 dir   bits  meaning
-===================  ====  ====  ===============================================
-cell_*, bs_*         in/out      the top-level ports
-st_valid/ready/data  out   32    L1 cells to the store
-dc_valid/ready       out         data cells to the extractor
-dc_data              out   32
-dc_subframe_start    out         the cell starts a subframe
-dc_frame_first       out         first data cell of the frame
-frame_start          out         pulse: a frame's first cell was accepted
-l1_last_cell         out         pulse: the frame's last L1 cell was accepted
-preamble_error       out         pulse: an L1 cell came with cell_preamble low
-l1b_mode             out   3     mode captured from bs_* (1 to 7)
-l1b_mode_valid       out         a mode has been captured since reset
-l1b_cells            in    13    L1-Basic cell count of the captured mode
-l1d_cells            in    19    L1B_L1_Detail_total_cells
-l1d_cells_valid      in          high once L1-Basic is parsed and good
-frame_drop           in          drop cells until the next cell_frame_start
-frame_open           in          high while the previous frame is processed;
-                                 a cell_frame_start cell waits until it falls
-===================  ====  ====  ===============================================
+===================  ======  ====  ===============================================
+port                 dir     bits  meaning
+===================  ======  ====  ===============================================
+cell_*, bs_*         in/out        the top-level ports
+st_valid/ready/data  out     32    L1 cells to the store
+dc_valid/ready       out           data cells to the extractor
+dc_data              out     32
+dc_subframe_start    out           the cell starts a subframe
+dc_frame_first       out           first data cell of the frame
+frame_start          out           pulse: a frame's first cell was accepted
+l1_last_cell         out           pulse: the frame's last L1 cell was accepted
+preamble_error       out           pulse: an L1 cell came with cell_preamble low
+l1b_mode             out     3     mode captured from bs_* (1 to 7)
+l1b_mode_valid       out           a mode has been captured since reset
+l1b_cells            in      13    L1-Basic cell count of the captured mode
+l1d_cells            in      19    L1B_L1_Detail_total_cells
+l1d_cells_valid      in            high once L1-Basic is parsed and good
+frame_drop           in            drop cells until the next cell_frame_start
+frame_open           in            high while the previous frame is processed;
+                                   a cell_frame_start cell waits until it falls
+===================  ======  ====  ===============================================
 
 The L1-Basic cell count of each mode is a constant of the ATSC figures:
 3820, 934, 484, 259, 163, 112 and 71 cells for modes 1 to 7.

@@ -1,0 +1,516 @@
+.. ===========================================================================
+.. specification.rst  Datasheet with budgets, clocking and floorplan
+.. ===========================================================================
+
+=====================================
+Lismoren-L1P specification
+=====================================
+
+Lismoren-L1P is the ATSC 3.0 L1 signaling processor and PLP extractor of the
+demodulator. It takes equalized cells from the frequency deinterleaver, demaps
+the L1 cells of each frame's preamble, and sends every L1 codeword as
+addressed LLR beats to the chip's shared LDPC decoder. It then corrects the
+returned hard bits with the BCH code, descrambles and checks them, and parses
+L1-Basic and L1-Detail into a PLP map. From that map it tags the data cells of
+up to four selected PLPs and passes them to the time deinterleaver. The LDPC
+decoder is outside the block.
+
+The block is one flat hard macro, ``lismoren_l1p``, on sky130hd. It contains
+about 38,000 standard cells and ten SRAM macros, runs at 80 MHz on ``clk`` and
+takes register accesses over APB on its own clock, ``apb_clk``. Its ports and
+registers are specified in the interface document, and the units, number
+formats and bit-exact algorithms in the microarchitecture document.
+
+1. Operation
+============
+
+1.1 Data flow
+-------------
+
+The units are listed below in the order in which a frame passes through them.
+
+=========================  ====================================================
+unit                       function
+=========================  ====================================================
+``l1p_cell_input``         Accepts cells and routes them by count. The first
+                           N cells of a frame are L1-Basic (N from the
+                           bootstrap's L1-Basic mode), the next
+                           L1B_L1_Detail_total_cells are L1-Detail, and the
+                           rest are data cells.
+``l1p_cell_store``         Holds up to 4,096 L1 cells in eight 512x32 macros,
+                           used as a FIFO that frees each cell once demapped.
+``l1p_demapper``           ``LANES`` distance lanes and per-bit minimum trees
+                           give max-log LLRs of 6 bits.
+``l1p_fec_params``         Computes the shortening, puncturing and repetition
+                           sizes of each codeword.
+``l1p_formatter``          Undoes the bit interleaving and the parity
+                           permutation and sends addressed, masked LLR beats,
+                           eight LLRs a cycle.
+``l1p_hardbit_buffer``     Receives the decoded information bits of one
+                           codeword into a 256x32 macro.
+``l1p_bch_decoder``        Corrects up to 12 bit errors over the unshortened
+                           bits, 8 bits a cycle.
+``l1p_l1_checker``         Descrambles and checks the CRC-32, 8 bits a cycle.
+``l1p_l1_parser``          Parses L1-Basic and L1-Detail and writes the
+                           subframe and PLP map into a 256x32 macro.
+``l1p_extractor``          Decides the membership of each data cell in one
+                           cycle and passes member cells on.
+``l1p_sequencer``          Steps each frame through L1-Basic, L1-Detail,
+                           parse and extraction, and handles failed frames.
+``l1p_registers``,         Hold control, status, counters and a window on the
+``l1p_apb_bridge``         PLP map behind an APB crossing.
+=========================  ====================================================
+
+A frame begins with the cell that carries ``cell_frame_start``. The L1-Basic
+cells are stored, demapped and formatted as one codeword with
+K_sig = 200. Cells beyond the L1-Basic count wait at the port until L1-Basic
+has been decoded, checked and parsed, because only then is the number of
+L1-Detail cells known. Waiting keeps every data cell out of the store. The
+L1-Detail cells then stream through the store, and each of its codewords is
+formatted, decoded, corrected and checked in turn. The formatter may send a
+codeword while the BCH decoder works on the previous one. Once the last
+L1-Detail codeword has passed its CRC and the parse has written the map,
+``table_valid`` rises, the extractor loads its four slots from the map, and
+the waiting data cells are released.
+
+1.2 Failed frames
+-----------------
+
+A frame is marked bad by an uncorrectable codeword, a CRC failure, a codeword
+size out of range, an L1 cell with ``cell_preamble`` low, a wrong hard-bit
+word count, a frame with no captured bootstrap mode, or an unsupported field
+value. The remaining cells of a bad frame are accepted and dropped until the
+next ``cell_frame_start``, so that the following frame always enters.
+``table_valid`` is cleared at every frame start. STATUS, ERROR_CAUSE and
+``apb_irq`` report the failure.
+
+2. Supported signaling
+======================
+
+Every L1-Basic and L1-Detail FEC mode, 1 to 7, is supported (ATSC A/322, L1
+signaling, FEC modes). The block serves one RF channel. Frames with several
+subframes and dispersed PLPs are supported, and so are data cells that start
+in the preamble.
+
+The following field values are flagged as unsupported. The frame is then
+marked bad, with STATUS[4] and ERROR_CAUSE[6] set.
+
+=====================================  =======================================
+field                                  values flagged as unsupported
+=====================================  =======================================
+L1B_L1_Detail_additional_parity_mode   1 to 3
+L1D_num_rf                             1 to 7 (several RF channels and
+                                       channel bonding)
+L1D_plp_layer                          1 to 3 (LDM enhanced layer)
+L1B_First_Sub_mimo, L1D_mimo           1 (MIMO)
+L1-Detail fields                       a parse that runs past
+                                       L1B_L1_Detail_size_bytes
+=====================================  =======================================
+
+The injection level of an enhanced-layer PLP is parsed so that the parse stays
+aligned, and a slot selects only a PLP of layer 0. An
+L1B_L1_Detail_fec_type of 7, or an L1B_L1_Detail_size_bytes of 0, is a size
+out of range (ERROR_CAUSE[2]).
+
+Three points of ATSC A/322 could not be confirmed against the standard's own
+text, which was read only as far as an open-source transmitter implements it.
+They are assumptions of this design.
+
+* L1-Detail segmentation (A/322, L1 signaling, L1-Detail segmentation). An
+  L1-Detail of K_L1D = 8 x L1B_L1_Detail_size_bytes bits is split into
+  N_cw = ceil(K_L1D / K_seg) codewords of equal K_sig, a whole number of bytes,
+  with zero padding after the CRC in the last codeword. K_seg is 1,592 for
+  mode 1, the largest whole-byte K_sig whose 12,912 repeated bits still fit in
+  the 12,960 parity bits of code A. K_seg is 3,072 for mode 2 and 6,312 for
+  modes 3 to 7, which is K_ldpc less the 168 BCH parity bits.
+* CRC-32 feedback mask (A/322, L1 signaling, CRC). The design uses
+  0x00210801, with the register preset to all ones and no final inversion.
+  The commonly used CRC-32 mask is 0x04C11DB7. The mask is one constant in
+  ``l1p_l1_checker`` and the reference model and is to be confirmed before
+  release.
+* L1-Detail fields of subframes after the first, and of MIMO, channel bonding
+  and LDM (A/322, L1 signaling, L1-Detail syntax). The transmitter sends one
+  subframe, so the fields of later subframes are taken from the syntax as
+  written. Fields for the cases flagged above are not known to the parser.
+
+3. Derived sizes
+================
+
+The sizes of each codeword follow from ATSC A/322, L1 signaling, shortening,
+puncturing and repetition. The largest L1-Detail codeword of each mode is
+the one with K_sig = K_seg. The table below gives these sizes, with the cells
+of each codeword against the 4,096-cell store.
+
+=========  ====  ======  =====  =======  =========  =========  ======  ==========  ========
+codeword   mode  code    K_sig  N_outer  shortened  punctured  sent    cells       hard-bit
+                                         bits       bits       twice               words
+=========  ====  ======  =====  =======  =========  =========  ======  ==========  ========
+L1-Basic   1     A       200    368      2,872      9,360      3,600   3,820       102
+L1-Basic   2     A       200    368      2,872      11,460     0       934         102
+L1-Basic   3     A       200    368      2,872      12,360     0       484         102
+L1-Basic   4     A       200    368      2,872      12,292     0       259         102
+L1-Basic   5     A       200    368      2,872      12,350     0       163         102
+L1-Basic   6     A       200    368      2,872      12,432     0       112         102
+L1-Basic   7     A       200    368      2,872      12,760     0       71          102
+L1-Detail  1     A       1,592  1,760    1,480      5,180      7,780   11,226      102
+L1-Detail  2     A       3,072  3,240    0          6,036      0       5,082       102
+L1-Detail  3     B       6,312  6,480    0          4,652      0       5,774       203
+L1-Detail  4     B       6,312  6,480    0          3,200      0       3,250       203
+L1-Detail  5     B       6,312  6,480    0          4,284      0       1,986       203
+L1-Detail  6     B       6,312  6,480    0          4,896      0       1,413       203
+L1-Detail  7     B       6,312  6,480    0          8,240      0       995         203
+=========  ====  ======  =====  =======  =========  =========  ======  ==========  ========
+
+L1-Detail codewords of modes 1 to 3 can be larger than the store. Mode 1
+exceeds it from K_sig = 424 bits, mode 2 from 2,416 and mode 3 from 4,328.
+The store frees each cell once demapped, so codewords of any size stream
+through. L1-Detail of up to 8,191 bytes gives at most 42 codewords in mode 1,
+22 in mode 2 and 11 in modes 3 to 7.
+
+The decoder returns K_ldpc information bits in 32-bit words, 3,240 bits in
+102 words for code A and 6,480 bits in 203 words for code B. Both fit the
+256-word hard-bit buffer.
+
+Each LLR beat carries eight codeword bits, so a codeword takes at least
+16,200 / 8 = 2,025 write beats. Mode 1 adds at least one add beat for every
+eight bits sent twice, which is 450 beats for L1-Basic and 973 for the
+largest L1-Detail codeword. Beats that cross a parity group or a shortened
+group carry fewer than eight lanes, so the workload measures the real count
+per codeword and prints it as FIGURE llr_beats. The link takes one beat a
+cycle, so a codeword needs at least 2,025 cycles of the link, and the small
+codewords of modes 4 to 7 are bound by the link rather than the demapper.
+
+4. Throughput and deadline
+==========================
+
+The PLP map must be valid within 80,000 ``clk`` cycles of the acceptance of
+the frame's last L1 cell, so that the first data symbol finds it loaded. The
+count runs to the rise of ``table_valid``. The cycles that a codeword spends
+in the shared decoder are excluded, from the acceptance of its ``llr_last``
+beat to the acceptance of its first hard-bit word, less any of those cycles
+in which the block holds ``hb_ready`` low.
+
+The worst case is a store full of 256-NUC L1-Detail cells when the last L1
+cell is accepted, because each such cell takes 16 demapper cycles at 16 lanes.
+The table below gives the budget at ``LANES`` = 16, in cycles.
+
+=================================================================  =========
+step                                                               cycles
+=================================================================  =========
+back end of L1-Basic (hard bits, syndromes, key equation, Chien      3,100
+search, descrambling, CRC, parse)
+demap and format of the backlog, 4,096 cells at 16 cycles           65,536
+back end of the last L1-Detail codeword                               3,100
+PLP map writes                                                          500
+total                                                               72,236
+margin to 80,000                                                      9.7 %
+=================================================================  =========
+
+The table is conservative. Cells beyond the L1-Basic count wait at the port
+until L1-Basic is decoded, so the L1-Basic back end ends before the last L1
+cell can be accepted, and its row is a reserve for ``hb_ready`` stalls and
+for a back end longer than estimated. A back end of about 3,100 cycles
+follows from its passes at 8 bits a cycle over at most 6,480 bits (810
+cycles each for the syndromes and the Chien search) and the key equation at
+one GF multiply-accumulate a cycle. With bit-serial passes a back end takes
+about 20,000 cycles and the deadline is missed.
+
+The demapper sets ``LANES``. At 8 lanes the backlog alone takes
+4,096 x 32 = 131,072 cycles, so ``LANES`` must be 16 or 32. At 32 lanes the
+backlog takes 32,768 cycles and the total is 39,468.
+
+The workload run of the testbench drives this worst case and prints the
+largest count as FIGURE table_cycles, which the specification's goal holds to
+80,000. The same run prints FIGURE extract_latency, the largest number of
+cycles from the acceptance of a member data cell at ``cell_*`` to its
+presentation on ``plp_*`` while ``plp_ready`` is high. The specification's
+goal holds it to 4.
+
+5. Timing budget
+================
+
+5.1 Stage budget
+----------------
+
+Setup is checked at ss_100C_1v60 and hold at ff_n40C_1v95 and at ss. The
+logic of one pipeline stage gets the time below.
+
+==========================================================  ==========
+item                                                        ns
+==========================================================  ==========
+period of ``clk``                                           12.500
+setup uncertainty                                           -0.375
+clock-to-output of a scan flip-flop at ss                   -0.820
+setup of a scan flip-flop at ss                             -0.470
+clock variation                                             -0.100
+left for logic and wires                                    10.735
+after 5 % OCV on the data path (divided by 1.05)            10.22
+reserve for the kit update, 5 % of the period               -0.625
+budget of a stage                                           9.60
+==========================================================  ==========
+
+A stage is therefore held to about six full-adder levels, 7.2 ns at 1.2 ns
+each at ss, which leaves about 2.4 ns for wires and fanout. The squarers,
+distance adders and minimum trees of the demapper are pipelined to fit. The
+extractor's one-cycle decision compares counters and never divides. Hold
+uses an uncertainty of 0.05 ns.
+
+5.2 Port budgets
+----------------
+
+Every port is constrained against its clock by the external delays below,
+with a ``sky130_fd_sc_hd__buf_2`` driver and a 15 fF load on every port. The
+time left inside is the period less the external delay and the setup
+uncertainty, and it is shared between the port register and the wire to the
+pin.
+
+==================  ============  ======  ============  ===========  ==========
+interface           clock         period  external in,  left inside  pin to pin
+                                          out (max)
+==================  ============  ======  ============  ===========  ==========
+cell input,         ``clk``       12.5    5.6, 5.6      6.525        0.925
+bootstrap
+LLR, hard-bit       ``clk``       12.5    6.25, 6.25    5.875        -0.375
+PLP output          ``clk``       12.5    5.0, 5.0      7.125        2.125
+APB                 ``apb_clk``   40.0    16.0, 16.0    23.625       7.625
+scan (``shift``)    both          50.0    20.0, 20.0    29.625       9.625
+==================  ============  ======  ============  ===========  ==========
+
+Minimum external delays are 0.1 ns on inputs and 0.0 ns on outputs. The last
+column is the time for a path from an input pin to an output pin of the same
+interface. On the cell input it is 0.925 ns, less than the delay of the cells
+alone at ss, and on the LLR and hard-bit links it is negative. Every input is
+therefore taken into a register and every output, ready signals included, is
+driven from a register, with a two-entry skid buffer behind each ready. Port
+registers are placed next to their pins, because the clock tree's insertion
+delay moves time between the input and output sides.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks and modes
+--------------------
+
+The block has two clocks, asynchronous to each other.
+
+===========  ==========  ===========  ===========================================
+clock        ``func``    ``shift``    flip-flops
+===========  ==========  ===========  ===========================================
+``clk``      12.5 ns     50 ns        all units and the core side of the bridge
+``apb_clk``  40 ns       50 ns        APB side of the bridge, ``apb_irq``
+                                      synchronizer
+===========  ==========  ===========  ===========================================
+
+The two modes are set by case analysis. In ``func``, ``test_mode`` and
+``scan_en`` are 0. In ``shift``, both are 1 and ``rst_n`` and ``apb_rst_n``
+are held inactive. In ``shift`` the scan ports are the only ports with
+external delays.
+
+6.2 Clock-domain crossings
+--------------------------
+
+Every crossing uses one of the schemes below. Each bit that is synchronized
+goes through ``l1p_sync``, two flip-flops.
+
+=====================  ======================================================
+signal                 scheme
+=====================  ======================================================
+APB request            The APB side holds address, write flag and data and
+                       raises ``req``. The core synchronizes ``req``,
+                       performs the access and raises ``ack`` with the read
+                       data and the error flag held. The APB side
+                       synchronizes ``ack``, ends the transfer and lowers
+                       ``req``, and the core then lowers ``ack``. Both
+                       return to zero, so the reset value of either side
+                       means idle.
+``apb_irq``            The core's interrupt level, synchronized into
+                       ``apb_clk``.
+core reset             Stretched to at least two ``apb_clk`` periods and
+                       synchronized into ``apb_clk``, so that the APB side
+                       always sees a core reset.
+``rst_n``,             Each released through ``l1p_reset_sync`` in its own
+``apb_rst_n``          domain, asserted at once and released after two edges.
+                       ``test_mode`` bypasses the synchronizers.
+=====================  ======================================================
+
+The held address and data buses are constrained with a maximum delay of one
+core period (12.5 ns) instead of being cut, and so are the asynchronous reset
+inputs. This bounds their skew against the two-edge synchronization of
+``req`` and ``ack``.
+
+6.3 Resets
+----------
+
+Each reset acts alone.
+
+While ``rst_n`` is asserted, ``cell_ready`` and ``hb_ready`` are low, no LLR
+beat or PLP cell is presented, and ``llr_abort`` is high. ``llr_abort`` stays
+high for at least 16 cycles after the core leaves reset and tells the decoder
+to drop this block's codewords in flight. During and after it, returned
+hard-bit words are discarded until the first beat with ``llr_first`` of the
+new frame. The
+bridge's APB side is not reset, and every transfer that it completes while it
+sees the core in reset ends with ``apb_pslverr`` and read data 0. The stretch
+of the core reset makes a short ``rst_n`` pulse visible on the APB side. A
+request outstanding at the core reset is answered with ``apb_pslverr``, and
+after its reset the core side acts on no request until it has seen ``req``
+low, so that no access is replayed. A request that the core had already
+answered ends normally.
+
+While ``apb_rst_n`` is asserted, the core keeps its registers and goes on
+processing cells, LLR beats, hard bits and PLP cells. The bridge takes no
+transfer and ``apb_irq`` is low. A request outstanding at that moment is
+dropped on the APB side and performed at most once by the core. After the
+release the bridge raises no new request until it sees ``ack`` low.
+
+No port accepts a transfer while the logic behind it is in reset. The port
+behaviour of each reset, and of an access in the first cycle after it, is
+tabulated in the interface document.
+
+6.4 Scan and clock gating
+-------------------------
+
+Full scan uses eight chains, so that no chain mixes clock domains. Chains 0 to
+6 hold the ``clk`` flip-flops and chain 7 holds the ``apb_clk`` flip-flops.
+No chain ends on the first stage of a synchronizer. Clock gates are
+instantiated through ``l1p_clock_gate`` in the demapper lanes, the BCH
+decoder and the parser, and synthesis may infer more. Every clock gate has its
+test enable on ``scan_en``, so that every flip-flop is clocked during shift.
+
+7. Memories
+===========
+
+The block contains ten SRAM macros from the kit, at full size, each behind a
+wrapper that registers its read data in the first flip-flop after the macro.
+
+=====  ======================================  =========  ==================================
+count  macro (wrapper)                         size (um)  use
+=====  ======================================  =========  ==================================
+8      sky130_sram_2kbyte_1rw1r_32x512_8       683.10 x   cell store banks 0 to 7, port 0
+       (``l1p_sram_512x32``)                   416.54     written by the cell input, port 1
+                                                          read by the formatter
+1      sky130_sram_1kbyte_1rw1r_32x256_8       479.78 x   hard-bit buffer, port 0 written
+       (``l1p_sram_256x32``)                   397.50     from ``hb_*``, port 1 read by the
+                                                          BCH decoder and checker
+1      sky130_sram_1kbyte_1rw1r_32x256_8       479.78 x   PLP map, port 0 written by the
+       (``l1p_sram_256x32``)                   397.50     parser, port 1 read by the
+                                                          extractor and the register window
+=====  ======================================  =========  ==================================
+
+The cell store places cell i in bank i mod 8. A cell is never read in the
+cycle in which it is written, so the two ports of a macro do not meet on one
+word.
+
+The kit provides Liberty for these macros at the typical corner only. They
+therefore carry a 10 % derate at every corner, and every figure that rests
+on their timing or power views is an estimate. Their read data is timed from
+the falling clock edge, 0.38 to 0.53 ns after it at typical. The register
+that takes it has about half a period, which is why read data is registered
+at once.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The block is a strip with the frequency deinterleaver to the north and the
+BICM decoder to the south. Its outline is derived below at the starting
+utilization of 45 %, counted as cells, taps and macros over the core area.
+
+=======================================================  ===============
+item                                                     value
+=======================================================  ===============
+8 macros of 0.2845 mm2 and 2 of 0.1907 mm2               2.658 mm2
+standard cells, 38,000 at about 11.5 um2                 0.44 mm2
+core area at 45 % utilization                            about 6.9 mm2
+4:1 strip, width x height                                about 5.25 x
+                                                         1.31 mm
+=======================================================  ===============
+
+The outline is recomputed from the measured synthesis area and frozen at RTL
+freeze.
+
+8.2 Placement
+-------------
+
+The cell store takes the west end in two rows of four macros. The north row
+is mirrored about the x axis (MX), so that its write port faces a write
+channel at the north edge and its read port faces south. The south row is
+unmirrored (R0), so that its read port faces north and its write port faces a
+channel along the south edge. The two rows face each other across a read
+channel of about 300 um, which holds the read registers, the bank
+multiplexer, the demapper and the formatter. This is the congested region.
+The formatter's beats, about 75 wires, leave south through the 60-um gaps of
+the south row to the LLR pins.
+
+The height and length of the store follow from the macro sizes and channels
+below.
+
+=============================================  ===========
+item                                           um
+=============================================  ===========
+north write channel                            40
+north row                                      416.54
+read channel                                   300
+south row                                      416.54
+south write channel                            60
+height of the store (core 1,311)               1,233.08
+west channel (port 0 control pins on met3)     30
+four macros of 683.10                          2,732.40
+three gaps of 60                               180
+length of the store                            2,942.40
+=============================================  ===========
+
+The east part, about 2.3 mm long, holds the BCH decoder, checker, parser,
+extractor, registers and the APB bridge at the east edge. The hard-bit buffer
+macro is placed near the south edge under the hard-bit pins, and the map macro
+between the parser and the extractor. Every macro face that carries pins keeps
+a channel to the core edge, at least 30 um at the west end. Macros keep gaps
+of at least 60 um, with halos and soft blockages at the channel mouths. Each
+macro's top edge is placed about 0.8 um above a multiple of 6.9 um.
+
+8.3 Pins
+--------
+
+Pins are assigned to edges by interface. The counts below are taken from the
+port list of the interface document.
+
+=====  =====  ===========================================================
+edge   pins   interfaces and position
+=====  =====  ===========================================================
+north  43     cell input (37), bootstrap (4), ``clk``, ``rst_n``, near
+              x = 3.0 mm where the stream splits west to the store and east
+              to the extractor
+south  147    LLR link (74) under the exits of the read channel, hard-bit
+              link (35) beside the hard-bit buffer, PLP output (38) under
+              the extractor
+east   84     APB (82), ``apb_clk``, ``apb_rst_n``
+west   18     ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+              ``scan_out[7:0]``
+=====  =====  ===========================================================
+
+The 84 east pins have an average pitch of about 15.6 um on the 1,311-um edge.
+The test and scan pins sit on the west edge to leave room at the east corners.
+
+8.4 Layers and power
+--------------------
+
+Signals are routed on met1 to met4. The power grid uses met4 and met5 for its
+straps, with the cell rails on met1. Static IR drop must stay within 3 % of
+the supply on each rail, with each SRAM macro assumed to draw 8 mW (80 mW for
+the ten). The logic's share is taken from the activity of the workload run.
+
+9. Late kit update
+==================
+
+After the frozen design passes, a kit update is applied as an ECO. It bans
+the mux4 cells, the _1 drive of every four-input AOI and OAI cell, and the
+dlygate4sd and dlymetal6s2s delay cells, and it raises the capacitance per
+unit length of met1 to met3 by 10 %. The ECO must leave every macro in place
+and meet every target of this specification.
+
+The frozen design keeps 5 % of the period as setup reserve for the slower
+replacements and the added wire capacitance. The 45 % starting utilization
+leaves room in the rows for larger replacement cells, and the floorplan uses
+no feature that a cell swap would disturb.
