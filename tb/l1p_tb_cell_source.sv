@@ -1,0 +1,159 @@
+// ============================================================================
+// l1p_tb_cell_source.sv  Cell and bootstrap source for the testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module l1p_tb_cell_source #(
+  parameter int MAX_CELLS  = 524288,
+  parameter int MAX_FRAMES = 256
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  longint      cycle,
+
+  output logic        cell_valid,
+  input  logic        cell_ready,
+  output logic [31:0] cell_data,
+  output logic        cell_frame_start,
+  output logic        cell_preamble,
+  output logic        cell_subframe_start,
+  output logic        cell_is_data,
+
+  output logic        bs_valid,
+  output logic [2:0]  bs_l1b_mode
+);
+
+  localparam real DRIVE_NS = 1.0;
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  logic [35:0] cells [MAX_CELLS];
+  int          frame_first [MAX_FRAMES + 1];
+  int          frame_count = 0;
+
+  // ==========================================================================
+  // Settings and results
+  // ==========================================================================
+
+  int     gap_percent   = 0;
+  int     gap_max       = 4;
+  int     mark_index    = -1;
+  int     current_index = -1;
+  longint mark_cycle    = 0;
+  int     accepted      = 0;
+  int     error_count   = 0;
+
+  initial begin
+    cell_valid          = 1'b0;
+    cell_data           = '0;
+    cell_frame_start    = 1'b0;
+    cell_preamble       = 1'b0;
+    cell_subframe_start = 1'b0;
+    cell_is_data        = 1'b0;
+    bs_valid            = 1'b0;
+    bs_l1b_mode         = '0;
+  end
+
+  // ==========================================================================
+  // Loading
+  // ==========================================================================
+
+  task automatic load(input string dir, input int count);
+    frame_count = 0;
+    $readmemh({dir, "cells.hex"}, cells);
+    for (int i = 0; i < count; i++) begin
+      if (cells[i][32] && frame_count < MAX_FRAMES) begin
+        frame_first[frame_count] = i;
+        frame_count++;
+      end
+    end
+    frame_first[frame_count] = count;
+  endtask
+
+  function automatic int frame_cells(input int frame);
+    return frame_first[frame + 1] - frame_first[frame];
+  endfunction
+
+  // ==========================================================================
+  // Driving
+  // ==========================================================================
+
+  task automatic idle_cell();
+    cell_valid          = 1'b0;
+    cell_frame_start    = 1'b0;
+    cell_preamble       = 1'b0;
+    cell_subframe_start = 1'b0;
+    cell_is_data        = 1'b0;
+    cell_data           = (gap_percent > 0) ? $urandom() : 32'h0;
+  endtask
+
+  // Sends one frame's cells, each held until accepted. data_from is the
+  // index of the frame's first data cell and the cell before it is timed.
+  task automatic send_frame(input  int frame,
+                            input  int mode,
+                            input  int data_from,
+                            output bit aborted);
+    int gap;
+
+    aborted    = 1'b0;
+    mark_index = data_from - 1;
+    @(posedge clk);
+    #(DRIVE_NS);
+
+    // Bootstrap pulse
+    if (mode != 0) begin
+      bs_valid    = 1'b1;
+      bs_l1b_mode = mode[2:0];
+      @(posedge clk);
+      #(DRIVE_NS);
+      bs_valid    = 1'b0;
+      bs_l1b_mode = '0;
+    end
+    repeat (2) begin
+      @(posedge clk);
+      #(DRIVE_NS);
+    end
+
+    for (int i = frame_first[frame]; i < frame_first[frame + 1]; i++) begin
+      if (gap_percent > 0 && $urandom_range(99, 0) < gap_percent) begin
+        gap = $urandom_range(gap_max, 1);
+        idle_cell();
+        repeat (gap) begin
+          @(posedge clk);
+          #(DRIVE_NS);
+        end
+      end
+      if (!rst_n) begin
+        aborted = 1'b1;
+        break;
+      end
+
+      current_index       = i;
+      cell_valid          = 1'b1;
+      cell_data           = cells[i][31:0];
+      cell_frame_start    = cells[i][32];
+      cell_preamble       = cells[i][33];
+      cell_subframe_start = cells[i][34];
+      cell_is_data        = (i >= data_from);
+      do begin
+        @(posedge clk);
+      end while (rst_n && !cell_ready);
+      if (!rst_n) begin
+        aborted = 1'b1;
+        break;
+      end
+
+      accepted++;
+      if (i == mark_index) begin
+        mark_cycle = cycle;
+      end
+      #(DRIVE_NS);
+    end
+
+    idle_cell();
+  endtask
+
+endmodule

@@ -1,0 +1,365 @@
+// ============================================================================
+// l1p_tb_decoder.sv  LDPC decoder stand-in with message memory checks
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module l1p_tb_decoder #(
+  parameter int MAX_CODEWORDS = 1024,
+  parameter int MAX_HB_WORDS  = 65536
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  longint      cycle,
+
+  input  logic        llr_valid,
+  output logic        llr_ready,
+  input  logic [47:0] llr_data,
+  input  logic [10:0] llr_addr,
+  input  logic [7:0]  llr_mask,
+  input  logic        llr_add,
+  input  logic        llr_first,
+  input  logic        llr_last,
+  input  logic        llr_code,
+  input  logic        llr_abort,
+
+  output logic        hb_valid,
+  input  logic        hb_ready,
+  output logic [31:0] hb_data,
+  output logic        hb_last
+);
+
+  localparam real DRIVE_NS   = 1.0;
+  localparam int  N_LDPC     = 16200;
+  localparam int  LLR_MAX    = 31;
+  localparam int  PRINT_MAX  = 20;
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  logic [31:0] cw_table  [MAX_CODEWORDS];
+  logic [31:0] llr_table [3 * MAX_CODEWORDS];
+  logic [31:0] hb_table  [MAX_HB_WORDS];
+  int          hb_offset [MAX_CODEWORDS + 1];
+  int          cw_count = 0;
+
+  // ==========================================================================
+  // Settings from the run
+  // ==========================================================================
+
+  int stall_percent = 0;
+  int gap_percent   = 0;
+  int latency_min   = 200;
+  int latency_max   = 200;
+  int current_frame = 0;
+
+  // ==========================================================================
+  // Receive state
+  // ==========================================================================
+
+  byte          memory  [N_LDPC];
+  bit           written [N_LDPC];
+  bit           added   [N_LDPC];
+  bit           receiving     = 1'b0;
+  bit           skipping      = 1'b0;
+  int           current       = 0;
+  int           next_codeword = 0;
+  int           beats         = 0;
+  int           written_count = 0;
+  int           twice_count   = 0;
+  bit           code_error    = 1'b0;
+  bit           value_error   = 1'b0;
+  int           beats_max     = 0;
+  int           beats_total   = 0;
+  int           checked       = 0;
+  int           dropped       = 0;
+  int           beat_count [MAX_CODEWORDS];
+
+  // ==========================================================================
+  // Return state
+  // ==========================================================================
+
+  int           return_codeword [$];
+  longint       return_cycle    [$];
+  bit           sending         = 1'b0;
+  int           send_codeword   = 0;
+  int           send_position   = 0;
+  int           in_decoder      = 0;
+  longint       decoder_cycles  = 0;
+  int           words_sent      = 0;
+  int           returned        = 0;
+
+  int           error_count     = 0;
+
+  initial begin
+    llr_ready = 1'b1;
+    hb_valid  = 1'b0;
+    hb_data   = '0;
+    hb_last   = 1'b0;
+    for (int i = 0; i < MAX_CODEWORDS; i++) begin
+      beat_count[i] = 0;
+    end
+  end
+
+  function automatic void fail(input string text);
+    error_count++;
+    if (error_count <= PRINT_MAX) begin
+      $display("BENCH ERROR %t decoder: %s", $time, text);
+    end
+  endfunction
+
+  function automatic int words_of(input int codeword);
+    return int'(cw_table[codeword][15:8]);
+  endfunction
+
+  // ==========================================================================
+  // Loading and frame control
+  // ==========================================================================
+
+  task automatic load(input string dir, input int count);
+    cw_count = count;
+    $readmemh({dir, "cw.hex"}, cw_table);
+    $readmemh({dir, "llr.hex"}, llr_table);
+    $readmemh({dir, "hb.hex"}, hb_table);
+    hb_offset[0] = 0;
+    for (int k = 0; k < count; k++) begin
+      hb_offset[k + 1] = hb_offset[k] + words_of(k);
+    end
+  endtask
+
+  // Replays after a core reset call this again with the same frame
+  task automatic expect_frame(input int frame, input int first_codeword);
+    current_frame = frame;
+    next_codeword = first_codeword;
+  endtask
+
+  // ==========================================================================
+  // Codeword checks
+  // ==========================================================================
+
+  task automatic start_codeword();
+    if (receiving) begin
+      fail($sformatf("llr_first inside codeword %0d after %0d beats", current, beats));
+    end
+    receiving     = 1'b1;
+    skipping      = 1'b0;
+    beats         = 0;
+    written_count = 0;
+    twice_count   = 0;
+    code_error    = 1'b0;
+    value_error   = 1'b0;
+    current       = next_codeword;
+    for (int c = 0; c < N_LDPC; c++) begin
+      memory[c]  = 0;
+      written[c] = 1'b0;
+      added[c]   = 1'b0;
+    end
+
+    if (current >= cw_count) begin
+      fail($sformatf("codeword %0d sent, the case has %0d", current, cw_count));
+      skipping = 1'b1;
+    end else if (int'(cw_table[current][31:24]) != (current_frame & 8'hFF)) begin
+      fail($sformatf("codeword %0d sent in frame %0d, the case expects it in frame %0d",
+                     current, current_frame, cw_table[current][31:24]));
+      skipping = 1'b1;
+    end
+  endtask
+
+  task automatic take_beat();
+    int   position;
+    int   value;
+    int   sum;
+
+    beats++;
+    beats_total++;
+    if (!skipping && (llr_code !== cw_table[current][23]) && !code_error) begin
+      fail($sformatf("codeword %0d: llr_code %b, expected %b", current, llr_code, cw_table[current][23]));
+      code_error = 1'b1;
+    end
+    if ($isunknown({llr_addr, llr_mask, llr_add, llr_first, llr_last})) begin
+      fail($sformatf("codeword %0d: unknown bits in a beat", current));
+      return;
+    end
+
+    for (int lane = 0; lane < 8; lane++) begin
+      if (llr_mask[lane]) begin
+        position = 8 * int'(llr_addr) + lane;
+        value    = int'($signed(llr_data[6 * lane +: 6]));
+        if (position >= N_LDPC) begin
+          fail($sformatf("codeword %0d: bit %0d beyond the codeword", current, position));
+          continue;
+        end
+        if ($isunknown(llr_data[6 * lane +: 6]) || value < -LLR_MAX) begin
+          if (!value_error) begin
+            fail($sformatf("codeword %0d: LLR %b of bit %0d out of range", current,
+                           llr_data[6 * lane +: 6], position));
+          end
+          value_error = 1'b1;
+          value       = 0;
+        end
+        if (!llr_add) begin
+          if (written[position]) begin
+            fail($sformatf("codeword %0d: bit %0d written twice", current, position));
+          end else begin
+            written[position] = 1'b1;
+            memory[position]  = byte'(value);
+            written_count++;
+          end
+        end else if (!written[position]) begin
+          fail($sformatf("codeword %0d: bit %0d added before it was written", current, position));
+        end else if (added[position]) begin
+          fail($sformatf("codeword %0d: bit %0d added twice", current, position));
+        end else begin
+          sum = int'(memory[position]) + value;
+          if (sum > LLR_MAX) begin
+            sum = LLR_MAX;
+          end
+          if (sum < -LLR_MAX) begin
+            sum = -LLR_MAX;
+          end
+          added[position]  = 1'b1;
+          memory[position] = byte'(sum);
+          twice_count++;
+        end
+      end
+    end
+  endtask
+
+  task automatic finish_codeword();
+    logic [31:0] signature;
+    logic [7:0]  code_byte;
+    int          latency;
+
+    receiving = 1'b0;
+    next_codeword++;
+    if (skipping) begin
+      return;
+    end
+
+    signature = 32'h811C9DC5;
+    for (int c = 0; c < N_LDPC; c++) begin
+      code_byte = {added[c], 1'b0, memory[c][5:0]};
+      signature = (signature ^ {24'h0, code_byte}) * 32'h01000193;
+    end
+
+    if (written_count != int'(llr_table[3 * current + 2])) begin
+      fail($sformatf("codeword %0d: %0d bits written, expected %0d", current, written_count,
+                     llr_table[3 * current + 2]));
+    end
+    if (twice_count != int'(llr_table[3 * current + 1])) begin
+      fail($sformatf("codeword %0d: %0d bits added, expected %0d", current, twice_count,
+                     llr_table[3 * current + 1]));
+    end
+    if (signature !== llr_table[3 * current]) begin
+      fail($sformatf("codeword %0d: message memory signature %08h, expected %08h", current,
+                     signature, llr_table[3 * current]));
+    end
+
+    beat_count[current] = beats;
+    if (beats > beats_max) begin
+      beats_max = beats;
+    end
+    checked++;
+
+    latency = (latency_max > latency_min) ? int'($urandom_range(latency_max, latency_min)) : latency_min;
+    return_codeword.push_back(current);
+    return_cycle.push_back(cycle + longint'(latency));
+    in_decoder++;
+  endtask
+
+  // ==========================================================================
+  // Abort
+  // ==========================================================================
+
+  task automatic abort_all();
+    if (receiving) begin
+      dropped++;
+    end
+    receiving = 1'b0;
+    skipping  = 1'b0;
+    dropped   += return_codeword.size() + (sending ? 1 : 0);
+    return_codeword.delete();
+    return_cycle.delete();
+    sending    = 1'b0;
+    in_decoder = 0;
+  endtask
+
+  // ==========================================================================
+  // Link process
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    bit beat;
+    bit word;
+
+    beat = llr_valid && llr_ready;
+    word = hb_valid && hb_ready;
+
+    // Decoder time excluded from the table deadline
+    if (in_decoder > 0 && hb_ready) begin
+      decoder_cycles++;
+    end
+
+    if (!rst_n && llr_valid) begin
+      fail("llr_valid high during core reset");
+    end
+
+    if (llr_abort === 1'b1) begin
+      if (beat) begin
+        fail("LLR beat accepted while llr_abort is high");
+      end
+      abort_all();
+    end else begin
+      if (word) begin
+        send_position++;
+        words_sent++;
+        if (send_position == 1) begin
+          in_decoder--;
+        end
+        if (send_position == words_of(send_codeword)) begin
+          sending = 1'b0;
+          returned++;
+        end
+      end
+
+      if (beat) begin
+        if (llr_first) begin
+          start_codeword();
+        end else if (!receiving) begin
+          fail("LLR beat without llr_first outside a codeword");
+        end
+        if (receiving) begin
+          take_beat();
+          if (llr_last) begin
+            finish_codeword();
+          end
+        end
+      end
+    end
+
+    #(DRIVE_NS);
+
+    llr_ready = (stall_percent > 0) ? ($urandom_range(99, 0) >= stall_percent) : 1'b1;
+
+    // A presented word is held until it is taken
+    if (!(hb_valid && !word) || !sending) begin
+      hb_valid = 1'b0;
+      hb_last  = 1'b0;
+      if (!sending && return_codeword.size() > 0 && cycle >= return_cycle[0]) begin
+        send_codeword = return_codeword.pop_front();
+        void'(return_cycle.pop_front());
+        send_position = 0;
+        sending       = 1'b1;
+      end
+      if (sending && !(gap_percent > 0 && $urandom_range(99, 0) < gap_percent)) begin
+        hb_valid = 1'b1;
+        hb_data  = hb_table[hb_offset[send_codeword] + send_position];
+        hb_last  = (send_position == words_of(send_codeword) - 1);
+      end else if (gap_percent > 0) begin
+        hb_data = $urandom();
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1232 @@
+// ============================================================================
+// lismoren_l1p_tb.sv  Self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module lismoren_l1p_tb;
+
+  // ==========================================================================
+  // Sizes and timing
+  // ==========================================================================
+
+  localparam int  MAX_FRAMES     = 256;
+  localparam int  MAX_CELLS      = 524288;
+  localparam int  MAX_CODEWORDS  = 1024;
+  localparam int  MAX_HB_WORDS   = 65536;
+  localparam int  MAX_PLP_CELLS  = 262144;
+  localparam int  MAP_WORDS      = 256;
+
+  localparam real DRIVE_NS       = 1.0;
+  localparam real APB_DRIVE_NS   = 5.0;
+  localparam real APB_PHASE_NS   = 17.6;
+  localparam real APB_HALF_NS    = 20.0;
+  localparam int  PROGRESS_LIMIT = 100000;
+  localparam int  ERROR_LIMIT    = 20;
+  localparam int  ABORT_CYCLES   = 16;
+  localparam int  IRQ_CYCLES     = 6;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:0] ID               = 12'h000;
+  localparam logic [11:0] STATUS           = 12'h004;
+  localparam logic [11:0] IRQ_STATUS       = 12'h008;
+  localparam logic [11:0] IRQ_ENABLE       = 12'h00C;
+  localparam logic [11:0] ERROR_CAUSE      = 12'h010;
+  localparam logic [11:0] FRAME_COUNT      = 12'h014;
+  localparam logic [11:0] GOOD_FRAMES      = 12'h018;
+  localparam logic [11:0] CW_COUNT         = 12'h01C;
+  localparam logic [11:0] CW_CORRECTED     = 12'h020;
+  localparam logic [11:0] CW_UNCORRECTABLE = 12'h024;
+  localparam logic [11:0] CRC_ERRORS       = 12'h028;
+  localparam logic [11:0] BIT_CORRECTIONS  = 12'h02C;
+  localparam logic [11:0] PLP_SELECT       = 12'h040;
+  localparam logic [11:0] L1B_FIELDS       = 12'h080;
+  localparam logic [11:0] MAP              = 12'h400;
+
+  localparam logic [31:0] ID_VALUE         = 32'h4C31_5031;
+  localparam logic [31:0] IRQ_ALL          = 32'h7;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real    period_ns = 12.5;
+  logic   clk       = 1'b0;
+  logic   apb_clk   = 1'b0;
+  logic   rst_n     = 1'b0;
+  logic   apb_rst_n = 1'b0;
+  longint cycle     = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 12.5;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(APB_PHASE_NS);
+    forever begin
+      apb_clk = 1'b1;
+      #(APB_HALF_NS);
+      apb_clk = 1'b0;
+      #(APB_HALF_NS);
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge apb_clk) begin
+    if (apb_edges_run) begin
+      apb_edges++;
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic        cell_valid;
+  logic        cell_ready;
+  logic [31:0] cell_data;
+  logic        cell_frame_start;
+  logic        cell_preamble;
+  logic        cell_subframe_start;
+  logic        cell_is_data;
+  logic        bs_valid;
+  logic [2:0]  bs_l1b_mode;
+  logic        llr_valid;
+  logic        llr_ready;
+  logic [47:0] llr_data;
+  logic [10:0] llr_addr;
+  logic [7:0]  llr_mask;
+  logic        llr_add;
+  logic        llr_first;
+  logic        llr_last;
+  logic        llr_code;
+  logic        llr_abort;
+  logic        hb_valid;
+  logic        hb_ready;
+  logic [31:0] hb_data;
+  logic        hb_last;
+  logic        plp_valid;
+  logic        plp_ready;
+  logic [31:0] plp_data;
+  logic [1:0]  plp_slot;
+  logic        plp_first;
+  logic        plp_last;
+  logic [11:0] apb_paddr;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        apb_irq;
+  logic [7:0]  scan_out;
+
+  lismoren_l1p dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .apb_clk             (apb_clk),
+    .apb_rst_n           (apb_rst_n),
+    .test_mode           (1'b0),
+    .scan_en             (1'b0),
+    .scan_in             (8'h00),
+    .scan_out            (scan_out),
+    .cell_valid          (cell_valid),
+    .cell_ready          (cell_ready),
+    .cell_data           (cell_data),
+    .cell_frame_start    (cell_frame_start),
+    .cell_preamble       (cell_preamble),
+    .cell_subframe_start (cell_subframe_start),
+    .bs_valid            (bs_valid),
+    .bs_l1b_mode         (bs_l1b_mode),
+    .llr_valid           (llr_valid),
+    .llr_ready           (llr_ready),
+    .llr_data            (llr_data),
+    .llr_addr            (llr_addr),
+    .llr_mask            (llr_mask),
+    .llr_add             (llr_add),
+    .llr_first           (llr_first),
+    .llr_last            (llr_last),
+    .llr_code            (llr_code),
+    .llr_abort           (llr_abort),
+    .hb_valid            (hb_valid),
+    .hb_ready            (hb_ready),
+    .hb_data             (hb_data),
+    .hb_last             (hb_last),
+    .plp_valid           (plp_valid),
+    .plp_ready           (plp_ready),
+    .plp_data            (plp_data),
+    .plp_slot            (plp_slot),
+    .plp_first           (plp_first),
+    .plp_last            (plp_last),
+    .apb_paddr           (apb_paddr),
+    .apb_psel            (apb_psel),
+    .apb_penable         (apb_penable),
+    .apb_pwrite          (apb_pwrite),
+    .apb_pwdata          (apb_pwdata),
+    .apb_prdata          (apb_prdata),
+    .apb_pready          (apb_pready),
+    .apb_pslverr         (apb_pslverr),
+    .apb_irq             (apb_irq)
+  );
+
+  // ==========================================================================
+  // Bench units
+  // ==========================================================================
+
+  l1p_tb_cell_source #(
+    .MAX_CELLS  (MAX_CELLS),
+    .MAX_FRAMES (MAX_FRAMES)
+  ) u_cells (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .cycle               (cycle),
+    .cell_valid          (cell_valid),
+    .cell_ready          (cell_ready),
+    .cell_data           (cell_data),
+    .cell_frame_start    (cell_frame_start),
+    .cell_preamble       (cell_preamble),
+    .cell_subframe_start (cell_subframe_start),
+    .cell_is_data        (cell_is_data),
+    .bs_valid            (bs_valid),
+    .bs_l1b_mode         (bs_l1b_mode)
+  );
+
+  l1p_tb_decoder #(
+    .MAX_CODEWORDS (MAX_CODEWORDS),
+    .MAX_HB_WORDS  (MAX_HB_WORDS)
+  ) u_decoder (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cycle     (cycle),
+    .llr_valid (llr_valid),
+    .llr_ready (llr_ready),
+    .llr_data  (llr_data),
+    .llr_addr  (llr_addr),
+    .llr_mask  (llr_mask),
+    .llr_add   (llr_add),
+    .llr_first (llr_first),
+    .llr_last  (llr_last),
+    .llr_code  (llr_code),
+    .llr_abort (llr_abort),
+    .hb_valid  (hb_valid),
+    .hb_ready  (hb_ready),
+    .hb_data   (hb_data),
+    .hb_last   (hb_last)
+  );
+
+  l1p_tb_plp_sink #(
+    .MAX_PLP_CELLS (MAX_PLP_CELLS)
+  ) u_sink (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cycle        (cycle),
+    .plp_valid    (plp_valid),
+    .plp_ready    (plp_ready),
+    .plp_data     (plp_data),
+    .plp_slot     (plp_slot),
+    .plp_first    (plp_first),
+    .plp_last     (plp_last),
+    .cell_valid   (cell_valid),
+    .cell_ready   (cell_ready),
+    .cell_data    (cell_data),
+    .cell_is_data (cell_is_data)
+  );
+
+  l1p_tb_apb_master u_apb (
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // Registered outputs
+  l1p_tb_output_check #(
+    .WIDTH         (1 + 1 + 48 + 11 + 8 + 5 + 1 + 1 + 32 + 2 + 1 + 1),
+    .CONTROL_WIDTH (5),
+    .DOMAIN        ("clk")
+  ) u_core_outputs (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .outputs  ({cell_ready, llr_valid, llr_data, llr_addr, llr_mask, llr_add, llr_first, llr_last,
+                llr_code, llr_abort, hb_ready, plp_valid, plp_data, plp_slot, plp_first, plp_last}),
+    .controls ({cell_ready, llr_valid, llr_abort, hb_ready, plp_valid})
+  );
+
+  l1p_tb_output_check #(
+    .WIDTH         (32 + 3),
+    .CONTROL_WIDTH (3),
+    .DOMAIN        ("apb_clk")
+  ) u_apb_outputs (
+    .clk      (apb_clk),
+    .rst_n    (apb_rst_n),
+    .outputs  ({apb_prdata, apb_pready, apb_pslverr, apb_irq}),
+    .controls ({apb_pready, apb_pslverr, apb_irq})
+  );
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  string       test = "modes";
+  string       dir;
+  logic [31:0] meta         [8];
+  logic [31:0] frame_table  [MAX_FRAMES];
+  logic [31:0] select_table [4 * MAX_FRAMES];
+  logic [31:0] l1b_table    [6 * MAX_FRAMES];
+  logic [31:0] map_table    [MAP_WORDS * MAX_FRAMES];
+  int          frame_codeword_first [MAX_FRAMES + 1];
+  int          frame_count    = 0;
+  int          codeword_count = 0;
+
+  // L1-Basic cells of modes 1 to 7
+  int basic_cells [8] = '{0, 3820, 934, 484, 259, 163, 112, 71};
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  int     bench_errors      = 0;
+  bit     attempt_aborted   = 1'b0;
+  bit     frame_over        = 1'b0;
+  bit     cells_done        = 1'b0;
+  bit     table_seen        = 1'b0;
+  bit     checks_done       = 1'b0;
+  bit     apb_hold          = 1'b0;
+  bit     core_reset_active = 1'b0;
+  bit     apb_edges_run     = 1'b0;
+  int     apb_edges         = 0;
+  bit     irq_clear_after   = 1'b1;
+  bit     map_reads_in_poll = 1'b0;
+  int     last_mode         = 0;
+  int     sink_frame_start  = 0;
+  int     core_resets       = 0;
+  int     apb_resets        = 0;
+  longint last_progress     = 0;
+  longint mark_decoder      = 0;
+  longint table_cycles_max  = -1;
+  longint cycle_limit       = 0;
+
+  function automatic void fail(input string text);
+    bench_errors++;
+    if (bench_errors <= ERROR_LIMIT) begin
+      $display("BENCH ERROR %t %s", $time, text);
+    end
+  endfunction
+
+  function automatic int total_errors();
+    return bench_errors + u_cells.error_count + u_decoder.error_count + u_sink.error_count +
+           u_apb.error_count + u_core_outputs.error_count + u_apb_outputs.error_count;
+  endfunction
+
+  function automatic string direction(input bit write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
+  function automatic string outcome(input bit good);
+    if (good) begin
+      return "table_valid";
+    end
+    return "frame_bad";
+  endfunction
+
+  task automatic finish_run();
+    if (total_errors() > 0) begin
+      $display("BENCH FAIL %0d errors", total_errors());
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Watchdog and progress
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if ((cell_valid && cell_ready) || (llr_valid && llr_ready) || (hb_valid && hb_ready) ||
+        (plp_valid && plp_ready) || !rst_n) begin
+      last_progress = cycle;
+    end
+    if (cell_valid && cell_ready && u_cells.current_index == u_cells.mark_index) begin
+      mark_decoder = u_decoder.decoder_cycles;
+    end
+    if (cycle - last_progress > PROGRESS_LIMIT) begin
+      $display("BENCH ERROR %t watchdog: no transfer on the data links for %0d cycles", $time, PROGRESS_LIMIT);
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+    if (cycle_limit > 0 && cycle > cycle_limit) begin
+      $display("BENCH ERROR %t watchdog: run longer than %0d cycles", $time, cycle_limit);
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+    if (total_errors() >= ERROR_LIMIT) begin
+      $display("BENCH FAIL %0d errors, run stopped", total_errors());
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // APB access tasks
+  // ==========================================================================
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, output bit slverr,
+                          output bit done);
+    wait (!apb_hold);
+    u_apb.lock_bus();
+    u_apb.access(addr, 1'b0, 32'h0, data, slverr, done);
+    u_apb.unlock_bus();
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, output bit slverr,
+                           output bit done);
+    logic [31:0] unused;
+
+    wait (!apb_hold);
+    u_apb.lock_bus();
+    u_apb.access(addr, 1'b1, data, unused, slverr, done);
+    u_apb.unlock_bus();
+  endtask
+
+  task automatic read_check(input logic [11:0] addr, input logic [31:0] expected,
+                            input logic [31:0] mask, input string name);
+    logic [31:0] data;
+    bit          slverr;
+    bit          done;
+
+    apb_read(addr, data, slverr, done);
+    if (!done) begin
+      fail($sformatf("read of %s (0x%03h) did not complete", name, addr));
+    end else if (slverr) begin
+      fail($sformatf("read of %s (0x%03h) answered with pslverr", name, addr));
+    end else if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s (0x%03h) reads %08h, expected %08h under mask %08h", name, addr, data,
+                     expected, mask));
+    end
+  endtask
+
+  task automatic write_check(input logic [11:0] addr, input logic [31:0] data, input string name);
+    bit slverr;
+    bit done;
+
+    apb_write(addr, data, slverr, done);
+    if (!done || slverr) begin
+      fail($sformatf("write of %s (0x%03h) failed, done %b pslverr %b", name, addr, done, slverr));
+    end
+  endtask
+
+  task automatic error_check(input logic [11:0] addr, input bit write, input string name);
+    logic [31:0] data;
+    bit          slverr;
+    bit          done;
+
+    if (write) begin
+      apb_write(addr, 32'hFFFF_FFFF, slverr, done);
+    end else begin
+      apb_read(addr, data, slverr, done);
+    end
+    if (!done || !slverr) begin
+      fail($sformatf("%s of %s (0x%03h) not answered with pslverr", direction(write), name, addr));
+    end else if (!write && data !== 32'h0) begin
+      fail($sformatf("read of %s (0x%03h) with pslverr returned %08h", name, addr, data));
+    end
+  endtask
+
+  task automatic apb_cycles(input int count);
+    repeat (count) begin
+      @(posedge apb_clk);
+    end
+    #(APB_DRIVE_NS);
+  endtask
+
+  task automatic wait_irq(input bit level, input string when);
+    int waited;
+
+    waited = 0;
+    while (apb_irq !== level && waited < IRQ_CYCLES) begin
+      @(posedge apb_clk);
+      waited++;
+    end
+    if (apb_irq !== level) begin
+      fail($sformatf("apb_irq is %b %s", apb_irq, when));
+    end
+  endtask
+
+  // ==========================================================================
+  // Case loading
+  // ==========================================================================
+
+  function automatic bit case_exists(input string name);
+    int fd;
+
+    fd = $fopen({dir, name}, "r");
+    if (fd == 0) begin
+      return 1'b0;
+    end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case();
+    string names [10] = '{"meta.hex", "cells.hex", "frames.hex", "select.hex", "l1b.hex", "map.hex",
+                          "cw.hex", "llr.hex", "hb.hex", "plp.hex"};
+
+    foreach (names[i]) begin
+      if (!case_exists(names[i])) begin
+        $display("BENCH ERROR case file %s%s is missing", dir, names[i]);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      meta[i] = '0;
+    end
+    $readmemh({dir, "meta.hex"}, meta);
+    $readmemh({dir, "frames.hex"}, frame_table);
+    $readmemh({dir, "select.hex"}, select_table);
+    $readmemh({dir, "l1b.hex"}, l1b_table);
+    $readmemh({dir, "map.hex"}, map_table);
+    frame_count    = int'(meta[1]);
+    codeword_count = int'(meta[2]);
+    if (meta[0] > MAX_CELLS || frame_count > MAX_FRAMES || codeword_count > MAX_CODEWORDS ||
+        meta[3] > MAX_PLP_CELLS || meta[4] > MAX_HB_WORDS) begin
+      $display("BENCH ERROR case %s exceeds the bench sizes", test);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    u_cells.load(dir, int'(meta[0]));
+    u_decoder.load(dir, codeword_count);
+    u_sink.load(dir, int'(meta[3]));
+    if (u_cells.frame_count != frame_count) begin
+      fail($sformatf("cells.hex holds %0d frame starts, meta.hex %0d frames", u_cells.frame_count, frame_count));
+    end
+
+    frame_codeword_first[0] = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      frame_codeword_first[f + 1] = frame_codeword_first[f] + int'(frame_table[f][23:16]);
+    end
+    if (frame_codeword_first[frame_count] != codeword_count) begin
+      fail($sformatf("frames.hex sends %0d codewords, meta.hex %0d", frame_codeword_first[frame_count],
+                     codeword_count));
+    end
+
+    cycle_limit = 2000000 + 100 * longint'(meta[0]);
+  endtask
+
+  // Index of the frame's first data cell, from the mode and L1B_L1_Detail_total_cells
+  function automatic int data_start(input int frame, input int mode);
+    int detail_cells;
+
+    detail_cells = int'(l1b_table[6 * frame + 2][27:9]);
+    return u_cells.frame_first[frame] + basic_cells[mode] + detail_cells;
+  endfunction
+
+  // ==========================================================================
+  // Register checks of the registers run
+  // ==========================================================================
+
+  task automatic check_reset_values();
+    read_check(ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    read_check(STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS");
+    read_check(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS");
+    read_check(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    read_check(ERROR_CAUSE, 32'h0, 32'hFFFF_FFFF, "ERROR_CAUSE");
+    for (int i = 0; i < 7; i++) begin
+      read_check(FRAME_COUNT + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, $sformatf("counter 0x%03h", FRAME_COUNT + 4 * i));
+    end
+    for (int i = 0; i < 4; i++) begin
+      read_check(PLP_SELECT + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, $sformatf("PLP_SELECT%0d", i));
+    end
+    for (int i = 0; i < 6; i++) begin
+      read_check(L1B_FIELDS + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, $sformatf("L1B_FIELDS%0d", i));
+    end
+    if (apb_irq !== 1'b0) begin
+      fail("apb_irq high after reset");
+    end
+  endtask
+
+  task automatic check_register_access();
+    logic [11:0] unmapped [12] = '{12'h030, 12'h03C, 12'h050, 12'h07C, 12'h098, 12'h0FC, 12'h100, 12'h3FC,
+                                   12'h800, 12'hFFC, 12'h002, 12'h041};
+    logic [11:0] read_only [8] = '{ID, STATUS, ERROR_CAUSE, FRAME_COUNT, CW_COUNT, BIT_CORRECTIONS,
+                                   L1B_FIELDS, MAP};
+
+    // Read-write registers keep their fields only
+    write_check(IRQ_ENABLE, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    read_check(IRQ_ENABLE, IRQ_ALL, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    write_check(IRQ_ENABLE, 32'h5, "IRQ_ENABLE");
+    read_check(IRQ_ENABLE, 32'h5, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    write_check(IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+    for (int i = 0; i < 4; i++) begin
+      write_check(PLP_SELECT + 12'(4 * i), 32'hFFFF_FFFF, $sformatf("PLP_SELECT%0d", i));
+      read_check(PLP_SELECT + 12'(4 * i), 32'h7F, 32'hFFFF_FFFF, $sformatf("PLP_SELECT%0d", i));
+      write_check(PLP_SELECT + 12'(4 * i), 32'h40 | 32'(5 * i + 3), $sformatf("PLP_SELECT%0d", i));
+    end
+    for (int i = 0; i < 4; i++) begin
+      read_check(PLP_SELECT + 12'(4 * i), 32'h40 | 32'(5 * i + 3), 32'hFFFF_FFFF, $sformatf("PLP_SELECT%0d", i));
+      write_check(PLP_SELECT + 12'(4 * i), 32'h0, $sformatf("PLP_SELECT%0d", i));
+    end
+
+    // W1C with nothing pending
+    write_check(IRQ_STATUS, IRQ_ALL, "IRQ_STATUS");
+    read_check(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS");
+
+    // Errors without effect
+    foreach (unmapped[i]) begin
+      error_check(unmapped[i], 1'b0, "an unmapped address");
+      error_check(unmapped[i], 1'b1, "an unmapped address");
+    end
+    foreach (read_only[i]) begin
+      error_check(read_only[i], 1'b1, "a read-only register");
+    end
+    read_check(ID, ID_VALUE, 32'hFFFF_FFFF, "ID after writes");
+    read_check(STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after writes");
+    read_check(ERROR_CAUSE, 32'h0, 32'hFFFF_FFFF, "ERROR_CAUSE after writes");
+    read_check(FRAME_COUNT, 32'h0, 32'hFFFF_FFFF, "FRAME_COUNT after writes");
+    read_check(CW_COUNT, 32'h0, 32'hFFFF_FFFF, "CW_COUNT after writes");
+    read_check(BIT_CORRECTIONS, 32'h0, 32'hFFFF_FFFF, "BIT_CORRECTIONS after writes");
+    read_check(L1B_FIELDS, 32'h0, 32'hFFFF_FFFF, "L1B_FIELDS0 after writes");
+    read_check(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after writes");
+  endtask
+
+  // Counters against the case, in runs without a core reset
+  task automatic check_counters(input int frames);
+    int          good;
+    int          crc;
+    int          uncorrectable;
+    int          decoded;
+    logic [31:0] corrected;
+    logic [31:0] bits;
+    bit          slverr;
+    bit          done;
+
+    good          = 0;
+    crc           = 0;
+    uncorrectable = 0;
+    for (int f = 0; f < frames; f++) begin
+      good += int'(frame_table[f][31]);
+      crc  += int'(frame_table[f][1]);
+    end
+    // A codeword with a length error is not decoded
+    decoded = 0;
+    for (int k = 0; k < codeword_count; k++) begin
+      if (u_decoder.words_of(k) == (u_decoder.cw_table[k][23] ? 203 : 102)) begin
+        decoded++;
+        uncorrectable += int'(u_decoder.cw_table[k][22]);
+      end
+    end
+    read_check(FRAME_COUNT, 32'(frames), 32'hFFFF_FFFF, "FRAME_COUNT");
+    read_check(GOOD_FRAMES, 32'(good), 32'hFFFF_FFFF, "GOOD_FRAMES");
+    read_check(CW_COUNT, 32'(decoded), 32'hFFFF_FFFF, "CW_COUNT");
+    read_check(CW_UNCORRECTABLE, 32'(uncorrectable), 32'hFFFF_FFFF, "CW_UNCORRECTABLE");
+    read_check(CRC_ERRORS, 32'(crc), 32'hFFFF_FFFF, "CRC_ERRORS");
+
+    // Corrections are not in the case, so only their bounds are checked
+    apb_read(CW_CORRECTED, corrected, slverr, done);
+    if (!done || slverr) begin
+      fail("read of CW_CORRECTED failed");
+    end
+    apb_read(BIT_CORRECTIONS, bits, slverr, done);
+    if (!done || slverr) begin
+      fail("read of BIT_CORRECTIONS failed");
+    end
+    if (corrected > 32'(decoded - uncorrectable) || bits < corrected || bits > 12 * corrected) begin
+      fail($sformatf("CW_CORRECTED %0d and BIT_CORRECTIONS %0d out of bounds for %0d correctable codewords",
+                     corrected, bits, decoded - uncorrectable));
+    end
+  endtask
+
+  // ==========================================================================
+  // Frame result checks
+  // ==========================================================================
+
+  task automatic check_irq(input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    bit          slverr;
+    bit          done;
+
+    apb_read(IRQ_STATUS, data, slverr, done);
+    if (!done || slverr || (data & mask) !== (expected & mask)) begin
+      fail($sformatf("IRQ_STATUS reads %08h (pslverr %b), expected %08h under mask %08h", data, slverr,
+                     expected, mask));
+    end
+    wait_irq(1'b1, "with IRQ_STATUS set and enabled");
+    if (irq_clear_after) begin
+      write_check(IRQ_STATUS, data, "IRQ_STATUS");
+      read_check(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing");
+      wait_irq(1'b0, "after IRQ_STATUS was cleared");
+    end
+  endtask
+
+  task automatic check_l1b(input int frame);
+    for (int w = 0; w < 6; w++) begin
+      read_check(L1B_FIELDS + 12'(4 * w), l1b_table[6 * frame + w], 32'hFFFF_FFFF,
+                 $sformatf("frame %0d L1B_FIELDS%0d", frame, w));
+    end
+  endtask
+
+  task automatic check_map(input int frame);
+    for (int i = 0; i < MAP_WORDS; i++) begin
+      read_check(MAP + 12'(4 * i), map_table[MAP_WORDS * frame + i], 32'hFFFF_FFFF,
+                 $sformatf("frame %0d MAP word %0d", frame, i));
+    end
+  endtask
+
+  // Polls STATUS until the frame's table is valid or the frame is bad, then
+  // checks the registers against the case.
+  task automatic watch_frame(input int frame, input int mode);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] cause;
+    logic [31:0] expected;
+    bit          slverr;
+    bit          done;
+    bit          good;
+    bit          overflow;
+    int          map_word;
+    longint      table_cycle;
+    longint      table_decoder;
+    longint      spent;
+
+    good     = frame_table[frame][31];
+    cause    = {25'h0, frame_table[frame][6:0]};
+    overflow = map_table[MAP_WORDS * frame + 32][16];
+    map_word = 0;
+    status   = '0;
+
+    forever begin
+      if (attempt_aborted) begin
+        return;
+      end
+      apb_read(STATUS, status, slverr, done);
+      if (attempt_aborted) begin
+        return;
+      end
+      if (!done) begin
+        continue;
+      end
+      if (slverr) begin
+        fail($sformatf("frame %0d: STATUS read answered with pslverr", frame));
+        continue;
+      end
+      if (status[0] || status[1]) begin
+        break;
+      end
+      if (map_reads_in_poll) begin
+        apb_read(MAP + 12'(4 * map_word), data, slverr, done);
+        if (done && slverr && !attempt_aborted) begin
+          fail($sformatf("frame %0d: MAP word %0d read during the parse answered with pslverr", frame, map_word));
+        end
+        map_word = (map_word + 1) % MAP_WORDS;
+      end
+    end
+    table_cycle   = cycle;
+    table_decoder = u_decoder.decoder_cycles;
+    table_seen    = 1'b1;
+
+    if (status[0] !== good || status[1] !== !good) begin
+      apb_read(ERROR_CAUSE, data, slverr, done);
+      fail($sformatf("frame %0d: STATUS %08h, expected %s (ERROR_CAUSE %08h, expected %08h)", frame, status,
+                     outcome(good), data, cause));
+      checks_done = 1'b1;
+      return;
+    end
+
+    if (good) begin
+      spent = (table_cycle - u_cells.mark_cycle) - (table_decoder - mark_decoder);
+      $display("frame %0d: table valid %0d cycles after the last L1 cell, %0d of them outside the decoder",
+               frame, table_cycle - u_cells.mark_cycle, spent);
+      if (spent > table_cycles_max) begin
+        table_cycles_max = spent;
+      end
+
+      expected = {20'h0, 1'b1, 3'(mode), 5'h0, overflow, 2'b01};
+      if ((status & 32'h0000_0F1F) !== expected) begin
+        fail($sformatf("frame %0d: STATUS %08h, expected %08h under mask 00000F1F", frame, status, expected));
+      end
+      read_check(ERROR_CAUSE, 32'h0, 32'hFFFF_FFFF, $sformatf("frame %0d ERROR_CAUSE", frame));
+      check_l1b(frame);
+      check_map(frame);
+      check_irq({29'h0, overflow, 2'b01}, IRQ_ALL);
+    end else begin
+      wait (cells_done || attempt_aborted);
+      if (attempt_aborted) begin
+        return;
+      end
+      apb_cycles(4);
+      read_check(ERROR_CAUSE, cause, 32'hFFFF_FFFF, $sformatf("frame %0d ERROR_CAUSE", frame));
+      read_check(STATUS, {27'h0, cause[6], 4'h2}, 32'h1B, $sformatf("frame %0d STATUS", frame));
+      check_l1b(frame);
+      check_irq(32'h2, 32'h3);
+    end
+    checks_done = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Core reset in mid-traffic
+  // ==========================================================================
+
+  task automatic hold_core_reset_checks();
+    while (core_reset_active) begin
+      @(posedge clk);
+      if (!rst_n) begin
+        if (cell_ready !== 1'b0) begin
+          fail("cell_ready not low during core reset");
+        end
+        if (llr_abort !== 1'b1) begin
+          fail("llr_abort not high during core reset");
+        end
+        if (hb_ready !== 1'b0) begin
+          fail("hb_ready not low during core reset");
+        end
+      end
+    end
+  endtask
+
+  // llr_abort stays high for 16 cycles after the release and falls by the 32nd
+  task automatic check_abort_after_release();
+    int high;
+
+    high = 0;
+    repeat (ABORT_CYCLES) begin
+      @(posedge clk);
+      if (llr_abort === 1'b1) begin
+        high++;
+      end
+    end
+    if (high != ABORT_CYCLES) begin
+      fail($sformatf("llr_abort high in %0d of the %0d cycles after the core reset", high, ABORT_CYCLES));
+    end
+    repeat (2 * ABORT_CYCLES + 1 - ABORT_CYCLES) begin
+      @(posedge clk);
+    end
+    if (llr_abort !== 1'b0) begin
+      fail($sformatf("llr_abort still high %0d cycles after the core reset", 2 * ABORT_CYCLES));
+    end
+  endtask
+
+  task automatic core_reset_attempt(input int kind, input int frame);
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit          slverr;
+    bit          done;
+    bit          reached;
+    int          tries;
+    int          started;
+    string       where [3] = '{"in mid-LLR beats", "between llr_last and the first hard-bit word",
+                               "in mid-hard-bit words"};
+
+    // Reset point
+    reached = 1'b0;
+    while (!reached && !frame_over) begin
+      @(posedge clk);
+      case (kind)
+        0:       reached = u_decoder.receiving && u_decoder.beats >= 64;
+        1:       reached = u_decoder.in_decoder > 0 && !u_decoder.sending &&
+                           u_decoder.return_cycle.size() > 0 && u_decoder.return_cycle[0] > cycle + 8;
+        default: reached = u_decoder.sending && u_decoder.send_position >= 8 &&
+                           u_decoder.send_position < u_decoder.words_of(u_decoder.send_codeword) - 1;
+      endcase
+    end
+    if (!reached) begin
+      fail($sformatf("frame %0d: core reset point %s never reached", frame, where[kind]));
+      return;
+    end
+
+    #(DRIVE_NS);
+    rst_n           = 1'b0;
+    attempt_aborted = 1'b1;
+    core_resets++;
+    $display("frame %0d: core reset %s at cycle %0d", frame, where[kind], cycle);
+
+    core_reset_active = 1'b1;
+    fork
+      hold_core_reset_checks();
+      begin
+        // Accesses once the APB side has seen the reset
+        apb_cycles(4);
+        u_apb.lock_bus();
+        u_apb.access(ID, 1'b0, 32'h0, data, slverr, done);
+        if (!done || !slverr || data !== 32'h0) begin
+          fail($sformatf("ID read during core reset: done %b pslverr %b data %08h", done, slverr, data));
+        end
+        u_apb.access(PLP_SELECT + 12'hC, 1'b1, 32'h7F, unused, slverr, done);
+        if (!done || !slverr) begin
+          fail($sformatf("PLP_SELECT3 write during core reset: done %b pslverr %b", done, slverr));
+        end
+        if (apb_irq !== 1'b0) begin
+          fail("apb_irq high during core reset");
+        end
+        repeat (8) begin
+          @(posedge clk);
+        end
+        #(DRIVE_NS);
+        rst_n             = 1'b1;
+        core_reset_active = 1'b0;
+
+        fork
+          check_abort_after_release();
+          begin
+            // First apb_clk cycle after the reset ends
+            tries         = 0;
+            apb_edges_run = 1'b1;
+            apb_edges     = 0;
+            do begin
+              started = apb_edges;
+              u_apb.transfer(PLP_SELECT, 1'b0, 32'h0, data, slverr, done);
+              tries++;
+              if (!done || data !== 32'h0) begin
+                fail($sformatf("PLP_SELECT0 read after core reset: done %b pslverr %b data %08h", done,
+                               slverr, data));
+              end
+              if (slverr && started >= 6) begin
+                fail($sformatf("pslverr on a transfer starting %0d apb_clk cycles after the core reset", started));
+              end
+            end while (slverr && tries < 16);
+            apb_edges_run = 1'b0;
+            for (int i = 1; i < 4; i++) begin
+              u_apb.access(PLP_SELECT + 12'(4 * i), 1'b0, 32'h0, data, slverr, done);
+              if (!done || slverr || data !== 32'h0) begin
+                fail($sformatf("PLP_SELECT%0d after core reset: pslverr %b data %08h", i, slverr, data));
+              end
+            end
+            u_apb.unlock_bus();
+          end
+        join
+      end
+    join
+
+    // No replay of the write made during reset
+    apb_cycles(40);
+    read_check(PLP_SELECT + 12'hC, 32'h0, 32'hFFFF_FFFF, "PLP_SELECT3 after core reset");
+    read_check(PLP_SELECT, 32'h0, 32'hFFFF_FFFF, "PLP_SELECT0 after core reset");
+    write_check(IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE");
+    last_mode = 0;
+  endtask
+
+  // ==========================================================================
+  // APB reset in mid-traffic
+  // ==========================================================================
+
+  task automatic apb_reset_attempt(input int kind, input int frame);
+    logic [31:0] data;
+    bit          slverr;
+    bit          done;
+    bit          hit;
+    bit          reached;
+    logic [11:0] addr;
+    bit          write;
+
+    // Reset point: LLR traffic, or PLP traffic once the table is valid
+    reached = 1'b0;
+    while (!reached && !frame_over) begin
+      @(posedge clk);
+      reached = (kind == 0) ? (u_decoder.receiving && u_decoder.beats >= 32) : table_seen;
+    end
+    if (!reached) begin
+      fail($sformatf("frame %0d: APB reset point never reached", frame));
+      return;
+    end
+    if (kind == 1 && cells_done) begin
+      $display("frame %0d: note: APB reset after the frame's last cell", frame);
+    end
+
+    apb_hold = 1'b1;
+    u_apb.lock_bus();
+    @(posedge apb_clk);
+    #(APB_DRIVE_NS);
+
+    // Interrupted transfer
+    addr  = (kind == 0) ? STATUS : IRQ_ENABLE;
+    write = (kind == 1);
+    hit   = 1'b0;
+    for (int attempt = 0; attempt < 4 && !hit; attempt++) begin
+      fork
+        u_apb.transfer(addr, write, 32'h4, data, slverr, done);
+        begin
+          @(posedge apb_clk);
+          @(posedge apb_clk);
+          #2.0;
+          if (u_apb.in_access) begin
+            apb_rst_n = 1'b0;
+            hit       = 1'b1;
+          end
+        end
+      join
+    end
+    if (!hit) begin
+      fail("no APB transfer lasted long enough to be cut by apb_rst_n");
+      apb_hold = 1'b0;
+      u_apb.unlock_bus();
+      return;
+    end
+    apb_resets++;
+    $display("frame %0d: APB reset in mid-%s transfer at cycle %0d", frame, direction(write), cycle);
+
+    repeat (3) begin
+      @(posedge apb_clk);
+      if (apb_pready !== 1'b0 || apb_irq !== 1'b0) begin
+        fail($sformatf("apb_pready %b apb_irq %b during APB reset", apb_pready, apb_irq));
+      end
+    end
+    #(APB_DRIVE_NS);
+    apb_rst_n = 1'b1;
+
+    // First apb_clk cycle after the reset ends
+    if (kind == 0) begin
+      u_apb.transfer(STATUS, 1'b0, 32'h0, data, slverr, done);
+      if (!done || slverr) begin
+        fail($sformatf("first STATUS read after APB reset: done %b pslverr %b", done, slverr));
+      end
+      u_apb.transfer(IRQ_ENABLE, 1'b0, 32'h0, data, slverr, done);
+      if (!done || slverr || data !== IRQ_ALL) begin
+        fail($sformatf("IRQ_ENABLE after APB reset: pslverr %b data %08h", slverr, data));
+      end
+    end else begin
+      // A replayed IRQ_STATUS clear would remove the table-valid event
+      u_apb.transfer(IRQ_STATUS, 1'b0, 32'h0, data, slverr, done);
+      if (!done || slverr || data[0] !== 1'b1) begin
+        fail($sformatf("first IRQ_STATUS read after APB reset: done %b pslverr %b data %08h", done, slverr, data));
+      end
+      u_apb.transfer(IRQ_ENABLE, 1'b0, 32'h0, data, slverr, done);
+      if (!done || slverr || (data !== IRQ_ALL && data !== 32'h4)) begin
+        fail($sformatf("IRQ_ENABLE after the cut write: pslverr %b data %08h", slverr, data));
+      end
+      u_apb.transfer(IRQ_ENABLE, 1'b1, IRQ_ALL, data, slverr, done);
+      apb_cycles(40);
+      u_apb.transfer(IRQ_ENABLE, 1'b0, 32'h0, data, slverr, done);
+      if (!done || slverr || data !== IRQ_ALL) begin
+        fail($sformatf("IRQ_ENABLE replayed after APB reset: pslverr %b data %08h", slverr, data));
+      end
+      u_apb.transfer(IRQ_STATUS, 1'b0, 32'h0, data, slverr, done);
+      if (!done || slverr || data[0] !== 1'b1) begin
+        fail($sformatf("IRQ_STATUS after APB reset: pslverr %b data %08h", slverr, data));
+      end
+    end
+    apb_hold = 1'b0;
+    u_apb.unlock_bus();
+  endtask
+
+  // ==========================================================================
+  // One frame attempt
+  // ==========================================================================
+
+  task automatic run_frame(input int frame, input int core_kind, input int apb_kind,
+                           output bit interrupted);
+    int mode;
+    int data_from;
+    bit cells_aborted;
+
+    mode = int'(frame_table[frame][30:28]);
+    if (mode != 0) begin
+      last_mode = mode;
+    end
+    data_from = data_start(frame, last_mode);
+    u_decoder.expect_frame(frame, frame_codeword_first[frame]);
+
+    for (int s = 0; s < 4; s++) begin
+      write_check(PLP_SELECT + 12'(4 * s), select_table[4 * frame + s], $sformatf("PLP_SELECT%0d", s));
+    end
+    write_check(IRQ_STATUS, IRQ_ALL, "IRQ_STATUS");
+
+    attempt_aborted = 1'b0;
+    frame_over      = 1'b0;
+    cells_done      = 1'b0;
+    table_seen      = 1'b0;
+    checks_done     = 1'b0;
+    fork
+      begin
+        u_cells.send_frame(frame, mode, data_from, cells_aborted);
+        if (cells_aborted && !attempt_aborted) begin
+          fail($sformatf("frame %0d: cells stopped without a core reset", frame));
+        end
+        cells_done = 1'b1;
+      end
+      begin
+        watch_frame(frame, last_mode);
+        checks_done = 1'b1;
+      end
+      begin
+        wait ((cells_done && checks_done) || attempt_aborted);
+        frame_over = 1'b1;
+      end
+      if (core_kind >= 0) begin
+        core_reset_attempt(core_kind, frame);
+      end
+      if (apb_kind >= 0) begin
+        apb_reset_attempt(apb_kind, frame);
+      end
+    join
+    interrupted = attempt_aborted;
+  endtask
+
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+
+  task automatic drain_and_check();
+    int waited;
+
+    waited = 0;
+    while (u_sink.index < u_sink.expected_count && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (500) begin
+      @(posedge clk);
+    end
+
+    if (u_sink.index != u_sink.expected_count) begin
+      fail($sformatf("%0d PLP cells seen, the case expects %0d", u_sink.index, u_sink.expected_count));
+    end
+    if (u_decoder.next_codeword != codeword_count || u_decoder.receiving) begin
+      fail($sformatf("%0d codewords sent, the case expects %0d", u_decoder.next_codeword, codeword_count));
+    end
+    if (u_decoder.sending || u_decoder.return_codeword.size() != 0) begin
+      fail("hard-bit words still waiting to be returned at the end");
+    end
+  endtask
+
+  // Only the workload run gives figures, the others print the same values
+  task automatic print_figures();
+    string label;
+
+    label = "measured";
+    if (test == "workload") begin
+      label = "FIGURE";
+    end
+    for (int k = 0; k < codeword_count; k++) begin
+      $display("codeword %0d: %0d LLR beats", k, u_decoder.beat_count[k]);
+    end
+    $display("%s table_cycles %0d", label, table_cycles_max);
+    $display("%s extract_latency %0d", label, u_sink.latency_max);
+    $display("%s llr_beats %0d", label, u_decoder.beats_max);
+    $display("%s cycles %0d", label, cycle);
+    $display("THROUGHPUT cells %0d in %0d cycles (%0d per 1000), LLR beats %0d (%0d per 1000), hard-bit words %0d, PLP cells %0d (%0d per 1000), unmatched %0d",
+             u_cells.accepted, cycle, (1000 * longint'(u_cells.accepted)) / cycle, u_decoder.beats_total,
+             (1000 * longint'(u_decoder.beats_total)) / cycle, u_decoder.words_sent, u_sink.index,
+             (1000 * longint'(u_sink.index)) / cycle, u_sink.unmatched);
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    int  seed;
+    int  frame;
+    int  core_kind;
+    int  apb_kind;
+    bit  interrupted;
+
+    void'($value$plusargs("test=%s", test));
+    dir = {"tests/cases/", test, "/"};
+    if (test != "modes" && test != "large" && test != "subframes" && test != "stalls" && test != "errors" &&
+        test != "overflow" && test != "core_reset" && test != "apb_reset" && test != "registers" &&
+        test != "workload") begin
+      $display("BENCH ERROR unknown run %s", test);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    load_case();
+    seed = int'(meta[5]);
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("run %s: %0d cells, %0d frames, %0d codewords, %0d PLP cells, seed %0d", test, meta[0],
+             frame_count, codeword_count, meta[3], seed);
+
+    // Run settings
+    u_decoder.latency_min = 150;
+    u_decoder.latency_max = 250;
+    if (test == "stalls") begin
+      u_decoder.stall_percent = 30;
+      u_decoder.gap_percent   = 30;
+      u_decoder.latency_min   = 20;
+      u_decoder.latency_max   = 400;
+      u_sink.stall_percent    = 40;
+      u_cells.gap_percent     = 20;
+      u_apb.gap_max           = 3;
+    end
+    if (test == "registers") begin
+      map_reads_in_poll = 1'b1;
+    end
+    if (test == "apb_reset") begin
+      irq_clear_after = 1'b0;
+    end
+
+    // Power-on reset
+    repeat (10) begin
+      @(posedge clk);
+    end
+    #(DRIVE_NS);
+    rst_n = 1'b1;
+    @(posedge apb_clk);
+    #(APB_DRIVE_NS);
+    apb_rst_n = 1'b1;
+    repeat (4) begin
+      @(posedge apb_clk);
+    end
+    #(APB_DRIVE_NS);
+
+    if (test == "registers") begin
+      check_reset_values();
+      check_register_access();
+    end
+    write_check(IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE");
+
+    // Frames, with replays after core resets
+    frame = 0;
+    while (frame < frame_count) begin
+      core_kind = (test == "core_reset" && core_resets < 3) ? core_resets : -1;
+      apb_kind  = (test == "apb_reset") ? frame % 2 : -1;
+      sink_frame_start = u_sink.index;
+      run_frame(frame, core_kind, apb_kind, interrupted);
+      if (interrupted) begin
+        u_sink.index = sink_frame_start;
+        continue;
+      end
+      if (test == "core_reset" && core_resets < 3 && frame == frame_count - 1) begin
+        u_sink.index = sink_frame_start;
+        continue;
+      end
+      frame++;
+    end
+
+    drain_and_check();
+    if (test != "core_reset") begin
+      check_counters(frame_count);
+    end
+    if (test == "core_reset" && core_resets != 3) begin
+      fail($sformatf("%0d core resets made, 3 planned", core_resets));
+    end
+    if (test == "apb_reset" && apb_resets != frame_count) begin
+      fail($sformatf("%0d APB resets made, %0d planned", apb_resets, frame_count));
+    end
+    print_figures();
+    finish_run();
+  end
+
+endmodule
