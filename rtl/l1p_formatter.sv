@@ -1,0 +1,897 @@
+// ============================================================================
+// l1p_formatter.sv  Codeword LLR formatting for the LDPC link
+// ============================================================================
+
+module l1p_formatter #(
+  parameter int LANES     = 16,
+  parameter int ROW_DEPTH = 12
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        cw_abort,
+
+  // Codeword control
+  input  logic        cw_start,
+  input  logic        cw_is_detail,
+  input  logic [2:0]  cw_mode,
+  input  logic [12:0] cw_k_sig,
+  input  logic [3:0]  cw_symbols,
+  output logic        cw_done,
+  output logic        cw_error,
+  output logic        first_beat,
+
+  // Sizes for the BCH decoder
+  output logic        cw_code,
+  output logic [12:0] cw_n_outer,
+  output logic [2:0]  cw_row,
+  output logic [4:0]  cw_n_pad,
+  output logic [8:0]  cw_n_short_part,
+  output logic [13:0] cw_cells,
+  output logic        cw_sizes_valid,
+
+  // Cells from the store
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic [31:0] in_data,
+
+  // LLR link
+  output logic        llr_valid,
+  input  logic        llr_ready,
+  output logic [47:0] llr_data,
+  output logic [10:0] llr_addr,
+  output logic [7:0]  llr_mask,
+  output logic        llr_add,
+  output logic        llr_first,
+  output logic        llr_last,
+  output logic        llr_code
+);
+
+  localparam logic [1:0] SEGMENT_REPEAT = 2'd1;
+  localparam logic [1:0] SEGMENT_PARITY = 2'd2;
+  localparam int         COUNT_BITS     = $clog2(ROW_DEPTH + 1);
+  localparam int         POINTER_BITS   = $clog2(ROW_DEPTH);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    PARAMS,
+    DIVIDE,
+    TABLES,
+    PLACE,
+    RUN,
+    FLUSH,
+    DRAIN,
+    FINISH
+  } state_t;
+
+  state_t state;
+
+  // ==========================================================================
+  // Codeword sizes
+  // ==========================================================================
+
+  logic [2:0]  mode;
+  logic [3:0]  symbols;
+  logic        params_done;
+  logic        params_error;
+  logic [3:0]  eta;
+  logic [13:0] n_repeat;
+  logic [13:0] p_tx;
+  logic [12:0] unused_k_ldpc;
+  logic [13:0] unused_n_punc;
+  logic [13:0] unused_n_fec;
+  logic [14:0] unused_n_total;
+
+  l1p_fec_params u_params (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (cw_start && state == IDLE),
+    .is_detail    (cw_is_detail),
+    .mode         (cw_mode),
+    .k_sig        (cw_k_sig),
+    .done         (params_done),
+    .error        (params_error),
+    .code         (cw_code),
+    .row          (cw_row),
+    .eta          (eta),
+    .k_ldpc       (unused_k_ldpc),
+    .n_outer      (cw_n_outer),
+    .n_pad        (cw_n_pad),
+    .n_short_part (cw_n_short_part),
+    .n_punc       (unused_n_punc),
+    .n_fec        (unused_n_fec),
+    .n_repeat     (n_repeat),
+    .n_total      (unused_n_total),
+    .p_tx         (p_tx),
+    .cells        (cw_cells)
+  );
+
+  // ==========================================================================
+  // Derived layout
+  // ==========================================================================
+
+  // Five divisions on one sequential divider: P_tx / 360, N_repeat / 360,
+  // R / P and the first rows of the two partner copies / P.
+  logic [2:0]  divide_step;
+  logic        divide_start;
+  logic [13:0] dividend;
+  logic [13:0] divisor;
+  logic        divide_done;
+  logic [13:0] quotient;
+  logic [13:0] remainder;
+  logic [4:0]  unused_remainder;
+
+  logic [5:0]  p_tx_group;
+  logic [8:0]  p_tx_offset;
+  logic [5:0]  repeat_group;
+  logic [8:0]  repeat_offset;
+  logic [13:0] rows_per_symbol;
+  logic [2:0]  long_symbols;
+  logic [13:0] partner_offset;
+  logic [13:0] ahead_row_start;
+  logic [13:0] behind_row_start;
+  logic [2:0]  ahead_symbol_start;
+  logic [13:0] ahead_rank_start;
+  logic [2:0]  behind_symbol_start;
+  logic [13:0] behind_rank_start;
+
+  assign partner_offset  = (n_repeat >= cw_cells) ? n_repeat - cw_cells : n_repeat;
+  assign ahead_row_start  = partner_offset;
+  assign behind_row_start = (partner_offset == '0) ? '0 : cw_cells - partner_offset;
+
+  always_comb begin
+    case (divide_step)
+      3'd0: begin
+        dividend = p_tx;
+        divisor  = 14'd360;
+      end
+      3'd1: begin
+        dividend = n_repeat;
+        divisor  = 14'd360;
+      end
+      3'd2: begin
+        dividend = cw_cells;
+        divisor  = 14'(symbols);
+      end
+      3'd3: begin
+        dividend = ahead_row_start;
+        divisor  = 14'(symbols);
+      end
+      default: begin
+        dividend = behind_row_start;
+        divisor  = 14'(symbols);
+      end
+    endcase
+  end
+
+  assign unused_remainder = remainder[13:9];
+
+  l1p_divider #(.WIDTH(14)) u_divider (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (divide_start),
+    .dividend  (dividend),
+    .divisor   (divisor),
+    .done      (divide_done),
+    .quotient  (quotient),
+    .remainder (remainder)
+  );
+
+  // Group tables, walked once a codeword
+  logic [5:0]  table_index;
+  logic [4:0]  shorten_group;
+  logic [5:0]  table_parity_group;
+  logic [4:0]  info_groups;
+  logic [5:0]  parity_groups;
+  logic [44:0] full_groups;
+  logic [4:0]  partial_group;
+  logic [5:0]  punctured_group;
+  logic [5:0]  punctured_index;
+  logic [8:0]  punctured_start;
+  logic        punctured_present;
+  logic [13:0] symbol_start [8];
+  logic [13:0] start_sum;
+  logic [13:0] cells_less_step;
+
+  assign info_groups     = cw_code ? 5'd18 : 5'd9;
+  assign parity_groups   = cw_code ? 6'd27 : 6'd36;
+  assign punctured_index = (p_tx >= n_repeat) ? p_tx_group : repeat_group;
+  assign punctured_start = (p_tx >= n_repeat) ? p_tx_offset : repeat_offset;
+
+  l1p_group_tables u_tables (
+    .row           (cw_row),
+    .index         (table_index),
+    .shorten_group (shorten_group),
+    .parity_group  (table_parity_group)
+  );
+
+  // First kept information group
+  logic [5:0]  repeat_last_group;
+  logic [8:0]  repeat_last_end;
+  logic [4:0]  first_group;
+
+  always_comb begin
+    first_group = '0;
+    for (int g = 17; g >= 0; g--) begin
+      if (g < 32'(info_groups) && !full_groups[g])
+        first_group = 5'(g);
+    end
+  end
+
+  // ==========================================================================
+  // Cell reader and demapper
+  // ==========================================================================
+
+  logic [13:0]           cells_issued;
+  logic                  reading;
+  logic [COUNT_BITS-1:0] in_flight;
+  logic [COUNT_BITS-1:0] stale;
+  logic [COUNT_BITS-1:0] row_count;
+  logic                  credit;
+  logic                  demap_ready;
+  logic                  issue;
+  logic                  demap_valid;
+  logic [47:0]           demap_llr;
+  logic [3:0]            unused_demap_eta;
+  logic                  row_write;
+  logic                  row_read;
+
+  assign reading  = (state == DIVIDE || state == TABLES || state == PLACE || state == RUN) &&
+                    (cells_issued != cw_cells) && !cw_abort;
+  assign credit   = (32'(in_flight) + 32'(row_count)) < ROW_DEPTH;
+  assign in_ready = reading && credit && demap_ready;
+  assign issue    = in_valid && in_ready;
+
+  l1p_demapper #(.LANES(LANES)) u_demapper (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (in_valid && reading && credit),
+    .in_ready  (demap_ready),
+    .in_data   (in_data),
+    .in_mode   (mode),
+    .out_valid (demap_valid),
+    .out_llr   (demap_llr),
+    .out_eta   (unused_demap_eta)
+  );
+
+  // Rows still in the demapper when a codeword is aborted are dropped
+  assign row_write = demap_valid && (stale == '0) && !cw_abort;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+      stale     <= '0;
+    end else begin
+      in_flight <= in_flight + COUNT_BITS'(issue) - COUNT_BITS'(demap_valid);
+      if (cw_abort)
+        stale <= in_flight + COUNT_BITS'(issue) - COUNT_BITS'(demap_valid);
+      else if (demap_valid && stale != '0)
+        stale <= stale - 1'b1;
+    end
+  end
+
+  // Row buffer
+  logic [47:0]             rows [ROW_DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [47:0]             head;
+
+  always_comb begin
+    head = '0;
+    for (int d = 0; d < ROW_DEPTH; d++) begin
+      if (32'(read_pointer) == d)
+        head = rows[d];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < ROW_DEPTH; d++) begin
+      if (row_write && 32'(write_pointer) == d)
+        rows[d] <= demap_llr;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      row_count     <= '0;
+    end else if (cw_abort || state == IDLE) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      row_count     <= '0;
+    end else begin
+      if (row_write)
+        write_pointer <= (32'(write_pointer) == ROW_DEPTH - 1) ? '0 : write_pointer + 1'b1;
+      if (row_read)
+        read_pointer <= (32'(read_pointer) == ROW_DEPTH - 1) ? '0 : read_pointer + 1'b1;
+      row_count <= row_count + COUNT_BITS'(row_write) - COUNT_BITS'(row_read);
+    end
+  end
+
+  // ==========================================================================
+  // Arrival order
+  // ==========================================================================
+
+  function automatic logic [2:0] modulo_eta(input logic [3:0] value, input logic [3:0] columns);
+    case (columns)
+      4'd4:    modulo_eta = {1'b0, value[1:0]};
+      4'd6:    modulo_eta = 3'((value >= 4'd12) ? value - 4'd12 : (value >= 4'd6) ? value - 4'd6 : value);
+      4'd8:    modulo_eta = value[2:0];
+      default: modulo_eta = '0;
+    endcase
+  endfunction
+
+  logic [13:0] arrival;
+  logic [13:0] cell_row;
+  logic [2:0]  symbol;
+  logic [2:0]  rotation;
+  logic        last_arrival;
+  logic        symbol_end;
+  logic        next_in_symbol;
+  logic [13:0] row_ahead;
+  logic [13:0] next_symbol_row;
+  logic        symbol_start_pending;
+
+  assign row_ahead       = cell_row + 14'(symbols);
+  assign next_symbol_row = 14'(symbol) + 1'b1;
+  assign next_in_symbol  = !symbol_end;
+
+  // ==========================================================================
+  // Partner copies of repeated bits
+  // ==========================================================================
+
+  // A first copy in row j has its second copy in row (j + N_repeat) mod R,
+  // and a second copy its first in row (j - N_repeat) mod R. Each tracker
+  // follows that partner row and the arrival index of the row.
+  logic [13:0] ahead_row;
+  logic [2:0]  ahead_symbol;
+  logic [13:0] ahead_rank;
+  logic [13:0] ahead_arrival;
+  logic [13:0] behind_row;
+  logic [2:0]  behind_symbol;
+  logic [13:0] behind_rank;
+  logic [13:0] behind_arrival;
+  logic [13:0] saved_ahead_row;
+  logic [2:0]  saved_ahead_symbol;
+  logic [13:0] saved_ahead_rank;
+  logic [13:0] saved_behind_row;
+  logic [2:0]  saved_behind_symbol;
+  logic [13:0] saved_behind_rank;
+
+  typedef struct packed {
+    logic [13:0] row;
+    logic [2:0]  symbol;
+    logic [13:0] rank;
+    logic [13:0] arrival;
+  } partner_t;
+
+  // wrap_row is R - P, so the wrap test and the wrapped row need no adder
+  // in front of them
+  function automatic partner_t partner_step(input partner_t current, input logic [3:0] step,
+                                            input logic [13:0] wrap_row, input logic [13:0] starts [8]);
+    logic [2:0] wrapped;
+    wrapped      = 3'(current.row - wrap_row);
+    partner_step = current;
+    if (current.row < wrap_row) begin
+      partner_step.row     = current.row + 14'(step);
+      partner_step.rank    = current.rank + 1'b1;
+      partner_step.arrival = current.arrival + 1'b1;
+    end else begin
+      partner_step.row     = 14'(wrapped);
+      partner_step.symbol  = wrapped;
+      partner_step.rank    = '0;
+      partner_step.arrival = starts[wrapped];
+    end
+  endfunction
+
+  function automatic partner_t partner_next_row(input partner_t current, input logic [3:0] symbols_in,
+                                                input logic [13:0] cells, input logic [13:0] starts [8]);
+    partner_next_row     = current;
+    partner_next_row.row = current.row + 1'b1;
+    if (current.row + 1'b1 == cells) begin
+      partner_next_row.row     = '0;
+      partner_next_row.symbol  = '0;
+      partner_next_row.rank    = '0;
+      partner_next_row.arrival = '0;
+    end else if (4'(current.symbol) + 1'b1 == symbols_in) begin
+      partner_next_row.symbol  = '0;
+      partner_next_row.rank    = current.rank + 1'b1;
+      partner_next_row.arrival = current.rank + 1'b1;
+    end else begin
+      partner_next_row.symbol  = current.symbol + 1'b1;
+      partner_next_row.arrival = starts[current.symbol + 1'b1] + current.rank;
+    end
+  endfunction
+
+  partner_t ahead_current;
+  partner_t behind_current;
+  partner_t ahead_saved;
+  partner_t behind_saved;
+  partner_t ahead_next;
+  partner_t behind_next;
+
+  assign ahead_current  = '{ahead_row, ahead_symbol, ahead_rank, ahead_arrival};
+  assign behind_current = '{behind_row, behind_symbol, behind_rank, behind_arrival};
+  assign ahead_saved    = '{saved_ahead_row, saved_ahead_symbol, saved_ahead_rank, 14'd0};
+  assign behind_saved   = '{saved_behind_row, saved_behind_symbol, saved_behind_rank, 14'd0};
+
+  always_comb begin
+    if (next_in_symbol) begin
+      ahead_next  = partner_step(ahead_current, symbols, cells_less_step, symbol_start);
+      behind_next = partner_step(behind_current, symbols, cells_less_step, symbol_start);
+    end else begin
+      ahead_next  = partner_next_row(ahead_saved, symbols, cw_cells, symbol_start);
+      behind_next = partner_next_row(behind_saved, symbols, cw_cells, symbol_start);
+    end
+  end
+
+  logic ahead_before;
+  logic ahead_near;
+  logic behind_before;
+  logic behind_near;
+
+  logic signed [14:0] ahead_distance;
+  logic signed [14:0] behind_distance;
+
+  // The beat of a written copy closes at most eight arrivals after it. An
+  // added copy that follows sooner gets a second pass that closes it first.
+  assign ahead_before  = (ahead_distance > 15'sd0);
+  assign ahead_near    = ahead_before && (ahead_distance <= 15'sd8);
+  assign behind_before = (behind_distance >= 15'sd0);
+  assign behind_near   = behind_before && (behind_distance <= 15'sd8);
+
+  // ==========================================================================
+  // Columns
+  // ==========================================================================
+
+  logic             place;
+  logic             step;
+  logic             columns_ready;
+  logic [7:0][10:0] column_addr;
+  logic [7:0][1:0]  column_segment;
+  logic [7:0][5:0]  column_group;
+  logic [7:0][8:0]  column_offset;
+
+  l1p_column_map u_columns (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .row               (cw_row),
+    .eta               (eta),
+    .cells             (cw_cells),
+    .info_groups       (info_groups),
+    .shortened         (full_groups[17:0]),
+    .partial_group     (partial_group),
+    .partial_start     (cw_n_short_part),
+    .repeat_present    (n_repeat != '0),
+    .repeat_last_group (repeat_last_group),
+    .repeat_last_end   (repeat_last_end),
+    .first_group       (first_group),
+    .place             (place),
+    .step              (step),
+    .symbol_change     (!next_in_symbol),
+    .step_size         (symbols),
+    .ready             (columns_ready),
+    .column_addr       (column_addr),
+    .column_segment    (column_segment),
+    .column_group      (column_group),
+    .column_offset     (column_offset)
+  );
+
+  // ==========================================================================
+  // Arrival passes
+  // ==========================================================================
+
+  logic [7:0]      active;
+  logic [7:0]      column_add;
+  logic [7:0]      column_near;
+  logic [7:0][5:0] column_llr;
+  logic            near;
+  logic            second_pass;
+  logic [7:0]      place_enable;
+  logic [7:0][2:0] place_lane;
+  logic            force_close;
+  logic            commit;
+  logic            arrival_done;
+  logic            builder_blocked;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      logic first_copy;
+      logic second_copy;
+      logic [2:0] label;
+      active[e] = (e < 32'(eta));
+      first_copy     = (column_segment[e] == SEGMENT_REPEAT) &&
+                       ((column_group[e] < p_tx_group) ||
+                        (column_group[e] == p_tx_group && column_offset[e] < p_tx_offset));
+      second_copy    = (column_segment[e] == SEGMENT_PARITY) &&
+                       ((column_group[e] < repeat_group) ||
+                        (column_group[e] == repeat_group && column_offset[e] < repeat_offset));
+      column_add[e]  = (first_copy && ahead_before) || (second_copy && behind_before);
+      column_near[e] = active[e] && ((first_copy && ahead_near) || (second_copy && behind_near));
+      // Column e carries label position (e - r) mod eta
+      label         = 3'((e >= 32'(rotation)) ? 4'(e) - 4'(rotation) : 4'(e) + eta - 4'(rotation));
+      column_llr[e] = head[6*label +: 6];
+      place_lane[e] = column_offset[e][2:0];
+    end
+    near = |column_near;
+
+    if (state == FLUSH) begin
+      place_enable = '0;
+      force_close  = 1'b1;
+    end else if (second_pass) begin
+      place_enable = active & column_add;
+      force_close  = 1'b1;
+    end else if (near) begin
+      place_enable = active & ~column_add;
+      force_close  = symbol_start_pending;
+    end else begin
+      place_enable = active;
+      force_close  = symbol_start_pending;
+    end
+  end
+
+  assign place        = (state == PLACE);
+  assign commit       = ((state == RUN && row_count != '0 && columns_ready) || state == FLUSH) && !builder_blocked;
+  assign arrival_done = (state == RUN) && commit && (second_pass || !near);
+  assign row_read     = arrival_done;
+  assign step         = arrival_done && !last_arrival;
+
+  // ==========================================================================
+  // Beats
+  // ==========================================================================
+
+  logic        builder_valid;
+  logic [10:0] builder_addr;
+  logic [7:0]  builder_mask;
+  logic [47:0] builder_data;
+  logic        builder_add;
+  logic        builder_single;
+  logic        builder_empty;
+  logic        take;
+
+  l1p_beat_builder u_builder (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (cw_abort || state == IDLE),
+    .place_enable (place_enable),
+    .place_addr   (column_addr),
+    .place_lane   (place_lane),
+    .place_add    (column_add),
+    .place_llr    (column_llr),
+    .force_close  (force_close),
+    .commit       (commit),
+    .blocked      (builder_blocked),
+    .take         (take),
+    .beat_valid   (builder_valid),
+    .beat_addr    (builder_addr),
+    .beat_mask    (builder_mask),
+    .beat_data    (builder_data),
+    .beat_add     (builder_add),
+    .beat_single  (builder_single),
+    .empty        (builder_empty)
+  );
+
+  logic        fill_start;
+  logic        fill_valid;
+  logic [10:0] fill_addr;
+  logic [7:0]  fill_mask;
+  logic        fill_shortened;
+  logic        fill_final;
+  logic        fill_done;
+  logic        fill_pop;
+
+  l1p_fill_beats u_fill (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .start             (fill_start),
+    .clear             (cw_abort || state == IDLE),
+    .info_groups       (info_groups),
+    .full_groups       (full_groups),
+    .partial_group     (partial_group),
+    .partial_count     (cw_n_short_part),
+    .punctured_group   (punctured_group),
+    .punctured_start   (punctured_start),
+    .punctured_present (punctured_present),
+    .pop               (fill_pop),
+    .valid             (fill_valid),
+    .addr              (fill_addr),
+    .mask              (fill_mask),
+    .shortened         (fill_shortened),
+    .final_beat        (fill_final),
+    .done              (fill_done)
+  );
+
+  // Link output through the skid buffer
+  localparam int BEAT_BITS = 48 + 11 + 8 + 4;
+
+  logic                 link_ready;
+  logic                 push;
+  logic                 push_last;
+  logic                 first_pending;
+  logic [BEAT_BITS-1:0] push_beat;
+  logic [BEAT_BITS-1:0] link_beat;
+
+  assign push      = link_ready && (builder_valid || fill_valid) && (state != IDLE) && !cw_abort;
+  assign take      = push && builder_valid;
+  assign fill_pop  = push && !builder_valid;
+  assign push_last = (state == DRAIN) &&
+                     (builder_valid ? (builder_single && fill_done) : (builder_empty && fill_final));
+
+  always_comb begin
+    if (builder_valid)
+      push_beat = {builder_data, builder_addr, builder_mask, builder_add, first_pending, push_last, cw_code};
+    else
+      push_beat = {{8{fill_shortened ? 6'd31 : 6'd0}}, fill_addr, fill_mask, 1'b0, first_pending, push_last, cw_code};
+  end
+
+  l1p_skid_buffer #(.WIDTH(BEAT_BITS)) u_link (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (push),
+    .in_ready  (link_ready),
+    .in_data   (push_beat),
+    .out_valid (llr_valid),
+    .out_ready (llr_ready),
+    .out_data  (link_beat)
+  );
+
+  assign {llr_data, llr_addr, llr_mask, llr_add, llr_first, llr_last, llr_code} = link_beat;
+
+  // ==========================================================================
+  // Control
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state                <= IDLE;
+      mode                 <= '0;
+      symbols              <= 4'd1;
+      cw_done              <= 1'b0;
+      cw_error             <= 1'b0;
+      first_beat           <= 1'b0;
+      cw_sizes_valid       <= 1'b0;
+      divide_step          <= '0;
+      divide_start         <= 1'b0;
+      p_tx_group           <= '0;
+      p_tx_offset          <= '0;
+      repeat_group         <= '0;
+      repeat_offset        <= '0;
+      repeat_last_group    <= '0;
+      repeat_last_end      <= '0;
+      rows_per_symbol      <= '0;
+      long_symbols         <= '0;
+      ahead_symbol_start   <= '0;
+      ahead_rank_start     <= '0;
+      behind_symbol_start  <= '0;
+      behind_rank_start    <= '0;
+      table_index          <= '0;
+      full_groups          <= '0;
+      partial_group        <= '0;
+      punctured_group      <= '0;
+      punctured_present    <= 1'b0;
+      symbol_start         <= '{default: '0};
+      start_sum            <= '0;
+      cells_less_step      <= '0;
+      fill_start           <= 1'b0;
+      cells_issued         <= '0;
+      arrival              <= '0;
+      cell_row             <= '0;
+      symbol               <= '0;
+      rotation             <= '0;
+      symbol_start_pending <= 1'b0;
+      symbol_end           <= 1'b0;
+      last_arrival         <= 1'b0;
+      second_pass          <= 1'b0;
+      first_pending        <= 1'b0;
+      ahead_row            <= '0;
+      ahead_symbol         <= '0;
+      ahead_rank           <= '0;
+      ahead_arrival        <= '0;
+      behind_row           <= '0;
+      behind_symbol        <= '0;
+      behind_rank          <= '0;
+      behind_arrival       <= '0;
+      ahead_distance       <= '0;
+      behind_distance      <= '0;
+      saved_ahead_row      <= '0;
+      saved_ahead_symbol   <= '0;
+      saved_ahead_rank     <= '0;
+      saved_behind_row     <= '0;
+      saved_behind_symbol  <= '0;
+      saved_behind_rank    <= '0;
+    end else begin
+      cw_done      <= 1'b0;
+      cw_error     <= 1'b0;
+      first_beat   <= llr_valid && llr_ready && llr_first && (state != IDLE);
+      divide_start <= 1'b0;
+      fill_start   <= 1'b0;
+
+      if (issue)
+        cells_issued <= cells_issued + 1'b1;
+      if (push)
+        first_pending <= 1'b0;
+
+      if (cw_abort) begin
+        state          <= IDLE;
+        cw_sizes_valid <= 1'b0;
+      end else begin
+        case (state)
+          IDLE: begin
+            if (cw_start) begin
+              mode           <= cw_mode;
+              symbols        <= cw_is_detail ? cw_symbols : 4'd1;
+              cw_sizes_valid <= 1'b0;
+              state          <= PARAMS;
+            end
+          end
+
+          PARAMS: begin
+            if (params_done) begin
+              if (params_error || symbols == '0 || symbols > 4'd8) begin
+                cw_error <= 1'b1;
+                state    <= IDLE;
+              end else begin
+                cw_sizes_valid  <= 1'b1;
+                cells_issued    <= '0;
+                cells_less_step <= cw_cells - 14'(symbols);
+                divide_step     <= '0;
+                divide_start    <= 1'b1;
+                state           <= DIVIDE;
+              end
+            end
+          end
+
+          DIVIDE: begin
+            if (divide_done) begin
+              case (divide_step)
+                3'd0: begin
+                  p_tx_group  <= quotient[5:0];
+                  p_tx_offset <= remainder[8:0];
+                end
+                3'd1: begin
+                  repeat_group      <= quotient[5:0];
+                  repeat_offset     <= remainder[8:0];
+                  repeat_last_group <= (remainder[8:0] == '0) ? quotient[5:0] - 1'b1 : quotient[5:0];
+                  repeat_last_end   <= (remainder[8:0] == '0) ? 9'd360 : remainder[8:0];
+                end
+                3'd2: begin
+                  rows_per_symbol <= quotient;
+                  long_symbols    <= remainder[2:0];
+                end
+                3'd3: begin
+                  ahead_rank_start   <= quotient;
+                  ahead_symbol_start <= remainder[2:0];
+                end
+                default: begin
+                  behind_rank_start   <= quotient;
+                  behind_symbol_start <= remainder[2:0];
+                end
+              endcase
+              divide_step <= divide_step + 1'b1;
+              if (divide_step == 3'd4) begin
+                table_index       <= '0;
+                start_sum         <= '0;
+                full_groups       <= '0;
+                punctured_present <= 1'b0;
+                state             <= TABLES;
+              end else begin
+                divide_start <= 1'b1;
+              end
+            end
+          end
+
+          // Shortened and punctured groups, and the first arrival of every symbol
+          TABLES: begin
+            if (table_index < 6'(cw_n_pad))
+              full_groups[{1'b0, shorten_group}] <= 1'b1;
+            if (table_index == 6'(cw_n_pad))
+              partial_group <= shorten_group;
+            if (table_index < parity_groups && table_index > punctured_index)
+              full_groups[table_parity_group] <= 1'b1;
+            if (table_index < parity_groups && table_index == punctured_index) begin
+              punctured_group   <= table_parity_group;
+              punctured_present <= 1'b1;
+            end
+            if (table_index < 6'd8) begin
+              symbol_start[table_index[2:0]] <= start_sum;
+              start_sum                      <= start_sum + rows_per_symbol + 14'(table_index[2:0] < long_symbols);
+            end
+            table_index <= table_index + 1'b1;
+            if (table_index == 6'd35) begin
+              fill_start <= 1'b1;
+              state      <= PLACE;
+            end
+          end
+
+          PLACE: begin
+            arrival              <= '0;
+            cell_row             <= '0;
+            symbol               <= '0;
+            rotation             <= '0;
+            symbol_start_pending <= 1'b0;
+            symbol_end           <= (14'(symbols) >= cw_cells);
+            last_arrival         <= (cw_cells == 14'd1);
+            second_pass          <= 1'b0;
+            first_pending        <= 1'b1;
+            ahead_row            <= ahead_row_start;
+            ahead_symbol         <= ahead_symbol_start;
+            ahead_rank           <= ahead_rank_start;
+            ahead_arrival        <= symbol_start[ahead_symbol_start] + ahead_rank_start;
+            behind_row           <= behind_row_start;
+            behind_symbol        <= behind_symbol_start;
+            behind_rank          <= behind_rank_start;
+            behind_arrival       <= symbol_start[behind_symbol_start] + behind_rank_start;
+            ahead_distance       <= -$signed({1'b0, symbol_start[ahead_symbol_start] + ahead_rank_start});
+            behind_distance      <= -$signed({1'b0, symbol_start[behind_symbol_start] + behind_rank_start});
+            saved_ahead_row      <= ahead_row_start;
+            saved_ahead_symbol   <= ahead_symbol_start;
+            saved_ahead_rank     <= ahead_rank_start;
+            saved_behind_row     <= behind_row_start;
+            saved_behind_symbol  <= behind_symbol_start;
+            saved_behind_rank    <= behind_rank_start;
+            state                <= RUN;
+          end
+
+          RUN: begin
+            if (commit && !arrival_done)
+              second_pass <= 1'b1;
+            if (arrival_done) begin
+              second_pass          <= 1'b0;
+              symbol_start_pending <= !next_in_symbol;
+              arrival              <= arrival + 1'b1;
+              last_arrival         <= (arrival + 14'd2 == cw_cells);
+              ahead_row            <= ahead_next.row;
+              ahead_symbol         <= ahead_next.symbol;
+              ahead_rank           <= ahead_next.rank;
+              ahead_arrival        <= ahead_next.arrival;
+              behind_row           <= behind_next.row;
+              behind_symbol        <= behind_next.symbol;
+              behind_rank          <= behind_next.rank;
+              behind_arrival       <= behind_next.arrival;
+              ahead_distance       <= $signed({1'b0, arrival + 1'b1}) - $signed({1'b0, ahead_next.arrival});
+              behind_distance      <= $signed({1'b0, arrival + 1'b1}) - $signed({1'b0, behind_next.arrival});
+              if (next_in_symbol) begin
+                cell_row   <= row_ahead;
+                symbol_end <= (row_ahead >= cells_less_step);
+                rotation   <= modulo_eta({1'b0, rotation} + symbols, eta);
+              end else begin
+                symbol              <= symbol + 1'b1;
+                cell_row            <= next_symbol_row;
+                symbol_end          <= (next_symbol_row >= cells_less_step);
+                rotation            <= modulo_eta(4'(symbol) + 1'b1, eta);
+                saved_ahead_row     <= ahead_next.row;
+                saved_ahead_symbol  <= ahead_next.symbol;
+                saved_ahead_rank    <= ahead_next.rank;
+                saved_behind_row    <= behind_next.row;
+                saved_behind_symbol <= behind_next.symbol;
+                saved_behind_rank   <= behind_next.rank;
+              end
+              if (last_arrival)
+                state <= FLUSH;
+            end
+          end
+
+          FLUSH: begin
+            if (commit)
+              state <= DRAIN;
+          end
+
+          DRAIN: begin
+            if (push && push_last)
+              state <= FINISH;
+          end
+
+          default: begin
+            if (llr_valid && llr_ready && llr_last) begin
+              cw_done <= 1'b1;
+              state   <= IDLE;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+endmodule
