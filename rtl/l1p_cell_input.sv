@@ -36,6 +36,8 @@ module l1p_cell_input (
   output logic        preamble_error,
   output logic [2:0]  l1b_mode,
   output logic        l1b_mode_valid,
+  output logic [2:0]  frame_mode,
+  output logic        frame_mode_valid,
 
   // Frame control
   input  logic [18:0] l1d_cells,
@@ -59,6 +61,7 @@ module l1p_cell_input (
   l1p_skid_buffer #(.WIDTH(35)) port_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .clear     (1'b0),
     .in_valid  (cell_valid),
     .in_ready  (cell_ready),
     .in_data   ({cell_subframe_start, cell_preamble, cell_frame_start, cell_data}),
@@ -181,6 +184,8 @@ module l1p_cell_input (
       frame_start        <= 1'b0;
       l1_last_cell       <= 1'b0;
       preamble_error     <= 1'b0;
+      frame_mode         <= '0;
+      frame_mode_valid   <= 1'b0;
     end else begin
       frame_start    <= 1'b0;
       l1_last_cell   <= 1'b0;
@@ -188,6 +193,8 @@ module l1p_cell_input (
 
       if (take && start_frame) begin
         frame_start        <= 1'b1;
+        frame_mode         <= l1b_mode;
+        frame_mode_valid   <= l1b_mode_valid;
         first_data_pending <= 1'b1;
         preamble_error     <= l1b_mode_valid & ~head_preamble;
         remaining          <= 19'(basic_cells) - 19'd1;

@@ -212,6 +212,7 @@ module l1p_extractor (
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
+    .clear     (1'b0),
     .in_valid  (send),
     .in_ready  (skid_ready),
     .in_data   (send_data),

@@ -629,6 +629,7 @@ module l1p_formatter #(
   l1p_skid_buffer #(.WIDTH(BEAT_BITS)) u_link (
     .clk       (clk),
     .rst_n     (rst_n),
+    .clear     (cw_abort),
     .in_valid  (push),
     .in_ready  (link_ready),
     .in_data   (push_beat),

@@ -42,6 +42,7 @@ module l1p_hardbit_buffer (
   ) u_input_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .clear     (1'b0),
     .in_valid  (hb_valid),
     .in_ready  (hb_ready),
     .in_data   ({hb_last, hb_data}),

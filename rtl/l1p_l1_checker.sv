@@ -62,6 +62,7 @@ module l1p_l1_checker (
   ) u_input_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .clear     (1'b0),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
     .in_data   ({in_last, in_data}),

@@ -34,6 +34,7 @@ module l1p_registers (
   input  logic         l1b_mode_valid,
   input  logic [6:0]   error_cause,
   input  logic [167:0] l1b_fields,
+  input  logic         l1b_fields_valid,
 
   // Interrupt events
   input  logic         event_table_valid,
@@ -117,7 +118,8 @@ module l1p_registers (
   assign word       = reg_addr[11:2];
   assign aligned    = reg_addr[1:0] == 2'b00;
   assign window_hit = aligned & (word[9:8] == 2'b01);
-  assign l1b_words  = {l1b_fields, 24'b0};
+  // The parser fills its field register before the CRC is known
+  assign l1b_words  = l1b_fields_valid ? {l1b_fields, 24'b0} : '0;
 
   // Read value and mapped addresses
   always_comb begin

@@ -67,6 +67,7 @@ module l1p_sequencer (
 
   // Status
   output logic         table_valid,
+  output logic         basic_good,
   output logic         frame_bad,
   output logic         status_map_overflow,
   output logic         status_unsupported,
@@ -317,6 +318,7 @@ module l1p_sequencer (
       frame_open          <= 1'b0;
       frame_drop          <= 1'b0;
       table_valid         <= 1'b0;
+      basic_good          <= 1'b0;
       frame_bad           <= 1'b0;
       error_cause         <= '0;
       status_map_overflow <= 1'b0;
@@ -409,6 +411,7 @@ module l1p_sequencer (
         frame_open          <= 1'b1;
         frame_drop          <= 1'b0;
         table_valid         <= 1'b0;
+        basic_good          <= 1'b0;
         frame_bad           <= 1'b0;
         error_cause         <= '0;
         status_map_overflow <= 1'b0;
@@ -467,7 +470,8 @@ module l1p_sequencer (
 
           S_BASIC: begin
             if (decoding_done && !bch_busy && crc_seen && parse_seen) begin
-              state <= S_DETAIL_CHECK;
+              basic_good <= 1'b1;
+              state      <= S_DETAIL_CHECK;
             end
           end
 

@@ -7,6 +7,7 @@ module l1p_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -29,6 +30,8 @@ module l1p_skid_buffer #(
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_data  <= '0;
+    end else if (clear) begin
+      out_valid <= 1'b0;
     end else if (out_free) begin
       if (skid_valid) begin
         out_valid <= 1'b1;
@@ -43,7 +46,7 @@ module l1p_skid_buffer #(
   end
 
   // Second entry
-  assign skid_valid_next = out_free ? 1'b0 : (skid_valid | in_fire);
+  assign skid_valid_next = (out_free | clear) ? 1'b0 : (skid_valid | in_fire);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -103,6 +103,8 @@ module lismoren_l1p #(
   logic        preamble_error;
   logic [2:0]  l1b_mode;
   logic        l1b_mode_valid;
+  logic [2:0]  frame_mode;
+  logic        frame_mode_valid;
   logic [18:0] l1d_cells;
   logic        l1d_cells_valid;
   logic        frame_drop;
@@ -132,6 +134,8 @@ module lismoren_l1p #(
     .preamble_error      (preamble_error),
     .l1b_mode            (l1b_mode),
     .l1b_mode_valid      (l1b_mode_valid),
+    .frame_mode          (frame_mode),
+    .frame_mode_valid    (frame_mode_valid),
     .l1d_cells           (l1d_cells),
     .l1d_cells_valid     (l1d_cells_valid),
     .frame_drop          (frame_drop),
@@ -388,6 +392,7 @@ module lismoren_l1p #(
   // ==========================================================================
 
   logic        table_valid;
+  logic        basic_good;
   logic        frame_bad;
   logic        status_map_overflow;
   logic        status_unsupported;
@@ -408,8 +413,8 @@ module lismoren_l1p #(
     .rst_n                      (core_rst_n),
     .frame_start                (frame_start),
     .preamble_error             (preamble_error),
-    .l1b_mode                   (l1b_mode),
-    .l1b_mode_valid             (l1b_mode_valid),
+    .l1b_mode                   (frame_mode),
+    .l1b_mode_valid             (frame_mode_valid),
     .l1d_cells                  (l1d_cells),
     .l1d_cells_valid            (l1d_cells_valid),
     .frame_drop                 (frame_drop),
@@ -452,6 +457,7 @@ module lismoren_l1p #(
     .l1d_total_cells            (l1d_total_cells),
     .preamble_num_symbols       (preamble_num_symbols),
     .table_valid                (table_valid),
+    .basic_good                 (basic_good),
     .frame_bad                  (frame_bad),
     .status_map_overflow        (status_map_overflow),
     .status_unsupported         (status_unsupported),
@@ -532,6 +538,7 @@ module lismoren_l1p #(
     .l1b_mode_valid      (l1b_mode_valid),
     .error_cause         (error_cause),
     .l1b_fields          (l1b_fields),
+    .l1b_fields_valid    (basic_good),
     .event_table_valid   (event_table_valid),
     .event_frame_bad     (event_frame_bad),
     .event_map_overflow  (event_map_overflow),
