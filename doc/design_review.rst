@@ -18,67 +18,68 @@ and minor where it costs margin.
 ===========
 
 The findings, their fixes and the test or run that covers each are listed
-below. A cover marked planned is in place once that run passes.
+below. A cover names the testbench run that passes at commit e0a205e, or is
+marked planned where its check has not yet been run.
 
 =====  ===============================  ========  ===============================  ===============================
 id     failing case                     severity  fix in the design                covered by
 =====  ===============================  ========  ===============================  ===============================
-DR-1   The store freed a codeword's     serious   The store is a FIFO that frees   planned: large
-       cells only after formatting                each cell once demapped, and
-       it, so an L1-Detail mode 3                 cells are formatted in arrival
-       codeword with K_sig 6,312                  order.
+DR-1   The store freed a codeword's     serious   The store is a FIFO that frees   large, passes at e0a205e
+       cells only after formatting                each cell once it has been read
+       it, so an L1-Detail mode 3                 for demapping, and cells are
+       codeword with K_sig 6,312                  formatted in arrival order.
        (5,774 cells) filled the
        4,096-cell store and the
        block hung.
-DR-2   The deadline counted one         serious   The budget covers a full store   planned: workload
-       codeword, but a full store of              and two back ends. Syndromes,    (FIGURE table_cycles)
+DR-2   The deadline counted one         serious   The budget covers a full store   workload, passes at e0a205e
+       codeword, but a full store of              and two back ends. Syndromes,    (FIGURE table_cycles 67,717)
        256-NUC L1-Detail cells behind             Chien search, descrambling,
        bit-serial back ends took                  CRC and parse run 8 bits a
        84,000 to 92,000 cycles.                   cycle, and ``LANES`` is at
                                                   least 16 (72,236 cycles).
-DR-3   Repetition in mode 1 sends       serious   The LLR link has ``llr_add``,    planned: modes
-       parity bits twice, up to about             and the decoder adds the
+DR-3   Repetition in mode 1 sends       serious   The LLR link has ``llr_add``,    modes and large, pass at
+       parity bits twice, up to about             and the decoder adds the         e0a205e
        4,700 rows apart, and up to                second copy with saturation.
        10 kbit of first copies had no
        place to wait.
-DR-4   A toggle handshake across the    serious   Four-phase request and           planned: core_reset,
-       APB crossing made a phantom                acknowledge that return to       apb_reset
+DR-4   A toggle handshake across the    serious   Four-phase request and           core_reset and apb_reset, pass
+       APB crossing made a phantom                acknowledge that return to       at e0a205e
        access after ``apb_rst_n``                 zero. The core reset is
        alone and replayed the last                stretched and synchronized into
        write after ``rst_n`` alone.               ``apb_clk``, and a request
                                                   outstanding at either reset is
                                                   answered with ``apb_pslverr``
                                                   or dropped.
-DR-5   An uncorrectable codeword or a   serious   A bad frame drains its L1        planned: errors
+DR-5   An uncorrectable codeword or a   serious   A bad frame drains its L1        errors, passes at e0a205e
        CRC failure left                           cells and drops its data cells
        ``table_valid`` low for good,              until the next
        so the first data cell held                ``cell_frame_start``.
        ``cell_ready`` low and the next            ``table_valid`` clears at every
        frame never entered.                       frame start, and STATUS and
                                                   ``apb_irq`` report the failure.
-DR-6   ``rst_n`` alone between          serious   ``llr_abort`` is high during     planned: core_reset
+DR-6   ``rst_n`` alone between          serious   ``llr_abort`` is high during     core_reset, passes at e0a205e
        ``llr_last`` and the last                  ``rst_n`` and 16 cycles after,
        hard-bit word let the                      the decoder drops codewords in
        decoder's remaining words pass             flight, and returned words are
        as the next frame's L1-Basic,              discarded until the next
        or deadlocked the links.                   ``llr_first``.
-DR-7   256 subframes of one PLP each    serious   A reserved area holds the four   planned: overflow
+DR-7   256 subframes of one PLP each    serious   A reserved area holds the four   overflow, passes at e0a205e
        need at least 12,288 bits of               selected PLPs, the rest fills
        map against 8,192 in the                   the general area, and overflow
        macro.                                     is flagged.
-DR-8   BCH over the zero-padded LDPC    serious   Syndromes and Chien search run   planned: modes, errors
-       word gave a non-zero syndrome              over the N_outer unshortened
+DR-8   BCH over the zero-padded LDPC    serious   Syndromes and Chien search run   errors and modes, pass at
+       word gave a non-zero syndrome              over the N_outer unshortened     e0a205e
        for an error-free L1-Basic                 bits only.
        mode 1 codeword.
-DR-9   Routing by ``cell_preamble``     serious   Cells are routed by count, data  planned: subframes
+DR-9   Routing by ``cell_preamble``     serious   Cells are routed by count, data  subframes, passes at e0a205e
        sent the preamble's data cells             cells of the preamble belong to
        to the store and shifted every             subframe 0, and L1-Detail rows
        PLP's cell count.                          follow the dealing over P
                                                   symbols.
-DR-10  ``cell_ready`` depended on the   serious   Every port is registered, and    planned: sign-off port timing
-       offered cell, leaving 0.925 ns             each ready has a two-entry       in ``func`` at ss, and stalls
-       from pin to pin against at                 skid buffer.                     (no output changes in the
-       least 1.0 ns of cells at ss.                                                cycle an input changes)
+DR-10  ``cell_ready`` depended on the   serious   Every port is registered, and    the bench's registered-output
+       offered cell, leaving 0.925 ns             each ready has a two-entry       check, in every run, passes at
+       from pin to pin against at                 skid buffer.                     e0a205e. Planned: sign-off port
+       least 1.0 ns of cells at ss.                                                timing in ``func`` at ss.
 DR-11  The plan allowed 11.5 ns of      serious   Stages are pipelined to about    planned: placed timing at ss,
        logic a stage, where scan                  six full-adder levels within a   then sign-off
        flip-flops, clock variation                9.6-ns budget.
@@ -86,15 +87,15 @@ DR-11  The plan allowed 11.5 ns of      serious   Stages are pipelined to about 
        and 9.6 ns with the kit
        update's reserve.
 DR-12  The west-end macros' port 0      serious   Every macro face with pins       planned: floorplan check in CI
-       control pins (met3, west face)             keeps a channel, at least 30 um  (scripts/check_floorplan.py)
+       control pins (met3, west face)             keeps a channel, at least 30 um
        faced the core edge with no                at the west end.
        room to route.
 DR-13  102 pins at 12.9 um on the       minor     The test and scan pins moved to  planned: floorplan check in CI
-       1,311-um east edge left about              the west edge.                   (scripts/check_floorplan.py)
+       1,311-um east edge left about              the west edge.
        3 um at each corner.
-DR-14  A cell's LLRs never shared a     minor     An eight-row coalescing buffer   planned: workload
-       beat, so a 1,413-cell codeword             in the formatter.                (FIGURE llr_beats)
-       needed about 11,900 one-lane
+DR-14  A cell's LLRs never shared a     minor     The formatter coalesces the      workload, passes at e0a205e
+       beat, so a 1,413-cell codeword             LLRs of each column over up to   (FIGURE llr_beats 3,032)
+       needed about 11,900 one-lane               eight rows.
        beats and QPSK was bound by
        the link.
 =====  ===============================  ========  ===============================  ===============================

@@ -73,7 +73,7 @@ port                      dir  width  budget  meaning
 ``cell_subframe_start``   in   1      5.6     the cell is the first of a subframe
 ``bs_valid``              in   1      5.6     ``bs_l1b_mode`` is valid in this cycle
 ``bs_l1b_mode[2:0]``      in   3      5.6     L1-Basic FEC mode from the bootstrap, 1
-                                              to 7
+                                              to 7, or 0 to clear the captured mode
 ========================  ===  =====  ======  ===========================================
 
 1.3 LLR link
@@ -145,7 +145,7 @@ port                   dir  width  budget  meaning
 ``apb_penable``        in   1      16.0    access phase
 ``apb_pwrite``         in   1      16.0    1 for a write
 ``apb_pwdata[31:0]``   in   32     16.0    write data
-``apb_prdata[31:0]``   out  32     16.0    read data, 0 on an error and outside reads
+``apb_prdata[31:0]``   out  32     16.0    read data, 0 on an error and on a write
 ``apb_pready``         out  1      16.0    ends the access phase
 ``apb_pslverr``        out  1      16.0    the transfer failed and had no effect
 ``apb_irq``            out  1      16.0    interrupt, active high level
@@ -169,11 +169,14 @@ mode          1      2      3      4      5      6      7
 N (cells)     3,820  934    484    259    163    112    71
 ============  =====  =====  =====  =====  =====  =====  =====
 
-The L1-Basic mode of a frame is the last value of ``bs_l1b_mode`` sampled with
-``bs_valid`` high before the frame's first cell is accepted. A ``bs_valid``
-during a frame applies from the next frame. A ``bs_valid`` with
-``bs_l1b_mode`` = 0 is ignored. A frame that starts before any mode has been
-captured since reset is marked bad with ERROR_CAUSE[5].
+``bs_valid`` and ``bs_l1b_mode`` are taken into a register, and the mode is
+captured in the cycle after that. A ``bs_valid`` with ``bs_l1b_mode`` = 0
+clears the captured mode. The mode of a frame is the one captured when the
+block takes the frame's first cell from its port register. That happens in
+the cycle after the cell is accepted, or later while the previous frame is
+still open (section 2.4), so a ``bs_valid`` that comes during a frame applies
+from the next frame. A frame that starts with no mode captured is marked bad
+with ERROR_CAUSE[5], and its cells are accepted and dropped.
 
 2.2 Rules for the frequency deinterleaver
 -----------------------------------------
@@ -181,15 +184,23 @@ captured since reset is marked bad with ERROR_CAUSE[5].
 The following rules bind the cell source.
 
 * Every L1 cell of a frame arrives before its first data cell, and every frame
-  delivers all its L1 cells before the next ``cell_frame_start``.
+  delivers all its L1 cells before the next ``cell_frame_start``. A frame whose
+  L1 cells stop arriving stays open, and the next ``cell_frame_start`` then
+  waits at the port for ever. The frequency deinterleaver must therefore
+  deliver every L1 cell of every frame.
+* ``bs_valid`` for a frame comes before the frame's first cell is offered,
+  and not again until that cell has been accepted and the previous frame has
+  closed. A ``bs_valid`` in the cycle just before the block takes the first
+  cell gives the cell count and the codeword format different modes, and the
+  frame can then hang.
 * ``cell_frame_start`` is high on the first cell of every frame and only there.
 * ``cell_preamble`` is high on every L1 cell. An L1 cell with
   ``cell_preamble`` low marks the frame bad with ERROR_CAUSE[3].
   ``cell_preamble`` is not checked on data cells.
 * L1-Basic cells arrive in row order. L1-Detail codewords arrive one after
   another, and the rows of each are dealt over the P =
-  L1B_preamble_num_symbols + 1 preamble symbols as the microarchitecture
-  document gives in section 3.4.
+  L1B_preamble_num_symbols + 1 preamble symbols as the Lismoren-L1P
+  microarchitecture gives in section 3.4.
 
 2.3 Subframes
 -------------
@@ -197,7 +208,8 @@ The following rules bind the cell source.
 Data cells are counted per subframe from 0. Subframe 0 starts with the first
 data cell of the frame, which may lie in a preamble symbol. Every data cell
 with ``cell_subframe_start`` high starts the next subframe, so the source
-raises it on the first cell of subframe 1 and of each later subframe.
+raises it on the first cell of subframe 1 and of each later subframe. On the
+first data cell it still starts subframe 1, and subframe 0 is then empty.
 ``cell_subframe_start`` is ignored on L1 cells.
 
 2.4 When ``cell_ready`` is low
@@ -209,15 +221,17 @@ raises it on the first cell of subframe 1 and of each later subframe.
 * The cell store is full (4,096 cells).
 * The cell is beyond the L1-Basic count and L1-Basic has not yet been decoded,
   checked and parsed.
-* The cell is a data cell and ``table_valid`` is low in a frame that is not
-  bad.
+* The cell is a data cell of a frame that is not bad, and the extractor has
+  not yet loaded its slots, which takes about 22 cycles after ``table_valid``
+  rises.
 * The cell carries ``cell_frame_start`` and the previous frame is still open,
   that is, its table has not become valid and it has not been marked bad.
 * The PLP output is stalled and the extractor's pipeline is full.
 
 After a reset, cells are accepted and dropped until one with
-``cell_frame_start`` arrives. In a bad frame, cells are accepted and dropped
-until the next ``cell_frame_start``.
+``cell_frame_start`` arrives. In a bad frame, and in a frame that starts with
+no mode captured, cells are accepted and dropped until the next
+``cell_frame_start``.
 
 3. LLR link
 ===========
@@ -245,28 +259,33 @@ The block keeps the following rules on every codeword.
 * Each bit that is sent twice (repetition, mode 1) is added in exactly one
   further beat, and that beat comes after the beat that wrote the bit.
 * A codeword's beats all come before the next codeword's first beat.
-* No beat is presented while ``llr_abort`` is high.
+* No beat is presented while ``llr_abort`` is high after a reset. After a
+  frame is aborted (section 3.3), up to two beats of the aborted codeword that
+  were already in the link's skid buffer may still be presented while
+  ``llr_abort`` is high, and the decoder drops them with that codeword.
 
-The final message memory then holds the values that the microarchitecture
-document gives in section 3.2: +31 for a shortened bit, 0 for a punctured
+The final message memory then holds the values that the Lismoren-L1P
+microarchitecture gives in section 3.2: +31 for a shortened bit, 0 for a punctured
 bit, the bit's LLR for a bit sent once, and the saturated sum of both LLRs
 for a bit sent twice.
 
 The order is otherwise free. The block chooses the order and grouping of its
 beats, where the fill beats of shortened and punctured bits fall among the
 beats of the cells, and which copy of a repeated bit is written and which is
-added. The decoder must accept beats in any order that keeps the rules above,
+added. The beat with ``llr_last`` may be a fill beat. The decoder must accept beats in any order that keeps the rules above,
 and the testbench checks only the final memory and these rules.
 
 3.3 Abort
 ---------
 
-``llr_abort`` is high while ``rst_n`` is asserted and for at least 16 ``clk``
-cycles after the core leaves reset. It falls between 16 and 32 cycles after
-``rst_n`` rises. While it is high, the decoder must drop every codeword of
-this block that it holds, both beats received and hard bits not yet returned.
-The decoder must return no word of a dropped codeword after it has accepted
-the first beat of the next codeword.
+``llr_abort`` is high while ``rst_n`` is asserted and for 16 ``clk`` cycles
+after the core leaves reset. It falls between 16 and 32 cycles after
+``rst_n`` rises. It is also raised for 16 cycles when a frame is marked bad,
+so that the decoder drops a partly sent codeword. While it is high, the
+decoder must drop every codeword of this block that it holds, both beats
+received and hard bits not yet returned. The decoder must return no word of a
+dropped codeword after it has accepted the first beat of the next codeword.
+The block starts no codeword while ``llr_abort`` is high.
 
 4. Hard-bit link
 ================
@@ -288,8 +307,9 @@ B           6,480   203    16, in ``hb_data[31:16]``
 decoder has not released, and while ``rst_n`` is asserted. Words that arrive
 beyond the expected count are accepted and not stored. When ``hb_last``
 arrives after a number of words other than the table's, the codeword has a
-length error. It is not decoded, and the frame is marked bad with
-ERROR_CAUSE[4].
+length error, found at ``hb_last``. It is neither held nor decoded, and the
+frame is marked bad with ERROR_CAUSE[4]. A codeword already held when its
+frame is marked bad is still decoded, so that the buffer is released.
 
 From the assertion of ``llr_abort`` until the block's first beat with
 ``llr_first`` has been accepted, ``hb_ready`` is high whenever the core is out
@@ -313,17 +333,25 @@ floor((n - S) / V) < N and (n - S) mod V < L, where L = floor(Z / N). A cell
 that is a member of several slots goes out once, with the lowest slot number,
 and counts as a cell of that slot only. ``plp_first`` marks a slot's first
 member cell in the subframe and ``plp_last`` its last, the Z-th for type 0 and
-the (N x L)-th for type 1. Cells that are not members are dropped.
+the (N x L)-th for type 1. Cells that are not members are dropped. A PLP of
+type 1 with V = 0 or N = 0 has no members.
+
+A PLP of type 1 whose interval V is less than its subslice length L gets no
+``plp_last``. This is a known limitation. ATSC A/322 does not allow such a
+PLP.
 
 5.2 Timing and back-pressure
 ----------------------------
 
 A member cell accepted at ``cell_*`` at a rising edge of ``clk`` is
 presented on ``plp_*``, with ``plp_valid`` high, no more than 4 edges later,
-provided ``plp_ready`` has been high since its acceptance. Cells leave in
-arrival order. When ``plp_ready`` is low the cells wait in the extractor's
-pipeline, and when it is full ``cell_ready`` falls. No cell is lost. Data cells of a bad frame are
-dropped until the next ``cell_frame_start``.
+provided the extractor had loaded its slots when the cell was accepted and
+``plp_ready`` has been high since. Up to three data cells can be accepted
+before the slots are loaded, and they wait inside the block until then.
+Cells leave in arrival order. When ``plp_ready`` is low the cells wait in the
+extractor's pipeline, and when it is full ``cell_ready`` falls. No cell is
+lost. Data cells of a bad frame are dropped until the next
+``cell_frame_start``.
 
 6. APB
 ======
@@ -333,10 +361,15 @@ dropped until the next ``cell_frame_start``.
 
 Transfers follow APB with wait states. The bridge captures address, direction
 and data in the first cycle of the access phase and holds ``apb_pready`` low
-until the core has answered through the crossing.
-Read data and ``apb_pslverr`` are valid in the cycle in which ``apb_pready``
-is high. A register access ends at most 8 ``apb_clk`` cycles after its setup
-phase, and a MAP read at most 20.
+until the core has answered through the crossing. A transfer takes its setup
+cycle and the first access cycle, in which the request is launched, two
+``clk`` cycles to synchronize the request, the access itself (three ``clk``
+cycles for a register), two ``apb_clk`` cycles to synchronize the answer and
+one more to drive ``apb_pready``. A MAP read takes about four ``clk`` cycles
+more, and waits while the extractor loads its slots (section 7). Read data
+and ``apb_pslverr`` are valid in the cycle in which ``apb_pready`` is high. A
+register access ends at most 8 ``apb_clk`` cycles after its setup phase, and
+a MAP read at most 20.
 
 A transfer ends with ``apb_pslverr`` high, read data 0 and no effect in the
 cases below.
@@ -351,10 +384,12 @@ cases below.
 6.2 Interrupt
 -------------
 
-``apb_irq`` is high while IRQ_STATUS & IRQ_ENABLE is not 0. It is synchronized
-into ``apb_clk`` and follows a change in the core within 4 ``apb_clk``
-cycles, so it can stay high for up to 4 cycles after the write that clears
-its cause has ended.
+``apb_irq`` is high while IRQ_STATUS & IRQ_ENABLE is not 0. The core
+registers this level one cycle after a change, and the bridge synchronizes
+it into ``apb_clk``. ``apb_irq`` therefore follows a change in the core
+within about one ``clk`` cycle and two ``apb_clk`` cycles, and always within
+4 ``apb_clk`` cycles, so it can stay high for up to 4 cycles after the write
+that clears its cause has ended.
 
 6.3 Register map
 ----------------
@@ -373,8 +408,8 @@ offset   name               access  reset   fields
 0x008    IRQ_STATUS         W1C     0       [0] table valid rose, [1] frame
                                             marked bad, [2] map overflow
 0x00C    IRQ_ENABLE         RW      0       [2:0] enables of IRQ_STATUS
-0x010    ERROR_CAUSE        RO      0       cause of the current frame's
-                                            failure, cleared at frame start:
+0x010    ERROR_CAUSE        RO      0       first failure of the current
+                                            frame, cleared at frame start:
                                             [0] uncorrectable codeword,
                                             [1] CRC, [2] size out of range,
                                             [3] preamble flag, [4] hard-bit
@@ -385,15 +420,16 @@ offset   name               access  reset   fields
 0x01C    CW_COUNT           RO      0       codewords decoded
 0x020    CW_CORRECTED       RO      0       codewords with corrected bits
 0x024    CW_UNCORRECTABLE   RO      0       uncorrectable codewords
-0x028    CRC_ERRORS         RO      0       CRC failures
+0x028    CRC_ERRORS         RO      0       frames failed on their CRC
 0x02C    BIT_CORRECTIONS    RO      0       bits corrected
 0x040    PLP_SELECT0        RW      0       [6] enable, [5:0] plp_id
 0x044    PLP_SELECT1        RW      0       as PLP_SELECT0
 0x048    PLP_SELECT2        RW      0       as PLP_SELECT0
 0x04C    PLP_SELECT3        RW      0       as PLP_SELECT0
 0x080    L1B_FIELDS0 to 5   RO      0       L1-Basic field bits, bit 32w + i
-         (0x080 to 0x094)                   in word w at [31 - i]; word 5
-                                            holds bits 160 to 167 in [31:24]
+         (0x080 to 0x094)                   in word w at [31 - i], word 5
+                                            holding bits 160 to 167 in
+                                            [31:24]
 0x400    MAP (to 0x7FC)     RO      —       word i of the PLP map at
                                             0x400 + 4i
 =======  =================  ======  ======  ======================================
@@ -408,8 +444,10 @@ Every register except MAP is cleared by ``rst_n`` and kept through
 
 ID holds the constant 0x4C315031.
 
-STATUS reports the current frame. When a frame's first cell is accepted, bits
-0, 1, 2 and 4 are cleared and bit 3 is set.
+STATUS reports the current frame. When the block takes a frame's first cell,
+bits 0, 1, 2 and 4 are cleared and bit 3 is set. A frame that starts with no
+mode captured, or whose first cell has ``cell_preamble`` low, sets bit 1
+instead of bit 3.
 
 ======  =================  =====================================================
 bits    name               meaning
@@ -417,11 +455,13 @@ bits    name               meaning
 0       table_valid        the PLP map of the current frame is valid and data
                            cells are extracted
 1       frame_bad          the current frame has been marked bad
-2       map_overflow       the parse dropped map entries that did not fit
-3       busy               a frame is open, from its first cell until its table
+2       map_overflow       the table became valid with map entries dropped
+                           because they did not fit
+3       busy               a frame is open, from its start until its table
                            becomes valid or it is marked bad
-4       unsupported        the frame carries a field value flagged as
-                           unsupported
+4       unsupported        ERROR_CAUSE[6], the frame carries a field value
+                           flagged as unsupported or its L1-Detail parse ran
+                           past the fields
 10:8    l1b_mode           last L1-Basic mode captured from ``bs_*``, 0 before
                            the first
 11      mode_captured      a mode has been captured since reset
@@ -436,28 +476,31 @@ bits    name               set when
 ======  =================  =====================================================
 0       table_valid_rose   STATUS.table_valid rises
 1       frame_bad          a frame is marked bad
-2       map_overflow       a parse ends with entries dropped
+2       map_overflow       STATUS.map_overflow is set
 ======  =================  =====================================================
 
-ERROR_CAUSE is cleared when a frame's first cell is accepted. The failure that
-marks the frame bad sets its bit, and the frame's cells are then drained, so
-no later failure of the same frame is recorded. A preamble error marks the
-frame bad when the codeword in whose cells it was found has been decoded, so
-bit 3 can come with bit 0 of that codeword.
+ERROR_CAUSE is cleared when the block takes a frame's first cell. The failure
+that marks the frame bad sets its bit, and no later failure of the same frame
+is recorded. Two bits are set together only when two failures are found in
+the same cycle. An L1 cell with ``cell_preamble`` low marks the frame bad as
+soon as it is taken. The CRC is judged only after every codeword of the
+frame has been decoded, so a frame with an uncorrectable codeword reports
+bit 0 and not bit 1.
 
 ======  =================  =====================================================
 bits    name               failure
 ======  =================  =====================================================
 0       uncorrectable      a codeword is uncorrectable (BCH)
 1       crc                the CRC of L1-Basic or L1-Detail fails
-2       size               a codeword size is out of range, the L1-Detail
-                           codewords do not add up to
-                           L1B_L1_Detail_total_cells, or
-                           L1B_L1_Detail_fec_type is 7
+2       size               a codeword size is out of range, N_cw x R
+                           differs from L1B_L1_Detail_total_cells,
+                           L1B_L1_Detail_fec_type is 7 or
+                           L1B_L1_Detail_size_bytes is 0
 3       preamble           an L1 cell arrived with ``cell_preamble`` low
 4       hardbit_count      a codeword returned the wrong number of words
 5       no_mode            the frame started with no mode captured
-6       unsupported        a field value flagged as unsupported
+6       unsupported        a field value flagged as unsupported, or an
+                           L1-Detail parse that runs past the fields
 ======  =================  =====================================================
 
 The counters are 32 bits wide, wrap, and are cleared only by ``rst_n``.
@@ -465,13 +508,15 @@ The counters are 32 bits wide, wrap, and are cleared only by ``rst_n``.
 =====================  ========================================================
 counter                counts
 =====================  ========================================================
-FRAME_COUNT            cells accepted with ``cell_frame_start``
+FRAME_COUNT            frames started, bad ones included
 GOOD_FRAMES            rises of STATUS.table_valid
 CW_COUNT               codewords whose BCH decoding ended, uncorrectable ones
-                       included, not those with a length error
+                       and those of a frame already marked bad included,
+                       not those with a length error
 CW_CORRECTED           decoded codewords with at least one bit corrected
 CW_UNCORRECTABLE       uncorrectable codewords
-CRC_ERRORS             failed CRC checks, of L1-Basic and L1-Detail
+CRC_ERRORS             frames marked bad by a CRC failure, of L1-Basic or
+                       L1-Detail
 BIT_CORRECTIONS        bits corrected in correctable codewords
 =====================  ========================================================
 
@@ -479,17 +524,26 @@ PLP_SELECT0 to PLP_SELECT3 select the PLPs of slots 0 to 3. Bit [6] enables
 the slot and bits [5:0] hold its ``plp_id``. The four registers are sampled
 when a frame's L1-Detail parse starts.
 
-L1B_FIELDS0 to L1B_FIELDS5 hold the 168 field bits of the current frame's
-L1-Basic, the first transmitted bit in L1B_FIELDS0[31], without the CRC.
-They are cleared when a frame's first cell is accepted and loaded, all six
-together, when its L1-Basic passes the CRC.
+L1B_FIELDS0 to L1B_FIELDS5 show the parser's L1-Basic field register
+directly. It holds 168 bits and is cleared when the BCH decoder starts on a
+frame's L1-Basic codeword. The descrambled bytes then enter it one at a time
+at its low end as they reach the parser, so while it fills, the latest byte
+reads in L1B_FIELDS5[31:24] and the earlier ones in the bytes above it. Once
+the 21 field bytes are in, the first transmitted bit is in L1B_FIELDS0[31]
+and the CRC bytes are not taken. This happens before the CRC is judged.
+The register is not cleared at frame start or when a frame fails. After a
+failed L1-Basic it holds the decoded bytes, and a frame that fails before
+its L1-Basic codeword is decoded leaves the previous frame's fields. While
+STATUS.table_valid is 1 it holds the current frame's fields. L1B_FIELDS5
+bits [23:0] always read 0.
 
 MAP gives read access to the 256 words of the PLP map, whose layout is given
-in section 5 of the microarchitecture document. Its content is defined while
+in the Lismoren-L1P microarchitecture, section 5. Its content is defined while
 STATUS.table_valid is 1. Words that the parse does not fill then read 0, and
 so do the eight words of a slot that is disabled or whose PLP is not found.
 At other times a read returns what the macro holds, which may be a previous
-frame's map or a partly written one.
+frame's map or a partly written one. The map is written only in a frame
+whose L1-Detail parse starts.
 
 7. Requests that meet
 =====================
@@ -504,9 +558,10 @@ MAP read and extractor slot load               The extractor goes first. The rea
                                                takes the port in the next free
                                                cycle, one cycle later for each
                                                extractor read that it meets, at
-                                               most 32.
-MAP read of a word the parser writes in the    Returns the written word.
-same or the previous cycle
+                                               most 20.
+MAP read of a word the parser writes in the    Returns the written word. A read
+same or the previous cycle                     in the cycle of the write waits
+                                               one cycle.
 Cell write and cell read in one store bank     Both proceed, on port 0 and port 1.
                                                A cell is never read in the cycle
                                                in which it is written.
@@ -525,9 +580,13 @@ PLP_SELECT write during a parse                Takes effect at the next frame's
                                                accepted applies to that frame.
 Counter read in the cycle it counts            Returns the value before the count.
 Any register read in the cycle of an event     Returns the value before the event.
-``bs_valid`` during a frame                    Applies from the next frame.
+``bs_valid`` during a frame                    Applies from the next frame, except
+                                               in the cycle before the first cell
+                                               is taken (section 2.2).
 ``cell_frame_start`` while the previous        The cell waits until that frame's
 frame is open                                  table is valid or it is marked bad.
+                                               If that frame's L1 cells stop
+                                               arriving, the cell waits for ever.
 A data cell in several slots                   Goes out once, with the lowest slot
                                                number.
 =============================================  ====================================
@@ -575,14 +634,16 @@ APB transfer starting in the first              Ends with ``apb_pslverr`` and no
                                                 ``apb_clk`` cycles after the rise
                                                 ends normally.
 APB transfer in the first ``apb_clk`` cycle     Held with ``apb_pready`` low until
-after ``apb_rst_n`` rises                       the bridge leaves reset, then ends
-                                                normally.
+after ``apb_rst_n`` rises                       the bridge has left reset and seen
+                                                ``ack`` low, then ends normally.
 transfer outstanding when ``rst_n`` is          Ends with ``apb_pslverr``, or
 asserted                                        normally if the core had already
                                                 answered it. It is never replayed
                                                 after the release.
-transfer outstanding when ``apb_rst_n`` is      Dropped. A write takes effect once
-asserted                                        or not at all.
+transfer outstanding when ``apb_rst_n`` is      Dropped. A request that the core had
+asserted                                        seen is performed once and its answer
+                                                is dropped, so a write takes effect
+                                                once or not at all.
 ==============================================  ====================================
 
 While ``apb_rst_n`` is asserted the core goes on processing, and IRQ_STATUS

@@ -10,7 +10,8 @@ Lismoren-L1P is built from the units below, all in the ``clk`` domain except
 the APB side of the bridge. This document fixes the number formats, the
 algorithms that must be bit-exact between the reference model and the RTL,
 and the ports between units. The port-level behaviour seen by the neighbours
-is specified in the interface document, and the budgets in the specification.
+is specified in the Lismoren-L1P interface, and the budgets in the
+Lismoren-L1P specification.
 
 1. Conventions
 ==============
@@ -22,8 +23,9 @@ word is held stable until it moves. Pulses (``*_start``, ``*_done``) are one
 cycle wide. Widths are in bits, counts start at 0, and bit 0 of a field is
 its least significant bit unless stated.
 
-``LANES`` is a top-level parameter (16 in this release) and must be a power
-of two between 16 and 32.
+``LANES`` is a top-level parameter and must be a power of two between 16 and
+32. It is 16 in this release, the smallest value that meets the deadline
+(Lismoren-L1P specification, section 4).
 
 2. Number formats
 =================
@@ -135,17 +137,35 @@ sent twice (repetition)      sat(LLR_1 + LLR_2), saturated to [-31, +31]
 3.3 Beats
 ---------
 
-The formatter sends shortened and punctured bits as fill beats, in any order
-that it chooses, before, between or after the beats of the cells. Of the two
-copies of a repeated bit, the one that the formatter sends first is written
-and the other is added (``llr_add``), and the written copy's beat must come
-before the added copy's. Which copy comes first is the formatter's choice.
-The bench checks only the final memory and these rules, not the order or
+The formatter sends the bits of the cells in arrival order and the shortened
+and punctured bits as fill beats. The bench checks only the final memory and
+the rules of the Lismoren-L1P interface, section 3.2, not the order or
 grouping of beats.
 
-The formatter collects the LLRs of eight rows in its coalescing buffer
-before it turns them into beats, so that the consecutive stream bits of one
-column, which are mostly consecutive codeword bits, share a beat.
+The demapper inside the formatter has no ready on its output. The formatter
+therefore keeps a row buffer of 12 entries and issues a cell to the
+demapper only against a credit, an entry that no row in the buffer or cell
+in flight has claimed.
+
+Beats are coalesced per column. Each of the ``eta`` columns of a row owns an
+open beat, which collects consecutive LLRs of one address and one kind
+(written or added), up to eight rows. An open beat is closed when its
+column's next LLR has another address or kind, at each symbol change and at
+the codeword's end. Closed beats go to the link with written beats ahead of
+added ones.
+
+Of the two copies of a repeated bit, whichever arrives first is written and
+the other is added (``llr_add``). If both copies lie in one row, the copy in
+the repetition part is written. A written beat closes at most eight arrivals
+after its LLR, so when both copies of a bit are eight or fewer arrivals
+apart, that arrival takes two passes. The first places the written copies,
+and the second closes every open beat and places the added copies. Among whole-byte sizes this happens only for
+L1-Detail mode 1 with K_sig = 512, at about 2.7 cycles a cell, and the
+result is still correct.
+
+Fill beats carry +31 (shortened) or 0 (punctured) in every lane, with the
+mask selecting the bits, and use the link cycles that the cell beats leave
+free. The beat with ``llr_last`` may be a fill beat.
 
 3.4 Arrival order of L1-Detail rows
 -----------------------------------
@@ -158,28 +178,55 @@ is therefore row ``j = p + P * m``, where symbol ``p`` holds
 ``ceil((R - p) / P)`` rows and ``m`` counts arrivals within it. With P = 1
 this is plain order. Codewords of one frame arrive one after another.
 
+With P > 1, consecutive arrivals of one symbol are P rows apart, so the bits
+of one column in consecutive arrivals are P apart and a beat holds fewer
+LLRs. QPSK, 16-NUC and 64-NUC codewords can then become bound by the link at
+large P. 256-NUC codewords never are.
+
 4. Outer code, descrambling and CRC
 ===================================
 
-BCH (A/322, L1 signaling, BCH encoding): t = 12 over GF(2^14), field
-polynomial x^14 + x^5 + x^3 + x + 1, generator the product of the minimal
-polynomials of alpha^1, alpha^3 to alpha^23. The BCH codeword is the
+BCH (A/322, L1 signaling, BCH encoding) uses t = 12 over GF(2^14), the field
+polynomial x^14 + x^5 + x^3 + x + 1 and, as generator, the product of the
+minimal polynomials of alpha^1, alpha^3 to alpha^23. The BCH codeword is the
 ``N_outer`` bits that are not shortened, in codeword order, the first being
-the coefficient of x^(N_outer - 1). Syndromes, the Berlekamp-Massey key
-equation (one GF multiply-accumulate a cycle) and the Chien search run over
-these bits only. A word whose Chien search finds fewer roots than the
-locator's degree, or a root outside [0, N_outer), is uncorrectable.
+the coefficient of x^(N_outer - 1). K_ldpc, 360 and K_sig are multiples of 8,
+so the shortened bits are whole bytes and are skipped byte by byte, with no
+bit aligner. The RTL asserts this.
 
-Descrambling (A/322, L1 signaling, scrambling): a 16-bit register preset to
-0x018F at the start of each codeword's ``K_sig`` bits. For each byte the mask
-is register bits 2, 3, 4, 5, 9, 12, 13, 15 as mask bits 7 down to 0, the
+The decoder runs the passes below over these bits only, 8 bits a cycle.
+
+=================  ==========================================  ===================
+pass               work                                        cycles
+=================  ==========================================  ===================
+syndromes          24 syndromes of the ``N_outer`` bits        about N_outer / 8
+key equation       inversionless Berlekamp-Massey, 12          601
+                   iterations of 45 cycles and a 60-cycle
+                   preload on one GF multiply-accumulate,
+                   skipped when every syndrome is 0
+Chien search       from degree N_outer - 1 downward, with      about N_outer / 8
+                   correction and byte output in the same
+                   pass
+=================  ==========================================  ===================
+
+A locator of degree above 12, or whose number of roots found differs from its
+degree, is uncorrectable. ``corrected`` then reads 0, and the bytes that are
+put out carry no guarantee. With the 203 hard-bit words a code B codeword
+takes about 2,440 cycles from its first word to its last byte.
+
+Descrambling (A/322, L1 signaling, scrambling) uses a 16-bit register that
+is preset to 0x018F after every codeword's last byte, so that each codeword's
+``K_sig`` bits, padding included, start from the preset. For each byte the
+mask is register bits 2, 3, 4, 5, 9, 12, 13, 15 as mask bits 7 down to 0, the
 byte (first bit most significant) is XORed with it, and the register then
 shifts right by one and, if the bit shifted out was 1, is XORed with 0xD31C.
 
-CRC-32 (A/322, L1 signaling, CRC): most significant bit first, preset all
-ones, no final inversion, feedback mask 0x00210801. L1-Basic's CRC covers its
-168 field bits. L1-Detail's covers its first ``K_L1D - 32`` bits, across its
-codewords, and is followed by the 32 CRC bits. Padding is not covered.
+The CRC-32 (A/322, L1 signaling, CRC) is computed most significant bit
+first, with the register preset to all ones, no final inversion and the
+feedback mask 0x00210801. L1-Basic's CRC covers its 168 field bits.
+L1-Detail's covers its first ``K_L1D - 32`` bits, across its codewords, and
+is followed by the 32 CRC bits. Padding is not covered. Every descrambled
+byte, CRC and padding included, passes on to the parser.
 
 5. PLP map
 ==========
@@ -187,17 +234,20 @@ codewords, and is followed by the 32 CRC bits. Padding is not covered.
 The 256-word map macro holds a reserved area for the four slots and a
 general area.
 
+The layout of the words is given below.
+
 ======  ==========  ===========================================================
 words   content     layout
 ======  ==========  ===========================================================
-0-31    slot k at   w0: [31] found, [30] type, [29:28] layer, [23:16]
+0-31    slot k at   w0: [31] found, [30] type, [29:28] layer (0), [23:16]
         8k to 8k+7  subframe index, [5:0] plp_id.  w1: [23:0] plp_start.
                     w2: [23:0] plp_size.  w3: [13:0] num_subslices.
                     w4: [23:0] subslice_interval.  w5: [23:0] subslice_length.
                     w6: [3:0] plp_mod, [7:4] plp_cod, [11:8] plp_fec_type,
                     [13:12] TI_mode.  w7: 0
-32      header      [7:0] subframe count, [15:8] general words used,
-                    [16] overflow, [23:17] PLP count of the frame (saturating)
+32      header      [7:0] subframe count (saturating at 255), [15:8] general
+                    words used, [16] overflow, [23:17] PLP count of the frame
+                    (saturating at 127)
 33-255  general     entries in parse order. A subframe entry is one word:
                     [31:30] = 01, [23:16] subframe index, [15:10] num_plp - 1,
                     [9:8] fft_size, [7:4] guard_interval, [0] mimo.
@@ -206,42 +256,59 @@ words   content     layout
                     [23:0] plp_start with [31:28] plp_mod.
 ======  ==========  ===========================================================
 
-An entry that does not fit whole is not written, later entries are dropped,
-and the overflow bit is set. For type 0 the subslice length is ``plp_size``
-and ``num_subslices`` is 1. For type 1 it is ``floor(plp_size /
-num_subslices)``. A slot whose PLP is not found keeps ``found`` = 0 and
-extracts nothing.
+Every L1-Detail parse writes all 32 slot words and the header. An entry that
+does not fit whole is not written, later entries are dropped, and the
+overflow bit is set. After the entries, the rest of the general area is
+written with zeros, so that unused words read 0. A PLP of type 0 is written
+as one subslice with interval 0 and a subslice length of ``plp_size``. For
+type 1 the subslice length is ``floor(plp_size / num_subslices)``, and 0 when
+``num_subslices`` is 0. A slot that is disabled, or whose
+PLP is not found, is written as eight zero words and extracts nothing.
 
 A slot matches the first PLP in parse order whose ``plp_id`` equals the
 slot's and whose layer is 0. The selection registers are sampled when the
 L1-Detail parse starts.
+
+Reads of the map return their data two cycles after issue. The extractor has
+priority over the register window. A read of a word that the parser writes
+in the same cycle waits one cycle and then returns the new word.
 
 6. Extraction
 =============
 
 Data cells are counted per subframe from 0. Subframe 0 starts with the first
 data cell of the frame, which may lie in the preamble, and each
-``cell_subframe_start`` on a data cell starts the next subframe. For a slot
+``cell_subframe_start`` on a data cell starts the next subframe. A
+``cell_subframe_start`` on the first data cell opens subframe 1. For a slot
 with start S, size Z, interval V, length L and N subslices, data cell ``n``
 of the slot's subframe is a member when, for type 0, S <= n < S + Z, and for
 type 1, n >= S, (n - S) / V < N and (n - S) mod V < L. The extractor keeps a
 position and a subslice counter for each slot and compares, without
 dividing. A cell in more than one slot goes out once, with the lowest slot
 number. ``plp_first`` marks a slot's first member cell in the subframe and
-``plp_last`` its last (the Z-th, or N * L-th for type 1).
+``plp_last`` its last (the Z-th, or N * L-th for type 1). A type 1 slot with
+V = 0 is not loaded and has no members.
+
+When ``table_valid`` rises, the extractor loads words 0, 1, 3, 4 and 5 of each
+slot, 20 words, in about 22 cycles, and takes data cells only after that.
+While ``frame_drop`` is high it accepts and drops every cell.
+
+For a type 1 PLP whose interval V is less than its subslice length L, the
+slot's offset wraps before it reaches L, which is why such a PLP gets no
+``plp_last`` (Lismoren-L1P interface, section 5.1).
 
 7. Units and their ports
 ========================
 
 Port lists give direction, width and the unit that drives or takes the
-signal. Only the main ports are listed; a unit may take more status or
+signal. Only the main ports are listed. A unit may take more status or
 control lines from the sequencer where noted.
 
 7.0 Wrappers
 ------------
 
-Units reach macros, clock gates and synchronizers only through these
-wrappers.
+Units reach macros, clock gates and synchronizers only through the wrappers
+below.
 
 =====================  =======================================================
 wrapper                ports
@@ -254,29 +321,30 @@ wrapper                ports
                        edge, and a register right after the macro takes it
                        at the following edge. ``rd_data`` therefore holds
                        the word in the second cycle after ``rd_en`` and
-                       keeps it until the next read. A read of the word written in the
-                       same cycle is not allowed.
+                       keeps it until the next read. A read of the word
+                       written in the same cycle is not allowed.
 ``l1p_sram_256x32``    as above with 8-bit addresses
 ``l1p_clock_gate``     ``clk``, ``enable``, ``test_enable`` (tied to
                        ``scan_en``), ``gated_clk``
-``l1p_sync``           parameter ``WIDTH``; ``clk``, ``rst_n``, ``d``, ``q``:
-                       two flip-flops
+``l1p_sync``           parameter ``WIDTH``, with ``clk``, ``rst_n``, ``d``
+                       and ``q``, two flip-flops
 ``l1p_reset_sync``     ``clk``, ``rst_n`` (asynchronous input),
-                       ``test_mode``, ``rst_n_out``: asserted at once,
+                       ``test_mode``, ``rst_n_out``, asserted at once,
                        released after two edges, bypassed in ``test_mode``
-``l1p_skid_buffer``    parameter ``WIDTH``; ``clk``, ``rst_n``,
+``l1p_skid_buffer``    parameter ``WIDTH``, with ``clk``, ``rst_n``,
                        ``in_valid``, ``in_ready``, ``in_data``,
-                       ``out_valid``, ``out_ready``, ``out_data``: two
-                       entries, ``in_ready``, ``out_valid`` and
-                       ``out_data`` driven from registers. Every port
-                       interface of the block uses one.
+                       ``out_valid``, ``out_ready`` and ``out_data``. It has
+                       two entries, and ``in_ready``, ``out_valid`` and
+                       ``out_data`` are driven from registers. Every
+                       valid/ready port interface of the block uses one.
 =====================  =======================================================
 
 7.1 l1p_cell_input
 ------------------
 
-Owns the cell and bootstrap ports with their input registers and the skid
-buffer behind ``cell_ready``. Routes by count.
+The cell input owns the cell and bootstrap ports with their input registers
+and the skid buffer behind ``cell_ready``, and routes cells by count. Its
+ports are listed below.
 
 ===================  ======  ====  ===============================================
 port                 dir     bits  meaning
@@ -287,130 +355,198 @@ dc_valid/ready       out           data cells to the extractor
 dc_data              out     32
 dc_subframe_start    out           the cell starts a subframe
 dc_frame_first       out           first data cell of the frame
-frame_start          out           pulse: a frame's first cell was accepted
-l1_last_cell         out           pulse: the frame's last L1 cell was accepted
-preamble_error       out           pulse: an L1 cell came with cell_preamble low
-l1b_mode             out     3     mode captured from bs_* (1 to 7)
-l1b_mode_valid       out           a mode has been captured since reset
-l1b_cells            in      13    L1-Basic cell count of the captured mode
+frame_start          out           pulse, a frame's first cell was taken
+l1_last_cell         out           pulse, the frame's last L1 cell was taken
+                                   (not used at the top)
+preamble_error       out           pulse, an L1 cell came with cell_preamble low
+l1b_mode             out     3     mode captured from bs_* (1 to 7, 0 if none)
+l1b_mode_valid       out           a mode is captured
 l1d_cells            in      19    L1B_L1_Detail_total_cells
 l1d_cells_valid      in            high once L1-Basic is parsed and good
 frame_drop           in            drop cells until the next cell_frame_start
-frame_open           in            high while the previous frame is processed;
-                                   a cell_frame_start cell waits until it falls
+frame_open           in            high while the previous frame is processed,
+                                   and a cell_frame_start cell waits until it
+                                   falls
 ===================  ======  ====  ===============================================
 
-The L1-Basic cell count of each mode is a constant of the ATSC figures:
-3820, 934, 484, 259, 163, 112 and 71 cells for modes 1 to 7.
+The unit keeps the L1-Basic cell count of each mode itself, 3,820, 934, 484,
+259, 163, 112 and 71 cells for modes 1 to 7. ``bs_*`` is registered once
+before capture, and a ``bs_valid`` with mode 0 clears the captured mode. The
+mode is read when a frame's first cell is taken, and the sequencer reads it
+one cycle later, so a capture at the end of the take cycle gives the two
+units different modes (Lismoren-L1P interface, section 2.2).
 
 Cells after the L1-Basic count wait (``cell_ready`` low) until
-``l1d_cells_valid``, so that a data cell never enters the store.
+``l1d_cells_valid``, so that a data cell never enters the store. Cells
+before the first frame start after reset, and cells of a frame that starts
+with no mode captured, are dropped. ``cell_subframe_start`` is ignored on L1
+cells.
 
 7.2 l1p_cell_store
 ------------------
 
-Eight ``l1p_sram_512x32`` banks, cell index modulo 8 selects the bank, as a
-4,096-cell FIFO. ``in_valid/in_ready/in_data`` from the cell input,
-``out_valid/out_ready/out_data`` to the formatter, ``flush`` (from the
-sequencer, empties the FIFO), ``count`` [12:0].
+The store is a 4,096-cell FIFO in eight ``l1p_sram_512x32`` banks, with the
+cell index modulo 8 selecting the bank. It takes ``in_valid/in_ready/in_data``
+from the cell input and drives ``out_valid/out_ready/out_data`` to the
+formatter. ``out_valid`` comes from a register. The first cell leaves 4 cycles
+after it is accepted, and later cells one a cycle. ``count`` [12:0] includes
+the cells in flight. ``flush`` (from the sequencer) empties the FIFO, and a
+flush wins over a write in the same cycle.
 
 7.3 l1p_demapper
 ----------------
 
+The demapper is instantiated inside the formatter. Its ports are
 ``in_valid/in_ready``, ``in_data`` [31:0] (a cell), ``in_mode`` [2:0],
-``out_valid`` (no ready; the formatter always takes it), ``out_llr`` [47:0]
-(label position k in [6k+5:6k]), ``out_eta`` [3:0]. Cells leave in order.
+``out_valid``, ``out_llr`` [47:0] (label position k in [6k+5:6k]) and
+``out_eta`` [3:0]. ``out_valid`` has no ready, and the formatter takes every
+output into its row buffer. Cells leave in order.
 
 7.4 l1p_fec_params
 ------------------
 
-``start``, ``is_detail``, ``mode`` [2:0], ``k_sig`` [12:0]; ``done`` pulse
-and the sizes of section 3.1, held until the next ``start``.
+The unit takes ``start``, ``is_detail``, ``mode`` [2:0] and ``k_sig`` [12:0].
+It pulses ``done`` with ``error`` and the sizes of section 3.1, which are
+held until the next ``start``. ``error`` is set for a K_sig of 0, a K_sig
+above K_seg (3,072 for L1-Basic) or mode 0.
 
 7.5 l1p_formatter
 -----------------
 
-Takes ``cw_start`` from the sequencer with ``cw_is_detail``, ``cw_mode``,
-``cw_k_sig``, ``cw_symbols`` (P, 1 to 8), reads the codeword's ``R`` cells
-from the store, drives the LLR link ports (``llr_*`` except ``llr_abort``)
-through its output registers and skid buffer, and pulses ``cw_done`` after
-the beat with ``llr_last`` has been accepted. ``cw_error`` marks a codeword
-whose sizes are out of range. The sizes of the current codeword stay on
-``cw_code``, ``cw_n_outer`` [12:0], ``cw_row`` [2:0], ``cw_n_pad`` [4:0],
-``cw_n_short_part`` [8:0] and ``cw_cells`` [13:0] from ``cw_sizes_valid``
-until the next ``cw_start``, for the BCH decoder. ``first_beat`` pulses when
-the beat with ``llr_first`` is accepted. Fill beats (shortened and
-punctured bits) take link cycles that cell beats leave free.
+The formatter takes ``cw_start`` from the sequencer with ``cw_is_detail``,
+``cw_mode``, ``cw_k_sig`` and ``cw_symbols`` (P, 1 to 8, ignored for
+L1-Basic). After about 250 cycles of sizes and tables it reads the
+codeword's ``R`` cells from the store, demaps them, and drives the LLR link
+ports (``llr_*`` except ``llr_abort``) through its skid buffer. It pulses
+``cw_done`` after the beat with ``llr_last`` has been accepted. For a
+K_sig of 0 or above K_seg, mode 0, or P outside 1 to 8 it pulses
+``cw_error`` instead of ``cw_done`` and sends nothing. ``cw_abort`` from the
+sequencer stops the codeword at once, drops the rows still in the demapper
+and clears the beats that have not reached the skid buffer. The sizes of
+the current codeword stay on ``cw_code``, ``cw_n_outer`` [12:0],
+``cw_row`` [2:0], ``cw_n_pad`` [4:0], ``cw_n_short_part`` [8:0] and
+``cw_cells`` [13:0] from ``cw_sizes_valid`` until the next ``cw_start``,
+for the BCH decoder and the sequencer. ``first_beat`` pulses when the beat
+with ``llr_first`` is accepted.
 
 7.6 l1p_hardbit_buffer
 ----------------------
 
-One ``l1p_sram_256x32``. Owns ``hb_*`` with their registers and skid buffer.
-Writes the words of one codeword, then pulses ``cw_ready`` with
-``word_count`` and ``length_error``; the BCH decoder reads with
-``rd_en/rd_addr`` [7:0] and ``rd_data`` one cycle later, and returns
-``release`` when done. Words are discarded while ``discard`` is high (set by
-``llr_abort`` and held until the next ``llr_first`` beat is sent).
+The buffer owns ``hb_*`` with their registers and skid buffer, and writes the
+words of one codeword into one ``l1p_sram_256x32``. It takes
+``expected_words`` (102 or 203) from the sequencer. Words beyond that count
+are not written. At ``hb_last`` it pulses ``cw_ready`` with ``word_count``
+and ``length_error``, and a codeword with a length error is not held. The
+BCH decoder reads with ``rd_en/rd_addr`` [7:0], gets ``rd_data`` in the
+second cycle after the read, and pulses ``cw_release`` when it has read the
+codeword. Words are discarded while ``discard`` is high (set by
+``llr_abort`` and held until the next beat with ``llr_first`` is accepted).
 
 7.7 l1p_bch_decoder
 -------------------
 
-Takes ``start`` with ``k_ldpc``, ``n_outer``, the shortening map (``row``,
-``n_pad``, ``n_short_part``) and reads the buffer. Puts out the corrected
-``K_sig`` information bits as bytes: ``byte_valid/byte_ready/byte_data``
-[7:0] (first bit in [7]), ``byte_last``, then ``done`` with ``corrected``
-[3:0] (bits corrected) and ``uncorrectable``.
+The decoder takes ``start`` with ``n_outer`` and the shortening map
+(``row``, ``n_pad``, ``n_short_part``). It takes them from the formatter's
+current sizes, which is correct because every L1-Detail codeword of a frame
+has the same sizes. It reads the buffer, pulses ``cw_release`` when the last
+word has been read, and puts out the corrected ``K_sig`` information bits as
+bytes on ``byte_valid/byte_ready/byte_data`` [7:0] (first bit in [7]) and
+``byte_last``. It ends with ``done``, ``corrected`` [3:0] (bits corrected)
+and ``uncorrectable``.
 
 7.8 l1p_l1_checker
 ------------------
 
-Descrambles each codeword's bytes and computes the CRC over L1-Basic, or
-over L1-Detail across its codewords (``crc_start`` at the first, ``crc_bytes``
-[12:0] the byte count covered). Passes descrambled bytes to the parser
-(``out_valid/out_ready/out_data/out_last``) and ends with ``crc_done`` and
-``crc_ok``.
+The checker descrambles each codeword's bytes and computes the CRC over
+L1-Basic, or over L1-Detail across its codewords. ``crc_start`` arms a run
+that begins with the next codeword's first byte, and ``crc_bytes`` [12:0]
+gives the bytes covered. The checker passes every descrambled byte to the
+parser (``out_valid/out_ready/out_data/out_last``) and ends the run with
+``crc_done`` and ``crc_ok``.
 
 7.9 l1p_l1_parser
 -----------------
 
-Parses L1-Basic into ``l1b_fields`` [167:0] (first field bit in [167]) and
-L1-Detail field by field. Writes the map through ``l1p_plp_map``'s write
-port, computes each slot's subslice length with a sequential divider, and
-pulses ``parse_done`` with ``map_overflow`` and ``unsupported`` (a field
-value that the parser does not handle, such as
+The parser takes ``parse_basic`` and ``parse_detail`` from the sequencer.
+It parses L1-Basic into ``l1b_fields`` [167:0] (first field bit in [167]),
+which is cleared at ``parse_basic`` and filled as the bytes arrive, and
+pulses ``basic_done``. It parses L1-Detail field by field, writes the map
+through ``l1p_plp_map``'s write port, computes each slot's subslice length
+with a sequential divider, and pulses ``parse_done`` with ``map_overflow``,
+``unsupported`` and ``parse_error``. ``unsupported`` is set for
 L1B_L1_Detail_additional_parity_mode other than 0, L1D_num_rf other than 0,
-or ``plp_layer`` other than 0 with LDM fields).
+L1B_First_Sub_mimo or L1D_mimo set, any ``plp_layer`` other than 0 and
+TI mode 3. ``parse_error`` is set when the fields run past
+8 x L1B_L1_Detail_size_bytes - 32 bits. Parsing and map writes finish in
+either case.
 
 7.10 l1p_plp_map
 ----------------
 
-One ``l1p_sram_256x32``. Port 0 writes from the parser. Port 1 reads for the
-extractor (priority) and the register window. A window read in the cycle
-after a write to the same word returns the written word.
+The map is one ``l1p_sram_256x32``. Port 0 writes from the parser. Port 1
+reads for the extractor, which has priority, and for the register window,
+as section 5 gives.
 
 7.11 l1p_extractor
 ------------------
 
-Loads the slots from words 0 to 31 when ``table_valid`` rises, then takes
-data cells from the cell input and drives ``plp_*`` through its output
-registers. Holds ``dc_ready`` low until ``table_valid`` or ``frame_drop``.
+The extractor loads its slots from the map when ``table_valid`` rises, then
+takes data cells from the cell input and drives ``plp_*`` through its skid
+buffer. It holds ``dc_ready`` low until its slots are loaded, unless
+``frame_drop`` is high. Cells that reach it after ``frame_start`` and before
+the new frame's first data cell belong to the old frame and are dropped.
 
 7.12 l1p_sequencer
 ------------------
 
-States: idle, basic (format, decode, check, parse L1-Basic), detail
-(``N_cw`` codewords), parse, valid, bad. Raises ``table_valid`` after a good
-parse, clears it at every frame start. Marks a frame bad on an
-uncorrectable codeword, a CRC failure, a length error, a codeword size out
-of range, a preamble error or an unsupported field, drains the frame's L1
-cells and drops its data cells.
+The sequencer steps through the states idle, basic wait, basic, detail
+check, the two divisions for N_cw and K_sig, detail sizes, detail cells,
+detail, valid and bad. Its rules are listed below.
+
+* ``table_valid`` rises once every L1-Detail codeword has been decoded, the
+  CRC has passed and the parse is done without a flag, and it is cleared at
+  every frame start. STATUS.busy (``frame_open``) is high from frame start
+  until ``table_valid`` rises or the frame is marked bad.
+* ERROR_CAUSE holds the first failure only. The CRC is judged after every
+  codeword of the frame has been decoded, so an uncorrectable codeword is
+  reported first. CRC_ERRORS counts only frames that fail on their CRC.
+  STATUS.unsupported is ERROR_CAUSE[6].
+* L1B_L1_Detail_additional_parity_mode other than 0 is flagged in the detail
+  check state, before any L1-Detail cell is taken. An
+  L1B_L1_Detail_fec_type of 7 or an L1B_L1_Detail_size_bytes of 0 is a size
+  error.
+* The first L1-Detail codeword is started before any L1-Detail cell enters,
+  and N_cw x R is compared with L1B_L1_Detail_total_cells. A difference is a
+  size error (ERROR_CAUSE[2]).
+* ``expected_words`` is 102 for code A and 203 for code B.
+* A failed frame flushes the store, aborts the formatter and raises
+  ``llr_abort`` for 16 cycles, so that the decoder drops a partly sent
+  codeword. ``llr_abort`` is also high during the core reset and for 16
+  cycles after its release. Up to two beats already in the link's skid buffer
+  may still leave while it is high after a frame abort.
+* A codeword already in the hard-bit buffer when its frame fails is still
+  decoded, so that the buffer is released. The next L1-Basic codeword waits
+  until the BCH decoder is idle, and ``cw_start`` waits while ``llr_abort``
+  is high.
 
 7.13 l1p_registers and l1p_apb_bridge
 -------------------------------------
 
-The bridge samples an APB transfer in the ``apb_clk`` domain, holds address
-and data, and raises ``req``. The core side synchronizes ``req``, performs
-the access, and raises ``ack`` with the read data and error. The APB side
-synchronizes ``ack``, completes the transfer and lowers ``req``, and the core
-lowers ``ack``. Both return to zero, so a reset of either side means idle.
-The register file and its map are in the interface document.
+The bridge contains its own reset synchronizers for ``apb_rst_n`` and for the
+core reset seen in ``apb_clk``. It samples an APB transfer in the ``apb_clk``
+domain, holds address and data, and raises ``req``. The core side
+synchronizes ``req``, performs the access, and raises ``ack`` with the read
+data and error. The APB side synchronizes ``ack``, completes the transfer and
+lowers ``req``, and the core lowers ``ack``. Both return to zero, so a reset
+of either side means idle. The held address, data and response registers are
+not reset.
+
+A request that the core saw before an APB reset is performed once and its
+answer is dropped. After an APB reset no new request goes out until ``ack``
+is seen low, and ``apb_pready`` stays low meanwhile. After a core reset the
+core side acts on no request until it has seen ``req`` low. An address whose
+bits [1:0] are not 0 gives ``apb_pslverr``. The register file and its map are
+in the Lismoren-L1P interface, section 6.
+
+The L1B_FIELDS registers show ``l1b_fields`` of the parser directly, so they
+change as the L1-Basic bytes arrive, before the CRC is known.

@@ -15,11 +15,12 @@ L1-Basic and L1-Detail into a PLP map. From that map it tags the data cells of
 up to four selected PLPs and passes them to the time deinterleaver. The LDPC
 decoder is outside the block.
 
-The block is one flat hard macro, ``lismoren_l1p``, on sky130hd. It contains
-about 38,000 standard cells and ten SRAM macros, runs at 80 MHz on ``clk`` and
-takes register accesses over APB on its own clock, ``apb_clk``. Its ports and
-registers are specified in the interface document, and the units, number
-formats and bit-exact algorithms in the microarchitecture document.
+The block is one flat hard macro, ``lismoren_l1p``, on sky130hd. Synthesis of
+commit e0a205e gives 58,360 standard cells, 10,195 of them registers, beside
+ten SRAM macros. The block runs at 80 MHz on ``clk`` and takes register
+accesses over APB on its own clock, ``apb_clk``. Its ports and registers are
+specified in the Lismoren-L1P interface, and the units, number formats and
+bit-exact algorithms in the Lismoren-L1P microarchitecture.
 
 1. Operation
 ============
@@ -34,25 +35,30 @@ unit                       function
 =========================  ====================================================
 ``l1p_cell_input``         Accepts cells and routes them by count. The first
                            N cells of a frame are L1-Basic (N from the
-                           bootstrap's L1-Basic mode), the next
+                           bootstrap's L1-Basic mode, from a table that the
+                           unit keeps), the next
                            L1B_L1_Detail_total_cells are L1-Detail, and the
                            rest are data cells.
 ``l1p_cell_store``         Holds up to 4,096 L1 cells in eight 512x32 macros,
-                           used as a FIFO that frees each cell once demapped.
-``l1p_demapper``           ``LANES`` distance lanes and per-bit minimum trees
-                           give max-log LLRs of 6 bits.
-``l1p_fec_params``         Computes the shortening, puncturing and repetition
-                           sizes of each codeword.
+                           used as a FIFO that frees each cell once it has
+                           been read for demapping.
 ``l1p_formatter``          Undoes the bit interleaving and the parity
-                           permutation and sends addressed, masked LLR beats,
+                           permutation, coalesces the LLRs of each column
+                           into addressed, masked LLR beats, and sends up to
                            eight LLRs a cycle.
+``l1p_demapper``           Inside the formatter. ``LANES`` distance lanes and
+                           per-bit minimum trees give max-log LLRs of 6 bits.
+``l1p_fec_params``         Computes the shortening, puncturing and repetition
+                           sizes of each codeword, for the formatter.
 ``l1p_hardbit_buffer``     Receives the decoded information bits of one
                            codeword into a 256x32 macro.
 ``l1p_bch_decoder``        Corrects up to 12 bit errors over the unshortened
                            bits, 8 bits a cycle.
 ``l1p_l1_checker``         Descrambles and checks the CRC-32, 8 bits a cycle.
 ``l1p_l1_parser``          Parses L1-Basic and L1-Detail and writes the
-                           subframe and PLP map into a 256x32 macro.
+                           subframe and PLP map.
+``l1p_plp_map``            Holds the map in a 256x32 macro and shares its read
+                           port between the extractor and the register window.
 ``l1p_extractor``          Decides the membership of each data cell in one
                            cycle and passes member cells on.
 ``l1p_sequencer``          Steps each frame through L1-Basic, L1-Detail,
@@ -67,22 +73,41 @@ K_sig = 200. Cells beyond the L1-Basic count wait at the port until L1-Basic
 has been decoded, checked and parsed, because only then is the number of
 L1-Detail cells known. Waiting keeps every data cell out of the store. The
 L1-Detail cells then stream through the store, and each of its codewords is
-formatted, decoded, corrected and checked in turn. The formatter may send a
-codeword while the BCH decoder works on the previous one. Once the last
-L1-Detail codeword has passed its CRC and the parse has written the map,
-``table_valid`` rises, the extractor loads its four slots from the map, and
-the waiting data cells are released.
+formatted, decoded, corrected and checked in turn. The formatter spends about
+250 cycles on the sizes and tables of each codeword before its first cell is
+read, and it may send a codeword while the BCH decoder works on the previous
+one. Once every L1-Detail codeword has been decoded, the CRC has passed and
+the parse has written the map, ``table_valid`` rises. The extractor then
+loads its four slots from the map in about 22 cycles, and the waiting data
+cells are released.
 
 1.2 Failed frames
 -----------------
 
-A frame is marked bad by an uncorrectable codeword, a CRC failure, a codeword
-size out of range, an L1 cell with ``cell_preamble`` low, a wrong hard-bit
-word count, a frame with no captured bootstrap mode, or an unsupported field
-value. The remaining cells of a bad frame are accepted and dropped until the
-next ``cell_frame_start``, so that the following frame always enters.
-``table_valid`` is cleared at every frame start. STATUS, ERROR_CAUSE and
-``apb_irq`` report the failure.
+A frame is marked bad by the first of the failures below. ERROR_CAUSE keeps
+that failure only.
+
+* An uncorrectable codeword.
+* A CRC failure. The CRC is judged only after every codeword of the frame has
+  been decoded, so an uncorrectable codeword is reported ahead of the CRC
+  failure that it causes.
+* A codeword size out of range, an L1-Detail cell total that does not match
+  its codewords, an L1B_L1_Detail_fec_type of 7 or an
+  L1B_L1_Detail_size_bytes of 0.
+* An L1 cell with ``cell_preamble`` low.
+* A wrong hard-bit word count.
+* A frame that starts with no captured bootstrap mode.
+* An unsupported field value, or an L1-Detail parse that runs past the
+  fields (section 2).
+
+The store is then flushed, the formatter stops, and ``llr_abort`` is raised
+for 16 cycles so that the decoder drops a partly sent codeword. A codeword
+already in the hard-bit buffer is still decoded, so that the buffer is
+released. The next frame's L1-Basic codeword is not started until the BCH
+decoder is idle and ``llr_abort`` is low. The remaining cells of a bad frame
+are accepted and dropped until the next ``cell_frame_start``, so that the
+following frame always enters. ``table_valid`` is cleared at every frame
+start. STATUS, ERROR_CAUSE and ``apb_irq`` report the failure.
 
 2. Supported signaling
 ======================
@@ -101,25 +126,30 @@ field                                  values flagged as unsupported
 L1B_L1_Detail_additional_parity_mode   1 to 3
 L1D_num_rf                             1 to 7 (several RF channels and
                                        channel bonding)
-L1D_plp_layer                          1 to 3 (LDM enhanced layer)
 L1B_First_Sub_mimo, L1D_mimo           1 (MIMO)
-L1-Detail fields                       a parse that runs past
-                                       L1B_L1_Detail_size_bytes
+L1D_plp_layer                          1 to 3 (LDM is not supported)
+L1D_plp_TI_mode                        3 (reserved)
+L1-Detail fields                       a parse that runs past the
+                                       8 x L1B_L1_Detail_size_bytes - 32
+                                       field bits
 =====================================  =======================================
 
-The injection level of an enhanced-layer PLP is parsed so that the parse stays
-aligned, and a slot selects only a PLP of layer 0. An
-L1B_L1_Detail_fec_type of 7, or an L1B_L1_Detail_size_bytes of 0, is a size
-out of range (ERROR_CAUSE[2]).
+An additional parity mode is known from L1-Basic, and the frame is marked bad
+before any of its L1-Detail cells are taken. The other values are found
+during the L1-Detail parse. The parse and the map writes still finish, and
+the frame is marked bad once its CRC has passed. The injection level of an
+enhanced-layer PLP is parsed so that the parse stays aligned, and a slot
+selects only a PLP of layer 0.
 
-Three points of ATSC A/322 could not be confirmed against the standard's own
+Four points of ATSC A/322 could not be confirmed against the standard's own
 text, which was read only as far as an open-source transmitter implements it.
-They are assumptions of this design.
+They are assumptions of this design and of its reference model.
 
 * L1-Detail segmentation (A/322, L1 signaling, L1-Detail segmentation). An
   L1-Detail of K_L1D = 8 x L1B_L1_Detail_size_bytes bits is split into
   N_cw = ceil(K_L1D / K_seg) codewords of equal K_sig, a whole number of bytes,
-  with zero padding after the CRC in the last codeword. K_seg is 1,592 for
+  with zero padding after the CRC in the last codeword. Each codeword,
+  padding included, is scrambled from the preset. K_seg is 1,592 for
   mode 1, the largest whole-byte K_sig whose 12,912 repeated bits still fit in
   the 12,960 parity bits of code A. K_seg is 3,072 for mode 2 and 6,312 for
   modes 3 to 7, which is K_ldpc less the 168 BCH parity bits.
@@ -128,6 +158,8 @@ They are assumptions of this design.
   The commonly used CRC-32 mask is 0x04C11DB7. The mask is one constant in
   ``l1p_l1_checker`` and the reference model and is to be confirmed before
   release.
+* L1D_plp_num_subslices (A/322, L1 signaling, L1-Detail syntax) is read as
+  the number of subslices itself, not as the number less one.
 * L1-Detail fields of subframes after the first, and of MIMO, channel bonding
   and LDM (A/322, L1 signaling, L1-Detail syntax). The transmitter sends one
   subframe, so the fields of later subframes are taken from the syntax as
@@ -163,22 +195,25 @@ L1-Detail  7     B       6,312  6,480    0          8,240      0       995      
 
 L1-Detail codewords of modes 1 to 3 can be larger than the store. Mode 1
 exceeds it from K_sig = 424 bits, mode 2 from 2,416 and mode 3 from 4,328.
-The store frees each cell once demapped, so codewords of any size stream
-through. L1-Detail of up to 8,191 bytes gives at most 42 codewords in mode 1,
-22 in mode 2 and 11 in modes 3 to 7.
+The store frees each cell once it has been read for demapping, so codewords
+of any size stream through. L1-Detail of up to 8,191 bytes gives at most 42
+codewords in mode 1, 22 in mode 2 and 11 in modes 3 to 7.
 
 The decoder returns K_ldpc information bits in 32-bit words, 3,240 bits in
 102 words for code A and 6,480 bits in 203 words for code B. Both fit the
 256-word hard-bit buffer.
 
-Each LLR beat carries eight codeword bits, so a codeword takes at least
+Each LLR beat carries up to eight codeword bits, so a codeword takes at least
 16,200 / 8 = 2,025 write beats. Mode 1 adds at least one add beat for every
 eight bits sent twice, which is 450 beats for L1-Basic and 973 for the
 largest L1-Detail codeword. Beats that cross a parity group or a shortened
-group carry fewer than eight lanes, so the workload measures the real count
-per codeword and prints it as FIGURE llr_beats. The link takes one beat a
-cycle, so a codeword needs at least 2,025 cycles of the link, and the small
-codewords of modes 4 to 7 are bound by the link rather than the demapper.
+group carry fewer than eight lanes. With P preamble symbols the bits of one
+column in consecutive arrivals are P apart, so at P > 1 a beat holds fewer
+LLRs. The link takes one beat a cycle, so a codeword needs at least 2,025
+cycles of the link, and the small codewords of modes 4 to 7 are bound by the
+link rather than the demapper. At large P, QPSK, 16-NUC and 64-NUC codewords
+can also become bound by the link. 256-NUC, which sets the deadline, never
+is. The beats measured per codeword are given in section 4.
 
 4. Throughput and deadline
 ==========================
@@ -209,22 +244,42 @@ margin to 80,000                                                      9.7 %
 The table is conservative. Cells beyond the L1-Basic count wait at the port
 until L1-Basic is decoded, so the L1-Basic back end ends before the last L1
 cell can be accepted, and its row is a reserve for ``hb_ready`` stalls and
-for a back end longer than estimated. A back end of about 3,100 cycles
-follows from its passes at 8 bits a cycle over at most 6,480 bits (810
-cycles each for the syndromes and the Chien search) and the key equation at
-one GF multiply-accumulate a cycle. With bit-serial passes a back end takes
-about 20,000 cycles and the deadline is missed.
+for a back end longer than estimated. The back end as built takes about
+N_outer / 8 cycles for the syndromes, 601 cycles for the key equation
+(12 iterations of 45 cycles and a 60-cycle preload on the one GF
+multiply-accumulate) and about N_outer / 8 cycles for the Chien search, which
+corrects and puts out the bytes in the same pass. With the 203 hard-bit
+words, a code B codeword takes about 2,440 cycles against the 3,100 of the
+table. With bit-serial passes a back end takes about 20,000 cycles and the
+deadline is missed.
 
 The demapper sets ``LANES``. At 8 lanes the backlog alone takes
 4,096 x 32 = 131,072 cycles, so ``LANES`` must be 16 or 32. At 32 lanes the
-backlog takes 32,768 cycles and the total is 39,468.
+backlog takes 32,768 cycles and the total is 39,468. Synthesis at 16 lanes
+gives 58,360 cells (10,195 registers, about 0.585 mm2 without the macros)
+against the 38,000 cells of the plan. ``LANES`` therefore stays at 16, the
+smallest value that meets the deadline, and the outline is recomputed from
+the measured area at RTL freeze (section 8.1).
 
-The workload run of the testbench drives this worst case and prints the
-largest count as FIGURE table_cycles, which the specification's goal holds to
-80,000. The same run prints FIGURE extract_latency, the largest number of
-cycles from the acceptance of a member data cell at ``cell_*`` to its
-presentation on ``plp_*`` while ``plp_ready`` is high. The specification's
-goal holds it to 4.
+The workload run of the testbench drives this worst case with two frames of
+five L1-Detail mode 7 codewords each. It prints the largest count as FIGURE
+table_cycles, which the specification's goal holds to 80,000. The same run
+prints FIGURE extract_latency, the largest number of cycles from the
+acceptance of a member data cell at ``cell_*`` to its presentation on
+``plp_*`` while ``plp_ready`` is high, which the specification's goal holds
+to 4. The figures of the workload run at commit e0a205e are compared with
+the limits and the derived values below.
+
+=========================  ===========  ================  ==========
+figure                     limit        derived           measured
+=========================  ===========  ================  ==========
+table_cycles               80,000       72,236            67,717
+extract_latency            4                              3
+llr_beats per codeword                  at least 2,025    3,032
+cycles of the run                                         186,671
+=========================  ===========  ================  ==========
+
+The modes run at the same commit sends 2,025 to 2,481 beats per codeword.
 
 5. Timing budget
 ================
@@ -297,8 +352,8 @@ The block has two clocks, asynchronous to each other.
 clock        ``func``    ``shift``    flip-flops
 ===========  ==========  ===========  ===========================================
 ``clk``      12.5 ns     50 ns        all units and the core side of the bridge
-``apb_clk``  40 ns       50 ns        APB side of the bridge, ``apb_irq``
-                                      synchronizer
+``apb_clk``  40 ns       50 ns        APB side of the bridge and its
+                                      synchronizers
 ===========  ==========  ===========  ===========================================
 
 The two modes are set by case analysis. In ``func``, ``test_mode`` and
@@ -323,20 +378,24 @@ APB request            The APB side holds address, write flag and data and
                        ``req``, and the core then lowers ``ack``. Both
                        return to zero, so the reset value of either side
                        means idle.
-``apb_irq``            The core's interrupt level, synchronized into
-                       ``apb_clk``.
-core reset             Stretched to at least two ``apb_clk`` periods and
-                       synchronized into ``apb_clk``, so that the APB side
-                       always sees a core reset.
+``apb_irq``            The core's registered interrupt level, synchronized
+                       into ``apb_clk``.
+core reset             Synchronized into ``apb_clk`` by a reset synchronizer
+                       of its own, which stretches it to at least two
+                       ``apb_clk`` periods so that the APB side always sees
+                       a core reset.
 ``rst_n``,             Each released through ``l1p_reset_sync`` in its own
 ``apb_rst_n``          domain, asserted at once and released after two edges.
-                       ``test_mode`` bypasses the synchronizers.
+                       ``test_mode`` bypasses the synchronizers. The bridge
+                       contains the synchronizers of the APB side.
 =====================  ======================================================
 
 The held address and data buses are constrained with a maximum delay of one
 core period (12.5 ns) instead of being cut, and so are the asynchronous reset
 inputs. This bounds their skew against the two-edge synchronization of
-``req`` and ``ack``.
+``req`` and ``ack``. The held address, data and response registers are not
+reset, so that a reset of one side never changes them while the other side
+may sample them.
 
 6.3 Resets
 ----------
@@ -345,13 +404,11 @@ Each reset acts alone.
 
 While ``rst_n`` is asserted, ``cell_ready`` and ``hb_ready`` are low, no LLR
 beat or PLP cell is presented, and ``llr_abort`` is high. ``llr_abort`` stays
-high for at least 16 cycles after the core leaves reset and tells the decoder
-to drop this block's codewords in flight. During and after it, returned
-hard-bit words are discarded until the first beat with ``llr_first`` of the
-new frame. The
-bridge's APB side is not reset, and every transfer that it completes while it
-sees the core in reset ends with ``apb_pslverr`` and read data 0. The stretch
-of the core reset makes a short ``rst_n`` pulse visible on the APB side. A
+high for 16 cycles after the core leaves reset and tells the decoder to drop
+this block's codewords in flight. During and after it, returned hard-bit
+words are discarded until the first beat with ``llr_first`` of the new frame.
+The bridge's APB side is not reset, and every transfer that it completes
+while it sees the core in reset ends with ``apb_pslverr`` and read data 0. A
 request outstanding at the core reset is answered with ``apb_pslverr``, and
 after its reset the core side acts on no request until it has seen ``req``
 low, so that no access is replayed. A request that the core had already
@@ -359,29 +416,33 @@ answered ends normally.
 
 While ``apb_rst_n`` is asserted, the core keeps its registers and goes on
 processing cells, LLR beats, hard bits and PLP cells. The bridge takes no
-transfer and ``apb_irq`` is low. A request outstanding at that moment is
-dropped on the APB side and performed at most once by the core. After the
-release the bridge raises no new request until it sees ``ack`` low.
+transfer and ``apb_irq`` is low. A request that the core had already seen is
+performed once, and its answer is dropped. After the release the bridge
+raises no new request until it has seen ``ack`` low, and ``apb_pready``
+stays low meanwhile.
 
 No port accepts a transfer while the logic behind it is in reset. The port
 behaviour of each reset, and of an access in the first cycle after it, is
-tabulated in the interface document.
+tabulated in the Lismoren-L1P interface, section 8.
 
 6.4 Scan and clock gating
 -------------------------
 
 Full scan uses eight chains, so that no chain mixes clock domains. Chains 0 to
 6 hold the ``clk`` flip-flops and chain 7 holds the ``apb_clk`` flip-flops.
-No chain ends on the first stage of a synchronizer. Clock gates are
-instantiated through ``l1p_clock_gate`` in the demapper lanes, the BCH
-decoder and the parser, and synthesis may infer more. Every clock gate has its
-test enable on ``scan_en``, so that every flip-flop is clocked during shift.
+No chain ends on the first stage of a synchronizer. The chains are stitched
+by the flow after placement, so the RTL leaves ``scan_in`` unused and drives
+``scan_out`` with 0. Clock gates are instantiated through ``l1p_clock_gate``
+in the demapper lanes, the BCH decoder and the parser, and synthesis may infer
+more. Every clock gate has its test enable on ``scan_en``, so that every
+flip-flop is clocked during shift.
 
 7. Memories
 ===========
 
 The block contains ten SRAM macros from the kit, at full size, each behind a
 wrapper that registers its read data in the first flip-flop after the macro.
+Read data therefore holds the word in the second cycle after the read.
 
 =====  ======================================  =========  ==================================
 count  macro (wrapper)                         size (um)  use
@@ -391,7 +452,7 @@ count  macro (wrapper)                         size (um)  use
                                                           read by the formatter
 1      sky130_sram_1kbyte_1rw1r_32x256_8       479.78 x   hard-bit buffer, port 0 written
        (``l1p_sram_256x32``)                   397.50     from ``hb_*``, port 1 read by the
-                                                          BCH decoder and checker
+                                                          BCH decoder
 1      sky130_sram_1kbyte_1rw1r_32x256_8       479.78 x   PLP map, port 0 written by the
        (``l1p_sram_256x32``)                   397.50     parser, port 1 read by the
                                                           extractor and the register window
@@ -399,7 +460,8 @@ count  macro (wrapper)                         size (um)  use
 
 The cell store places cell i in bank i mod 8. A cell is never read in the
 cycle in which it is written, so the two ports of a macro do not meet on one
-word.
+word. The map read port waits a cycle instead of reading a word that the
+parser writes in the same cycle.
 
 The kit provides Liberty for these macros at the typical corner only. They
 therefore carry a 10 % derate at every corner, and every figure that rests
@@ -415,8 +477,9 @@ at once.
 -----------
 
 The block is a strip with the frequency deinterleaver to the north and the
-BICM decoder to the south. Its outline is derived below at the starting
-utilization of 45 %, counted as cells, taps and macros over the core area.
+BICM decoder to the south. Its starting outline is derived below at the
+starting utilization of 45 %, counted as cells, taps and macros over the core
+area, from the cell count of the plan.
 
 =======================================================  ===============
 item                                                     value
@@ -428,8 +491,11 @@ core area at 45 % utilization                            about 6.9 mm2
                                                          1.31 mm
 =======================================================  ===============
 
-The outline is recomputed from the measured synthesis area and frozen at RTL
-freeze.
+Synthesis of commit e0a205e gives about 0.585 mm2 of standard cells, which
+at the same utilization gives a core of about 7.2 mm2, a 4:1 strip of about
+5.37 x 1.34 mm. The outline is recomputed from the measured synthesis area
+and frozen at RTL freeze. The floorplan below is given for the starting
+outline.
 
 8.2 Placement
 -------------
@@ -474,7 +540,7 @@ macro's top edge is placed about 0.8 um above a multiple of 6.9 um.
 --------
 
 Pins are assigned to edges by interface. The counts below are taken from the
-port list of the interface document.
+port list of the Lismoren-L1P interface, section 1.
 
 =====  =====  ===========================================================
 edge   pins   interfaces and position
@@ -514,3 +580,29 @@ The frozen design keeps 5 % of the period as setup reserve for the slower
 replacements and the added wire capacitance. The 45 % starting utilization
 leaves room in the rows for larger replacement cells, and the floorplan uses
 no feature that a cell swap would disturb.
+
+10. Verification status
+=======================
+
+All ten runs of the testbench (modes, large, subframes, stalls, errors,
+overflow, core_reset, apb_reset, registers and workload) pass at commit
+e0a205e, in the simulator and under the sign-off command's bench check. The
+cases are written by the reference model from test frames with the
+properties below.
+
+=============================  ================================================
+item                           in the test frames
+=============================  ================================================
+LDPC parity bits               pseudo-random stand-ins, because the block
+                               never decodes LDPC
+reserved fields                sent as ones
+L1-Detail padding              zero bits, scrambled with their codeword
+channel state                  random from 16 to 255, with 1 % of the cells at 0
+noise                          Gaussian, sigma 0.04 of the unit amplitude, on I
+                               and Q
+=============================  ================================================
+
+No run yet makes a size error, a preamble error, a hard-bit count error, a
+frame without a bootstrap mode, an unsupported field or a failed L1-Basic, so
+ERROR_CAUSE bits 2 to 6 are not yet covered. Sign-off port timing, placed
+timing and the floorplan check in CI are still planned.
