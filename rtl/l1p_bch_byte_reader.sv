@@ -82,9 +82,10 @@ module l1p_bch_byte_reader (
   // --------------------------------------------------------------------------
   // Byte walk
   // --------------------------------------------------------------------------
-  // The walk runs ahead of the byte stream and reads each word it enters. It
-  // takes a byte only against a credit, a free queue entry that no byte in
-  // flight has claimed, so a stalled stream never loses a byte.
+  // The walk runs ahead of the byte stream and reads each word it enters. A
+  // step needs a credit, a queue entry that no byte in flight has claimed. A
+  // credit returns four cycles after its fetch at the earliest, and four of
+  // them keep the walk at a byte a cycle.
   localparam int QUEUE_DEPTH = 4;
 
   logic [GROUPS-1:0] shortened_groups;
@@ -163,9 +164,9 @@ module l1p_bch_byte_reader (
   // --------------------------------------------------------------------------
   // Read tokens
   // --------------------------------------------------------------------------
-  // rd_data holds the word in the second cycle after rd_en. Every byte is
-  // taken from rd_data exactly two cycles after its fetch, whatever the
-  // stream does. A later read cannot reach rd_data before then.
+  // rd_data holds the word in the second cycle after rd_en. Each byte is
+  // taken from rd_data two cycles after its fetch, stalled stream or not,
+  // because the next read can land a cycle later at the earliest.
   logic [1:0]      token_valid;
   logic [1:0][1:0] token_lane;
   logic [1:0]      token_last;
@@ -242,7 +243,7 @@ module l1p_bch_byte_reader (
 
   // Credits bound the queue
   always_ff @(posedge clk) begin
-    if (rst_n && !load && push) begin
+    if (push) begin
       assert (queue_count != 3'(QUEUE_DEPTH));
     end
   end
