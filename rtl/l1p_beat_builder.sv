@@ -131,7 +131,11 @@ module l1p_beat_builder (
         if (place_enable[e]) begin
           open_addr[e]                       <= place_addr[e];
           open_add[e]                        <= place_add[e];
-          open_data[e][6*place_lane[e] +: 6] <= place_llr[e];
+          for (int lane = 0; lane < 8; lane++) begin
+            if (place_lane[e] == 3'(lane)) begin
+              open_data[e][6*lane +: 6] <= place_llr[e];
+            end
+          end
           if (close[e] || !open_valid[e])
             open_mask[e] <= 8'(1) << place_lane[e];
           else
