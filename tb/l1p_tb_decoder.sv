@@ -289,19 +289,27 @@ module l1p_tb_decoder #(
   // Link process
   // ==========================================================================
 
+  // Outputs are judged in reset only once it has had a clock edge to act,
+  // because registers may start in any state
+  int reset_edges = 0;
+
+  always @(posedge clk) begin
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
+  end
+
   always @(posedge clk) begin
     bit beat;
     bit word;
 
-    beat = llr_valid && llr_ready;
-    word = hb_valid && hb_ready;
+    beat = llr_valid && llr_ready && (rst_n || reset_edges >= 2);
+    word = hb_valid && hb_ready && (rst_n || reset_edges >= 2);
 
     // Decoder time excluded from the table deadline
     if (in_decoder > 0 && hb_ready) begin
       decoder_cycles++;
     end
 
-    if (!rst_n && llr_valid) begin
+    if (!rst_n && reset_edges >= 2 && llr_valid) begin
       fail("llr_valid high during core reset");
     end
 

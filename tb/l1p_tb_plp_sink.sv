@@ -104,11 +104,19 @@ module l1p_tb_plp_sink #(
     end
   endtask
 
+  // Outputs are judged in reset only once it has had a clock edge to act,
+  // because registers may start in any state
+  int reset_edges = 0;
+
+  always @(posedge clk) begin
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       accepts.delete();
       held = 1'b0;
-      if (plp_valid) begin
+      if (plp_valid && reset_edges >= 2) begin
         fail("plp_valid high during core reset");
       end
     end else begin

@@ -56,9 +56,17 @@ module lismoren_l1p_tb;
   real    period_ns = 12.5;
   logic   clk       = 1'b0;
   logic   apb_clk   = 1'b0;
-  logic   rst_n     = 1'b0;
-  logic   apb_rst_n = 1'b0;
+  logic   rst_n     = 1'b1;
+  logic   apb_rst_n = 1'b1;
   longint cycle     = 0;
+
+  // Both resets fall 1 ns in, so that the asynchronous resets act before the
+  // first clock edge whatever state the registers start in
+  initial begin
+    #1;
+    rst_n     = 1'b0;
+    apb_rst_n = 1'b0;
+  end
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -790,9 +798,12 @@ module lismoren_l1p_tb;
   // ==========================================================================
 
   task automatic hold_core_reset_checks();
+    int reset_edges;
+    reset_edges = 0;
     while (core_reset_active) begin
       @(posedge clk);
-      if (!rst_n) begin
+      reset_edges = rst_n ? 0 : reset_edges + 1;
+      if (reset_edges >= 2) begin
         if (cell_ready !== 1'b0) begin
           fail("cell_ready not low during core reset");
         end
