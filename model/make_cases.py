@@ -113,6 +113,10 @@ def run_subframes(rng):
                                subframe_cells=(880, 860), preamble_data_cells=97,
                                selects=(select(13), select(11), select(14), select(12)),
                                errors=(1, 6)))
+
+    # Repeated L1-Detail bits over all eight preamble symbols. The frame draws
+    # from a generator of its own, so the first two frames keep their cells.
+    frames.append(simple_frame(np.random.default_rng(1031), 7, 1, symbols=8))
     return frames
 
 

@@ -25,6 +25,8 @@ module lismoren_l1p_tb;
   localparam int  ERROR_LIMIT    = 20;
   localparam int  ABORT_CYCLES   = 16;
   localparam int  IRQ_CYCLES     = 6;
+  localparam int  RESET_CYCLES   = 8;
+  localparam int  SWEEP_CYCLES   = 24;
 
   // ==========================================================================
   // Register map
@@ -58,6 +60,7 @@ module lismoren_l1p_tb;
   logic   apb_clk   = 1'b0;
   logic   rst_n     = 1'b1;
   logic   apb_rst_n = 1'b1;
+  logic   test_mode = 1'b0;
   longint cycle     = 0;
 
   // Both resets fall 1 ns in, so that the asynchronous resets act before the
@@ -147,7 +150,7 @@ module lismoren_l1p_tb;
     .rst_n               (rst_n),
     .apb_clk             (apb_clk),
     .apb_rst_n           (apb_rst_n),
-    .test_mode           (1'b0),
+    .test_mode           (test_mode),
     .scan_en             (1'b0),
     .scan_in             (8'h00),
     .scan_out            (scan_out),
@@ -1042,6 +1045,136 @@ module lismoren_l1p_tb;
   endtask
 
   // ==========================================================================
+  // Register hazards of a core reset
+  // ==========================================================================
+
+  // ID is read until the bridge no longer sees the core in reset
+  task automatic wait_core_up(input string when);
+    logic [31:0] data;
+    bit          slverr;
+    bit          done;
+    int          tries;
+
+    tries = 0;
+    do begin
+      apb_read(ID, data, slverr, done);
+      tries++;
+    end while (done && slverr && tries < 16);
+    if (!done || slverr || data !== ID_VALUE) begin
+      fail($sformatf("ID %s: done %b pslverr %b data %08h", when, done, slverr, data));
+    end
+  endtask
+
+  // The held access registers still name the last write after the reset,
+  // which must not be performed again
+  task automatic check_write_before_reset();
+    for (int slot = 0; slot < 4; slot++) begin
+      write_check(PLP_SELECT + 12'(4 * slot), 32'h50 + 32'(slot), $sformatf("PLP_SELECT%0d", slot));
+      apb_cycles(4);
+      @(posedge clk);
+      #(DRIVE_NS);
+      rst_n = 1'b0;
+      repeat (RESET_CYCLES) begin
+        @(posedge clk);
+      end
+      #(DRIVE_NS);
+      rst_n = 1'b1;
+      apb_cycles(1);
+      wait_core_up("after a core reset");
+      read_check(PLP_SELECT + 12'(4 * slot), 32'h0, 32'hFFFF_FFFF,
+                 $sformatf("PLP_SELECT%0d written before a core reset", slot));
+    end
+  endtask
+
+  // A read that the core answered before its reset ends with the register's
+  // value. The reset moves one clk cycle a try through the access phase, so
+  // that some tries fall between the answer and the end of the transfer.
+  task automatic check_answered_reads();
+    logic [31:0] data;
+    bit          slverr;
+    bit          done;
+    bit          pending;
+    int          answered;
+
+    answered = 0;
+    for (int delay = 0; delay < SWEEP_CYCLES; delay++) begin
+      pending = 1'b0;
+      u_apb.lock_bus();
+      fork
+        u_apb.transfer(ID, 1'b0, 32'h0, data, slverr, done);
+        begin
+          wait (u_apb.in_access);
+          repeat (delay) begin
+            @(posedge clk);
+          end
+          #(DRIVE_NS);
+          pending = u_apb.in_access;
+          rst_n   = 1'b0;
+        end
+      join
+      u_apb.unlock_bus();
+
+      if (!done) begin
+        fail($sformatf("ID read with a core reset after %0d cycles did not complete", delay));
+      end else if (slverr && data !== 32'h0) begin
+        fail($sformatf("ID read cut by a core reset after %0d cycles returned %08h", delay, data));
+      end else if (!slverr && data !== ID_VALUE) begin
+        fail($sformatf("ID read with a core reset after %0d cycles ended normally with %08h", delay, data));
+      end
+      if (pending && done && !slverr) begin
+        answered++;
+      end
+
+      repeat (RESET_CYCLES) begin
+        @(posedge clk);
+      end
+      #(DRIVE_NS);
+      rst_n = 1'b1;
+      apb_cycles(1);
+      wait_core_up($sformatf("after a core reset %0d cycles into a read", delay));
+    end
+    $display("%0d of %0d ID reads had been answered when the core reset struck", answered, SWEEP_CYCLES);
+    if (answered == 0) begin
+      fail("no core reset fell between the answer to a read and the end of its transfer");
+    end
+  endtask
+
+  // With test_mode high the block's reset follows rst_n without synchronizers
+  task automatic check_test_mode_reset();
+    @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b1;
+    apb_cycles(4);
+    read_check(ID, ID_VALUE, 32'hFFFF_FFFF, "ID in test mode");
+    write_check(PLP_SELECT, 32'h41, "PLP_SELECT0 in test mode");
+    read_check(PLP_SELECT, 32'h41, 32'hFFFF_FFFF, "PLP_SELECT0 in test mode");
+
+    @(posedge clk);
+    #(DRIVE_NS);
+    rst_n = 1'b0;
+    @(posedge clk);
+    if (cell_ready !== 1'b0 || hb_ready !== 1'b0 || llr_abort !== 1'b1) begin
+      fail($sformatf("test mode, one cycle into the core reset: cell_ready %b hb_ready %b llr_abort %b",
+                     cell_ready, hb_ready, llr_abort));
+    end
+    apb_cycles(4);
+    error_check(ID, 1'b0, "ID in test mode during a core reset");
+
+    @(posedge clk);
+    #(DRIVE_NS);
+    rst_n = 1'b1;
+    apb_cycles(1);
+    wait_core_up("in test mode after a core reset");
+    read_check(PLP_SELECT, 32'h0, 32'hFFFF_FFFF, "PLP_SELECT0 after a core reset in test mode");
+
+    @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b0;
+    apb_cycles(4);
+    read_check(ID, ID_VALUE, 32'hFFFF_FFFF, "ID after test mode");
+  endtask
+
+  // ==========================================================================
   // One frame attempt
   // ==========================================================================
 
@@ -1232,6 +1365,11 @@ module lismoren_l1p_tb;
     end
     if (test == "core_reset" && core_resets != 3) begin
       fail($sformatf("%0d core resets made, 3 planned", core_resets));
+    end
+    if (test == "core_reset") begin
+      check_write_before_reset();
+      check_answered_reads();
+      check_test_mode_reset();
     end
     if (test == "apb_reset" && apb_resets != frame_count) begin
       fail($sformatf("%0d APB resets made, %0d planned", apb_resets, frame_count));
