@@ -1,0 +1,187 @@
+# ============================================================================
+# Makefile  Build stages of lismoren_l1p
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+TOP     := lismoren_l1p
+BUILD   := build
+VIEWS   := $(BUILD)/views
+WORK    := $(CURDIR)/$(BUILD)/flow
+RESULTS := $(WORK)/results/sky130hd/$(TOP)/base
+SIGNOFF := signoff run signoff/$(TOP).toml
+
+KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_LIBS := $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+             $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+VIEW_FILES := $(SRAM_LIBS) \
+              $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+              $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+# The design's sources, in the order design.json gives them.
+SOURCES = $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+    BUILD_DIR=$(CURDIR)/$(BUILD) $(FLOW_TOOLS)
+
+.PHONY: all synth floorplan place cts route finish equivalence early bench cases \
+        check-floorplan check-flow ci clean FORCE
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage's stamp holds the hash of its inputs and is rewritten only when
+# that hash changes, so a stage is redone for new content and not new dates.
+define stamp
+@mkdir -p $(dir $(1))
+@sha256sum $(2) > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(call timed,STAGE,COMMANDS) records the wall time of a stage.
+define timed
+@start=$$(date +%s); $(2); echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$(1)/time.txt
+endef
+
+# ----------------------------------------------------------------------------
+# SRAM views
+# ----------------------------------------------------------------------------
+
+$(VIEWS)/inputs.sha256: FORCE
+	$(call stamp,$@,flow/sram_views.py)
+
+$(VIEW_FILES) &: $(VIEWS)/inputs.sha256
+	python3 flow/sram_views.py $(VIEWS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(BUILD)/synth/$(TOP).v
+
+$(BUILD)/synth/inputs.sha256: $(VIEW_FILES) FORCE
+	@test -f design.json || { echo "design.json is missing"; exit 1; }
+	$(call stamp,$@,design.json $(SOURCES) tools/synth.tcl tools/tools.mk constraints/func.sdc $(VIEW_FILES))
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256 $(VIEW_FILES)
+	rm -rf $(BUILD)/synth/stages
+	$(call timed,synth,$(call synthesize,$(BUILD)/synth,$(VIEWS),constraints/func.sdc,$(SOURCES)) > $(BUILD)/synth/synth.log 2>&1)
+	grep -E "^(cells|registers|area|worst slack)" $(BUILD)/synth/synth.log
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
+                     flow/tapcell.tcl flow/pdn.tcl flow/routing_layers.tcl flow/export.tcl tools/tools.mk
+
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).v FORCE
+	$(call stamp,$@,$(BUILD)/synth/$(TOP).v constraints/func.sdc $(FLOORPLAN_SCRIPTS) $(VIEW_FILES))
+
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256 $(BUILD)/synth/$(TOP).v
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/synth/$(TOP).v $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(call timed,floorplan,$(FLOW) do-1_synth do-floorplan > $(BUILD)/floorplan/flow.log 2>&1)
+	cp $(RESULTS)/2_floorplan.odb $@
+	STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) STAGE_NETLIST=$(@:.odb=.v) \
+	    $(call layout_script,flow/export.tcl,$(BUILD)/floorplan/export.log)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+place: $(BUILD)/place/$(TOP).odb
+
+$(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/inputs.sha256 FORCE
+	$(call stamp,$@,$(BUILD)/floorplan/inputs.sha256 flow/scan_stitch.tcl flow/tie_padding.tcl flow/place_checks.tcl)
+
+$(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256 $(BUILD)/floorplan/$(TOP).odb
+	$(call timed,place,$(FLOW) do-place > $(BUILD)/place/flow.log 2>&1)
+	cp $(RESULTS)/3_place.odb $@
+	STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) STAGE_NETLIST=$(@:.odb=.v) \
+	    $(call layout_script,flow/export.tcl,$(BUILD)/place/export.log)
+	STAGE_ODB=$@ REPORT_DIR=$(BUILD)/place FUNC_SDC=constraints/func.sdc \
+	    SLOW_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)" \
+	    FAST_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)" \
+	    $(call layout_script,flow/place_checks.tcl,$(BUILD)/place/checks.log)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+cts: $(BUILD)/cts/$(TOP).odb
+
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/inputs.sha256 FORCE
+	$(call stamp,$@,$(BUILD)/place/inputs.sha256 flow/tie_padding.tcl)
+
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256 $(BUILD)/place/$(TOP).odb
+	$(call timed,cts,$(FLOW) do-cts > $(BUILD)/cts/flow.log 2>&1)
+	cp $(RESULTS)/4_cts.odb $@
+
+route: $(BUILD)/route/$(TOP).odb
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/inputs.sha256 FORCE
+	$(call stamp,$@,$(BUILD)/cts/inputs.sha256 flow/global_route.tcl)
+
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256 $(BUILD)/cts/$(TOP).odb
+	$(call timed,route,$(FLOW) do-route > $(BUILD)/route/flow.log 2>&1)
+	cp $(RESULTS)/5_route.odb $@
+
+finish: $(BUILD)/finish/$(TOP).odb
+
+$(BUILD)/finish/inputs.sha256: $(BUILD)/route/inputs.sha256 FORCE
+	$(call stamp,$@,$(BUILD)/route/inputs.sha256)
+
+$(BUILD)/finish/$(TOP).odb: $(BUILD)/finish/inputs.sha256 $(BUILD)/route/$(TOP).odb
+	$(call timed,finish,$(FLOW) do-finish > $(BUILD)/finish/flow.log 2>&1)
+	cp $(RESULTS)/6_final.odb $@
+	cp $(RESULTS)/6_final.gds $(@:.odb=.gds)
+	STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) STAGE_NETLIST=$(@:.odb=.v) \
+	    $(call layout_script,flow/export.tcl,$(BUILD)/finish/export.log)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The last netlist of the flow against the RTL.
+equivalence: $(BUILD)/place/$(TOP).odb
+	VIEWS_DIR=$(VIEWS) STAGES_DIR=$(BUILD)/synth/stages \
+	    $(call prove,$(BUILD)/equivalence,$(BUILD)/place/$(TOP).v,$(SOURCES)) > $(BUILD)/equivalence.log 2>&1 \
+	    || { tail -5 $(BUILD)/equivalence.log; exit 1; }
+	tail -1 $(BUILD)/equivalence.log
+
+check-flow: $(BUILD)/place/$(TOP).odb
+	python3 scripts/check_flow.py $(BUILD)/place $(BUILD)/floorplan/flow.log $(BUILD)/place/flow.log
+
+check-floorplan: $(BUILD)/place/$(TOP).odb
+	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def flow/config.mk \
+	    --floorplan $(BUILD)/floorplan/$(TOP).def
+	python3 scripts/test_check_floorplan.py $(BUILD)/place/$(TOP).def flow/config.mk
+
+early: $(BUILD)/place/$(TOP).odb
+	$(SIGNOFF) --early $(BUILD)/place/$(TOP).def
+
+bench:
+	$(SIGNOFF) --only lock,design,bench
+
+cases:
+	python3 -m model.make_cases
+
+ci: bench place check-flow equivalence early check-floorplan
+
+clean:
+	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts \
+	    $(BUILD)/route $(BUILD)/finish $(BUILD)/equivalence $(BUILD)/equivalence.log $(WORK)
+
+FORCE:

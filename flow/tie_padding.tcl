@@ -1,0 +1,7 @@
+# ============================================================================
+# tie_padding.tcl  Padding of tie cells before legalization
+# ============================================================================
+
+# conb_1 beside some cells (o21ai_0, and3_1) breaks npc.2, so it keeps one
+# site free on either side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
