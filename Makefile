@@ -173,7 +173,7 @@ early: $(BUILD)/place/$(TOP).odb
 	$(SIGNOFF) --early $(BUILD)/place/$(TOP).def
 
 bench:
-	$(SIGNOFF) --only lock,design,bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 cases:
 	python3 -m model.make_cases
