@@ -123,7 +123,7 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256 $(BUILD)/floorplan/$(TOP
 cts: $(BUILD)/cts/$(TOP).odb
 
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/inputs.sha256 FORCE
-	$(call stamp,$@,$(BUILD)/place/inputs.sha256 flow/tie_padding.tcl)
+	$(call stamp,$@,$(BUILD)/place/inputs.sha256 flow/tie_padding.tcl flow/post_cts.tcl)
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256 $(BUILD)/place/$(TOP).odb
 	$(call timed,cts,$(FLOW) do-cts > $(BUILD)/cts/flow.log 2>&1)
@@ -185,3 +185,12 @@ clean:
 	    $(BUILD)/route $(BUILD)/finish $(BUILD)/equivalence $(BUILD)/equivalence.log $(WORK)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# $(BUILD)/STAGE/picture.png from that stage's DEF, drawn offscreen
+$(BUILD)/%/picture.png: $(BUILD)/%/$(TOP).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS) \
+	    PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) openroad -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1

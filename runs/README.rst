@@ -1,0 +1,25 @@
+.. ===========================================================================
+.. README.rst  Table of runs and their records
+.. ===========================================================================
+
+Runs
+====
+
+Every run that decided something is listed below, with its stage, timing
+and size figures. Setup and hold are the worst slacks at the ss and ff
+corners in ``func``; before the clock tree they are taken with ideal clocks
+and estimated wires. Each run has a short record beside this file.
+
+====  ============================  ========  ===========  ======  ========  ========  ===  =================  ============
+run   what                          commit    stage        WNS ns  TNS ns    hold ns   DRC  overflow           area
+====  ============================  ========  ===========  ======  ========  ========  ===  =================  ============
+1     first synthesis, LANES = 16   e0a205e   synthesis    —       —         —         —    —                  58,360 cells
+2     integration and elaboration   fc15e69   RTL          —       —         —         —    —                  —
+3     first placement               edec779   placement    +0.878  0.000     +0.16     —    not routed         46.2%
+====  ============================  ========  ===========  ======  ========  ========  ===  =================  ============
+
+Records:
+
+- ``01_first_synthesis.rst``
+- ``02_integration.rst``
+- ``03_first_placement.rst``
