@@ -524,18 +524,12 @@ PLP_SELECT0 to PLP_SELECT3 select the PLPs of slots 0 to 3. Bit [6] enables
 the slot and bits [5:0] hold its ``plp_id``. The four registers are sampled
 when a frame's L1-Detail parse starts.
 
-L1B_FIELDS0 to L1B_FIELDS5 show the parser's L1-Basic field register
-directly. It holds 168 bits and is cleared when the BCH decoder starts on a
-frame's L1-Basic codeword. The descrambled bytes then enter it one at a time
-at its low end as they reach the parser, so while it fills, the latest byte
-reads in L1B_FIELDS5[31:24] and the earlier ones in the bytes above it. Once
-the 21 field bytes are in, the first transmitted bit is in L1B_FIELDS0[31]
-and the CRC bytes are not taken. This happens before the CRC is judged.
-The register is not cleared at frame start or when a frame fails. After a
-failed L1-Basic it holds the decoded bytes, and a frame that fails before
-its L1-Basic codeword is decoded leaves the previous frame's fields. While
-STATUS.table_valid is 1 it holds the current frame's fields. L1B_FIELDS5
-bits [23:0] always read 0.
+L1B_FIELDS0 to L1B_FIELDS5 hold the 168 field bits of the frame's L1-Basic,
+the first transmitted bit in L1B_FIELDS0[31] and the last in
+L1B_FIELDS5[24]. They read 0 from each frame start until the frame's
+L1-Basic has passed its CRC and been parsed, and keep the fields from then
+until the next frame start. A frame whose L1-Basic fails therefore shows 0.
+L1B_FIELDS5 bits [23:0] always read 0.
 
 MAP gives read access to the 256 words of the PLP map, whose layout is given
 in the Lismoren-L1P microarchitecture, section 5. Its content is defined while
