@@ -6,9 +6,14 @@ include = "signoff/lismoren_l1p.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The layout under judgement; -D layout=build/place/lismoren_l1p.def lets a
+# check that needs no routing run on the placed design
+[vars]
+layout = "build/finish/lismoren_l1p.def"
+
 [files]
 synth = "build/synth/lismoren_l1p.v"
-def   = "build/finish/lismoren_l1p.def"
+def   = "$layout"
 gds   = "build/finish/lismoren_l1p.gds"
 
 # ----------------------------------------------------------------------------
@@ -52,6 +57,40 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.req", "u_apb_bridge.ack", "u_registers.irq"]
+reason = "four-phase request and acknowledge of the APB bridge, and the interrupt level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.hold_addr", "u_apb_bridge.hold_write", "u_apb_bridge.hold_wdata"]
+reason = "held in the apb_clk domain while req is high, and taken by the core only after its synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.response_rdata", "u_apb_bridge.response_error"]
+reason = "held in the clk domain while ack is high, and taken by the APB side only after its synchronized ack"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "apb_rst_n", "u_core_reset.released"]
+modes  = ["func"]
+reason = "resets asserted asynchronously and released through two-flop reset synchronizers; the core reset is synchronized again on apb_clk so that the bridge sees a short core reset"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata"]
+reason = "no register has writable bits above bit 6, so write data bits 7 to 31 are not read"
 
 # ----------------------------------------------------------------------------
 # Scan
