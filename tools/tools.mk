@@ -37,3 +37,6 @@ prove = tools/equivalence.sh $(1) $(2) $(3)
 # ----------------------------------------------------------------------------
 
 SIM_TOOL := poppy
+
+# $(SIMULATE) LIST TOP LOG [+PLUSARG ...]
+SIMULATE := tools/simulate.sh
