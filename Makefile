@@ -13,6 +13,7 @@ BUILD   := build
 VIEWS   := $(BUILD)/views
 WORK    := $(CURDIR)/$(BUILD)/flow
 RESULTS := $(WORK)/results/sky130hd/$(TOP)/base
+REPORTS := $(WORK)/reports/sky130hd/$(TOP)/base
 SIGNOFF := signoff run signoff/$(TOP).toml
 
 KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -30,7 +31,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     BUILD_DIR=$(CURDIR)/$(BUILD) $(FLOW_TOOLS)
 
 .PHONY: all synth floorplan place cts route finish equivalence early bench cases \
-        check-floorplan check-flow ci clean FORCE
+        check-floorplan check-flow ci clean grt timing-cts timing-grt timing-route FORCE
 
 all: place
 
@@ -48,7 +49,7 @@ endef
 
 # $(call timed,STAGE,COMMANDS) records the wall time of a stage.
 define timed
-@start=$$(date +%s); $(2); echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$(1)/time.txt
+@start=$$(date +%s); $(2); echo "$(1): $$(( $$(date +%s) - start )) s on $(THREADS) threads" | tee $(BUILD)/$(1)/time.txt
 endef
 
 # ----------------------------------------------------------------------------
@@ -128,27 +129,78 @@ $(BUILD)/cts/inputs.sha256: $(BUILD)/place/inputs.sha256 FORCE
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256 $(BUILD)/place/$(TOP).odb
 	$(call timed,cts,$(FLOW) do-cts > $(BUILD)/cts/flow.log 2>&1)
 	cp $(RESULTS)/4_cts.odb $@
+	STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) STAGE_NETLIST=$(@:.odb=.v) \
+	    $(call layout_script,flow/export.tcl,$(BUILD)/cts/export.log)
+
+grt: $(BUILD)/grt/$(TOP).odb
+
+$(BUILD)/grt/inputs.sha256: $(BUILD)/cts/inputs.sha256 FORCE
+	$(call stamp,$@,$(BUILD)/cts/inputs.sha256 flow/global_route.tcl flow/post_global_route.tcl)
+
+$(BUILD)/grt/$(TOP).odb: $(BUILD)/grt/inputs.sha256 $(BUILD)/cts/$(TOP).odb
+	$(call timed,grt,$(FLOW) do-5_1_grt > $(BUILD)/grt/flow.log 2>&1)
+	cp $(RESULTS)/5_1_grt.odb $@
+	test ! -f $(REPORTS)/congestion.rpt || cp $(REPORTS)/congestion.rpt $(BUILD)/grt/congestion.rpt
+	STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) STAGE_NETLIST=$(@:.odb=.v) \
+	    $(call layout_script,flow/export.tcl,$(BUILD)/grt/export.log)
 
 route: $(BUILD)/route/$(TOP).odb
 
-$(BUILD)/route/inputs.sha256: $(BUILD)/cts/inputs.sha256 FORCE
-	$(call stamp,$@,$(BUILD)/cts/inputs.sha256 flow/global_route.tcl)
+$(BUILD)/route/inputs.sha256: $(BUILD)/grt/inputs.sha256 FORCE
+	$(call stamp,$@,$(BUILD)/grt/inputs.sha256)
 
-$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256 $(BUILD)/cts/$(TOP).odb
-	$(call timed,route,$(FLOW) do-route > $(BUILD)/route/flow.log 2>&1)
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256 $(BUILD)/grt/$(TOP).odb
+	$(call timed,route,$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route/flow.log 2>&1)
 	cp $(RESULTS)/5_route.odb $@
+	STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) STAGE_NETLIST=$(@:.odb=.v) \
+	    $(call layout_script,flow/export.tcl,$(BUILD)/route/export.log)
 
 finish: $(BUILD)/finish/$(TOP).odb
 
 $(BUILD)/finish/inputs.sha256: $(BUILD)/route/inputs.sha256 FORCE
-	$(call stamp,$@,$(BUILD)/route/inputs.sha256)
+	$(call stamp,$@,$(BUILD)/route/inputs.sha256 flow/fill_layers.py flow/gds_pins.py)
 
 $(BUILD)/finish/$(TOP).odb: $(BUILD)/finish/inputs.sha256 $(BUILD)/route/$(TOP).odb
-	$(call timed,finish,$(FLOW) do-finish > $(BUILD)/finish/flow.log 2>&1)
+	python3 flow/fill_layers.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(VIEWS)/sky130hd.lyt
+	$(call timed,finish,$(FLOW) KLAYOUT_TECH_FILE=$(CURDIR)/$(VIEWS)/sky130hd.lyt do-finish do-gds > $(BUILD)/finish/flow.log 2>&1)
 	cp $(RESULTS)/6_final.odb $@
-	cp $(RESULTS)/6_final.gds $(@:.odb=.gds)
+	python3 flow/gds_pins.py $(RESULTS)/6_final.gds $(@:.odb=.gds) $(TOP)
 	STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) STAGE_NETLIST=$(@:.odb=.v) \
 	    $(call layout_script,flow/export.tcl,$(BUILD)/finish/export.log)
+
+# ----------------------------------------------------------------------------
+# Stage timing
+# ----------------------------------------------------------------------------
+
+LIB_FILES_BY_CORNER = \
+    SLOW_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)" \
+    TYPICAL_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)" \
+    FAST_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)"
+
+# Each mode at the slow and fast corners, and func alone at the typical
+# corner, where the clock-pin slew limit applies.
+TIMING_RUNS := func:slow,fast shift:slow,fast func:typical
+
+# $(call stage_timing,ODB,REPORT_DIR,PARASITICS)
+define stage_timing
+mkdir -p $(2)
+for run in $(TIMING_RUNS); do \
+    mode=$${run%%:*}; corners=$${run#*:}; corners=$${corners//,/ }; \
+    STAGE_ODB=$(1) REPORT_DIR=$(2) PARASITICS=$(3) TIMING_MODE=$$mode \
+    TIMING_CORNERS="$$corners" MODE_SDC=constraints/$$mode.sdc $(LIB_FILES_BY_CORNER) \
+        $(call layout_script,flow/stage_timing.tcl,$(2)/timing_$${mode}_$${corners// /_}.log); \
+done
+cat $(2)/timing_*.rpt | grep -v "^sram_clock"
+endef
+
+timing-cts: $(BUILD)/cts/$(TOP).odb
+	$(call stage_timing,$<,$(BUILD)/cts/timing,placement)
+
+timing-grt: $(BUILD)/grt/$(TOP).odb
+	$(call stage_timing,$<,$(BUILD)/grt/timing,global_routing)
+
+timing-route: $(BUILD)/route/$(TOP).odb
+	$(call stage_timing,$<,$(BUILD)/route/timing,extraction)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -182,7 +234,7 @@ ci: bench place check-flow equivalence early check-floorplan
 
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts \
-	    $(BUILD)/route $(BUILD)/finish $(BUILD)/equivalence $(BUILD)/equivalence.log $(WORK)
+	    $(BUILD)/grt $(BUILD)/route $(BUILD)/finish $(BUILD)/equivalence $(BUILD)/equivalence.log $(WORK)
 
 FORCE:
 
@@ -193,4 +245,21 @@ FORCE:
 # $(BUILD)/STAGE/picture.png from that stage's DEF, drawn offscreen
 $(BUILD)/%/picture.png: $(BUILD)/%/$(TOP).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS) \
-	    PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) openroad -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
+	    PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) openroad -exit -no_init -gui flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Scan and reset checks
+# ----------------------------------------------------------------------------
+
+DFT := $(BUILD)/dft
+
+.PHONY: scan-shift reset-check
+
+# Every chain of the placed netlist shifted in the simulator.
+scan-shift: $(BUILD)/place/$(TOP).v
+	python3 scripts/scan_shift.py --netlist $< --def $(BUILD)/place/$(TOP).def \
+	    --work $(DFT)/scan_shift --simulator "$(SIMULATE)"
+
+# No unknown output of the RTL after reset, in four states.
+reset-check:
+	python3 scripts/reset_check.py --work $(DFT)/reset_check --simulator "$(SIMULATE)"

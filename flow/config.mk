@@ -6,6 +6,7 @@ PROJECT_DIR := $(realpath $(dir $(DESIGN_CONFIG))..)
 BUILD_DIR   ?= $(PROJECT_DIR)/build
 VIEWS_DIR   ?= $(BUILD_DIR)/views
 KIT_LIB_DIR  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_GDS_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 
 # ----------------------------------------------------------------------------
 # Design
@@ -75,5 +76,31 @@ export PRE_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/tie_padding.tcl
 # ----------------------------------------------------------------------------
 
 export PRE_CTS_TCL          = $(PROJECT_DIR)/flow/tie_padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 export HOLD_SLACK_MARGIN    = 0.1
+
+# Port budgets follow the tree's mean arrival, so the stock repair after the
+# tree is skipped and POST_CTS_TCL reads the SDC again before repairing.
+# SDC_FILE is no longer set in that stage.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
+export LAYOUT_SDC             = $(SDC_FILE)
+
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
+
+# Antennas are repaired with a margin in POST_GLOBAL_ROUTE_TCL instead of the
+# stock repair without one.
+export SKIP_ANTENNA_REPAIR = 1
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Metal fill streams through a copy of the platform's KLayout technology that
+# maps each fill layer to the kit's datatype 28. The platform sets
+# KLAYOUT_TECH_FILE unconditionally, so the Makefile passes the copy on the
+# command line.
+export USE_FILL = 1
+
+export ADDITIONAL_GDS = $(SRAM_GDS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+                        $(SRAM_GDS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.gds

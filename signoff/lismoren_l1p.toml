@@ -52,11 +52,23 @@ output_ns = [0.0, 20.0]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The layout was made with run-time copies of the kit's LEF that add an
+# antenna gate area to every input pin, so that antenna checks see the nets
+# into the SRAMs. Size, pins and obstructions are the kit's.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# The kit's Liberty limits the slew at the address and mask pins to 0.04 ns,
+# which no cell of the library meets at any load. These pins are held to the
+# SDC's design-wide 0.75 ns instead.
+[[timing.macro_pin]]
+name   = ["*.macro/addr0*", "*.macro/addr1*", "*.macro/wmask0*"]
+reason = "the SRAM Liberty's 0.04 ns slew limit on address and mask pins is below what any sky130_fd_sc_hd driver gives"
 
 # ----------------------------------------------------------------------------
 # Crossings
