@@ -30,7 +30,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
     BUILD_DIR=$(CURDIR)/$(BUILD) $(FLOW_TOOLS)
 
-.PHONY: all synth floorplan place cts route finish equivalence early bench cases \
+.PHONY: all synth floorplan place cts route finish equivalence early bench cases signoff \
         check-floorplan check-flow ci clean grt timing-cts timing-grt timing-route FORCE
 
 all: place
@@ -231,6 +231,11 @@ cases:
 	python3 -m model.make_cases
 
 ci: bench place check-flow equivalence early check-floorplan
+
+# Every stage to GDS, the whole sign-off and the project's own checks.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff: finish scan-shift reset-check check-floorplan
+	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts \
