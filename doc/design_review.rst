@@ -78,17 +78,17 @@ DR-9   Routing by ``cell_preamble``     serious   Cells are routed by count, dat
                                                   symbols.
 DR-10  ``cell_ready`` depended on the   serious   Every port is registered, and    the bench's registered-output
        offered cell, leaving 0.925 ns             each ready has a two-entry       check, in every run, passes at
-       from pin to pin against at                 skid buffer.                     e0a205e. Planned: sign-off port
-       least 1.0 ns of cells at ss.                                                timing in ``func`` at ss.
+       from pin to pin against at                 skid buffer.                     e0a205e, and sign-off port
+       least 1.0 ns of cells at ss.                                                timing passes in run 5.
 DR-11  The plan allowed 11.5 ns of      serious   Stages are pipelined to about    placed timing at ss, +0.878 ns
        logic a stage, where scan                  six full-adder levels within a   worst setup slack at edec779
-       flip-flops, clock variation                9.6-ns budget.                   (run 3). Planned: sign-off
-       and 5 % OCV leave 10.2 ns,
-       and 9.6 ns with the kit
+       flip-flops, clock variation                9.6-ns budget.                   (run 3), and sign-off setup
+       and 5 % OCV leave 10.2 ns,                                                  slack +0.588 ns at ss in
+       and 9.6 ns with the kit                                                     run 5
        update's reserve.
 DR-12  The west-end macros' port 0      serious   Every macro face with pins       floorplan check in CI, passes
-       control pins (met3, west face)             keeps a channel, at least 30 um  at edec779 (run 3). Planned:
-       faced the core edge with no                at the west end.                 a clean route
+       control pins (met3, west face)             keeps a channel, at least 30 um  at edec779 (run 3), and the
+       faced the core edge with no                at the west end.                 route is clean in run 5
        room to route.
 DR-13  102 pins at 12.9 um on the       minor     The test and scan pins moved to  floorplan check in CI, passes
        1,311-um east edge left about              the west edge.                   at edec779 (run 3)

@@ -491,11 +491,28 @@ core area at 45 % utilization                            about 6.9 mm2
                                                          1.31 mm
 =======================================================  ===============
 
-Synthesis of commit e0a205e gives about 0.585 mm2 of standard cells, which
-at the same utilization gives a core of about 7.2 mm2, a 4:1 strip of about
-5.37 x 1.34 mm. The outline is recomputed from the measured synthesis area
-and frozen at RTL freeze. The floorplan below is given for the starting
-outline.
+The RTL was frozen at commit c410925. Its synthesis gives 57,704 cells
+(10,200 registers) and 0.581 mm2 of standard cells, or 0.645 mm2 once every
+flip-flop is counted at the area of its scan twin. The frozen outline below
+follows from that area at the same 45 % (the derivation is written out in
+the floorplan script). Later RTL changes need a reason from a report, a
+review or a failing test.
+
+=======================================================  ===================
+item                                                     frozen value
+=======================================================  ===================
+standard cells with scan flip-flops                      0.645 mm2
+macros                                                   2.658 mm2
+core, 4:1                                                5,483.20 x
+                                                         1,370.88 um
+                                                         (7.517 mm2)
+die, with 22 sites and 4 rows of margin each side        5,503.44 x
+                                                         1,392.64 um
+                                                         (7.664 mm2)
+utilization at the floorplan                             45.0 %
+=======================================================  ===================
+
+The placement below is given for this outline.
 
 8.2 Placement
 -------------
@@ -585,8 +602,11 @@ no feature that a cell swap would disturb.
 =======================
 
 All ten runs of the testbench (modes, large, subframes, stalls, errors,
-overflow, core_reset, apb_reset, registers and workload) pass at commit
-e0a205e, in the simulator and under the sign-off command's bench check. The
+overflow, core_reset, apb_reset, registers and workload) pass on the frozen
+RTL, in Verilator and in the four-state simulator, under the sign-off
+command's bench check, and on the synthesized and routed netlists from
+random and all-ones starts (run 5). The sign-off results of the routed
+design are in the README and in the records of the runs. The
 cases are written by the reference model from test frames with the
 properties below.
 
@@ -604,5 +624,4 @@ noise                          Gaussian, sigma 0.04 of the unit amplitude, on I
 
 No run yet makes a size error, a preamble error, a hard-bit count error, a
 frame without a bootstrap mode, an unsupported field or a failed L1-Basic, so
-ERROR_CAUSE bits 2 to 6 are not yet covered. Sign-off port timing, placed
-timing and the floorplan check in CI are still planned.
+ERROR_CAUSE bits 2 to 6 are not covered by the testbench.

@@ -16,6 +16,8 @@ run   what                          commit    stage        WNS ns  TNS ns    hol
 1     first synthesis, LANES = 16   e0a205e   synthesis    —       —         —         —    —                  58,360 cells
 2     integration and elaboration   fc15e69   RTL          —       —         —         —    —                  —
 3     first placement               edec779   placement    +0.878  0.000     +0.16     —    not routed         46.2%
+4     first route                   c410925   GDS          +0.588  0.000     +0.107    0    0                  46.3%
+5     whole sign-off, SIGNOFF PASS  c491469   sign-off     +0.588  0.000     +0.107    0    0                  46.3%
 ====  ============================  ========  ===========  ======  ========  ========  ===  =================  ============
 
 Records:
@@ -23,3 +25,5 @@ Records:
 - ``01_first_synthesis.rst``
 - ``02_integration.rst``
 - ``03_first_placement.rst``
+- ``04_first_route.rst``
+- ``05_signoff.rst``
