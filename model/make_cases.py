@@ -3,16 +3,41 @@
 # ============================================================================
 
 import argparse
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 import numpy as np
 
-from . import block, fields
+from . import block, fields, registers
 from . import transmitter as tx
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 FULL = ROOT / "build" / "cases"
+
+# ----------------------------------------------------------------------------
+# Bench stimulus of a failed frame
+# ----------------------------------------------------------------------------
+
+
+@dataclass
+class Fault:
+    """Expected ERROR_CAUSE of a failed frame and the stimulus that the
+    bench adds. preamble_low is a (codeword, row) whose cell is sent with
+    cell_preamble low, word_change a (codeword, words added) of the
+    decoder's return."""
+    cause: int
+    clear_mode: bool = False
+    preamble_low: tuple = ()
+    word_change: tuple = ()
+
+
+@dataclass
+class Sent:
+    expected: block.CodewordResult
+    words: list
+    cut: bool = False
+
 
 # ----------------------------------------------------------------------------
 # Frame builders
@@ -129,7 +154,7 @@ def run_stalls(rng):
 
 
 def run_errors(rng):
-    return [
+    frames = [
         simple_frame(rng, 4, 3, size_bytes=400, errors=(2, 16), uncorrectable=(1,)),
         simple_frame(rng, 5, 4, errors=(0, 3)),
         simple_frame(rng, 6, 5, crc_error=True, errors=(1, 1)),
@@ -137,6 +162,38 @@ def run_errors(rng):
         simple_frame(rng, 3, 4, size_bytes=1000, errors=(12, 12, 12),
                      shortened_errors=(25, 19, 31)),
     ]
+
+    # Every cause of ERROR_CAUSE, each failure followed by a good frame. These
+    # frames draw from a generator of their own, so the first five keep their
+    # cells.
+    extra = np.random.default_rng(1051)
+    num_rf = simple_frame(extra, 6, 2)
+    num_rf.detail["L1D_num_rf"] = 1
+    failures = [
+        (simple_frame(extra, 6, 3, basic_crc_error=True), Fault(registers.CRC_ERROR)),
+        (simple_frame(extra, 5, 4, errors=(20, 0), uncorrectable=(0,)),
+         Fault(registers.UNCORRECTABLE)),
+        (simple_frame(extra, 7, 5, basic_changes={"L1B_L1_Detail_fec_type": 7}),
+         Fault(registers.SIZE_ERROR)),
+        # One cell more than the 159 of the frame's single L1-Detail codeword
+        (simple_frame(extra, 4, 6, basic_changes={"L1B_L1_Detail_total_cells": 160}),
+         Fault(registers.SIZE_ERROR)),
+        (simple_frame(extra, 7, 1, basic_changes={"L1B_L1_Detail_size_bytes": 0}),
+         Fault(registers.SIZE_ERROR)),
+        (simple_frame(extra, 7, 3), Fault(registers.PREAMBLE_ERROR, preamble_low=(1, 600))),
+        (simple_frame(extra, 5, 2), Fault(registers.PREAMBLE_ERROR, preamble_low=(0, 0))),
+        (simple_frame(extra, 6, 4), Fault(registers.HARD_BIT_COUNT, word_change=(1, 1))),
+        (simple_frame(extra, 7, 2), Fault(registers.HARD_BIT_COUNT, word_change=(0, -1))),
+        (simple_frame(extra, 5, 2), Fault(registers.NO_BOOTSTRAP, clear_mode=True)),
+        (simple_frame(extra, 3, 7, basic=tx.basic_fields(L1B_L1_Detail_additional_parity_mode=1)),
+         Fault(registers.UNSUPPORTED)),
+        (num_rf, Fault(registers.UNSUPPORTED)),
+    ]
+    for index, failure in enumerate(failures):
+        frames.append(failure)
+        frames.append(simple_frame(extra, 7 - index % 7, 1 + (3 * index) % 7,
+                                   slot=index % 4, chosen=index % 3))
+    return frames
 
 
 def run_overflow(rng):
@@ -205,10 +262,12 @@ RUNS = {
 # ----------------------------------------------------------------------------
 
 
-def check_frame(frame, result):
+def check_frame(frame, result, fault):
     """Compare the block's expected decode with what was sent."""
     spec = frame.spec
-    expect_good = not spec.uncorrectable and not spec.crc_error
+    if fault:
+        assert result.error_cause == fault.cause, (result.error_cause, fault.cause)
+    expect_good = not spec.uncorrectable and not spec.crc_error and not fault
     assert result.good == expect_good, (result.good, result.error_cause)
     if not result.good:
         return
@@ -218,18 +277,74 @@ def check_frame(frame, result):
     assert np.array_equal(sent, parsed)
 
 
+def first_rows(frame):
+    """Index of the first cell of each codeword in the frame."""
+    rows = [cw.sizes.rows for cw in frame.codewords]
+    return [sum(rows[:k]) for k in range(len(rows))]
+
+
+def failed(result, cause, count):
+    """The result cut back to the first count codewords, failed by cause."""
+    result.codewords = result.codewords[:count]
+    result.error_cause = cause
+    result.good = False
+    result.plp_cells = []
+    if count <= 1:
+        result.basic = None
+        result.l1b_words = [0] * registers.L1B_FIELD_WORDS
+    return result
+
+
+def run_faulty(frame, fault):
+    """Expected result and codewords sent of a frame and its bench stimulus."""
+    words = [cw.hb_words() for cw in frame.codewords]
+    if fault and fault.clear_mode:
+        return block.FrameResult(0, error_cause=registers.NO_BOOTSTRAP), []
+
+    # The codeword that holds a cell with cell_preamble low may be sent in
+    # part and is never returned
+    cut = -1
+    if fault and fault.preamble_low:
+        cut, row = fault.preamble_low
+        index = first_rows(frame)[cut] + row
+        word, flags = frame.cells[index]
+        frame.cells[index] = (word, flags & ~tx.PREAMBLE)
+
+    result = block.run_frame(frame.spec.basic_mode, frame.cells, words, frame.spec.selects)
+    if cut >= 0:
+        assert len(result.codewords) == cut + 1
+        words[cut] = []
+
+    # A codeword returned with a wrong word count is never decoded
+    if fault and fault.word_change:
+        assert result.good
+        number, change = fault.word_change
+        if change > 0:
+            words[number] = words[number] + [0x5A5A5A5A] * change
+        else:
+            words[number] = words[number][:change]
+        result = failed(result, registers.HARD_BIT_COUNT, number + 1)
+        result.codewords[number] = replace(result.codewords[number], uncorrectable=False)
+
+    sent = [Sent(expected, words[number], number == cut)
+            for number, expected in enumerate(result.codewords)]
+    return result, sent
+
+
 def simulate(name):
     seed, builder = RUNS[name]
     rng = np.random.default_rng(seed)
-    frames = [tx.build_frame(spec, rng) for spec in builder(rng)]
-    results = []
-    for frame in frames:
-        hard_bits = [cw.hb_words() for cw in frame.codewords]
-        result = block.run_frame(frame.spec.basic_mode, frame.cells, hard_bits,
-                                 frame.spec.selects)
-        check_frame(frame, result)
+    entries = [item if isinstance(item, tuple) else (item, None) for item in builder(rng)]
+    frames, results, sent, faults = [], [], [], []
+    for spec, fault in entries:
+        frame = tx.build_frame(spec, rng)
+        result, codewords = run_faulty(frame, fault)
+        check_frame(frame, result, fault)
+        frames.append(frame)
         results.append(result)
-    return seed, frames, results
+        sent.append(codewords)
+        faults.append(fault)
+    return seed, frames, results, sent, faults
 
 
 def write_hex(path, values, digits):
@@ -237,24 +352,27 @@ def write_hex(path, values, digits):
 
 
 def write_run(name, folder):
-    seed, frames, results = simulate(name)
+    seed, frames, results, sent, faults = simulate(name)
     folder.mkdir(parents=True, exist_ok=True)
 
     cells, frame_lines, selects, l1b, maps = [], [], [], [], []
     codewords, llr, hard_bits, plp = [], [], [], []
     for number, (frame, result) in enumerate(zip(frames, results)):
+        clear = int(bool(faults[number] and faults[number].clear_mode))
         cells.extend((flags << 32) | word for word, flags in frame.cells)
-        frame_lines.append((int(result.good) << 31) | (result.mode << 28)
+        frame_lines.append((int(result.good) << 31) | (result.mode << 28) | (clear << 24)
                            | (len(result.codewords) << 16) | result.error_cause)
         selects.extend(frame.spec.selects)
         l1b.extend(result.l1b_words)
         maps.extend(result.map_words if result.good else [0] * len(result.map_words))
-        for sent, expected in zip(frame.codewords, result.codewords):
+        for codeword in sent[number]:
+            expected = codeword.expected
             sizes = expected.sizes
             codewords.append((number << 24) | (int(sizes.code == "B") << 23)
-                             | (int(expected.uncorrectable) << 22) | (sizes.hb_words << 8))
+                             | (int(expected.uncorrectable) << 22) | (int(codeword.cut) << 21)
+                             | (len(codeword.words) << 8))
             llr.extend([expected.memory.signature(), expected.memory.twice_count, 16200])
-            hard_bits.extend(sent.hb_words())
+            hard_bits.extend(codeword.words)
         plp.extend((slot << 34) | (int(first) << 33) | (int(last) << 32) | word
                    for slot, first, last, word in result.plp_cells)
 
@@ -274,7 +392,7 @@ def write_run(name, folder):
 
 def write_full(name, folder):
     """Full message memories, 16,200 signature bytes a codeword."""
-    _, _, results = simulate(name)
+    _, _, results, _, _ = simulate(name)
     folder.mkdir(parents=True, exist_ok=True)
     values = []
     for result in results:

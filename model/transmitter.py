@@ -131,6 +131,8 @@ class FrameSpec:
     shortened_errors: tuple = ()
     uncorrectable: tuple = ()
     crc_error: bool = False
+    basic_crc_error: bool = False
+    basic_changes: dict = field(default_factory=dict)
     noise: float = 0.04
 
 
@@ -253,8 +255,13 @@ def build_frame(spec, rng):
         detail_codewords.append(build_codeword(sizes, segment, spec, number + 1, rng))
     basic["L1B_L1_Detail_total_cells"] = sum(cw.sizes.rows for cw in detail_codewords)
 
+    # Fields that disagree with the frame
+    basic.update(spec.basic_changes)
+
     # L1-Basic
     basic_bits = crc.append(fields.build_basic(basic))
+    if spec.basic_crc_error:
+        basic_bits[-1] ^= 1
     basic_codeword = build_codeword(fec.basic_sizes(spec.basic_mode), basic_bits,
                                     spec, 0, rng)
     codewords = [basic_codeword] + detail_codewords

@@ -92,8 +92,10 @@ module l1p_tb_cell_source #(
 
   // Sends one frame's cells, each held until accepted. data_from is the
   // index of the frame's first data cell and the cell before it is timed.
+  // With clear set the bootstrap pulse carries mode 0.
   task automatic send_frame(input  int frame,
                             input  int mode,
+                            input  bit clear,
                             input  int data_from,
                             output bit aborted);
     int gap;
@@ -104,7 +106,7 @@ module l1p_tb_cell_source #(
     #(DRIVE_NS);
 
     // Bootstrap pulse
-    if (mode != 0) begin
+    if (mode != 0 || clear) begin
       bs_valid    = 1'b1;
       bs_l1b_mode = mode[2:0];
       @(posedge clk);

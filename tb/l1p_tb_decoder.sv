@@ -29,10 +29,11 @@ module l1p_tb_decoder #(
   output logic        hb_last
 );
 
-  localparam real DRIVE_NS   = 1.0;
-  localparam int  N_LDPC     = 16200;
-  localparam int  LLR_MAX    = 31;
-  localparam int  PRINT_MAX  = 20;
+  localparam real DRIVE_NS     = 1.0;
+  localparam int  N_LDPC       = 16200;
+  localparam int  LLR_MAX      = 31;
+  localparam int  PRINT_MAX    = 20;
+  localparam int  ABORT_CYCLES = 16;
 
   // ==========================================================================
   // Case data
@@ -74,6 +75,11 @@ module l1p_tb_decoder #(
   int           beats_total   = 0;
   int           checked       = 0;
   int           dropped       = 0;
+  bit           abort_before  = 1'b1;
+  bit           frame_abort   = 1'b0;
+  int           abort_beats   = 0;
+  int           abort_length  = 0;
+  int           frame_aborts  = 0;
   int           beat_count [MAX_CODEWORDS];
 
   // ==========================================================================
@@ -243,6 +249,12 @@ module l1p_tb_decoder #(
       signature = (signature ^ {24'h0, code_byte}) * 32'h01000193;
     end
 
+    // The frame of a cut codeword fails before the codeword's last cell
+    if (cw_table[current][21]) begin
+      fail($sformatf("codeword %0d: llr_last sent, but its frame was marked bad before its last cell", current));
+      return;
+    end
+
     if (written_count != int'(llr_table[3 * current + 2])) begin
       fail($sformatf("codeword %0d: %0d bits written, expected %0d", current, written_count,
                      llr_table[3 * current + 2]));
@@ -275,6 +287,7 @@ module l1p_tb_decoder #(
   task automatic abort_all();
     if (receiving) begin
       dropped++;
+      $display("decoder: codeword %0d dropped by llr_abort after %0d beats", current, beats);
     end
     receiving = 1'b0;
     skipping  = 1'b0;
@@ -313,12 +326,36 @@ module l1p_tb_decoder #(
       fail("llr_valid high during core reset");
     end
 
+    // After a frame abort up to two beats of the dropped codeword may
+    // still leave the link's skid buffer, but none after a reset
     if (llr_abort === 1'b1) begin
+      if (!abort_before && rst_n) begin
+        frame_abort  = 1'b1;
+        abort_length = 0;
+      end
+      if (!rst_n) begin
+        frame_abort = 1'b0;
+      end
+      if (frame_abort) begin
+        abort_length++;
+      end
       if (beat) begin
-        fail("LLR beat accepted while llr_abort is high");
+        abort_beats++;
+        if (!frame_abort || abort_beats > 2) begin
+          fail($sformatf("LLR beat %0d accepted while llr_abort is high", abort_beats));
+        end
       end
       abort_all();
     end else begin
+      if (frame_abort) begin
+        frame_aborts++;
+        if (abort_length != ABORT_CYCLES) begin
+          fail($sformatf("llr_abort high for %0d cycles after a frame was marked bad, expected %0d",
+                         abort_length, ABORT_CYCLES));
+        end
+      end
+      frame_abort = 1'b0;
+      abort_beats = 0;
       if (word) begin
         send_position++;
         words_sent++;
@@ -345,6 +382,8 @@ module l1p_tb_decoder #(
         end
       end
     end
+
+    abort_before = (llr_abort === 1'b1);
 
     #(DRIVE_NS);
 

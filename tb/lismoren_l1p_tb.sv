@@ -329,6 +329,7 @@ module lismoren_l1p_tb;
   bit     map_reads_in_poll = 1'b0;
   int     last_mode         = 0;
   int     sink_frame_start  = 0;
+  int     aborts_before     = 0;
   int     core_resets       = 0;
   int     apb_resets        = 0;
   longint last_progress     = 0;
@@ -782,6 +783,9 @@ module lismoren_l1p_tb;
       check_l1b(frame);
       check_map(frame);
       check_irq({29'h0, overflow, 2'b01}, IRQ_ALL);
+      if (u_decoder.frame_aborts != aborts_before) begin
+        fail($sformatf("frame %0d: llr_abort raised in a good frame (cycle %0d)", frame, cycle));
+      end
     end else begin
       wait (cells_done || attempt_aborted);
       if (attempt_aborted) begin
@@ -792,6 +796,16 @@ module lismoren_l1p_tb;
       read_check(STATUS, {27'h0, cause[6], 4'h2}, 32'h1B, $sformatf("frame %0d STATUS", frame));
       check_l1b(frame);
       check_irq(32'h2, 32'h3);
+      if (u_sink.index != sink_frame_start) begin
+        fail($sformatf("frame %0d: %0d PLP cells sent for a bad frame", frame, u_sink.index - sink_frame_start));
+      end
+
+      // Every failure raises llr_abort once, also one found at frame start
+      wait (!u_decoder.frame_abort);
+      if (u_decoder.frame_aborts != aborts_before + 1) begin
+        fail($sformatf("frame %0d: llr_abort raised %0d times for a bad frame, expected once (cycle %0d)",
+                       frame, u_decoder.frame_aborts - aborts_before, cycle));
+      end
     end
     checks_done = 1'b1;
   endtask
@@ -1195,6 +1209,7 @@ module lismoren_l1p_tb;
       write_check(PLP_SELECT + 12'(4 * s), select_table[4 * frame + s], $sformatf("PLP_SELECT%0d", s));
     end
     write_check(IRQ_STATUS, IRQ_ALL, "IRQ_STATUS");
+    aborts_before = u_decoder.frame_aborts;
 
     attempt_aborted = 1'b0;
     frame_over      = 1'b0;
@@ -1203,7 +1218,7 @@ module lismoren_l1p_tb;
     checks_done     = 1'b0;
     fork
       begin
-        u_cells.send_frame(frame, mode, data_from, cells_aborted);
+        u_cells.send_frame(frame, mode, frame_table[frame][24], data_from, cells_aborted);
         if (cells_aborted && !attempt_aborted) begin
           fail($sformatf("frame %0d: cells stopped without a core reset", frame));
         end
