@@ -433,6 +433,7 @@ module l1p_sequencer (
           error_cause[CAUSE_NO_MODE]  <= ~l1b_mode_valid;
           error_cause[CAUSE_PREAMBLE] <= l1b_mode_valid & preamble_error;
           store_flush                 <= 1'b1;
+          abort_link                  <= 1'b1;
           event_frame_bad             <= 1'b1;
           state                       <= S_BAD;
         end
