@@ -622,6 +622,7 @@ noise                          Gaussian, sigma 0.04 of the unit amplitude, on I
                                and Q
 =============================  ================================================
 
-No run yet makes a size error, a preamble error, a hard-bit count error, a
-frame without a bootstrap mode, an unsupported field or a failed L1-Basic, so
-ERROR_CAUSE bits 2 to 6 are not covered by the testbench.
+The ``errors`` run makes every failure of ERROR_CAUSE, a failed L1-Basic
+among them, each followed by a good frame. It found that a frame failing at
+its first cell raised no ``llr_abort``. The sequencer was mended after the
+sign-off of run 5, and run 6 signs off the change.
