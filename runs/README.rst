@@ -18,6 +18,7 @@ run   what                          commit    stage        WNS ns  TNS ns    hol
 3     first placement               edec779   placement    +0.878  0.000     +0.16     —    not routed         46.2%
 4     first route                   c410925   GDS          +0.588  0.000     +0.107    0    0                  46.3%
 5     whole sign-off, SIGNOFF PASS  c491469   sign-off     +0.588  0.000     +0.107    0    0                  46.3%
+6     sign-off of the fix, no DRC   a518f59   sign-off     +0.595  0.000     +0.125    —    0                  —
 ====  ============================  ========  ===========  ======  ========  ========  ===  =================  ============
 
 Records:
@@ -27,3 +28,4 @@ Records:
 - ``03_first_placement.rst``
 - ``04_first_route.rst``
 - ``05_signoff.rst``
+- ``06_signoff_after_fix.rst``
