@@ -183,24 +183,28 @@ with ERROR_CAUSE[5], and its cells are accepted and dropped.
 
 The following rules bind the cell source.
 
-* Every L1 cell of a frame arrives before its first data cell, and every frame
-  delivers all its L1 cells before the next ``cell_frame_start``. A frame whose
-  L1 cells stop arriving stays open, and the next ``cell_frame_start`` then
-  waits at the port for ever. The frequency deinterleaver must therefore
-  deliver every L1 cell of every frame.
+* Every L1 cell of a frame arrives before its first data cell. A
+  ``cell_frame_start`` that comes while L1 cells of the open frame are still
+  due cuts that frame short. Once the frame's L1-Basic has been parsed, or at
+  once while L1-Basic cells are still due, the open frame is marked bad with
+  ERROR_CAUSE[3] and the cell starts the next frame. While L1-Basic is being
+  decoded the cell waits. A frame whose L1 cells stop with no new frame start
+  stays open.
 * ``bs_valid`` for a frame comes before the frame's first cell is offered,
-  and not again until that cell has been accepted and the previous frame has
-  closed. A ``bs_valid`` in the cycle just before the block takes the first
-  cell gives the cell count and the codeword format different modes, and the
-  frame can then hang.
+  and not again until that cell has been accepted. A ``bs_valid`` in the
+  cycle just before the block takes the first cell gives the cell count and
+  the codeword format different modes, and the frame can then hang.
 * ``cell_frame_start`` is high on the first cell of every frame and only there.
 * ``cell_preamble`` is high on every L1 cell. An L1 cell with
   ``cell_preamble`` low marks the frame bad with ERROR_CAUSE[3].
   ``cell_preamble`` is not checked on data cells.
-* L1-Basic cells arrive in row order. L1-Detail codewords arrive one after
-  another, and the rows of each are dealt over the P =
-  L1B_preamble_num_symbols + 1 preamble symbols as the Lismoren-L1P
-  microarchitecture gives in section 3.4.
+* L1-Basic cells arrive in row order. The rows of the L1-Detail codewords
+  are dealt over the P = L1B_preamble_num_symbols + 1 preamble symbols, and
+  each symbol carries its rows of codeword 0, then of codeword 1 and so on,
+  as the Lismoren-L1P microarchitecture gives in section 3.4. A frame whose
+  spread L1-Detail would need more than the 4,096-cell store, as defined
+  there, is marked bad with ERROR_CAUSE[2] before any L1-Detail cell is
+  accepted. With P = 1 every L1-Detail that the block supports fits.
 
 2.3 Subframes
 -------------
@@ -227,6 +231,13 @@ first data cell it still starts subframe 1, and subframe 0 is then empty.
 * The cell carries ``cell_frame_start`` and the previous frame is still open,
   that is, its table has not become valid and it has not been marked bad.
 * The PLP output is stalled and the extractor's pipeline is full.
+
+``cell_ready`` comes from the two-entry skid buffer at the port, so it falls
+only after the skid buffer is full. In each case above, up to two cells
+beyond the point where the block stops are therefore accepted and wait in
+the skid buffer. In particular the two cells after the last L1-Basic cell
+are accepted at once, and they are routed only once the L1-Detail count is
+known.
 
 After a reset, cells are accepted and dropped until one with
 ``cell_frame_start`` arrives. In a bad frame, and in a frame that starts with
@@ -281,10 +292,15 @@ and the testbench checks only the final memory and these rules.
 ``llr_abort`` is high while ``rst_n`` is asserted and for 16 ``clk`` cycles
 after the core leaves reset. It falls between 16 and 32 cycles after
 ``rst_n`` rises. It is also raised for 16 cycles when a frame is marked bad,
-so that the decoder drops a partly sent codeword. While it is high, the
+whatever the cause, so that the decoder drops a partly sent codeword. The
+block may send the codewords that follow one still being decoded, so when a
+codeword fails, each later codeword of its frame may have been sent not at
+all, in part or whole, and its hard bits may be on their way back. While it is high, the
 decoder must drop every codeword of this block that it holds, both beats
-received and hard bits not yet returned. The decoder must return no word of a
-dropped codeword after it has accepted the first beat of the next codeword.
+received and hard bits not yet returned. A decoder that is still returning
+words of a dropped codeword may finish them, and the block takes and
+discards them, but it must return no such word after it has accepted the
+first beat of the next codeword.
 The block starts no codeword while ``llr_abort`` is high.
 
 4. Hard-bit link
@@ -304,7 +320,10 @@ B           6,480   203    16, in ``hb_data[31:16]``
 ==========  ======  =====  ==========================
 
 ``hb_ready`` is low while the hard-bit buffer holds a codeword that the BCH
-decoder has not released, and while ``rst_n`` is asserted. Words that arrive
+decoder has not released, and while the core is in reset. It falls as
+``rst_n`` is asserted and rises at the third or fourth ``clk`` edge after
+``rst_n`` rises, once the core has left reset, while ``llr_abort`` is still high, so
+that the words of a codeword in flight are taken and discarded. Words that arrive
 beyond the expected count are accepted and not stored. When ``hb_last``
 arrives after a number of words other than the table's, the codeword has a
 length error, found at ``hb_last``. It is neither held nor decoded, and the
@@ -479,7 +498,9 @@ bits    name               set when
 2       map_overflow       STATUS.map_overflow is set
 ======  =================  =====================================================
 
-ERROR_CAUSE is cleared when the block takes a frame's first cell. The failure
+ERROR_CAUSE is cleared when the block takes a frame's first cell, so the
+cause of a frame cut short by the next frame's start is seen only as the
+frame-bad event and in the counters. The failure
 that marks the frame bad sets its bit, and no later failure of the same frame
 is recorded. Two bits are set together only when two failures are found in
 the same cycle. An L1 cell with ``cell_preamble`` low marks the frame bad as
@@ -494,9 +515,12 @@ bits    name               failure
 1       crc                the CRC of L1-Basic or L1-Detail fails
 2       size               a codeword size is out of range, N_cw x R
                            differs from L1B_L1_Detail_total_cells,
-                           L1B_L1_Detail_fec_type is 7 or
-                           L1B_L1_Detail_size_bytes is 0
-3       preamble           an L1 cell arrived with ``cell_preamble`` low
+                           L1B_L1_Detail_fec_type is 7,
+                           L1B_L1_Detail_size_bytes is 0, or the
+                           spread L1-Detail exceeds the store
+3       preamble           an L1 cell arrived with ``cell_preamble`` low,
+                           or a new frame started while L1 cells were
+                           still due
 4       hardbit_count      a codeword returned the wrong number of words
 5       no_mode            the frame started with no mode captured
 6       unsupported        a field value flagged as unsupported, or an
@@ -577,10 +601,11 @@ Any register read in the cycle of an event     Returns the value before the even
 ``bs_valid`` during a frame                    Applies from the next frame, except
                                                in the cycle before the first cell
                                                is taken (section 2.2).
-``cell_frame_start`` while the previous        The cell waits until that frame's
-frame is open                                  table is valid or it is marked bad.
-                                               If that frame's L1 cells stop
-                                               arriving, the cell waits for ever.
+``cell_frame_start`` while the previous        If L1 cells of that frame are still
+frame is open                                  due, the frame is marked bad
+                                               (section 2.2). Otherwise the cell
+                                               waits until that frame's table is
+                                               valid or it is marked bad.
 A data cell in several slots                   Goes out once, with the lowest slot
                                                number.
 =============================================  ====================================

@@ -170,13 +170,35 @@ free. The beat with ``llr_last`` may be a fill beat.
 3.4 Arrival order of L1-Detail rows
 -----------------------------------
 
-L1-Basic rows arrive in order 0, 1, 2 and so on. An L1-Detail codeword in a
-frame with ``P = L1B_preamble_num_symbols + 1`` preamble symbols deals its
-rows over the symbols: row ``j`` is sent in symbol ``j mod P``, and each
-symbol carries its rows in increasing order. Arrival ``i`` of the codeword
-is therefore row ``j = p + P * m``, where symbol ``p`` holds
-``ceil((R - p) / P)`` rows and ``m`` counts arrivals within it. With P = 1
-this is plain order. Codewords of one frame arrive one after another.
+L1-Basic rows arrive in order 0, 1, 2 and so on. The L1-Detail codewords of
+a frame with ``P = L1B_preamble_num_symbols + 1`` preamble symbols deal
+their rows over the symbols: row ``j`` is sent in symbol ``j mod P``. Symbol
+``p`` holds ``q(p) = ceil((R - p) / P)`` rows of every codeword, so the
+symbols carry ``T(p) = q(0) + ... + q(p - 1)`` rows of a codeword before
+symbol ``p``. The symbols arrive in turn, and each carries the rows of
+codeword 0, then those of codeword 1 and so on, each in increasing order.
+Row ``j = p + P * m`` of codeword ``c`` out of N_cw is therefore L1-Detail
+arrival
+
+    N_cw x T(p) + c x q(p) + m.
+
+With P = 1, or a single codeword, the codewords arrive one after another.
+The store is read codeword by codeword (section 7.2), so the formatter takes
+the rows of one codeword in the order ``p + P * m`` over ``p`` and then
+``m``, which the formatter calls the codeword's arrival order.
+
+A store place is written again only after every cell that arrived before it
+has been read. While codeword 0 waits for its rows in the last symbol, the
+store must therefore hold every arrival from the first row of codeword 1 on.
+With ``p* = min(P, R) - 1``, the last symbol that carries rows, that span is
+
+    W = N_cw x T(p*) + q(p*) - q(0)
+
+cells for N_cw of 2 or more, and it is largest for codeword 0. A frame with
+W above 4,096 is marked bad with a size error before any L1-Detail cell is
+taken. For P = 2 that is an L1-Detail of about 8,200 cells, and for P = 8
+about 4,700. A store that freed every place as soon as it was read would
+gain at most one codeword's rows, and would need a flag per place.
 
 With P > 1, consecutive arrivals of one symbol are P rows apart, so the bits
 of one column in consecutive arrivals are P apart and a beat holds fewer
@@ -359,6 +381,8 @@ frame_start          out           pulse, a frame's first cell was taken
 l1_last_cell         out           pulse, the frame's last L1 cell was taken
                                    (not used at the top)
 preamble_error       out           pulse, an L1 cell came with cell_preamble low
+frame_cut            out           a cell_frame_start cell waits while L1 cells
+                                   of the open frame are still due
 l1b_mode             out     3     mode captured from bs_* (1 to 7, 0 if none)
 l1b_mode_valid       out           a mode is captured
 l1d_cells            in      19    L1B_L1_Detail_total_cells
@@ -377,7 +401,11 @@ one cycle later, so a capture at the end of the take cycle gives the two
 units different modes (Lismoren-L1P interface, section 2.2).
 
 Cells after the L1-Basic count wait (``cell_ready`` low) until
-``l1d_cells_valid``, so that a data cell never enters the store. Cells
+``l1d_cells_valid``, so that a data cell never enters the store. A cell with
+``cell_frame_start`` that arrives while the open frame is still short of
+its L1-Basic count, or of its L1-Detail count once that is known, raises
+``frame_cut``. The sequencer marks the frame bad, and the cell then starts
+the next frame. Cells
 before the first frame start after reset, and cells of a frame that starts
 with no mode captured, are dropped. ``cell_subframe_start`` is ignored on L1
 cells.
@@ -385,13 +413,27 @@ cells.
 7.2 l1p_cell_store
 ------------------
 
-The store is a 4,096-cell FIFO in eight ``l1p_sram_512x32`` banks, with the
-cell index modulo 8 selecting the bank. It takes ``in_valid/in_ready/in_data``
+The store holds 4,096 cells in eight ``l1p_sram_512x32`` banks, with the
+arrival index modulo 8 selecting the bank. It takes ``in_valid/in_ready/in_data``
 from the cell input and drives ``out_valid/out_ready/out_data`` to the
 formatter. ``out_valid`` comes from a register. The first cell leaves 4 cycles
-after it is accepted, and later cells one a cycle. ``count`` [12:0] includes
-the cells in flight. ``flush`` (from the sequencer) empties the FIFO, and a
+after it is accepted, and later cells one a cycle. Up to three cells are read
+ahead, one bank each. ``flush`` (from the sequencer) empties the store, and a
 flush wins over a write in the same cycle.
+
+L1-Basic is read in arrival order. When the sequencer has checked the
+L1-Detail sizes it pulses ``layout_load`` with N_cw, P, ``rows`` = floor(R /
+P) and ``long`` = R mod P, so that q(p) is ``rows`` + 1 for p below
+``long``. The store then keeps one cursor per symbol, set up in N_cw cycles
+by adding T(p) once per codeword, and reads each codeword's rows symbol by
+symbol, skipping symbols that hold none. A read that jumps to another symbol
+waits a cycle when its bank still holds a cell read ahead.
+
+``in_ready`` falls when 4,096 cells lie between the oldest unread arrival and
+the newest. While a codeword is read in symbol 1 or later, the oldest unread
+arrival is the first row of the next codeword. The sequencer rejects every
+layout whose span W exceeds the store (section 3.4), so the store never
+waits on itself.
 
 7.3 l1p_demapper
 ----------------
@@ -500,8 +542,8 @@ the new frame's first data cell belong to the old frame and are dropped.
 ------------------
 
 The sequencer steps through the states idle, basic wait, basic, detail
-check, the two divisions for N_cw and K_sig, detail sizes, detail cells,
-detail, valid and bad. Its rules are listed below.
+check, the two divisions for N_cw and K_sig, detail sizes, the division of R
+by P, detail cells, detail, valid and bad. Its rules are listed below.
 
 * ``table_valid`` rises once every L1-Detail codeword has been decoded, the
   CRC has passed and the parse is done without a flag, and it is cleared at
@@ -516,8 +558,12 @@ detail, valid and bad. Its rules are listed below.
   L1B_L1_Detail_fec_type of 7 or an L1B_L1_Detail_size_bytes of 0 is a size
   error.
 * The first L1-Detail codeword is started before any L1-Detail cell enters,
-  and N_cw x R is compared with L1B_L1_Detail_total_cells. A difference is a
-  size error (ERROR_CAUSE[2]).
+  and N_cw x R is compared with L1B_L1_Detail_total_cells. A difference, or
+  a span W above 4,096 cells (section 3.4), is a size error (ERROR_CAUSE[2]).
+  Both sums take N_cw cycles. ``layout_load`` follows with
+  ``l1d_cells_valid``.
+* ``frame_cut`` marks the open frame bad with ERROR_CAUSE[3], as an L1 cell
+  with ``cell_preamble`` low does.
 * ``expected_words`` is 102 for code A and 203 for code B.
 * A failed frame flushes the store, aborts the formatter and raises
   ``llr_abort`` for 16 cycles, so that the decoder drops a partly sent

@@ -40,8 +40,8 @@ unit                       function
                            L1B_L1_Detail_total_cells are L1-Detail, and the
                            rest are data cells.
 ``l1p_cell_store``         Holds up to 4,096 L1 cells in eight 512x32 macros,
-                           used as a FIFO that frees each cell once it has
-                           been read for demapping.
+                           reads them codeword by codeword and frees each
+                           place once every earlier cell has been read.
 ``l1p_formatter``          Undoes the bit interleaving and the parity
                            permutation, coalesces the LLRs of each column
                            into addressed, masked LLR beats, and sends up to
@@ -92,16 +92,20 @@ that failure only.
   been decoded, so an uncorrectable codeword is reported ahead of the CRC
   failure that it causes.
 * A codeword size out of range, an L1-Detail cell total that does not match
-  its codewords, an L1B_L1_Detail_fec_type of 7 or an
-  L1B_L1_Detail_size_bytes of 0.
-* An L1 cell with ``cell_preamble`` low.
+  its codewords, an L1B_L1_Detail_fec_type of 7, an
+  L1B_L1_Detail_size_bytes of 0, or an L1-Detail spread over the preamble
+  symbols too widely for the store (section 3).
+* An L1 cell with ``cell_preamble`` low, or a ``cell_frame_start`` while L1
+  cells of the frame are still due.
 * A wrong hard-bit word count.
 * A frame that starts with no captured bootstrap mode.
 * An unsupported field value, or an L1-Detail parse that runs past the
   fields (section 2).
 
 The store is then flushed, the formatter stops, and ``llr_abort`` is raised
-for 16 cycles so that the decoder drops a partly sent codeword. A codeword
+for 16 cycles so that the decoder drops a partly sent codeword. The codewords
+after a failed one may have been sent in part or whole, and the hard-bit
+words returned for them are discarded until the next frame's first beat. A codeword
 already in the hard-bit buffer is still decoded, so that the buffer is
 released. The next frame's L1-Basic codeword is not started until the BCH
 decoder is idle and ``llr_abort`` is low. The remaining cells of a bad frame
@@ -196,7 +200,14 @@ L1-Detail  7     B       6,312  6,480    0          8,240      0       995      
 L1-Detail codewords of modes 1 to 3 can be larger than the store. Mode 1
 exceeds it from K_sig = 424 bits, mode 2 from 2,416 and mode 3 from 4,328.
 The store frees each cell once it has been read for demapping, so codewords
-of any size stream through. L1-Detail of up to 8,191 bytes gives at most 42
+of any size stream through when the preamble has one symbol. Over P
+preamble symbols, each symbol carries its share of every codeword in turn,
+so codeword 0 is complete only once the last symbol arrives, and the store
+must hold the share of every later codeword in between. Its span, W = N_cw x
+T(p*) + q(p*) - q(0) cells as the Lismoren-L1P microarchitecture derives in
+section 3.4, must not exceed 4,096. That admits about 8,200 L1-Detail cells
+at P = 2 and 4,700 at P = 8. A frame beyond it is marked bad with a size
+error. L1-Detail of up to 8,191 bytes gives at most 42
 codewords in mode 1, 22 in mode 2 and 11 in modes 3 to 7.
 
 The decoder returns K_ldpc information bits in 32-bit words, 3,240 bits in
