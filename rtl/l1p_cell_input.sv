@@ -34,6 +34,7 @@ module l1p_cell_input (
   output logic        frame_start,
   output logic        l1_last_cell,
   output logic        preamble_error,
+  output logic        frame_cut,
   output logic [2:0]  l1b_mode,
   output logic        l1b_mode_valid,
   output logic [2:0]  frame_mode,
@@ -172,6 +173,11 @@ module l1p_cell_input (
   end
 
   assign take        = head_valid & head_ready;
+
+  // A new frame while L1 cells are still due cuts the open frame short. The
+  // cell waits until the sequencer has closed that frame.
+  assign frame_cut = head_valid & head_frame_start & ~dropping &
+                     (phase == PHASE_BASIC || phase == PHASE_DETAIL);
   assign last_basic  = phase == PHASE_BASIC && remaining == 19'd1;
   assign last_detail = phase == PHASE_DETAIL && remaining == 19'd1;
 

@@ -9,6 +9,7 @@ module l1p_sequencer (
   // Cell input
   input  logic         frame_start,
   input  logic         preamble_error,
+  input  logic         frame_cut,
   input  logic [2:0]   l1b_mode,
   input  logic         l1b_mode_valid,
   output logic [18:0]  l1d_cells,
@@ -18,6 +19,10 @@ module l1p_sequencer (
 
   // Cell store
   output logic         store_flush,
+  output logic         layout_load,
+  output logic [5:0]   layout_codewords,
+  output logic [13:0]  layout_rows,
+  output logic [2:0]   layout_long,
 
   // Formatter
   output logic         cw_start,
@@ -103,6 +108,7 @@ module l1p_sequencer (
   localparam logic [7:0]  WORDS_CODE_A    = 8'd102;
   localparam logic [7:0]  WORDS_CODE_B    = 8'd203;
   localparam logic [4:0]  ABORT_CYCLES    = 5'd16;
+  localparam logic [18:0] STORE_CELLS     = 19'd4096;
 
   typedef enum logic [3:0] {
     S_IDLE,
@@ -112,6 +118,7 @@ module l1p_sequencer (
     S_DIVIDE_COUNT,
     S_DIVIDE_SIZE,
     S_DETAIL_SIZES,
+    S_DIVIDE_ROWS,
     S_DETAIL_CELLS,
     S_DETAIL,
     S_VALID,
@@ -169,6 +176,10 @@ module l1p_sequencer (
   logic [5:0]  sum_left;
   logic        sum_settled;
   logic        cells_differ;
+  logic [18:0] spread_sum;
+  logic [13:0] spread_step;
+  logic        spread_bad;
+  logic        rows_short;
 
   l1p_divider #(.WIDTH(16)) divider (
     .clk       (clk),
@@ -182,6 +193,13 @@ module l1p_sequencer (
   );
 
   assign divide_ceiling = divide_quotient + 16'(divide_remainder != 16'd0);
+
+  // Span of codeword 0 over the preamble symbols, from the first cell of
+  // codeword 1 to its own last cell, summed once per codeword. A store place
+  // is reused only after every earlier arrival is read, so a span beyond the
+  // store would hang it.
+  assign rows_short  = cw_cells < 14'(cw_symbols);
+  assign spread_step = rows_short ? cw_cells - 14'd1 : cw_cells - layout_rows;
   assign detail_mode    = l1d_fec_type + 3'd1;
 
   // K_seg of each L1-Detail mode
@@ -217,7 +235,8 @@ module l1p_sequencer (
   logic       start_ok;
 
   assign active        = state inside {S_BASIC_WAIT, S_BASIC, S_DETAIL_CHECK, S_DIVIDE_COUNT,
-                                       S_DIVIDE_SIZE, S_DETAIL_SIZES, S_DETAIL_CELLS, S_DETAIL};
+                                       S_DIVIDE_SIZE, S_DETAIL_SIZES, S_DIVIDE_ROWS, S_DETAIL_CELLS,
+                                       S_DETAIL};
   assign decoding      = active & (state != S_BASIC_WAIT);
   assign start_ok      = l1b_mode_valid & ~preamble_error;
 
@@ -229,7 +248,7 @@ module l1p_sequencer (
     cause = '0;
     if (active) begin
       cause[CAUSE_SIZE]     = cw_error;
-      cause[CAUSE_PREAMBLE] = preamble_error;
+      cause[CAUSE_PREAMBLE] = preamble_error | frame_cut;
     end
     if (decoding) begin
       cause[CAUSE_UNCORRECTABLE] = bch_done & bch_uncorrectable;
@@ -240,7 +259,7 @@ module l1p_sequencer (
         cause[CAUSE_SIZE]        = ~extra_parity & size_invalid;
       end
       if (state == S_DETAIL_CELLS && sum_left == 6'd0 && sum_settled) begin
-        cause[CAUSE_SIZE] = cells_differ;
+        cause[CAUSE_SIZE] = cells_differ | spread_bad;
       end
       if (state == S_DETAIL && decoding_done && !bch_busy && crc_seen && crc_good && parse_seen) begin
         cause[CAUSE_UNSUPPORTED] = parse_flags;
@@ -325,6 +344,10 @@ module l1p_sequencer (
       l1d_cells           <= '0;
       l1d_cells_valid     <= 1'b0;
       store_flush         <= 1'b0;
+      layout_load         <= 1'b0;
+      layout_codewords    <= '0;
+      layout_rows         <= '0;
+      layout_long         <= '0;
       cw_start            <= 1'b0;
       cw_is_detail        <= 1'b0;
       cw_mode             <= '0;
@@ -353,6 +376,8 @@ module l1p_sequencer (
       sum_left            <= '0;
       sum_settled         <= 1'b0;
       cells_differ        <= 1'b0;
+      spread_sum          <= '0;
+      spread_bad          <= 1'b0;
       extra_parity        <= 1'b0;
       size_invalid        <= 1'b0;
       event_table_valid   <= 1'b0;
@@ -363,6 +388,7 @@ module l1p_sequencer (
       count_crc_error     <= 1'b0;
     end else begin
       store_flush        <= 1'b0;
+      layout_load        <= 1'b0;
       cw_start           <= 1'b0;
       cw_abort           <= 1'b0;
       abort_link         <= 1'b0;
@@ -374,6 +400,8 @@ module l1p_sequencer (
       count_good_frame   <= 1'b0;
       count_crc_error    <= 1'b0;
       cells_differ       <= cell_sum != l1d_total_cells;
+      spread_bad         <= (layout_codewords > 6'd1) &&
+                            (spread_sum > STORE_CELLS + 19'(!rows_short && layout_long != '0));
 
       // L1-Basic checks, registered because the parser's fields are stable
       // well before they are used
@@ -519,23 +547,40 @@ module l1p_sequencer (
           // cw_sizes_valid still shows the last codeword while cw_start is high
           S_DETAIL_SIZES: begin
             if (cw_sizes_valid && !cw_start) begin
-              cell_sum    <= '0;
-              sum_left    <= detail_codewords;
-              sum_settled <= 1'b0;
-              state       <= S_DETAIL_CELLS;
+              divide_start    <= 1'b1;
+              divide_dividend <= 16'(cw_cells);
+              divide_divisor  <= 16'(cw_symbols);
+              state           <= S_DIVIDE_ROWS;
             end
           end
 
-          // N_cw times the codeword's cells, compared a cycle after the sum
+          // Rows of a codeword in each preamble symbol
+          S_DIVIDE_ROWS: begin
+            if (divide_done) begin
+              layout_codewords <= detail_codewords;
+              layout_rows      <= divide_quotient[13:0];
+              layout_long      <= divide_remainder[2:0];
+              cell_sum         <= '0;
+              spread_sum       <= '0;
+              sum_left         <= detail_codewords;
+              sum_settled      <= 1'b0;
+              state            <= S_DETAIL_CELLS;
+            end
+          end
+
+          // N_cw times the codeword's cells and span, compared a cycle after
+          // the sums
           S_DETAIL_CELLS: begin
             if (sum_left != 6'd0) begin
-              cell_sum <= cell_sum + 19'(cw_cells);
-              sum_left <= sum_left - 6'd1;
+              cell_sum   <= cell_sum + 19'(cw_cells);
+              spread_sum <= spread_sum + 19'(spread_step);
+              sum_left   <= sum_left - 6'd1;
             end else if (!sum_settled) begin
               sum_settled <= 1'b1;
             end else begin
               l1d_cells       <= l1d_total_cells;
               l1d_cells_valid <= 1'b1;
+              layout_load     <= 1'b1;
               state           <= S_DETAIL;
             end
           end

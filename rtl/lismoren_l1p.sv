@@ -109,6 +109,12 @@ module lismoren_l1p #(
   logic        l1d_cells_valid;
   logic        frame_drop;
   logic        frame_open;
+  logic        frame_cut;
+  logic        layout_load;
+  logic [5:0]  layout_codewords;
+  logic [13:0] layout_rows;
+  logic [2:0]  layout_long;
+  logic [3:0]  cw_symbols;
 
   l1p_cell_input u_cell_input (
     .clk                 (clk),
@@ -132,6 +138,7 @@ module lismoren_l1p #(
     .frame_start         (frame_start),
     .l1_last_cell        (),
     .preamble_error      (preamble_error),
+    .frame_cut           (frame_cut),
     .l1b_mode            (l1b_mode),
     .l1b_mode_valid      (l1b_mode_valid),
     .frame_mode          (frame_mode),
@@ -143,16 +150,20 @@ module lismoren_l1p #(
   );
 
   l1p_cell_store u_cell_store (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (store_in_valid),
-    .in_ready  (store_in_ready),
-    .in_data   (store_in_data),
-    .out_valid (store_out_valid),
-    .out_ready (store_out_ready),
-    .out_data  (store_out_data),
-    .flush     (store_flush),
-    .count     ()
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .in_valid         (store_in_valid),
+    .in_ready         (store_in_ready),
+    .in_data          (store_in_data),
+    .out_valid        (store_out_valid),
+    .out_ready        (store_out_ready),
+    .out_data         (store_out_data),
+    .flush            (store_flush),
+    .layout_load      (layout_load),
+    .layout_codewords (layout_codewords),
+    .layout_symbols   (cw_symbols),
+    .layout_rows      (layout_rows),
+    .layout_long      (layout_long)
   );
 
   // ==========================================================================
@@ -163,7 +174,6 @@ module lismoren_l1p #(
   logic        cw_is_detail;
   logic [2:0]  cw_mode;
   logic [12:0] cw_k_sig;
-  logic [3:0]  cw_symbols;
   logic        cw_abort;
   logic        cw_done;
   logic        cw_error;
@@ -413,6 +423,7 @@ module lismoren_l1p #(
     .rst_n                      (core_rst_n),
     .frame_start                (frame_start),
     .preamble_error             (preamble_error),
+    .frame_cut                  (frame_cut),
     .l1b_mode                   (frame_mode),
     .l1b_mode_valid             (frame_mode_valid),
     .l1d_cells                  (l1d_cells),
@@ -420,6 +431,10 @@ module lismoren_l1p #(
     .frame_drop                 (frame_drop),
     .frame_open                 (frame_open),
     .store_flush                (store_flush),
+    .layout_load                (layout_load),
+    .layout_codewords           (layout_codewords),
+    .layout_rows                (layout_rows),
+    .layout_long                (layout_long),
     .cw_start                   (cw_start),
     .cw_is_detail               (cw_is_detail),
     .cw_mode                    (cw_mode),
