@@ -11,12 +11,16 @@ from .formatter import codeword_memory
 from .transmitter import PREAMBLE, SUBFRAME_START
 
 
+STORE_CELLS = 4096
+
+
 @dataclass
 class CodewordResult:
     sizes: fec.Sizes
     memory: object
     uncorrectable: bool
     corrected: int
+    cut: bool = False
 
 
 @dataclass
@@ -25,6 +29,7 @@ class FrameResult:
     good: bool = False
     error_cause: int = 0
     codewords: list = field(default_factory=list)
+    optional: list = field(default_factory=list)
     basic: dict = None
     detail: dict = None
     l1b_words: list = field(default_factory=lambda: [0] * registers.L1B_FIELD_WORDS)
@@ -47,26 +52,35 @@ def decode(sizes, words):
 
 
 def run_frame(mode, cells, hard_bit_words, selects):
-    """cells holds (word, flags) of one frame, hard_bit_words the decoder's
-    words of each codeword that the block sends, in order."""
+    """cells holds (word, flags) of one frame, which may end early, and
+    hard_bit_words the decoder's words of every codeword of the frame."""
     result = FrameResult(mode)
     words = [word for word, _ in cells]
     flags = [flag for _, flag in cells]
 
-    def codeword(sizes, first, symbols):
-        if not all(flag & PREAMBLE for flag in flags[first:first + sizes.rows]):
-            result.error_cause |= registers.PREAMBLE_ERROR
-        memory = codeword_memory(sizes, words[first:first + sizes.rows], symbols)
-        number = len(result.codewords)
+    def codeword(sizes, places, symbols):
+        """Result and corrected bits of the next codeword, no bits when cut.
+        Missing cells of a frame that ends early count as zero cells."""
+        number = len(result.codewords) + len(result.optional)
+        cell_words = [words[place] if place < len(words) else 0 for place in places]
+        memory = codeword_memory(sizes, cell_words, symbols)
+        if max(places) >= len(cells) or not all(flags[place] & PREAMBLE for place in places):
+            return CodewordResult(sizes, memory, False, 0, cut=True), None
         bits, count, uncorrectable = decode(sizes, hard_bit_words[number])
-        result.codewords.append(CodewordResult(sizes, memory, uncorrectable, count))
-        if uncorrectable:
+        return CodewordResult(sizes, memory, uncorrectable, count), bits
+
+    def required(sizes, places, symbols):
+        expected, bits = codeword(sizes, places, symbols)
+        result.codewords.append(expected)
+        if expected.cut:
+            result.error_cause |= registers.PREAMBLE_ERROR
+        if expected.uncorrectable:
             result.error_cause |= registers.UNCORRECTABLE
         return bits
 
     # L1-Basic
     basic_sizes = fec.basic_sizes(mode)
-    basic_bits = codeword(basic_sizes, 0, 1)
+    basic_bits = required(basic_sizes, range(basic_sizes.rows), 1)
     if result.error_cause:
         return result
     if not crc.check(basic_bits):
@@ -79,7 +93,7 @@ def run_frame(mode, cells, hard_bit_words, selects):
         result.error_cause |= registers.UNSUPPORTED
         return result
 
-    # L1-Detail codewords
+    # L1-Detail sizes and store span
     detail_mode = basic["L1B_L1_Detail_fec_type"] + 1
     k_l1d = 8 * basic["L1B_L1_Detail_size_bytes"]
     symbols = basic["L1B_preamble_num_symbols"] + 1
@@ -92,13 +106,26 @@ def run_frame(mode, cells, hard_bit_words, selects):
     if count * detail_sizes.rows != basic["L1B_L1_Detail_total_cells"]:
         result.error_cause |= registers.SIZE_ERROR
         return result
+    if fec.detail_span(count, detail_sizes.rows, symbols) > STORE_CELLS:
+        result.error_cause |= registers.SIZE_ERROR
+        return result
+
+    # L1-Detail codewords, each from its own places in the arrival order
     first = basic_sizes.rows
+    arrivals = first + fec.detail_arrivals(count, detail_sizes.rows, symbols)
     segments = []
-    for _ in range(count):
-        segments.append(codeword(detail_sizes, first, symbols))
-        first += detail_sizes.rows
+    for number in range(count):
+        segments.append(required(detail_sizes, arrivals[number], symbols))
         if result.error_cause:
-            return result
+            break
+    if result.error_cause:
+        # The formatter may already have sent the later codewords of a frame
+        # that failed in the back end.
+        if not result.codewords[-1].cut:
+            for number in range(len(result.codewords) - 1, count):
+                result.optional.append(codeword(detail_sizes, arrivals[number], symbols)[0])
+        return result
+    first += count * detail_sizes.rows
     detail_bits = np.concatenate(segments)[:k_l1d]
     if not crc.check(detail_bits):
         result.error_cause |= registers.CRC_ERROR

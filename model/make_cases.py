@@ -8,7 +8,7 @@ from pathlib import Path
 
 import numpy as np
 
-from . import block, fields, registers
+from . import block, fec, fields, registers
 from . import transmitter as tx
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -23,12 +23,15 @@ FULL = ROOT / "build" / "cases"
 @dataclass
 class Fault:
     """Expected ERROR_CAUSE of a failed frame and the stimulus that the
-    bench adds. preamble_low is a (codeword, row) whose cell is sent with
-    cell_preamble low, word_change a (codeword, words added) of the
-    decoder's return."""
+    bench adds. preamble_low is a (codeword, arrival) whose cell is sent
+    with cell_preamble low, cut_short the (codeword, arrival) before which
+    the frame's cells end, and word_change a (codeword, words added) of the
+    decoder's return. An arrival counts the codeword's own cells in the
+    order in which they arrive."""
     cause: int
     clear_mode: bool = False
     preamble_low: tuple = ()
+    cut_short: tuple = ()
     word_change: tuple = ()
 
 
@@ -37,6 +40,7 @@ class Sent:
     expected: block.CodewordResult
     words: list
     cut: bool = False
+    optional: bool = False
 
 
 # ----------------------------------------------------------------------------
@@ -244,6 +248,53 @@ def run_workload(rng):
     return frames
 
 
+def run_spread(rng):
+    return [
+        # Two codewords of 1,901 cells, sent as half of A, half of B, the rest
+        # of A and the rest of B
+        simple_frame(rng, 6, 4, size_bytes=870, symbols=2, slot=1),
+        simple_frame(rng, 7, 7, size_bytes=1600, symbols=4, slot=2, chosen=2),
+        simple_frame(rng, 5, 6, size_bytes=800, symbols=8, slot=3, chosen=0),
+
+        # Store span of 4,096 cells, then one size step above
+        simple_frame(rng, 7, 4, size_bytes=1215, symbols=5, errors=(3, 5, 7)),
+        (simple_frame(rng, 6, 4, size_bytes=1217, symbols=5), Fault(registers.SIZE_ERROR)),
+
+        # Selected PLP on the first data cell, after a short L1-Detail
+        simple_frame(rng, 7, 7, chosen=0, sizes=(200, 120, 300)),
+
+        # Smallest span above 4,096 cells
+        (simple_frame(rng, 7, 5, size_bytes=1918, symbols=6), Fault(registers.SIZE_ERROR)),
+        simple_frame(rng, 6, 2, symbols=3, slot=2, chosen=2),
+
+        # Uncorrectable first codeword, the second spread among its cells
+        simple_frame(rng, 7, 6, size_bytes=800, symbols=2, errors=(1, 20, 2),
+                     uncorrectable=(1,)),
+        simple_frame(rng, 5, 7, slot=3, chosen=1),
+    ]
+
+
+def run_aborts(rng):
+    failures = [
+        (simple_frame(rng, 7, 7, size_bytes=800, errors=(2, 20, 1), uncorrectable=(1,)),
+         Fault(registers.UNCORRECTABLE)),
+        (simple_frame(rng, 5, 6, size_bytes=1600, errors=(0, 3, 20, 4), uncorrectable=(2,)),
+         Fault(registers.UNCORRECTABLE)),
+        (simple_frame(rng, 6, 5), Fault(registers.PREAMBLE_ERROR, cut_short=(0, 57))),
+        (simple_frame(rng, 7, 7, size_bytes=800),
+         Fault(registers.PREAMBLE_ERROR, cut_short=(1, 300))),
+        (simple_frame(rng, 6, 7, size_bytes=800, crc_error=True), Fault(registers.CRC_ERROR)),
+        (simple_frame(rng, 7, 6, size_bytes=800),
+         Fault(registers.HARD_BIT_COUNT, word_change=(1, -1))),
+    ]
+    frames = []
+    for index, failure in enumerate(failures):
+        frames.append(failure)
+        frames.append(simple_frame(rng, 7 - index % 3, 7 - (2 * index) % 5,
+                                   slot=index % 4, chosen=index % 3))
+    return frames
+
+
 RUNS = {
     "modes": (101, run_modes),
     "large": (102, run_large),
@@ -255,6 +306,8 @@ RUNS = {
     "apb_reset": (108, run_short),
     "registers": (109, run_registers),
     "workload": (110, run_workload),
+    "spread": (111, run_spread),
+    "aborts": (112, run_aborts),
 }
 
 # ----------------------------------------------------------------------------
@@ -269,6 +322,7 @@ def check_frame(frame, result, fault):
         assert result.error_cause == fault.cause, (result.error_cause, fault.cause)
     expect_good = not spec.uncorrectable and not spec.crc_error and not fault
     assert result.good == expect_good, (result.good, result.error_cause)
+    assert not any(cw.uncorrectable or cw.cut for cw in result.optional)
     if not result.good:
         return
     assert result.basic == fields.parse_basic(frame.basic_bits[:168])
@@ -277,14 +331,21 @@ def check_frame(frame, result, fault):
     assert np.array_equal(sent, parsed)
 
 
-def first_rows(frame):
-    """Index of the first cell of each codeword in the frame."""
-    rows = [cw.sizes.rows for cw in frame.codewords]
-    return [sum(rows[:k]) for k in range(len(rows))]
+def cell_index(frame, number, arrival):
+    """Index in the frame's cells of a codeword's cell."""
+    basic_rows = frame.codewords[0].sizes.rows
+    if number == 0:
+        return arrival
+    detail = frame.codewords[1:]
+    arrivals = fec.detail_arrivals(len(detail), detail[0].sizes.rows, frame.spec.symbols)
+    return basic_rows + int(arrivals[number - 1][arrival])
 
 
 def failed(result, cause, count):
-    """The result cut back to the first count codewords, failed by cause."""
+    """The result cut back to the first count codewords, failed by cause.
+    The L1-Detail codewords after the failing one become optional."""
+    if count >= 2:
+        result.optional = result.codewords[count:]
     result.codewords = result.codewords[:count]
     result.error_cause = cause
     result.good = False
@@ -301,19 +362,28 @@ def run_faulty(frame, fault):
     if fault and fault.clear_mode:
         return block.FrameResult(0, error_cause=registers.NO_BOOTSTRAP), []
 
-    # The codeword that holds a cell with cell_preamble low may be sent in
-    # part and is never returned
-    cut = -1
+    # A cell sent with cell_preamble low, or the end of a frame cut short,
+    # fails the codeword that holds it. Every earlier codeword must be
+    # complete by then, or the outcome would depend on timing.
+    place = None
     if fault and fault.preamble_low:
-        cut, row = fault.preamble_low
-        index = first_rows(frame)[cut] + row
-        word, flags = frame.cells[index]
-        frame.cells[index] = (word, flags & ~tx.PREAMBLE)
+        number, arrival = fault.preamble_low
+        place = cell_index(frame, number, arrival)
+        word, flags = frame.cells[place]
+        frame.cells[place] = (word, flags & ~tx.PREAMBLE)
+    if fault and fault.cut_short:
+        number, arrival = fault.cut_short
+        assert number <= 1, "a cut after the first L1-Detail codeword depends on timing"
+        place = cell_index(frame, number, arrival)
+        frame.cells = frame.cells[:place]
+    if place is not None:
+        for earlier, cw in enumerate(frame.codewords[:number]):
+            assert cell_index(frame, earlier, cw.sizes.rows - 1) < place
 
     result = block.run_frame(frame.spec.basic_mode, frame.cells, words, frame.spec.selects)
-    if cut >= 0:
-        assert len(result.codewords) == cut + 1
-        words[cut] = []
+    if place is not None:
+        assert len(result.codewords) == number + 1 and result.codewords[-1].cut
+        words[number] = []
 
     # A codeword returned with a wrong word count is never decoded
     if fault and fault.word_change:
@@ -326,8 +396,11 @@ def run_faulty(frame, fault):
         result = failed(result, registers.HARD_BIT_COUNT, number + 1)
         result.codewords[number] = replace(result.codewords[number], uncorrectable=False)
 
-    sent = [Sent(expected, words[number], number == cut)
+    required = len(result.codewords)
+    sent = [Sent(expected, words[number], expected.cut)
             for number, expected in enumerate(result.codewords)]
+    sent += [Sent(expected, words[required + number], optional=True)
+             for number, expected in enumerate(result.optional)]
     return result, sent
 
 
@@ -358,10 +431,13 @@ def write_run(name, folder):
     cells, frame_lines, selects, l1b, maps = [], [], [], [], []
     codewords, llr, hard_bits, plp = [], [], [], []
     for number, (frame, result) in enumerate(zip(frames, results)):
-        clear = int(bool(faults[number] and faults[number].clear_mode))
+        fault = faults[number]
+        clear = int(bool(fault and fault.clear_mode))
+        short = int(bool(fault and fault.cut_short))
         cells.extend((flags << 32) | word for word, flags in frame.cells)
-        frame_lines.append((int(result.good) << 31) | (result.mode << 28) | (clear << 24)
-                           | (len(result.codewords) << 16) | result.error_cause)
+        frame_lines.append((int(result.good) << 31) | (result.mode << 28) | (short << 25)
+                           | (clear << 24) | (len(result.codewords) << 16)
+                           | (len(result.optional) << 8) | result.error_cause)
         selects.extend(frame.spec.selects)
         l1b.extend(result.l1b_words)
         maps.extend(result.map_words if result.good else [0] * len(result.map_words))
@@ -370,7 +446,7 @@ def write_run(name, folder):
             sizes = expected.sizes
             codewords.append((number << 24) | (int(sizes.code == "B") << 23)
                              | (int(expected.uncorrectable) << 22) | (int(codeword.cut) << 21)
-                             | (len(codeword.words) << 8))
+                             | (int(codeword.optional) << 20) | (len(codeword.words) << 8))
             llr.extend([expected.memory.signature(), expected.memory.twice_count, 16200])
             hard_bits.extend(codeword.words)
         plp.extend((slot << 34) | (int(first) << 33) | (int(last) << 32) | word
@@ -396,7 +472,7 @@ def write_full(name, folder):
     folder.mkdir(parents=True, exist_ok=True)
     values = []
     for result in results:
-        for expected in result.codewords:
+        for expected in result.codewords + result.optional:
             values.extend(expected.memory.signature_bytes().tolist())
     write_hex(folder / "memory.hex", values, 2)
 

@@ -15,6 +15,7 @@ from . import transmitter as tx
 from .constellations import (FIRST_QUADRANT, NUC16_R8, NUC64_R9, NUC256_R9, NUC256_R13,
                              label_bits, points)
 from .demapper import demap, unpack_cells
+from . import formatter
 from .formatter import message_memory
 
 # ----------------------------------------------------------------------------
@@ -224,6 +225,55 @@ def test_demapper_saturation_and_zero_csi():
 
 
 # ----------------------------------------------------------------------------
+# L1-Detail arrival order and store span
+# ----------------------------------------------------------------------------
+
+
+def test_detail_arrival_order():
+    assert fec.symbol_rows(7, 2) == [4, 3]
+    assert fec.symbol_rows(3, 8) == [1, 1, 1, 0, 0, 0, 0, 0]
+
+    # One symbol or one codeword keeps codeword after codeword
+    assert fec.detail_arrivals(3, 5, 1).tolist() == [list(range(5 * c, 5 * c + 5))
+                                                    for c in range(3)]
+    assert fec.detail_arrivals(1, 7, 3).tolist() == [list(range(7))]
+
+    # By hand: symbol 0 holds rows 0, 2, 4, 6 of A then of B
+    assert fec.detail_arrivals(2, 7, 2).tolist() == [[0, 1, 2, 3, 8, 9, 10],
+                                                     [4, 5, 6, 7, 11, 12, 13]]
+    assert fec.detail_arrivals(3, 5, 4).tolist() == [[0, 1, 6, 9, 12],
+                                                     [2, 3, 7, 10, 13],
+                                                     [4, 5, 8, 11, 14]]
+
+    # Every arrival once, rows of one symbol in increasing order
+    for count, rows, symbols in ((2, 1901, 2), (3, 691, 4), (2, 757, 8), (4, 3, 8)):
+        index = fec.detail_arrivals(count, rows, symbols)
+        assert np.array_equal(np.sort(index.ravel()), np.arange(count * rows))
+        row = np.empty(count * rows, dtype=np.int64)
+        for c in range(count):
+            row[index[c]] = fec.arrival_rows(rows, symbols)
+        assert np.array_equal(row % symbols, np.sort(row % symbols))
+
+
+def test_store_span():
+    assert fec.detail_span(1, 5774, 8) == 0
+    assert fec.detail_span(5, 995, 1) == 0
+    assert fec.detail_span(2, 7, 2) == 7
+    assert fec.detail_span(3, 5, 4) == 11
+    assert fec.detail_span(2, 3, 8) == 4
+    for count, rows, symbols in ((2, 1901, 2), (3, 691, 4), (5, 995, 8), (3, 2, 5)):
+        index = fec.detail_arrivals(count, rows, symbols)
+        span = index[0, -1] - index[1, 0] + 1
+        assert fec.detail_span(count, rows, symbols) == max(span, 0)
+
+    # L1-Detail mode 4 over five symbols, one size step either side of 4,096
+    for size_bytes, span in ((1215, 4096), (1217, 4103)):
+        count, k_sig = fec.detail_segments(8 * size_bytes, 4)
+        assert count == 2
+        assert fec.detail_span(count, fec.sizes(True, 4, k_sig).rows, 5) == span
+
+
+# ----------------------------------------------------------------------------
 # Fields, map and extraction
 # ----------------------------------------------------------------------------
 
@@ -319,6 +369,108 @@ def test_frame_with_corrected_and_uncorrectable_errors():
     result = block.run_frame(5, frame.cells, hard_bits, spec.selects)
     assert not result.good and result.error_cause == registers.UNCORRECTABLE
     assert not result.plp_cells
+
+
+def run_spec(spec, seed, fault=None):
+    rng = np.random.default_rng(seed)
+    frame = tx.build_frame(spec, rng)
+    return frame, make_cases.run_faulty(frame, fault)
+
+
+def test_spread_detail_cells():
+    rng = np.random.default_rng(17)
+    spec = make_cases.simple_frame(rng, 7, 7, size_bytes=800, symbols=3, errors=(1, 2, 3))
+    frame, (result, sent) = run_spec(spec, 18)
+    detail = frame.codewords[1:]
+    rows = detail[0].sizes.rows
+    first = frame.codewords[0].sizes.rows
+    assert len(detail) == 2 and rows == 531
+
+    # Symbol 0 holds rows 0, 3, 6 and so on of A, then of B
+    words = [word for word, _ in frame.cells[first:first + 2 * rows]]
+    assert words[:177] == detail[0].cells[:177]
+    assert words[177:354] == detail[1].cells[:177]
+    assert words[354:531] == detail[0].cells[177:354]
+    assert words[-177:] == detail[1].cells[-177:]
+
+    # The block sees each codeword in its own arrival order
+    assert result.good and len(sent) == 3
+    for cw, expected in zip(detail, result.codewords[1:]):
+        memory = formatter.codeword_memory(cw.sizes, cw.cells, 3)
+        assert memory.signature() == expected.memory.signature()
+
+    # One symbol keeps codeword after codeword
+    spec = make_cases.simple_frame(rng, 7, 7, size_bytes=800, errors=(1, 2, 3))
+    frame, (result, _) = run_spec(spec, 19)
+    words = [word for word, _ in frame.cells[first:first + 2 * rows]]
+    assert words == frame.codewords[1].cells + frame.codewords[2].cells
+    assert result.good
+
+
+def test_store_span_marks_frame_bad():
+    rng = np.random.default_rng(20)
+    for size_bytes, good in ((1215, True), (1217, False)):
+        spec = make_cases.simple_frame(rng, 7, 4, size_bytes=size_bytes, symbols=5,
+                                       errors=(0, 0, 0))
+        fault = None if good else make_cases.Fault(registers.SIZE_ERROR)
+        _, (result, sent) = run_spec(spec, 21, fault)
+        assert result.good == good
+        assert len(sent) == (3 if good else 1)
+        if not good:
+            assert result.error_cause == registers.SIZE_ERROR
+            assert result.basic is not None and not result.optional
+
+
+def test_frame_cut_short():
+    rng = np.random.default_rng(22)
+    for cut, arrival in ((0, 40), (1, 300)):
+        spec = make_cases.simple_frame(rng, 6, 7, size_bytes=800, errors=(1, 1, 1))
+        fault = make_cases.Fault(registers.PREAMBLE_ERROR, cut_short=(cut, arrival))
+        frame, (result, sent) = run_spec(spec, 23, fault)
+        assert len(frame.cells) == cut * 112 + arrival
+        assert result.error_cause == registers.PREAMBLE_ERROR and not result.good
+        assert [s.cut for s in sent] == [False] * cut + [True]
+        assert sent[-1].words == [] and not result.optional
+        assert (result.basic is not None) == (cut == 1)
+
+    # A cut after the first L1-Detail codeword would depend on timing
+    spec = make_cases.simple_frame(rng, 6, 7, size_bytes=800)
+    try:
+        run_spec(spec, 24, make_cases.Fault(registers.PREAMBLE_ERROR, cut_short=(2, 5)))
+    except AssertionError:
+        pass
+    else:
+        raise AssertionError("cut in the second L1-Detail codeword accepted")
+
+
+def test_optional_codewords():
+    rng = np.random.default_rng(25)
+
+    # Uncorrectable second of three L1-Detail codewords
+    spec = make_cases.simple_frame(rng, 5, 7, size_bytes=1600, errors=(0, 2, 20, 1),
+                                   uncorrectable=(2,))
+    frame, (result, sent) = run_spec(spec, 26)
+    assert result.error_cause == registers.UNCORRECTABLE
+    assert [(s.optional, s.expected.uncorrectable) for s in sent] == [
+        (False, False), (False, False), (False, True), (True, False)]
+    assert sent[-1].words == frame.codewords[3].hb_words()
+    assert result.optional[0].memory.signature() == formatter.codeword_memory(
+        frame.codewords[3].sizes, frame.codewords[3].cells).signature()
+
+    # Wrong word count on L1-Basic, on the first of two and on the last
+    for number, optional in ((0, 0), (1, 1), (2, 0)):
+        spec = make_cases.simple_frame(rng, 7, 7, size_bytes=800, errors=(0, 0, 0))
+        fault = make_cases.Fault(registers.HARD_BIT_COUNT, word_change=(number, -2))
+        frame, (result, sent) = run_spec(spec, 27, fault)
+        assert len(result.codewords) == number + 1 and len(result.optional) == optional
+        assert len(sent[number].words) == frame.codewords[number].sizes.hb_words - 2
+        assert [s.optional for s in sent] == [False] * (number + 1) + [True] * optional
+
+    # L1-Basic failures leave no codeword in flight
+    spec = make_cases.simple_frame(rng, 7, 7, size_bytes=800, errors=(20, 0, 0),
+                                   uncorrectable=(0,))
+    _, (result, sent) = run_spec(spec, 28)
+    assert len(sent) == 1 and not result.optional
 
 
 def test_cases_are_current():

@@ -266,14 +266,18 @@ def build_frame(spec, rng):
                                     spec, 0, rng)
     codewords = [basic_codeword] + detail_codewords
 
-    # Cells with their flags
-    cells = []
-    for cw in codewords:
-        cells.extend([word, PREAMBLE] for word in cw.cells)
+    # L1 cells with their flags, L1-Detail symbol by symbol
+    cells = [[word, PREAMBLE] for word in basic_codeword.cells]
+    detail_cells = [None] * (count * sizes.rows)
+    arrivals = fec.detail_arrivals(count, sizes.rows, spec.symbols)
+    for cw, places in zip(detail_codewords, arrivals):
+        for word, place in zip(cw.cells, places):
+            detail_cells[place] = [word, PREAMBLE]
+    cells.extend(detail_cells)
     cells[0][1] |= FRAME_START | SUBFRAME_START
     data = 0
-    for index, count in enumerate(spec.subframe_cells):
-        for n in range(count):
+    for index, length in enumerate(spec.subframe_cells):
+        for n in range(length):
             flags = SUBFRAME_START if index > 0 and n == 0 else 0
             if data < spec.preamble_data_cells:
                 flags |= PREAMBLE
