@@ -86,7 +86,9 @@
    "+test=core_reset",
    "+test=apb_reset",
    "+test=registers",
-   "+test=workload"
+   "+test=workload",
+   "+test=spread",
+   "+test=aborts"
   ]
  },
  "spec": "doc/specification.rst",

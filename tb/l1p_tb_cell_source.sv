@@ -42,6 +42,9 @@ module l1p_tb_cell_source #(
   int     gap_max       = 4;
   int     mark_index    = -1;
   int     current_index = -1;
+  int     current_frame = -1;
+  int     started_frame = -1;
+  longint start_cycle   = 0;
   longint mark_cycle    = 0;
   int     accepted      = 0;
   int     error_count   = 0;
@@ -92,18 +95,23 @@ module l1p_tb_cell_source #(
 
   // Sends one frame's cells, each held until accepted. data_from is the
   // index of the frame's first data cell and the cell before it is timed.
-  // With clear set the bootstrap pulse carries mode 0.
+  // With clear set the bootstrap pulse carries mode 0. With immediate set
+  // the pulse goes out in the cycle after the previous frame's last cell
+  // and the first cell in the cycle after the pulse.
   task automatic send_frame(input  int frame,
                             input  int mode,
                             input  bit clear,
                             input  int data_from,
+                            input  bit immediate,
                             output bit aborted);
     int gap;
 
     aborted    = 1'b0;
     mark_index = data_from - 1;
-    @(posedge clk);
-    #(DRIVE_NS);
+    if (!immediate) begin
+      @(posedge clk);
+      #(DRIVE_NS);
+    end
 
     // Bootstrap pulse
     if (mode != 0 || clear) begin
@@ -114,9 +122,11 @@ module l1p_tb_cell_source #(
       bs_valid    = 1'b0;
       bs_l1b_mode = '0;
     end
-    repeat (2) begin
-      @(posedge clk);
-      #(DRIVE_NS);
+    if (!immediate) begin
+      repeat (2) begin
+        @(posedge clk);
+        #(DRIVE_NS);
+      end
     end
 
     for (int i = frame_first[frame]; i < frame_first[frame + 1]; i++) begin
@@ -134,6 +144,7 @@ module l1p_tb_cell_source #(
       end
 
       current_index       = i;
+      current_frame       = frame;
       cell_valid          = 1'b1;
       cell_data           = cells[i][31:0];
       cell_frame_start    = cells[i][32];
@@ -149,6 +160,10 @@ module l1p_tb_cell_source #(
       end
 
       accepted++;
+      if (i == frame_first[frame]) begin
+        started_frame = frame;
+        start_cycle   = cycle;
+      end
       if (i == mark_index) begin
         mark_cycle = cycle;
       end

@@ -34,6 +34,8 @@ module l1p_tb_decoder #(
   localparam int  LLR_MAX      = 31;
   localparam int  PRINT_MAX    = 20;
   localparam int  ABORT_CYCLES = 16;
+  localparam int  HOLD_CYCLES  = 40000;
+  localparam int  READY_EDGES  = 4;
 
   // ==========================================================================
   // Case data
@@ -53,7 +55,11 @@ module l1p_tb_decoder #(
   int gap_percent   = 0;
   int latency_min   = 200;
   int latency_max   = 200;
+  int hold_codeword = -1;
+  bit hold_in_reset = 1'b0;
   int current_frame = 0;
+  int frame_first   = 0;
+  int frame_end     = 0;
 
   // ==========================================================================
   // Receive state
@@ -80,7 +86,16 @@ module l1p_tb_decoder #(
   int           abort_beats   = 0;
   int           abort_length  = 0;
   int           frame_aborts  = 0;
+  int           abort_rises   = 0;
+  bit           frame_closed  = 1'b0;
   int           beat_count [MAX_CODEWORDS];
+
+  // Outcome of each codeword, sent_state 0 not sent, 1 in part, 2 whole.
+  // late marks an optional codeword still returned after its frame's abort.
+  byte          sent_state      [MAX_CODEWORDS];
+  bit           late            [MAX_CODEWORDS];
+  bit           complete        [MAX_CODEWORDS];
+  longint       last_word_cycle [MAX_CODEWORDS];
 
   // ==========================================================================
   // Return state
@@ -95,6 +110,9 @@ module l1p_tb_decoder #(
   longint       decoder_cycles  = 0;
   int           words_sent      = 0;
   int           returned        = 0;
+  longint       hold_until      = 0;
+  bit           reset_hold      = 1'b0;
+  int           reset_words     = 0;
 
   int           error_count     = 0;
 
@@ -104,7 +122,11 @@ module l1p_tb_decoder #(
     hb_data   = '0;
     hb_last   = 1'b0;
     for (int i = 0; i < MAX_CODEWORDS; i++) begin
-      beat_count[i] = 0;
+      beat_count[i]      = 0;
+      sent_state[i]      = 0;
+      late[i]            = 1'b0;
+      complete[i]        = 1'b0;
+      last_word_cycle[i] = -1;
     end
   end
 
@@ -117,6 +139,23 @@ module l1p_tb_decoder #(
 
   function automatic int words_of(input int codeword);
     return int'(cw_table[codeword][15:8]);
+  endfunction
+
+  function automatic bit optional(input int codeword);
+    return cw_table[codeword][20];
+  endfunction
+
+  // Late codewords still to be returned after a frame abort
+  function automatic int late_pending();
+    int count;
+
+    count = (sending && late[send_codeword]) ? 1 : 0;
+    foreach (return_codeword[i]) begin
+      if (late[return_codeword[i]]) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   // ==========================================================================
@@ -135,9 +174,28 @@ module l1p_tb_decoder #(
   endtask
 
   // Replays after a core reset call this again with the same frame
-  task automatic expect_frame(input int frame, input int first_codeword);
+  task automatic expect_frame(input int frame, input int first_codeword, input int end_codeword);
     current_frame = frame;
     next_codeword = first_codeword;
+    frame_first   = first_codeword;
+    frame_end     = end_codeword;
+    frame_closed  = 1'b0;
+    for (int k = first_codeword; k < end_codeword; k++) begin
+      sent_state[k]      = 0;
+      late[k]            = 1'b0;
+      complete[k]        = 1'b0;
+      last_word_cycle[k] = -1;
+    end
+  endtask
+
+  // Every required codeword that is not cut must have been received whole.
+  // Optional ones are sent as a prefix, which the codeword order ensures.
+  task automatic close_frame();
+    for (int k = frame_first; k < frame_end; k++) begin
+      if (!optional(k) && !cw_table[k][21] && sent_state[k] != 2) begin
+        fail($sformatf("frame %0d: codeword %0d not received whole", current_frame, k));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -162,6 +220,9 @@ module l1p_tb_decoder #(
       added[c]   = 1'b0;
     end
 
+    if (frame_closed) begin
+      fail($sformatf("codeword %0d started after its frame %0d was aborted", current, current_frame));
+    end
     if (current >= cw_count) begin
       fail($sformatf("codeword %0d sent, the case has %0d", current, cw_count));
       skipping = 1'b1;
@@ -169,6 +230,8 @@ module l1p_tb_decoder #(
       fail($sformatf("codeword %0d sent in frame %0d, the case expects it in frame %0d",
                      current, current_frame, cw_table[current][31:24]));
       skipping = 1'b1;
+    end else begin
+      sent_state[current] = 1;
     end
   endtask
 
@@ -273,6 +336,15 @@ module l1p_tb_decoder #(
       beats_max = beats;
     end
     checked++;
+    sent_state[current] = 2;
+
+    // A held codeword waits until the next one has been received whole
+    if (current == hold_codeword) begin
+      hold_until = cycle + HOLD_CYCLES;
+    end
+    if (current == hold_codeword + 1) begin
+      hold_until = 0;
+    end
 
     latency = (latency_max > latency_min) ? int'($urandom_range(latency_max, latency_min)) : latency_min;
     return_codeword.push_back(current);
@@ -284,18 +356,58 @@ module l1p_tb_decoder #(
   // Abort
   // ==========================================================================
 
+  // An optional codeword received whole before a frame abort is still
+  // returned, and the block must take and discard its words. With
+  // hold_in_reset set, the codeword being returned at a core reset is
+  // offered on until llr_abort falls.
   task automatic abort_all();
+    int     keep_codeword [$];
+    longint keep_cycle    [$];
+
     if (receiving) begin
       dropped++;
       $display("decoder: codeword %0d dropped by llr_abort after %0d beats", current, beats);
     end
     receiving = 1'b0;
     skipping  = 1'b0;
-    dropped   += return_codeword.size() + (sending ? 1 : 0);
-    return_codeword.delete();
-    return_cycle.delete();
-    sending    = 1'b0;
-    in_decoder = 0;
+
+    foreach (return_codeword[i]) begin
+      if (frame_abort && optional(return_codeword[i])) begin
+        late[return_codeword[i]] = 1'b1;
+        keep_codeword.push_back(return_codeword[i]);
+        keep_cycle.push_back(return_cycle[i]);
+      end else begin
+        dropped++;
+      end
+    end
+    return_codeword = keep_codeword;
+    return_cycle    = keep_cycle;
+
+    if (sending) begin
+      if (frame_abort && optional(send_codeword)) begin
+        late[send_codeword] = 1'b1;
+      end else if (!frame_abort && hold_in_reset) begin
+        reset_hold = 1'b1;
+      end else begin
+        sending = 1'b0;
+        dropped++;
+      end
+    end
+    in_decoder = return_codeword.size() + ((sending && send_position == 0) ? 1 : 0);
+  endtask
+
+  task automatic take_word();
+    send_position++;
+    words_sent++;
+    if (send_position == 1 && in_decoder > 0) begin
+      in_decoder--;
+    end
+    if (send_position == words_of(send_codeword)) begin
+      sending  = 1'b0;
+      returned++;
+      complete[send_codeword]        = 1'b1;
+      last_word_cycle[send_codeword] = cycle;
+    end
   endtask
 
   // ==========================================================================
@@ -305,9 +417,11 @@ module l1p_tb_decoder #(
   // Outputs are judged in reset only once it has had a clock edge to act,
   // because registers may start in any state
   int reset_edges = 0;
+  int out_edges   = 0;
 
   always @(posedge clk) begin
     reset_edges <= rst_n ? 0 : reset_edges + 1;
+    out_edges   <= rst_n ? out_edges + 1 : 0;
   end
 
   always @(posedge clk) begin
@@ -332,6 +446,8 @@ module l1p_tb_decoder #(
       if (!abort_before && rst_n) begin
         frame_abort  = 1'b1;
         abort_length = 0;
+        frame_closed = 1'b1;
+        abort_rises++;
       end
       if (!rst_n) begin
         frame_abort = 1'b0;
@@ -343,6 +459,17 @@ module l1p_tb_decoder #(
         abort_beats++;
         if (!frame_abort || abort_beats > 2) begin
           fail($sformatf("LLR beat %0d accepted while llr_abort is high", abort_beats));
+        end
+      end
+      // hb_ready rises at the third or fourth edge after rst_n rises, so it
+      // is high from the fifth edge on
+      if (reset_hold && rst_n && out_edges >= READY_EDGES && hb_valid && hb_ready !== 1'b1) begin
+        fail($sformatf("hb_ready low at cycle %0d with llr_abort high after the core reset", cycle));
+      end
+      if (word && rst_n && (sending || reset_hold)) begin
+        take_word();
+        if (reset_hold) begin
+          reset_words++;
         end
       end
       abort_all();
@@ -357,14 +484,13 @@ module l1p_tb_decoder #(
       frame_abort = 1'b0;
       abort_beats = 0;
       if (word) begin
-        send_position++;
-        words_sent++;
-        if (send_position == 1) begin
-          in_decoder--;
-        end
-        if (send_position == words_of(send_codeword)) begin
+        take_word();
+      end
+      if (reset_hold) begin
+        reset_hold = 1'b0;
+        if (sending) begin
           sending = 1'b0;
-          returned++;
+          dropped++;
         end
       end
 
@@ -387,13 +513,22 @@ module l1p_tb_decoder #(
 
     #(DRIVE_NS);
 
+    // The next codeword's first beat waits until late words are out
     llr_ready = (stall_percent > 0) ? ($urandom_range(99, 0) >= stall_percent) : 1'b1;
+    if (llr_valid === 1'b1 && llr_first === 1'b1 && late_pending() > 0) begin
+      llr_ready = 1'b0;
+    end
 
     // A presented word is held until it is taken
     if (!(hb_valid && !word) || !sending) begin
       hb_valid = 1'b0;
       hb_last  = 1'b0;
-      if (!sending && return_codeword.size() > 0 && cycle >= return_cycle[0]) begin
+      if (!sending && return_codeword.size() > 0 && cycle >= return_cycle[0] &&
+          (return_codeword[0] != hold_codeword || cycle >= hold_until)) begin
+        if (return_codeword[0] == hold_codeword && hold_until > 0) begin
+          $display("decoder: codeword %0d held %0d cycles, the next one was not received whole", hold_codeword,
+                   HOLD_CYCLES);
+        end
         send_codeword = return_codeword.pop_front();
         void'(return_cycle.pop_front());
         send_position = 0;

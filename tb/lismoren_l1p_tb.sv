@@ -27,6 +27,11 @@ module lismoren_l1p_tb;
   localparam int  IRQ_CYCLES     = 6;
   localparam int  RESET_CYCLES   = 8;
   localparam int  SWEEP_CYCLES   = 24;
+  localparam int  SWEEP_OFFSETS  = 16;
+  localparam real SWEEP_STEP_NS  = 2.5;
+  localparam int  RELEASE_EDGES  = 3;
+  localparam int  FAST_LATENCY   = 4;
+  localparam int  SKID_CELLS     = 2;
 
   // ==========================================================================
   // Register map
@@ -305,6 +310,9 @@ module lismoren_l1p_tb;
   logic [31:0] l1b_table    [6 * MAX_FRAMES];
   logic [31:0] map_table    [MAP_WORDS * MAX_FRAMES];
   int          frame_codeword_first [MAX_FRAMES + 1];
+  int          optional_rank  [MAX_FRAMES];
+  int          frame_mode     [MAX_FRAMES];
+  int          basic_limit    [MAX_FRAMES];
   int          frame_count    = 0;
   int          codeword_count = 0;
 
@@ -336,6 +344,9 @@ module lismoren_l1p_tb;
   longint mark_decoder      = 0;
   longint table_cycles_max  = -1;
   longint cycle_limit       = 0;
+  int     run_latency_min   = 150;
+  int     run_latency_max   = 250;
+  int     release_edges     = 0;
 
   function automatic void fail(input string text);
     bench_errors++;
@@ -398,6 +409,54 @@ module lismoren_l1p_tb;
       $display("BENCH FAIL %0d errors, run stopped", total_errors());
       $finish;
     end
+  end
+
+  // ==========================================================================
+  // L1-Detail cells wait for L1-Basic
+  // ==========================================================================
+
+  // The port's skid buffer takes the two cells after the L1-Basic count at
+  // once. A later cell may be accepted only after the last hard-bit word of
+  // the frame's L1-Basic codeword, unless the frame has already been aborted
+  int early_frame = -1;
+
+  always @(posedge clk) begin
+    int frame;
+    int index;
+    int basic;
+
+    if (rst_n && cell_valid && cell_ready && u_cells.current_frame >= 0) begin
+      frame = u_cells.current_frame;
+      index = u_cells.current_index - u_cells.frame_first[frame];
+      basic = frame_codeword_first[frame];
+      if (index == 0) begin
+        early_frame = -1;
+      end
+      if (basic_limit[frame] > 0 && index >= basic_limit[frame] + SKID_CELLS &&
+          frame != early_frame &&
+          !(u_decoder.current_frame == frame && u_decoder.frame_closed) &&
+          !(u_decoder.last_word_cycle[basic] >= u_cells.start_cycle && u_decoder.last_word_cycle[basic] < cycle)) begin
+        fail($sformatf("frame %0d: cell %0d accepted at cycle %0d before the last hard-bit word of L1-Basic", frame,
+                       index, cycle));
+        early_frame = frame;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // hb_ready in reset
+  // ==========================================================================
+
+  // Low at every edge with rst_n low and up to the third edge after the
+  // release, because hb_ready may rise at that edge at the earliest. Test
+  // mode bypasses the reset synchronizer.
+  always @(posedge clk) begin
+    if (!rst_n && hb_ready !== 1'b0) begin
+      fail($sformatf("hb_ready %b at cycle %0d with rst_n low", hb_ready, cycle));
+    end else if (rst_n && release_edges < RELEASE_EDGES && !test_mode && hb_ready !== 1'b0) begin
+      fail($sformatf("hb_ready %b at cycle %0d, edge %0d after rst_n rose", hb_ready, cycle, release_edges + 1));
+    end
+    release_edges = rst_n ? release_edges + 1 : 0;
   end
 
   // ==========================================================================
@@ -536,9 +595,13 @@ module lismoren_l1p_tb;
       fail($sformatf("cells.hex holds %0d frame starts, meta.hex %0d frames", u_cells.frame_count, frame_count));
     end
 
+    // Optional codewords follow the required ones of their frame
     frame_codeword_first[0] = 0;
     for (int f = 0; f < frame_count; f++) begin
-      frame_codeword_first[f + 1] = frame_codeword_first[f] + int'(frame_table[f][23:16]);
+      frame_codeword_first[f + 1] = frame_codeword_first[f] + int'(frame_table[f][23:16]) +
+                                    int'(frame_table[f][15:8]);
+      optional_rank[f] = (f == 0) ? 0 : optional_rank[f - 1] + int'(frame_table[f - 1][15:8] != 0);
+      basic_limit[f]   = 0;
     end
     if (frame_codeword_first[frame_count] != codeword_count) begin
       fail($sformatf("frames.hex sends %0d codewords, meta.hex %0d", frame_codeword_first[frame_count],
@@ -624,50 +687,119 @@ module lismoren_l1p_tb;
     read_check(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after writes");
   endtask
 
-  // Counters against the case, in runs without a core reset
+  task automatic read_value(input logic [11:0] addr, input string name, output logic [31:0] data);
+    bit slverr;
+    bit done;
+
+    apb_read(addr, data, slverr, done);
+    if (!done || slverr) begin
+      fail($sformatf("read of %s (0x%03h) failed, done %b pslverr %b", name, addr, done, slverr));
+    end
+  endtask
+
+  // Counters against the case, in runs without a core reset. An optional
+  // codeword returned whole may have been decoded, so it widens the bounds.
   task automatic check_counters(input int frames);
     int          good;
     int          crc;
     int          uncorrectable;
     int          decoded;
+    int          optional_whole;
+    int          optional_uncorrectable;
+    logic [31:0] count;
+    logic [31:0] failed;
     logic [31:0] corrected;
     logic [31:0] bits;
-    bit          slverr;
-    bit          done;
 
     good          = 0;
     crc           = 0;
-    uncorrectable = 0;
     for (int f = 0; f < frames; f++) begin
       good += int'(frame_table[f][31]);
       crc  += int'(frame_table[f][1]);
     end
+
     // A codeword with a length error is not decoded
-    decoded = 0;
+    decoded                = 0;
+    uncorrectable          = 0;
+    optional_whole         = 0;
+    optional_uncorrectable = 0;
     for (int k = 0; k < codeword_count; k++) begin
-      if (u_decoder.words_of(k) == (u_decoder.cw_table[k][23] ? 203 : 102)) begin
+      if (u_decoder.words_of(k) != (u_decoder.cw_table[k][23] ? 203 : 102)) begin
+        continue;
+      end
+      if (!u_decoder.optional(k)) begin
         decoded++;
         uncorrectable += int'(u_decoder.cw_table[k][22]);
+      end else if (u_decoder.complete[k]) begin
+        optional_whole++;
+        optional_uncorrectable += int'(u_decoder.cw_table[k][22]);
       end
     end
     read_check(FRAME_COUNT, 32'(frames), 32'hFFFF_FFFF, "FRAME_COUNT");
     read_check(GOOD_FRAMES, 32'(good), 32'hFFFF_FFFF, "GOOD_FRAMES");
-    read_check(CW_COUNT, 32'(decoded), 32'hFFFF_FFFF, "CW_COUNT");
-    read_check(CW_UNCORRECTABLE, 32'(uncorrectable), 32'hFFFF_FFFF, "CW_UNCORRECTABLE");
     read_check(CRC_ERRORS, 32'(crc), 32'hFFFF_FFFF, "CRC_ERRORS");
 
+    read_value(CW_COUNT, "CW_COUNT", count);
+    read_value(CW_UNCORRECTABLE, "CW_UNCORRECTABLE", failed);
+    if (count < 32'(decoded) || count > 32'(decoded + optional_whole)) begin
+      fail($sformatf("CW_COUNT %0d, expected %0d and at most %0d optional codewords more", count, decoded,
+                     optional_whole));
+    end
+    if (failed < 32'(uncorrectable) || failed > 32'(uncorrectable + optional_uncorrectable)) begin
+      fail($sformatf("CW_UNCORRECTABLE %0d, expected %0d and at most %0d optional codewords more", failed,
+                     uncorrectable, optional_uncorrectable));
+    end
+    if (optional_whole > 0) begin
+      $display("CW_COUNT %0d, %0d required codewords and %0d optional ones returned whole", count, decoded,
+               optional_whole);
+    end
+
     // Corrections are not in the case, so only their bounds are checked
-    apb_read(CW_CORRECTED, corrected, slverr, done);
-    if (!done || slverr) begin
-      fail("read of CW_CORRECTED failed");
-    end
-    apb_read(BIT_CORRECTIONS, bits, slverr, done);
-    if (!done || slverr) begin
-      fail("read of BIT_CORRECTIONS failed");
-    end
-    if (corrected > 32'(decoded - uncorrectable) || bits < corrected || bits > 12 * corrected) begin
+    read_value(CW_CORRECTED, "CW_CORRECTED", corrected);
+    read_value(BIT_CORRECTIONS, "BIT_CORRECTIONS", bits);
+    if (corrected > count - failed || bits < corrected || bits > 12 * corrected) begin
       fail($sformatf("CW_CORRECTED %0d and BIT_CORRECTIONS %0d out of bounds for %0d correctable codewords",
-                     corrected, bits, decoded - uncorrectable));
+                     corrected, bits, count - failed));
+    end
+  endtask
+
+  // Optional codewords by outcome. The aborts run must reach a codeword
+  // sent in part and one returned whole after its frame failed.
+  task automatic report_optional();
+    int none;
+    int part;
+    int whole;
+    int back;
+    int after;
+
+    none  = 0;
+    part  = 0;
+    whole = 0;
+    back  = 0;
+    after = 0;
+    for (int k = 0; k < codeword_count; k++) begin
+      if (!u_decoder.optional(k)) begin
+        continue;
+      end
+      case (u_decoder.sent_state[k])
+        0:       none++;
+        1:       part++;
+        default: whole++;
+      endcase
+      if (u_decoder.complete[k]) begin
+        back++;
+        after += int'(u_decoder.late[k]);
+      end
+    end
+    $display("optional codewords: %0d not sent, %0d sent in part, %0d sent whole, %0d returned, %0d of them after the failure",
+             none, part, whole, back, after);
+    if (test == "aborts") begin
+      if (part == 0) begin
+        fail("no optional codeword was sent in part");
+      end
+      if (after == 0) begin
+        fail("no optional codeword was sent whole and returned after its frame failed");
+      end
     end
   endtask
 
@@ -708,8 +840,10 @@ module lismoren_l1p_tb;
   endtask
 
   // Polls STATUS until the frame's table is valid or the frame is bad, then
-  // checks the registers against the case.
-  task automatic watch_frame(input int frame, input int mode);
+  // checks the registers against the case. cut_frames frames cut short come
+  // before it in the same attempt, each with its own frame-bad event and
+  // llr_abort.
+  task automatic watch_frame(input int frame, input int mode, input int cut_frames);
     logic [31:0] status;
     logic [31:0] data;
     logic [31:0] cause;
@@ -728,6 +862,19 @@ module lismoren_l1p_tb;
     overflow = map_table[MAP_WORDS * frame + 32][16];
     map_word = 0;
     status   = '0;
+
+    // STATUS belongs to the frame once its first cell has been taken. After
+    // a frame cut short, the cell may wait in the port's skid buffer while
+    // STATUS still shows the cut frame, so FRAME_COUNT is polled instead.
+    wait (u_cells.started_frame == frame || attempt_aborted);
+    repeat (4) begin
+      @(posedge clk);
+    end
+    if (cut_frames > 0 && core_resets == 0) begin
+      do begin
+        apb_read(FRAME_COUNT, data, slverr, done);
+      end while (!attempt_aborted && (!done || slverr || data < 32'(frame + 1)));
+    end
 
     forever begin
       if (attempt_aborted) begin
@@ -782,9 +929,10 @@ module lismoren_l1p_tb;
       read_check(ERROR_CAUSE, 32'h0, 32'hFFFF_FFFF, $sformatf("frame %0d ERROR_CAUSE", frame));
       check_l1b(frame);
       check_map(frame);
-      check_irq({29'h0, overflow, 2'b01}, IRQ_ALL);
-      if (u_decoder.frame_aborts != aborts_before) begin
-        fail($sformatf("frame %0d: llr_abort raised in a good frame (cycle %0d)", frame, cycle));
+      check_irq({29'h0, overflow, cut_frames > 0, 1'b1}, IRQ_ALL);
+      if (u_decoder.frame_aborts != aborts_before + cut_frames) begin
+        fail($sformatf("frame %0d: llr_abort raised %0d times for a good frame and %0d cut short before it (cycle %0d)",
+                       frame, u_decoder.frame_aborts - aborts_before, cut_frames, cycle));
       end
     end else begin
       wait (cells_done || attempt_aborted);
@@ -802,9 +950,9 @@ module lismoren_l1p_tb;
 
       // Every failure raises llr_abort once, also one found at frame start
       wait (!u_decoder.frame_abort);
-      if (u_decoder.frame_aborts != aborts_before + 1) begin
-        fail($sformatf("frame %0d: llr_abort raised %0d times for a bad frame, expected once (cycle %0d)",
-                       frame, u_decoder.frame_aborts - aborts_before, cycle));
+      if (u_decoder.frame_aborts != aborts_before + cut_frames + 1) begin
+        fail($sformatf("frame %0d: llr_abort raised %0d times for a bad frame and %0d cut short before it (cycle %0d)",
+                       frame, u_decoder.frame_aborts - aborts_before, cut_frames, cycle));
       end
     end
     checks_done = 1'b1;
@@ -884,9 +1032,12 @@ module lismoren_l1p_tb;
       return;
     end
 
+    // In mid-hard-bit words the decoder goes on offering its words
     #(DRIVE_NS);
-    rst_n           = 1'b0;
-    attempt_aborted = 1'b1;
+    u_decoder.hold_in_reset = (kind == 2);
+    u_decoder.reset_words   = 0;
+    rst_n                   = 1'b0;
+    attempt_aborted         = 1'b1;
     core_resets++;
     $display("frame %0d: core reset %s at cycle %0d", frame, where[kind], cycle);
 
@@ -946,6 +1097,16 @@ module lismoren_l1p_tb;
         join
       end
     join
+
+    // Words offered through the reset are taken and discarded after it
+    u_decoder.hold_in_reset = 1'b0;
+    if (kind == 2) begin
+      $display("frame %0d: %0d hard-bit words offered through the core reset were taken after it", frame,
+               u_decoder.reset_words);
+      if (u_decoder.reset_words == 0) begin
+        fail("no hard-bit word was taken after the core reset while llr_abort was high");
+      end
+    end
 
     // No replay of the write made during reset
     apb_cycles(40);
@@ -1153,6 +1314,62 @@ module lismoren_l1p_tb;
     end
   endtask
 
+  // A write outstanding at a short core reset ends with pslverr, or
+  // normally if the core had answered it before the reset. Either way the
+  // register holds its reset value afterwards, since the reset clears a
+  // write already made and a request outstanding at the reset is never
+  // performed after it. The reset falls 1.25 ns to 38.75 ns after the
+  // request is launched and lasts one or two clk periods.
+  task automatic check_outstanding_writes();
+    logic [31:0] unused;
+    bit          slverr;
+    bit          done;
+    bit          pending;
+    int          errors;
+    int          normal;
+    real         offset;
+
+    errors = 0;
+    normal = 0;
+    for (int step = 0; step < SWEEP_OFFSETS; step++) begin
+      offset  = SWEEP_STEP_NS * (real'(step) + 0.5);
+      pending = 1'b0;
+      u_apb.lock_bus();
+      fork
+        u_apb.access(PLP_SELECT + 12'h4, 1'b1, 32'h5A, unused, slverr, done);
+        begin
+          wait (u_apb.in_access);
+          @(posedge apb_clk);
+          #(offset);
+          pending = u_apb.in_access;
+          rst_n   = 1'b0;
+          #(period_ns * real'(1 + step % 2));
+          rst_n   = 1'b1;
+        end
+      join
+      u_apb.unlock_bus();
+
+      if (!pending) begin
+        fail($sformatf("PLP_SELECT1 write had ended before the core reset %0.2f ns after its launch", offset));
+      end
+      if (!done) begin
+        fail($sformatf("PLP_SELECT1 write with a core reset %0.2f ns after its launch did not complete", offset));
+      end else if (slverr) begin
+        errors++;
+      end else begin
+        normal++;
+      end
+
+      apb_cycles(1);
+      wait_core_up($sformatf("after a core reset %0.2f ns into a write", offset));
+      apb_cycles(40);
+      read_check(PLP_SELECT + 12'h4, 32'h0, 32'hFFFF_FFFF,
+                 $sformatf("PLP_SELECT1 written with a core reset %0.2f ns after the launch", offset));
+    end
+    $display("%0d of %0d writes outstanding at a short core reset ended with pslverr, %0d normally", errors,
+             SWEEP_OFFSETS, normal);
+  endtask
+
   // With test_mode high the block's reset follows rst_n without synchronizers
   task automatic check_test_mode_reset();
     @(posedge clk);
@@ -1192,40 +1409,97 @@ module lismoren_l1p_tb;
   // One frame attempt
   // ==========================================================================
 
+  // Decoder expectations of a frame. In the aborts run the frames with
+  // optional codewords take turns. The first holds back the return of its
+  // last required codeword until the next codeword has been received whole.
+  // The second returns every codeword after 4 cycles, so that the failure
+  // comes while the next codeword is still being sent.
+  task automatic expect_codewords(input int frame);
+    int required;
+
+    required = int'(frame_table[frame][23:16]);
+    u_decoder.expect_frame(frame, frame_codeword_first[frame], frame_codeword_first[frame + 1]);
+    u_decoder.hold_codeword = -1;
+    u_decoder.latency_min   = run_latency_min;
+    u_decoder.latency_max   = run_latency_max;
+    if (test == "aborts" && frame_table[frame][15:8] != 0 && required > 0) begin
+      if (optional_rank[frame] % 2 == 0) begin
+        u_decoder.hold_codeword = frame_codeword_first[frame] + required - 1;
+      end else begin
+        u_decoder.latency_min = FAST_LATENCY;
+        u_decoder.latency_max = FAST_LATENCY;
+      end
+    end
+  endtask
+
+  // A frame cut short is sent together with the frames that follow it, up
+  // to the first frame that is not cut short, whose cells follow at once.
   task automatic run_frame(input int frame, input int core_kind, input int apb_kind,
-                           output bit interrupted);
-    int mode;
-    int data_from;
+                           output bit interrupted, output int next);
+    int last;
+    int cut_frames;
+    int rises_before;
+    int good;
     bit cells_aborted;
 
-    mode = int'(frame_table[frame][30:28]);
-    if (mode != 0) begin
-      last_mode = mode;
+    last = frame;
+    while (frame_table[last][25] && last + 1 < frame_count) begin
+      last++;
     end
-    data_from = data_start(frame, last_mode);
-    u_decoder.expect_frame(frame, frame_codeword_first[frame]);
+    if (frame_table[last][25]) begin
+      fail($sformatf("frame %0d is cut short but no frame follows it", last));
+    end
+    cut_frames = last - frame;
+    next       = last + 1;
 
+    for (int f = frame; f <= last; f++) begin
+      if (frame_table[f][30:28] != 0) begin
+        last_mode = int'(frame_table[f][30:28]);
+      end
+      frame_mode[f] = last_mode;
+    end
+
+    // Frames cut short never reach their parse, so the selects are the last frame's
     for (int s = 0; s < 4; s++) begin
-      write_check(PLP_SELECT + 12'(4 * s), select_table[4 * frame + s], $sformatf("PLP_SELECT%0d", s));
+      write_check(PLP_SELECT + 12'(4 * s), select_table[4 * last + s], $sformatf("PLP_SELECT%0d", s));
     end
     write_check(IRQ_STATUS, IRQ_ALL, "IRQ_STATUS");
     aborts_before = u_decoder.frame_aborts;
+    rises_before  = u_decoder.abort_rises;
+    expect_codewords(frame);
 
-    attempt_aborted = 1'b0;
-    frame_over      = 1'b0;
-    cells_done      = 1'b0;
-    table_seen      = 1'b0;
-    checks_done     = 1'b0;
+    attempt_aborted       = 1'b0;
+    frame_over            = 1'b0;
+    cells_done            = 1'b0;
+    table_seen            = 1'b0;
+    checks_done           = 1'b0;
+    cells_aborted         = 1'b0;
+    u_cells.started_frame = -1;
     fork
       begin
-        u_cells.send_frame(frame, mode, frame_table[frame][24], data_from, cells_aborted);
+        for (int f = frame; f <= last && !cells_aborted; f++) begin
+          basic_limit[f] = (frame_table[f][24] || frame_mode[f] == 0) ? 0 : basic_cells[frame_mode[f]];
+          u_cells.send_frame(f, int'(frame_table[f][30:28]), frame_table[f][24], data_start(f, frame_mode[f]),
+                             f > frame, cells_aborted);
+        end
         if (cells_aborted && !attempt_aborted) begin
           fail($sformatf("frame %0d: cells stopped without a core reset", frame));
         end
         cells_done = 1'b1;
       end
       begin
-        watch_frame(frame, last_mode);
+        // The decoder moves on at the abort of each frame cut short
+        for (int f = frame; f < last && !frame_over; f++) begin
+          wait (u_decoder.abort_rises > rises_before + f - frame || frame_over);
+          if (!frame_over) begin
+            $display("frame %0d: cut short, llr_abort at cycle %0d", f, cycle);
+            u_decoder.close_frame();
+            expect_codewords(f + 1);
+          end
+        end
+      end
+      begin
+        watch_frame(last, frame_mode[last], cut_frames);
         checks_done = 1'b1;
       end
       begin
@@ -1240,6 +1514,16 @@ module lismoren_l1p_tb;
       end
     join
     interrupted = attempt_aborted;
+
+    // A cut frame counts as started and never as good
+    if (!interrupted && cut_frames > 0 && test != "core_reset") begin
+      good = 0;
+      for (int f = 0; f <= last; f++) begin
+        good += int'(frame_table[f][31]);
+      end
+      read_check(FRAME_COUNT, 32'(last + 1), 32'hFFFF_FFFF, $sformatf("FRAME_COUNT after frame %0d", last));
+      read_check(GOOD_FRAMES, 32'(good), 32'hFFFF_FFFF, $sformatf("GOOD_FRAMES after frame %0d", last));
+    end
   endtask
 
   // ==========================================================================
@@ -1261,8 +1545,8 @@ module lismoren_l1p_tb;
     if (u_sink.index != u_sink.expected_count) begin
       fail($sformatf("%0d PLP cells seen, the case expects %0d", u_sink.index, u_sink.expected_count));
     end
-    if (u_decoder.next_codeword != codeword_count || u_decoder.receiving) begin
-      fail($sformatf("%0d codewords sent, the case expects %0d", u_decoder.next_codeword, codeword_count));
+    if (u_decoder.receiving) begin
+      fail($sformatf("codeword %0d still being received at the end", u_decoder.current));
     end
     if (u_decoder.sending || u_decoder.return_codeword.size() != 0) begin
       fail("hard-bit words still waiting to be returned at the end");
@@ -1299,13 +1583,14 @@ module lismoren_l1p_tb;
     int  frame;
     int  core_kind;
     int  apb_kind;
+    int  next;
     bit  interrupted;
 
     void'($value$plusargs("test=%s", test));
     dir = {"tests/cases/", test, "/"};
     if (test != "modes" && test != "large" && test != "subframes" && test != "stalls" && test != "errors" &&
         test != "overflow" && test != "core_reset" && test != "apb_reset" && test != "registers" &&
-        test != "workload") begin
+        test != "workload" && test != "spread" && test != "aborts") begin
       $display("BENCH ERROR unknown run %s", test);
       $display("BENCH FAIL");
       $finish;
@@ -1318,13 +1603,11 @@ module lismoren_l1p_tb;
              frame_count, codeword_count, meta[3], seed);
 
     // Run settings
-    u_decoder.latency_min = 150;
-    u_decoder.latency_max = 250;
     if (test == "stalls") begin
       u_decoder.stall_percent = 30;
       u_decoder.gap_percent   = 30;
-      u_decoder.latency_min   = 20;
-      u_decoder.latency_max   = 400;
+      run_latency_min         = 20;
+      run_latency_max         = 400;
       u_sink.stall_percent    = 40;
       u_cells.gap_percent     = 20;
       u_apb.gap_max           = 3;
@@ -1362,16 +1645,17 @@ module lismoren_l1p_tb;
       core_kind = (test == "core_reset" && core_resets < 3) ? core_resets : -1;
       apb_kind  = (test == "apb_reset") ? frame % 2 : -1;
       sink_frame_start = u_sink.index;
-      run_frame(frame, core_kind, apb_kind, interrupted);
+      run_frame(frame, core_kind, apb_kind, interrupted, next);
       if (interrupted) begin
         u_sink.index = sink_frame_start;
         continue;
       end
+      u_decoder.close_frame();
       if (test == "core_reset" && core_resets < 3 && frame == frame_count - 1) begin
         u_sink.index = sink_frame_start;
         continue;
       end
-      frame++;
+      frame = next;
     end
 
     drain_and_check();
@@ -1384,11 +1668,13 @@ module lismoren_l1p_tb;
     if (test == "core_reset") begin
       check_write_before_reset();
       check_answered_reads();
+      check_outstanding_writes();
       check_test_mode_reset();
     end
     if (test == "apb_reset" && apb_resets != frame_count) begin
       fail($sformatf("%0d APB resets made, %0d planned", apb_resets, frame_count));
     end
+    report_optional();
     print_figures();
     finish_run();
   end
