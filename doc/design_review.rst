@@ -99,3 +99,43 @@ DR-14  A cell's LLRs never shared a     minor     The formatter coalesces the   
        beats and QPSK was bound by
        the link.
 =====  ===============================  ========  ===============================  ===============================
+
+2. Second review of the plan
+============================
+
+A second reading of the plan against the requirements gave the five cases
+below. Each was worked as a directed test or check on the design as it then
+stood, and the design was changed where the test failed. The table gives the
+outcome, and the cover names the testbench run that passes at cb3969f.
+
+=====  ================================  ================  ================================  ===============================
+id     failing case                      outcome           design                            covered by
+=====  ================================  ================  ================================  ===============================
+R2-1   Data cells that arrive before     already handled   Cells after the L1-Basic count    every run checks that at most
+       the L1-Detail count is known                        wait at the port until the        two cells beyond the L1-Basic
+       are written into the store and                      count is loaded. The port's       count are accepted before its
+       lost to the extractor.                              skid buffer takes two of them,    last hard-bit word, and spread
+                                                           which are routed later.           frames 2 and 5 select a PLP at
+                                                                                             data cell 0 behind a short
+                                                                                             L1-Detail
+R2-2   A frame that fails while later    already handled   Every failure raises              aborts, with later codewords
+       codewords are in the decoder      for failures,     ``llr_abort`` for 16 cycles       sent in part and whole and
+       leaves them there, and their      fixed for cut     and discards returned words       returned after the failure,
+       hard bits are taken as the next   frames            until the next ``llr_first``.     and two frames cut short
+       frame's.                                            A new frame start while L1
+                                                           cells are due now marks the
+                                                           frame bad instead of waiting.
+R2-3   L1-Detail of two codewords over   fixed             The store is read codeword by     spread (P = 2 to 8, two to
+       two preamble symbols arrives as                     codeword by computed index, and   three codewords, W = 4,096
+       half of A, half of B, the rest                      a span W above 4,096 cells is     good, 4,097 and 4,103 bad),
+       of A and the rest of B, and a                       a size error.                     workload at P = 2
+       FIFO store mixes them.
+R2-4   An APB write outstanding at a     already handled   The core side takes a request     core_reset, 16 ``rst_n``
+       short ``rst_n`` pulse is                            only after it has seen the        pulses over one ``apb_clk``
+       performed after the reset.                          synchronized request low since    period, each write ends with
+                                                           its reset.                        ``apb_pslverr`` and no effect
+R2-5   ``hb_ready`` is high during       already handled   ``hb_ready`` is low in reset      core_reset, ``hb_ready`` low
+       reset, so words are accepted                        and rises after the release       through every reset, and words
+       while the buffer is in reset.                       while ``llr_abort`` is high.      offered through it are taken
+                                                                                             only after the release
+=====  ================================  ================  ================================  ===============================
