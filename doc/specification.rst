@@ -507,7 +507,11 @@ The RTL was frozen at commit c410925. Its synthesis gives 57,704 cells
 flip-flop is counted at the area of its scan twin. The frozen outline below
 follows from that area at the same 45 % (the derivation is written out in
 the floorplan script). Later RTL changes need a reason from a report, a
-review or a failing test.
+review or a failing test. Two followed, each for a failing test: commit
+a518f59 raises ``llr_abort`` for a frame that fails at its first cell, and
+commit 3b0b622 reads the cell store codeword by codeword (section 3). With
+them the synthesis gives 60,035 cells, and the outline stays as frozen, at
+45.3 % utilization at the floorplan.
 
 =======================================================  ===================
 item                                                     frozen value
@@ -612,11 +616,11 @@ no feature that a cell swap would disturb.
 10. Verification status
 =======================
 
-All ten runs of the testbench (modes, large, subframes, stalls, errors,
-overflow, core_reset, apb_reset, registers and workload) pass on the frozen
-RTL, in Verilator and in the four-state simulator, under the sign-off
-command's bench check, and on the synthesized and routed netlists from
-random and all-ones starts (run 5). The sign-off results of the routed
+All twelve runs of the testbench (modes, large, subframes, stalls, errors,
+overflow, core_reset, apb_reset, registers, workload, spread and aborts) pass
+on the RTL of commit 3b0b622, in Verilator and in the four-state simulator,
+under the sign-off command's bench check, and on the synthesized and routed
+netlists from random and all-ones starts (run 8). The sign-off results of the routed
 design are in the README and in the records of the runs. The
 cases are written by the reference model from test frames with the
 properties below.
@@ -636,4 +640,8 @@ noise                          Gaussian, sigma 0.04 of the unit amplitude, on I
 The ``errors`` run makes every failure of ERROR_CAUSE, a failed L1-Basic
 among them, each followed by a good frame. It found that a frame failing at
 its first cell raised no ``llr_abort``. The sequencer was mended after the
-sign-off of run 5, and run 6 signs off the change.
+sign-off of run 5, and run 7 signs off the change. The ``spread`` run sends
+L1-Detail of two and three codewords over two to eight preamble symbols,
+with spans W of 4,096 (good), 4,097 and 4,103 cells (bad). The ``aborts``
+run fails frames before their last codeword, with later codewords sent in
+part and whole, and cuts frames short by the next frame start.

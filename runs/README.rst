@@ -19,6 +19,8 @@ run   what                          commit    stage        WNS ns  TNS ns    hol
 4     first route                   c410925   GDS          +0.588  0.000     +0.107    0    0                  46.3%
 5     whole sign-off, SIGNOFF PASS  c491469   sign-off     +0.588  0.000     +0.107    0    0                  46.3%
 6     sign-off of the fix, no DRC   a518f59   sign-off     +0.595  0.000     +0.125    —    0                  —
+7     sign-off of the fix           a944673   sign-off     +0.595  0.000     +0.125    0    0                  —
+8     sign-off, store by codeword   74dac98   sign-off     +0.472  0.000     +0.106    0    0                  46.5%
 ====  ============================  ========  ===========  ======  ========  ========  ===  =================  ============
 
 Records:
@@ -29,3 +31,5 @@ Records:
 - ``04_first_route.rst``
 - ``05_signoff.rst``
 - ``06_signoff_after_fix.rst``
+- ``07_signoff_llr_abort_fix.rst``
+- ``08_signoff_spread_store.rst``

@@ -1,18 +1,18 @@
 name,figure,value
-lismoren_l1p,bench_cycles,186671
+lismoren_l1p,bench_cycles,186683
 lismoren_l1p,bench_extract_latency,3
 lismoren_l1p,bench_llr_beats,3032
-lismoren_l1p,bench_table_cycles,67717
-lismoren_l1p,cell_area_um2,742501
+lismoren_l1p,bench_table_cycles,67632
+lismoren_l1p,cell_area_um2,762888
 lismoren_l1p,core_area_um2,7.51681e+06
 lismoren_l1p,die_area_um2,7.66431e+06
 lismoren_l1p,excepted_endpoints,242
 lismoren_l1p,exceptions,16
-lismoren_l1p,hold_slack_ns,0.107135
+lismoren_l1p,hold_slack_ns,0.106262
 lismoren_l1p,max_delays_ns,12.5
 lismoren_l1p,period_ns,12.5
-lismoren_l1p,power_mw,186.986
-lismoren_l1p,setup_slack_ns,0.588228
-lismoren_l1p,synth_cells,57694
-lismoren_l1p,timed_endpoints,52763
-lismoren_l1p,wire_length_um,4.09908e+06
+lismoren_l1p,power_mw,187.98
+lismoren_l1p,setup_slack_ns,0.472258
+lismoren_l1p,synth_cells,60035
+lismoren_l1p,timed_endpoints,53733
+lismoren_l1p,wire_length_um,4.07594e+06
