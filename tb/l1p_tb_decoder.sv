@@ -122,13 +122,17 @@ module l1p_tb_decoder #(
     hb_data   = '0;
     hb_last   = 1'b0;
     for (int i = 0; i < MAX_CODEWORDS; i++) begin
-      beat_count[i]      = 0;
-      sent_state[i]      = 0;
-      late[i]            = 1'b0;
-      complete[i]        = 1'b0;
-      last_word_cycle[i] = -1;
+      beat_count[i] = 0;
+      clear_codeword(i);
     end
   end
+
+  function automatic void clear_codeword(input int number);
+    sent_state[number]      = 0;
+    late[number]            = 1'b0;
+    complete[number]        = 1'b0;
+    last_word_cycle[number] = -1;
+  endfunction
 
   function automatic void fail(input string text);
     error_count++;
@@ -181,10 +185,7 @@ module l1p_tb_decoder #(
     frame_end     = end_codeword;
     frame_closed  = 1'b0;
     for (int k = first_codeword; k < end_codeword; k++) begin
-      sent_state[k]      = 0;
-      late[k]            = 1'b0;
-      complete[k]        = 1'b0;
-      last_word_cycle[k] = -1;
+      clear_codeword(k);
     end
   endtask
 
