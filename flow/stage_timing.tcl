@@ -24,7 +24,11 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 switch $::env(PARASITICS) {
     placement      {estimate_parasitics -placement}
     global_routing {estimate_parasitics -global_routing}
-    extraction     {extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules}
+    extraction     {
+        extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+        write_spef $::env(REPORT_DIR)/extracted.spef
+        read_spef $::env(REPORT_DIR)/extracted.spef
+    }
 }
 
 set tag ${mode}_[join $corners _]
