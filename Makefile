@@ -31,7 +31,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     BUILD_DIR=$(CURDIR)/$(BUILD) $(FLOW_TOOLS)
 
 .PHONY: all synth floorplan place cts route finish equivalence early bench cases signoff \
-        check-floorplan check-flow ci clean grt timing-cts timing-grt timing-route FORCE
+        check-floorplan check-flow ci clean grt timing-cts timing-grt timing-route views FORCE
 
 all: place
 
@@ -203,6 +203,38 @@ timing-route: $(BUILD)/route/$(TOP).odb
 	$(call stage_timing,$<,$(BUILD)/route/timing,extraction)
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF := $(BUILD)/handoff
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+
+# corner, cell library and extraction rules
+VIEW_CORNERS := slow:ss_100C_1v60:max typical:tt_025C_1v80:nom fast:ff_n40C_1v95:min
+
+# GDS, LEF, netlists, SDC by mode, and SPEF and Liberty by corner, each
+# corner in a session of its own.
+views: $(BUILD)/finish/$(TOP).odb
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/finish/$(TOP).gds $(HANDOFF)/$(TOP).gds
+	for view in $(VIEW_CORNERS); do \
+	    IFS=: read corner lib rules <<< "$$view"; \
+	    STAGE_ODB=$< VIEW_DIR=$(HANDOFF) VIEW_CORNER=$$corner \
+	    VIEW_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$lib.lib $(SRAM_LIBS)" \
+	    VIEW_RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$$rules.calibre \
+	        $(call layout_script,flow/views.tcl,$(HANDOFF)/views_$$corner.log); \
+	done
+	for mode in func shift; do \
+	    STAGE_ODB=$< VIEW_DIR=$(HANDOFF) VIEW_MODE=$$mode \
+	    VIEW_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)" \
+	        $(call layout_script,flow/views_sdc.tcl,$(HANDOFF)/views_sdc_$$mode.log); \
+	done
+	for file in $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_power.v $(TOP)_func.sdc $(TOP)_shift.sdc \
+	    $(foreach corner,slow typical fast,$(TOP)_$(corner).lib $(TOP)_$(corner).spef); do \
+	    test -s $(HANDOFF)/$$file || { echo "views: $(HANDOFF)/$$file is missing"; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -234,12 +266,12 @@ ci: bench place check-flow equivalence early check-floorplan
 
 # Every stage to GDS, the whole sign-off and the project's own checks.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: finish scan-shift reset-check check-floorplan
+signoff: finish scan-shift reset-check check-floorplan views
 	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts \
-	    $(BUILD)/grt $(BUILD)/route $(BUILD)/finish $(BUILD)/equivalence $(BUILD)/equivalence.log $(WORK)
+	    $(BUILD)/grt $(BUILD)/route $(BUILD)/finish $(BUILD)/handoff $(BUILD)/equivalence $(BUILD)/equivalence.log $(WORK)
 
 FORCE:
 

@@ -29,7 +29,11 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+# The block's timing views leave the drivers to the parent, which times
+# them in its own netlist.
+if {![info exists ::env(BLOCK_TIMING_VIEW)]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+}
 set_load 0.015 [all_outputs]
 
 # ----------------------------------------------------------------------------
