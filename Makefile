@@ -31,7 +31,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     BUILD_DIR=$(CURDIR)/$(BUILD) $(FLOW_TOOLS)
 
 .PHONY: all synth floorplan place cts route finish equivalence early bench cases signoff \
-        check-floorplan check-flow ci clean grt timing-cts timing-grt timing-route views FORCE
+        check-floorplan check-flow ci clean grt timing-cts timing-grt timing-route views bench-sim FORCE
 
 all: place
 
@@ -259,14 +259,18 @@ early: $(BUILD)/place/$(TOP).odb
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
+# The same runs in the four-state simulator.
+bench-sim:
+	python3 scripts/bench_sim.py --work $(BUILD)/bench_sim --simulator "$(SIMULATE)" --jobs 4
+
 cases:
 	python3 -m model.make_cases
 
-ci: bench place check-flow equivalence early check-floorplan
+ci: bench bench-sim place check-flow equivalence early check-floorplan
 
 # Every stage to GDS, the whole sign-off and the project's own checks.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: finish scan-shift reset-check check-floorplan views
+signoff: finish bench-sim scan-shift reset-check check-floorplan views
 	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS)
 
 clean:
