@@ -296,9 +296,9 @@ DFT := $(BUILD)/dft
 
 .PHONY: scan-shift reset-check
 
-# Every chain of the placed netlist shifted in the simulator.
-scan-shift: $(BUILD)/place/$(TOP).v
-	python3 scripts/scan_shift.py --netlist $< --def $(BUILD)/place/$(TOP).def \
+# Every chain of the routed netlist shifted in the simulator.
+scan-shift: $(BUILD)/finish/$(TOP).odb
+	python3 scripts/scan_shift.py --netlist $(BUILD)/finish/$(TOP).v --def $(BUILD)/finish/$(TOP).def \
 	    --work $(DFT)/scan_shift --simulator "$(SIMULATE)"
 
 # No unknown output of the RTL after reset, in four states.
