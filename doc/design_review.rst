@@ -7,93 +7,98 @@ Lismoren-L1P design review
 =====================================
 
 The plan was reviewed before design work began, by reading it against the
-requirements and the figures of ATSC A/322. The review worked concrete cases
-through the plan, recomputed its budgets, and kept only faults that it could
-show with a failing case. Every finding was fixed in the plan, and the fixes
-are part of the specification, the interface and the microarchitecture
-documents. Severity is serious where the fault breaks a function or a target,
-and minor where it costs margin.
+requirements and the figures of ATSC A/322, "Physical Layer Protocol". The
+review worked concrete cases through the plan, recomputed its budgets, and
+kept only faults that it could show with a failing case. Every finding was
+fixed in the plan, and the fixes are part of the specification, the
+interface and the microarchitecture documents. Severity is serious where
+the fault breaks a function or a target, and minor where it costs margin.
 
 1. Findings
 ===========
 
-The findings, their fixes and the test or run that covers each are listed
-below. A cover names the testbench run that passes at commit e0a205e, or is
-marked planned where its check has not yet been run.
+The findings, their fixes and the cover of each are listed below. A cover
+names the testbench runs that check the fix, and all twelve testbench runs
+pass in sign-off run 8 at commit 74dac98. A cover in the layout names the
+run that checked it.
 
 =====  ===============================  ========  ===============================  ===============================
 id     failing case                     severity  fix in the design                covered by
 =====  ===============================  ========  ===============================  ===============================
-DR-1   The store freed a codeword's     serious   The store is a FIFO that frees   large, passes at e0a205e
-       cells only after formatting                each cell once it has been read
-       it, so an L1-Detail mode 3                 for demapping, and cells are
-       codeword with K_sig 6,312                  formatted in arrival order.
-       (5,774 cells) filled the
-       4,096-cell store and the
-       block hung.
-DR-2   The deadline counted one         serious   The budget covers a full store   workload, passes at e0a205e
-       codeword, but a full store of              and two back ends. Syndromes,    (FIGURE table_cycles 67,717)
+DR-1   The store freed a codeword's     serious   The store is read codeword by    large and spread, pass in run 8
+       cells only after formatting                codeword by computed cell
+       it, so an L1-Detail mode 3                 index, with one cursor per
+       codeword with K_sig 6,312                  preamble symbol, and frees a
+       (5,774 cells) filled the                   place once every earlier
+       4,096-cell store and the                   arrival has been read. A
+       block hung.                                codeword of any size streams
+                                                  through at P = 1, and a spread
+                                                  whose span exceeds 4,096 cells
+                                                  is a size error.
+DR-2   The deadline counted one         serious   The budget covers a full store   workload, passes in run 8
+       codeword, but a full store of              and two back ends. Syndromes,    (FIGURE table_cycles 67,632)
        256-NUC L1-Detail cells behind             Chien search, descrambling,
        bit-serial back ends took                  CRC and parse run 8 bits a
        84,000 to 92,000 cycles.                   cycle, and ``LANES`` is at
                                                   least 16 (72,236 cycles).
-DR-3   Repetition in mode 1 sends       serious   The LLR link has ``llr_add``,    modes and large, pass at
-       parity bits twice, up to about             and the decoder adds the         e0a205e
+DR-3   Repetition in mode 1 sends       serious   The LLR link has ``llr_add``,    modes and large, pass in run 8
+       parity bits twice, up to about             and the decoder adds the
        4,700 rows apart, and up to                second copy with saturation.
        10 kbit of first copies had no
        place to wait.
 DR-4   A toggle handshake across the    serious   Four-phase request and           core_reset and apb_reset, pass
-       APB crossing made a phantom                acknowledge that return to       at e0a205e
+       APB crossing made a phantom                acknowledge that return to       in run 8
        access after ``apb_rst_n``                 zero. The core reset is
        alone and replayed the last                stretched and synchronized into
        write after ``rst_n`` alone.               ``apb_clk``, and a request
                                                   outstanding at either reset is
                                                   answered with ``apb_pslverr``
                                                   or dropped.
-DR-5   An uncorrectable codeword or a   serious   A bad frame drains its L1        errors, passes at e0a205e
-       CRC failure left                           cells and drops its data cells
+DR-5   An uncorrectable codeword or a   serious   A bad frame drains its L1        errors and aborts, pass in
+       CRC failure left                           cells and drops its data cells   run 8
        ``table_valid`` low for good,              until the next
        so the first data cell held                ``cell_frame_start``.
        ``cell_ready`` low and the next            ``table_valid`` clears at every
        frame never entered.                       frame start, and STATUS and
                                                   ``apb_irq`` report the failure.
-DR-6   ``rst_n`` alone between          serious   ``llr_abort`` is high during     core_reset, passes at e0a205e
+DR-6   ``rst_n`` alone between          serious   ``llr_abort`` is high during     core_reset, passes in run 8
        ``llr_last`` and the last                  ``rst_n`` and 16 cycles after,
        hard-bit word let the                      the decoder drops codewords in
        decoder's remaining words pass             flight, and returned words are
        as the next frame's L1-Basic,              discarded until the next
        or deadlocked the links.                   ``llr_first``.
-DR-7   256 subframes of one PLP each    serious   A reserved area holds the four   overflow, passes at e0a205e
+DR-7   256 subframes of one PLP each    serious   A reserved area holds the four   overflow, passes in run 8
        need at least 12,288 bits of               selected PLPs, the rest fills
        map against 8,192 in the                   the general area, and overflow
        macro.                                     is flagged.
-DR-8   BCH over the zero-padded LDPC    serious   Syndromes and Chien search run   errors and modes, pass at
-       word gave a non-zero syndrome              over the N_outer unshortened     e0a205e
+DR-8   BCH over the zero-padded LDPC    serious   Syndromes and Chien search run   errors and modes, pass in
+       word gave a non-zero syndrome              over the N_outer unshortened     run 8
        for an error-free L1-Basic                 bits only.
        mode 1 codeword.
-DR-9   Routing by ``cell_preamble``     serious   Cells are routed by count, data  subframes, passes at e0a205e
-       sent the preamble's data cells             cells of the preamble belong to
+DR-9   Routing by ``cell_preamble``     serious   Cells are routed by count, data  subframes and spread, pass in
+       sent the preamble's data cells             cells of the preamble belong to  run 8
        to the store and shifted every             subframe 0, and L1-Detail rows
        PLP's cell count.                          follow the dealing over P
                                                   symbols.
 DR-10  ``cell_ready`` depended on the   serious   Every port is registered, and    the bench's registered-output
-       offered cell, leaving 0.925 ns             each ready has a two-entry       check, in every run, passes at
-       from pin to pin against at                 skid buffer.                     e0a205e, and sign-off port
-       least 1.0 ns of cells at ss.                                                timing passes in run 5.
+       offered cell, leaving 0.925 ns             each ready has a two-entry       check in every run, passes in
+       from pin to pin against at                 skid buffer.                     run 8, and sign-off timing of
+       least 1.0 ns of cells at ss.                                                the ports passes in runs 5
+                                                                                   and 8
 DR-11  The plan allowed 11.5 ns of      serious   Stages are pipelined to about    placed timing at ss, +0.878 ns
        logic a stage, where scan                  six full-adder levels within a   worst setup slack at edec779
        flip-flops, clock variation                9.6-ns budget.                   (run 3), and sign-off setup
-       and 5 % OCV leave 10.2 ns,                                                  slack +0.588 ns at ss in
-       and 9.6 ns with the kit                                                     run 5
+       and 5 % OCV leave 10.2 ns,                                                  slack +0.472 ns at ss at
+       and 9.6 ns with the kit                                                     74dac98 (run 8)
        update's reserve.
 DR-12  The west-end macros' port 0      serious   Every macro face with pins       floorplan check in CI, passes
        control pins (met3, west face)             keeps a channel, at least 30 um  at edec779 (run 3), and the
-       faced the core edge with no                at the west end.                 route is clean in run 5
+       faced the core edge with no                at the west end.                 route is DRC-clean in run 8
        room to route.
 DR-13  102 pins at 12.9 um on the       minor     The test and scan pins moved to  floorplan check in CI, passes
-       1,311-um east edge left about              the west edge.                   at edec779 (run 3)
-       3 um at each corner.
-DR-14  A cell's LLRs never shared a     minor     The formatter coalesces the      workload, passes at e0a205e
+       plan's 1,311-um east edge left             the west edge.                   at edec779 (run 3)
+       about 3 um at each corner.
+DR-14  A cell's LLRs never shared a     minor     The formatter coalesces the      workload, passes in run 8
        beat, so a 1,413-cell codeword             LLRs of each column over up to   (FIGURE llr_beats 3,032)
        needed about 11,900 one-lane               eight rows.
        beats and QPSK was bound by
@@ -106,7 +111,8 @@ DR-14  A cell's LLRs never shared a     minor     The formatter coalesces the   
 A second reading of the plan against the requirements gave the five cases
 below. Each was worked as a directed test or check on the design as it then
 stood, and the design was changed where the test failed. The table gives the
-outcome, and the cover names the testbench run that passes at cb3969f.
+outcome, and the cover names the testbench run that checks it. Every one of
+them passes in run 8 at commit 74dac98.
 
 =====  ================================  ================  ================================  ===============================
 id     failing case                      outcome           design                            covered by

@@ -356,8 +356,8 @@ the (N x L)-th for type 1. Cells that are not members are dropped. A PLP of
 type 1 with V = 0 or N = 0 has no members.
 
 A PLP of type 1 whose interval V is less than its subslice length L gets no
-``plp_last``. This is a known limitation. ATSC A/322 does not allow such a
-PLP.
+``plp_last``. This is a known limitation. ATSC A/322, "Physical Layer
+Protocol", does not allow such a PLP.
 
 5.2 Timing and back-pressure
 ----------------------------

@@ -39,9 +39,9 @@ A cell word holds I in [11:0] and Q in [23:12], each two's complement with
 2.2 Constellation points
 ------------------------
 
-Each first-quadrant coordinate of A/322 (non-uniform constellation tables)
-is stored as ``round(x * 512)``, an unsigned 11-bit integer. QPSK uses 362
-for both coordinates.
+Each first-quadrant coordinate of ATSC A/322, "Physical Layer Protocol"
+(non-uniform constellation tables), is stored as ``round(x * 512)``, an
+unsigned 11-bit integer. QPSK uses 362 for both coordinates.
 
 A point index ``p`` of ``eta`` bits is the rotated label read as an unsigned
 number, label bit 0 being its most significant bit. Its two most significant

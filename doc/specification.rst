@@ -16,11 +16,11 @@ up to four selected PLPs and passes them to the time deinterleaver. The LDPC
 decoder is outside the block.
 
 The block is one flat hard macro, ``lismoren_l1p``, on sky130hd. Synthesis of
-commit e0a205e gives 58,360 standard cells, 10,195 of them registers, beside
-ten SRAM macros. The block runs at 80 MHz on ``clk`` and takes register
-accesses over APB on its own clock, ``apb_clk``. Its ports and registers are
-specified in the Lismoren-L1P interface, and the units, number formats and
-bit-exact algorithms in the Lismoren-L1P microarchitecture.
+commit 74dac98 (sign-off run 8) gives 60,035 standard cells beside ten SRAM
+macros. The block runs at 80 MHz on ``clk`` and takes register accesses over
+APB on its own clock, ``apb_clk``. Its ports and registers are specified in
+the Lismoren-L1P interface, and the units, number formats and bit-exact
+algorithms in the Lismoren-L1P microarchitecture.
 
 1. Operation
 ============
@@ -116,10 +116,10 @@ start. STATUS, ERROR_CAUSE and ``apb_irq`` report the failure.
 2. Supported signaling
 ======================
 
-Every L1-Basic and L1-Detail FEC mode, 1 to 7, is supported (ATSC A/322, L1
-signaling, FEC modes). The block serves one RF channel. Frames with several
-subframes and dispersed PLPs are supported, and so are data cells that start
-in the preamble.
+Every L1-Basic and L1-Detail FEC mode, 1 to 7, is supported (ATSC A/322,
+"Physical Layer Protocol", L1 signaling, FEC modes). The block serves one RF
+channel. Frames with several subframes and dispersed PLPs are supported, and
+so are data cells that start in the preamble.
 
 The following field values are flagged as unsupported. The frame is then
 marked bad, with STATUS[4] and ERROR_CAUSE[6] set.
@@ -199,7 +199,7 @@ L1-Detail  7     B       6,312  6,480    0          8,240      0       995      
 
 L1-Detail codewords of modes 1 to 3 can be larger than the store. Mode 1
 exceeds it from K_sig = 424 bits, mode 2 from 2,416 and mode 3 from 4,328.
-The store frees each cell once it has been read for demapping, so codewords
+The store frees a place once every earlier cell has been read, so codewords
 of any size stream through when the preamble has one symbol. Over P
 preamble symbols, each symbol carries its share of every codeword in turn,
 so codeword 0 is complete only once the last symbol arrives, and the store
@@ -264,13 +264,13 @@ words, a code B codeword takes about 2,440 cycles against the 3,100 of the
 table. With bit-serial passes a back end takes about 20,000 cycles and the
 deadline is missed.
 
-The demapper sets ``LANES``. At 8 lanes the backlog alone takes
-4,096 x 32 = 131,072 cycles, so ``LANES`` must be 16 or 32. At 32 lanes the
-backlog takes 32,768 cycles and the total is 39,468. Synthesis at 16 lanes
-gives 58,360 cells (10,195 registers, about 0.585 mm2 without the macros)
-against the 38,000 cells of the plan. ``LANES`` therefore stays at 16, the
-smallest value that meets the deadline, and the outline is recomputed from
-the measured area at RTL freeze (section 8.1).
+The demapper sets ``LANES``. At 8 lanes the backlog alone takes 4,096 x 32 =
+131,072 cycles, so ``LANES`` must be 16 or 32. At 32 lanes the backlog takes
+32,768 cycles and the total is 39,468. Synthesis at 16 lanes gives 60,035
+cells at commit 74dac98 (run 8), against the 38,000 cells of the plan.
+``LANES`` therefore stays at 16, the smallest value that meets the deadline,
+and the outline is recomputed from the measured area at RTL freeze
+(section 8.1).
 
 The workload run of the testbench drives this worst case with two frames of
 five L1-Detail mode 7 codewords each. It prints the largest count as FIGURE
@@ -278,19 +278,19 @@ table_cycles, which the specification's goal holds to 80,000. The same run
 prints FIGURE extract_latency, the largest number of cycles from the
 acceptance of a member data cell at ``cell_*`` to its presentation on
 ``plp_*`` while ``plp_ready`` is high, which the specification's goal holds
-to 4. The figures of the workload run at commit e0a205e are compared with
-the limits and the derived values below.
+to 4. The figures of the workload run in sign-off run 8 (commit 74dac98) are
+compared with the limits and the derived values below.
 
 =========================  ===========  ================  ==========
 figure                     limit        derived           measured
 =========================  ===========  ================  ==========
-table_cycles               80,000       72,236            67,717
+table_cycles               80,000       72,236            67,632
 extract_latency            4                              3
 llr_beats per codeword                  at least 2,025    3,032
-cycles of the run                                         186,671
+cycles of the run                                         186,683
 =========================  ===========  ================  ==========
 
-The modes run at the same commit sends 2,025 to 2,481 beats per codeword.
+The modes run at commit e0a205e sent 2,025 to 2,481 beats per codeword.
 
 5. Timing budget
 ================
@@ -537,23 +537,23 @@ is mirrored about the x axis (MX), so that its write port faces a write
 channel at the north edge and its read port faces south. The south row is
 unmirrored (R0), so that its read port faces north and its write port faces a
 channel along the south edge. The two rows face each other across a read
-channel of about 300 um, which holds the read registers, the bank
+channel of 432.16 um, which holds the read registers, the bank
 multiplexer, the demapper and the formatter. This is the congested region.
 The formatter's beats, about 75 wires, leave south through the 60-um gaps of
 the south row to the LLR pins.
 
 The height and length of the store follow from the macro sizes and channels
-below.
+below. The channels are those of the frozen outline, as placed in run 8.
 
 =============================================  ===========
 item                                           um
 =============================================  ===========
-north write channel                            40
+north write channel                            42.36
 north row                                      416.54
-read channel                                   300
+read channel                                   432.16
 south row                                      416.54
-south write channel                            60
-height of the store (core 1,311)               1,233.08
+south write channel                            63.28
+height of the core                             1,370.88
 west channel (port 0 control pins on met3)     30
 four macros of 683.10                          2,732.40
 three gaps of 60                               180
@@ -588,8 +588,9 @@ west   18     ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
               ``scan_out[7:0]``
 =====  =====  ===========================================================
 
-The 84 east pins have an average pitch of about 15.6 um on the 1,311-um edge.
-The test and scan pins sit on the west edge to leave room at the east corners.
+The 84 east pins have an average pitch of about 16.3 um on the 1,370.88-um
+edge. The test and scan pins sit on the west edge to leave room at the east
+corners.
 
 8.4 Layers and power
 --------------------
@@ -608,10 +609,15 @@ dlygate4sd and dlymetal6s2s delay cells, and it raises the capacitance per
 unit length of met1 to met3 by 10 %. The ECO must leave every macro in place
 and meet every target of this specification.
 
-The frozen design keeps 5 % of the period as setup reserve for the slower
-replacements and the added wire capacitance. The 45 % starting utilization
-leaves room in the rows for larger replacement cells, and the floorplan uses
-no feature that a cell swap would disturb.
+The stage budget of section 5.1 plans 5 % of the period, 0.625 ns, as setup
+reserve for the slower replacements and the added wire capacitance. The
+measured reserve is smaller. Sign-off run 8 (commit 74dac98) gives a worst
+setup slack of +0.472 ns at ss in ``func``, 3.8 % of the period, against a
+slack of +0.588 ns in run 5. The reserve is therefore 0.153 ns short of the
+plan, and the ECO must absorb the slower cells and the added capacitance
+within 0.472 ns. The 45 % starting utilization leaves room in the rows for
+larger replacement cells, and the floorplan uses no feature that a cell swap
+would disturb.
 
 10. Verification status
 =======================

@@ -43,7 +43,7 @@ export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is computed from the netlist's area in PRE_FLOORPLAN_TCL.
+# The outline is fixed at RTL freeze and set in PRE_FLOORPLAN_TCL.
 export PRE_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/outline.tcl
 export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/macros.tcl

@@ -11,7 +11,7 @@ The extended ``errors`` run had failed on frames 17 and 23 without it.
 ``make signoff SIGNOFF_ARGS=--record`` was started on a518f59 with 8
 threads. It rebuilt every stage (9 minutes, sharing the machine with a CI
 run), passed the scan-shift, reset and floorplan checks, and then the
-sign-off checks below before the session that ran it ended. DRC, which took
+sign-off checks below before the run was stopped. DRC, which took
 89 minutes in run 5, had not finished, so this run gave no verdict and wrote
 no figures to ``runs/signoff.csv``.
 

@@ -5,6 +5,10 @@
 Run 8: sign-off of the codeword-ordered cell store
 ==================================================
 
+.. image:: route.png
+   :width: 800
+   :alt: Routed layout of lismoren_l1p in run 8, commit 74dac98
+
 Commit 3b0b622 changed the RTL after the freeze for two cases of the second
 review. L1-Detail of several codewords over several preamble symbols arrives
 symbol by symbol, so the FIFO store mixed the codewords, and the
