@@ -78,6 +78,10 @@ export PRE_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/tie_padding.tcl
 export PRE_CTS_TCL          = $(PROJECT_DIR)/flow/tie_padding.tcl
 export HOLD_SLACK_MARGIN    = 0.1
 
+# Repair after the tree aims above the specification's 5% setup reserve, which
+# the kit-update ECO needs for its slower cells and its added wire capacitance.
+export SETUP_SLACK_MARGIN   = 0.7
+
 # Port budgets follow the tree's mean arrival, so the stock repair after the
 # tree is skipped and POST_CTS_TCL reads the SDC again before repairing.
 # SDC_FILE is no longer set in that stage.
