@@ -29,8 +29,8 @@ CORE_CHAINS = 7
 CHAIN_BALANCE = 0.02
 
 # Cells that pass data straight through, by their input and output pins.
-THROUGH = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$")
-INVERTING = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|bufinv)_\d+$")
+THROUGH = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$")
+INVERTING = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 FIRST_STAGE = re.compile(r"(^|\.)meta(\\?\[\d+\\?\])?(\$|$)")
 
 # DEF orientations of an unturned and an x-mirrored macro.
