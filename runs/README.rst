@@ -21,6 +21,7 @@ run   what                          commit    stage        WNS ns  TNS ns    hol
 6     sign-off of the fix, no DRC   a518f59   sign-off     +0.595  0.000     +0.125    —    0                  —
 7     sign-off of the fix           a944673   sign-off     +0.595  0.000     +0.125    0    0                  —
 8     sign-off, store by codeword   74dac98   sign-off     +0.472  0.000     +0.106    0    0                  46.5%
+9     rebuilt, new machine          2c0ed9d   sign-off     +0.472  0.000     +0.106    0    0                  46.5%
 ====  ============================  ========  ===========  ======  ========  ========  ===  =================  ============
 
 Records:
@@ -33,3 +34,4 @@ Records:
 - ``06_signoff_after_fix.rst``
 - ``07_signoff_llr_abort_fix.rst``
 - ``08_signoff_spread_store.rst``
+- ``09_rebuild_new_machine.rst``
