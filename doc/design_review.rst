@@ -88,8 +88,8 @@ DR-10  ``cell_ready`` depended on the   serious   Every port is registered, and 
 DR-11  The plan allowed 11.5 ns of      serious   Stages are pipelined to about    placed timing at ss, +0.878 ns
        logic a stage, where scan                  six full-adder levels within a   worst setup slack at edec779
        flip-flops, clock variation                9.6-ns budget.                   (run 3), and sign-off setup
-       and 5 % OCV leave 10.2 ns,                                                  slack +0.472 ns at ss at
-       and 9.6 ns with the kit                                                     74dac98 (run 8)
+       and 5 % OCV leave 10.2 ns,                                                  slack +1.317 ns at ss at
+       and 9.6 ns with the kit                                                     5978d23 (run 10)
        update's reserve.
 DR-12  The west-end macros' port 0      serious   Every macro face with pins       floorplan check in CI, passes
        control pins (met3, west face)             keeps a channel, at least 30 um  at edec779 (run 3), and the

@@ -610,24 +610,24 @@ unit length of met1 to met3 by 10 %. The ECO must leave every macro in place
 and meet every target of this specification.
 
 The stage budget of section 5.1 plans 5 % of the period, 0.625 ns, as setup
-reserve for the slower replacements and the added wire capacitance. The
-measured reserve is smaller. Sign-off run 8 (commit 74dac98) gives a worst
-setup slack of +0.472 ns at ss in ``func``, 3.8 % of the period, against a
-slack of +0.588 ns in run 5. The reserve is therefore 0.153 ns short of the
-plan, and the ECO must absorb the slower cells and the added capacitance
-within 0.472 ns. The 45 % starting utilization leaves room in the rows for
-larger replacement cells, and the floorplan uses no feature that a cell swap
-would disturb.
+reserve for the slower replacements and the added wire capacitance. Run 8
+(commit 74dac98) left +0.472 ns at ss in ``func``, short of that reserve.
+The repair after the clock tree now aims at a setup margin of 0.7 ns, and
+sign-off run 10 (commit 5978d23) gives a worst setup slack of +1.317 ns at
+ss, 10.5 % of the period, for 3.1 % more cell area. The 45 % starting
+utilization leaves room in the rows for larger replacement cells, and the
+floorplan uses no feature that a cell swap would disturb.
 
 10. Verification status
 =======================
 
 All twelve runs of the testbench (modes, large, subframes, stalls, errors,
 overflow, core_reset, apb_reset, registers, workload, spread and aborts) pass
-on the RTL of commit 3b0b622, in Verilator and in the four-state simulator,
-under the sign-off command's bench check, and on the synthesized and routed
-netlists from random and all-ones starts (run 8). The sign-off results of the routed
-design are in the README and in the records of the runs. The
+on the RTL of commit 3b0b622 under the sign-off command's bench check in
+Verilator, on the synthesized and routed netlists from random and all-ones
+starts, and in the four-state simulator (run 10, commit 5978d23). The
+sign-off results of the routed design are in the README and in the records
+of the runs. The
 cases are written by the reference model from test frames with the
 properties below.
 

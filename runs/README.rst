@@ -22,6 +22,7 @@ run   what                          commit    stage        WNS ns  TNS ns    hol
 7     sign-off of the fix           a944673   sign-off     +0.595  0.000     +0.125    0    0                  —
 8     sign-off, store by codeword   74dac98   sign-off     +0.472  0.000     +0.106    0    0                  46.5%
 9     rebuilt, new machine          2c0ed9d   sign-off     +0.472  0.000     +0.106    0    0                  46.5%
+10    sign-off, setup margin        5978d23   sign-off     +1.317  0.000     +0.135    0    0                  46.9%
 ====  ============================  ========  ===========  ======  ========  ========  ===  =================  ============
 
 Records:
@@ -35,3 +36,4 @@ Records:
 - ``07_signoff_llr_abort_fix.rst``
 - ``08_signoff_spread_store.rst``
 - ``09_rebuild_new_machine.rst``
+- ``10_signoff_setup_margin.rst``
