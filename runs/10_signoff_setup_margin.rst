@@ -30,6 +30,14 @@ hold at ff, extracted           +0.104 ns         +0.141 ns
 detailed-route violations       0                 0
 ==============================  ================  ================
 
+A continuous-integration run on a clean clone with this setting failed the
+floorplan check: ``scan_en reaches 10384 of 10397 scan enables``. The repair
+had driven 13 scan enables from ``bufbuf_8`` cells, which the check did not
+follow through, although the scan-shift check did. Commit e7f126d gave the
+floorplan check the same buffer and inverter cells, the same placement then
+passed with all 10,397 enables reached through 38 levels, and CI passed on
+5978d23 in 1,007 s.
+
 ``make signoff SIGNOFF_ARGS=--record`` then ran on commit 5978d23 with 8
 threads. It rebuilt every stage (four minutes), passed the twelve
 testbench runs in the simulator, the scan shift of the routed netlist
