@@ -211,6 +211,7 @@ RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 
 # corner, cell library and extraction rules
 VIEW_CORNERS := slow:ss_100C_1v60:max typical:tt_025C_1v80:nom fast:ff_n40C_1v95:min
+VIEW_CORNER_NAMES := $(foreach view,$(VIEW_CORNERS),$(firstword $(subst :, ,$(view))))
 
 # GDS, LEF, netlists, SDC by mode, and SPEF and Liberty by corner, each
 # corner in a session of its own.
@@ -230,7 +231,7 @@ views: $(BUILD)/finish/$(TOP).odb
 	        $(call layout_script,flow/views_sdc.tcl,$(HANDOFF)/views_sdc_$$mode.log); \
 	done
 	for file in $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_power.v $(TOP)_func.sdc $(TOP)_shift.sdc \
-	    $(foreach corner,slow typical fast,$(TOP)_$(corner).lib $(TOP)_$(corner).spef); do \
+	    $(foreach corner,$(VIEW_CORNER_NAMES),$(TOP)_$(corner).lib $(TOP)_$(corner).spef); do \
 	    test -s $(HANDOFF)/$$file || { echo "views: $(HANDOFF)/$$file is missing"; exit 1; }; \
 	done
 

@@ -24,12 +24,12 @@ set ::env(BLOCK_TIMING_VIEW) 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# The parent times its own drivers and on-chip variation, so the model
-# keeps only the SRAMs' derate for their typical-only views.
-unset_timing_derate
-set sram_cells [get_lib_cells */sky130_sram_*]
-set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late  1.10 -cell_delay $sram_cells
+# The parent times its own drivers and on-chip variation, so the design-wide
+# derate returns to 1. The SDC's derate on the SRAM cells still applies.
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late  1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late  1.0 -net_delay
 
 # ----------------------------------------------------------------------------
 # Parasitics
