@@ -527,6 +527,19 @@ die, with 22 sites and 4 rows of margin each side        5,503.44 x
 utilization at the floorplan                             45.0 %
 =======================================================  ===================
 
+Sign-off holds the frozen outline to the two goals in the table below. The
+core area is the frozen cell and macro area over 45 % (with the taps'
+share), and a 4:1 strip of that area is 5.48 mm by 1.37 mm. The die adds
+20.24 um in x and 21.76 um in y for the pins, which moves its ratio to
+3.95:1 and its area 2 % above the core's.
+
+=====================================  ======================  ==============
+goal                                   bound                   frozen value
+=====================================  ======================  ==============
+die area                               7.60 to 7.70 mm2        7.664 mm2
+core aspect ratio, width over height   3.9 to 4.1              4.00
+=====================================  ======================  ==============
+
 The placement below is given for this outline.
 
 8.2 Placement

@@ -84,3 +84,17 @@ max = 80000
 [[goal]]
 figure = "bench_extract_latency"
 max = 4
+
+# Outline fixed at RTL freeze: a 4:1 strip at 45% starting utilization
+# (die 5,503.44 x 1,392.64 um, core 5,483.20 x 1,370.88 um)
+
+[[goal]]
+figure = "die_area_um2"
+min = 7600000
+max = 7700000
+
+[[goal]]
+figure = "core_aspect_ratio"
+value = "core_width_um / core_height_um"
+min = 3.9
+max = 4.1
