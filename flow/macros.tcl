@@ -58,11 +58,24 @@ set halo            10.0
 set top_pitch  6.9
 set top_offset 0.8
 
-set bank_width  683.1
-set bank_height 416.54
-set small_width  479.78
-set small_height 397.5
-set site_width 0.46
+# Sizes from the macros' masters, so that a changed view moves the channels
+# with it instead of overlapping them.
+proc master_size {inst} {
+    upvar dbu dbu
+    set master [$inst getMaster]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+lassign [master_size [lindex $banks 0]] bank_width bank_height
+lassign [master_size $hardbit_buffer] small_width small_height
+if {[master_size $plp_map] ne [list $small_width $small_height]} {
+    error "macros: the hard-bit buffer and the PLP map differ in size"
+}
+puts [format "macros: banks %.2f x %.2f um, buffer and map %.2f x %.2f um" \
+    $bank_width $bank_height $small_width $small_height]
+
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
 
 proc top_at_or_below {limit} {
     upvar top_pitch pitch top_offset offset
