@@ -16,8 +16,9 @@ set_clock_uncertainty -hold  0.05  [all_clocks]
 # Test controls
 # ----------------------------------------------------------------------------
 
-# Shift mode: scan multiplexers on the chain, reset synchronizers bypassed.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode bypasses the reset synchronizers. scan_en stays free, so that
+# both inputs of every scan multiplexer, the capture cycle at the test clock
+# and the enable's own tree are timed.
 set_case_analysis 1 [get_ports test_mode]
 
 # Both resets stay released while the chains shift.
@@ -74,6 +75,13 @@ set_input_delay  {*}$apb_edge  -max 20.0 [get_ports {scan_in[7]}]
 set_input_delay  {*}$apb_edge  -min 0.1  [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_edge  -max 20.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_edge  -min 0.0  [get_ports {scan_out[7]}]
+
+# Scan enable (west)
+# The enable reaches the chains of both clocks, so it is timed from each.
+set_input_delay  {*}$core_edge -max 20.0 [get_ports scan_en]
+set_input_delay  {*}$core_edge -min 0.1  [get_ports scan_en]
+set_input_delay  {*}$apb_edge  -max 20.0 [get_ports scan_en] -add_delay
+set_input_delay  {*}$apb_edge  -min 0.1  [get_ports scan_en] -add_delay
 
 # Functional ports
 # Every functional output is driven by a register of the chains, so it keeps

@@ -48,6 +48,13 @@ modes     = ["shift"]
 input_ns  = [0.1, 20.0]
 output_ns = [0.0, 20.0]
 
+# The scan enable is free in shift and keeps the scan ports' budget on the
+# west edge, so that its tree and the capture cycle are timed at 50 ns.
+[[timing.port]]
+name     = ["scan_en"]
+modes    = ["shift"]
+input_ns = [0.1, 20.0]
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
