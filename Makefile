@@ -236,6 +236,22 @@ views: $(BUILD)/finish/$(TOP).odb
 	done
 
 # ----------------------------------------------------------------------------
+# Kit update
+# ----------------------------------------------------------------------------
+
+.PHONY: kit
+
+# Banned cells, layer RC and extraction rules of the ECO, from the installed
+# kit. The summary is written last, so it stands for the whole folder.
+kit: $(BUILD)/kit/summary.txt
+
+$(BUILD)/kit/inputs.sha256: FORCE
+	$(call stamp,$@,eco/kit_update.py)
+
+$(BUILD)/kit/summary.txt: $(BUILD)/kit/inputs.sha256
+	python3 eco/kit_update.py --out $(BUILD)/kit
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
