@@ -618,6 +618,60 @@ ss, 10.5 % of the period, for 3.1 % more cell area. The 45 % starting
 utilization leaves room in the rows for larger replacement cells, and the
 floorplan uses no feature that a cell swap would disturb.
 
+9.1 Kit update files
+--------------------
+
+The update is derived from the installed kit by ``make kit``, which writes
+the files below into ``build/kit/``.
+
+===================================  ================================================
+file                                 content
+===================================  ================================================
+``dont_use.txt``                     banned cells, one full name a line, sorted
+``banned.tsv``                       the same cells with family, inputs and drive
+``layer_rc.tcl``                     layer RC of placement, repair and global routing
+``rules.openrcx.sky130A.*.calibre``  extraction rules of the min, nom and max corners
+``summary.txt``                      counts, and capacitance before and after
+===================================  ================================================
+
+A cell is banned by its family, the number of its Liberty input pins and its
+drive, which gives the 15 cells in the following table. The rule covers the
+bb variants of AOI and OAI, while ``a21boi`` (three inputs) and ``a221oi``
+(five inputs) stay allowed.
+
+=============================  =======================================================
+rule                           banned cells
+=============================  =======================================================
+mux4, every drive              ``mux4_1``, ``mux4_2``, ``mux4_4``
+AOI with four inputs, drive 1  ``a211oi_1``, ``a22oi_1``, ``a2bb2oi_1``, ``a31oi_1``
+OAI with four inputs, drive 1  ``o211ai_1``, ``o22ai_1``, ``o2bb2ai_1``, ``o31ai_1``
+dlygate4sd, every variant      ``dlygate4sd1_1``, ``dlygate4sd2_1``, ``dlygate4sd3_1``
+dlymetal6s2s                   ``dlymetal6s2s_1``
+=============================  =======================================================
+
+The layer RC is the platform's, with the capacitance of met1 to met3 raised
+and every resistance kept, as the following table gives. The signal
+and clock wire estimates are set again after the raised layers, because they
+copy a layer's values when they are set.
+
+=========  ====================  ====================  ==================
+layer      before (pF/um)        after (pF/um)         resistance
+=========  ====================  ====================  ==================
+met1       1.72375e-4            1.896125e-4           8.929e-4 kohm/um
+met2       1.36233e-4            1.498563e-4           8.929e-4 kohm/um
+met3       2.14962e-4            2.364582e-4           1.567e-4 kohm/um
+=========  ====================  ====================  ==================
+
+Each table of the extraction rules holds the capacitance of a wire on one
+metal beside a plane below, a plane above, both, or a wire diagonally above,
+as a coupling value to the next wire and one fringe value for the rest. The
+rules never split that capacitance by the layer that it reaches, so a table
+is raised whole when its wire, a plane or the diagonal wire is on met1, met2
+or met3. A met4 wire over met3 and a li1 wire under met1 are therefore
+raised, and a li1 wire over the substrate or a met4 wire under met5 is kept.
+Resistance is never changed. In each corner, 58 tables with 708 rows are
+raised.
+
 10. Verification status
 =======================
 
