@@ -19,9 +19,9 @@ def run_one(simulator, file_list, top, work, plusarg, period, timeout):
     try:
         code, seconds = simulate(simulator, file_list, top, log, [plusarg, f"+period_ns={period}"], timeout)
     except SimulationError as error:
-        return name, False, 0.0, str(error)
+        return name, False, 0.0, str(error), None
     if not log.is_file():
-        return name, False, seconds, f"no log {log}"
+        return name, False, seconds, f"no log {log}", None
 
     # A run passes on its own BENCH PASS line, with no BENCH FAIL and a
     # clean exit of the simulator.
@@ -29,7 +29,8 @@ def run_one(simulator, file_list, top, work, plusarg, period, timeout):
     bench_lines = [line for line in lines if "BENCH PASS" in line or "BENCH FAIL" in line]
     passed = code == 0 and bench_lines and all("BENCH PASS" in line for line in bench_lines)
     reason = bench_lines[-1].strip() if bench_lines else f"no BENCH line, exit code {code}"
-    return name, bool(passed), seconds, reason
+    first_error = next((" ".join(line.split()) for line in lines if "BENCH ERROR" in line), None)
+    return name, bool(passed), seconds, reason, first_error
 
 
 def main():
@@ -71,9 +72,11 @@ def main():
             plusargs))
 
     failures = 0
-    for name, passed, seconds, reason in results:
+    for name, passed, seconds, reason, first_error in results:
         failures += not passed
         print(f"  {name:<16} {'PASS' if passed else 'FAIL':<5} {seconds:7.1f} s  {reason}")
+        if not passed and first_error:
+            print(f"  {'':<16} first error: {first_error}")
     total = len(results)
     print(f"bench in the simulator: {total - failures} of {total} runs pass, "
           f"{'PASS' if failures == 0 else 'FAIL'}")
