@@ -120,3 +120,35 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+# The layout checks run their scripts on the stage files directly, because
+# make would compare the copy's stamps and could start a stage again.
+[[fault]]
+name    = "turned_bank"
+build   = "python3 tests/faults/turn_macro.py"
+command = "python3 scripts/check_floorplan.py build/place/lismoren_l1p.def flow/config.mk --floorplan build/floorplan/lismoren_l1p.def"
+says    = 'south-row macro u_cell_store.g_bank\[4\].sram.macro is S, not R0 (N)'
+needs   = ["build/place/lismoren_l1p.def", "build/floorplan/lismoren_l1p.def"]
+
+[[fault]]
+name    = "broken_scan_link"
+build   = "python3 tests/faults/break_scan_link.py"
+command = "python3 scripts/scan_shift.py --netlist build/finish/lismoren_l1p.v --def build/finish/lismoren_l1p.def --work build/dft/scan_shift --simulator tools/simulate.sh"
+says    = "never repeats the pattern of scan_in"
+needs   = ["build/finish/lismoren_l1p.v", "build/finish/lismoren_l1p.def"]
+
+[[fault]]
+name    = "unreset_pslverr"
+patch   = "tests/faults/apb_pslverr_reset.patch"
+command = "make reset-check"
+says    = "apb_pslverr is unknown"
+
+[[fault]]
+name    = "changed_map_word"
+patch   = "tests/faults/modes_map_word.patch"
+command = "make bench-sim"
+says    = "frame 0 MAP word 0 (0x400) reads 80000009, expected 80000008"
