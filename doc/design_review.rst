@@ -11,8 +11,9 @@ requirements and the figures of ATSC A/322, "Physical Layer Protocol". The
 review worked concrete cases through the plan, recomputed its budgets, and
 kept only faults that it could show with a failing case. Every finding was
 fixed in the plan, and the fixes are part of the specification, the
-interface and the microarchitecture documents. Severity is serious where
-the fault breaks a function or a target, and minor where it costs margin.
+interface and the microarchitecture documents. The review of the
+implementation added DR-15. Severity is serious where the fault breaks a
+function or a target, and minor where it costs margin.
 
 1. Findings
 ===========
@@ -20,7 +21,7 @@ the fault breaks a function or a target, and minor where it costs margin.
 The findings, their fixes and the cover of each are listed below. A cover
 names the testbench runs that check the fix, and all twelve testbench runs
 pass in sign-off run 8 at commit 74dac98. A cover in the layout names the
-run that checked it.
+run that checked it, and a cover in sign-off names the check.
 
 =====  ===============================  ========  ===============================  ===============================
 id     failing case                     severity  fix in the design                covered by
@@ -103,6 +104,17 @@ DR-14  A cell's LLRs never shared a     minor     The formatter coalesces the   
        needed about 11,900 one-lane               eight rows.
        beats and QPSK was bound by
        the link.
+DR-15  The project's own checks were    serious   Sign-off plants a fault in each  the faults check of sign-off,
+       not planted with faults, so a              own check: a store bank turned   4 of 4 caught at ca45115
+       check that always passes would             by 180 degrees in the placed
+       go unnoticed.                              DEF for the floorplan check, a
+                                                  scan link tied to 0 in the
+                                                  routed netlist for the scan
+                                                  shift, ``apb_pslverr`` without
+                                                  its reset for the reset check,
+                                                  and a changed PLP map word of
+                                                  the modes case for the
+                                                  testbench in the simulator.
 =====  ===============================  ========  ===============================  ===============================
 
 2. Second review of the plan
