@@ -81,8 +81,11 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256 $(VIEW_FILES)
 # Floorplan
 # ----------------------------------------------------------------------------
 
+PIN_TABLES := flow/pins/north.csv flow/pins/south.csv flow/pins/east.csv flow/pins/west.csv
+
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
-                     flow/tapcell.tcl flow/pdn.tcl flow/routing_layers.tcl flow/export.tcl tools/tools.mk
+                     $(PIN_TABLES) flow/tapcell.tcl flow/pdn.tcl flow/routing_layers.tcl flow/export.tcl \
+                     tools/tools.mk
 
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 

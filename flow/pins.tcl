@@ -1,5 +1,5 @@
 # ============================================================================
-# pins.tcl  Port placement by interface and edge
+# pins.tcl  Port placement by the pin tables of each edge
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -9,6 +9,72 @@ set die_left   [expr {[$die xMin] / double($dbu)}]
 set die_bottom [expr {[$die yMin] / double($dbu)}]
 set die_right  [expr {[$die xMax] / double($dbu)}]
 set die_top    [expr {[$die yMax] / double($dbu)}]
+
+# ----------------------------------------------------------------------------
+# Pin tables
+# ----------------------------------------------------------------------------
+
+# Each table lists its edge's ports in placement order, west to east on the
+# north and south edges and south to north on the east and west edges.
+set table_dir [file join [file dirname [info script]] pins]
+set edges {north south east west}
+
+set design_ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        lappend design_ports [$bterm getName]
+    }
+}
+
+set table_of [dict create]
+foreach edge $edges {
+    set path [file join $table_dir $edge.csv]
+    set file [open $path]
+    set lines [split [read $file] "\n"]
+    close $file
+
+    set columns {}
+    set line_number 0
+    dict set table $edge {}
+    foreach line $lines {
+        incr line_number
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set fields [lmap field [split $line ","] {string trim $field}]
+        if {$columns eq ""} {
+            set columns $fields
+            foreach column {port group layer row} {
+                if {$column ni $columns} {
+                    error "pins: $edge.csv has no column $column"
+                }
+            }
+            continue
+        }
+        if {[llength $fields] != [llength $columns]} {
+            error "pins: $edge.csv line $line_number has [llength $fields] fields, not [llength $columns]"
+        }
+        set entry {}
+        foreach column $columns field $fields {
+            dict set entry $column $field
+        }
+        set port [dict get $entry port]
+        if {[dict exists $table_of $port]} {
+            error "pins: $port is in [dict get $table_of $port].csv and in $edge.csv"
+        }
+        if {$port ni $design_ports} {
+            error "pins: $edge.csv line $line_number names $port, which the design lacks"
+        }
+        dict set table_of $port $edge
+        dict lappend table $edge $entry
+    }
+}
+
+foreach port $design_ports {
+    if {![dict exists $table_of $port]} {
+        error "pins: port $port is in no pin table"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Landmarks from the placed macros
@@ -34,101 +100,79 @@ set south_row [lsort -real -index 0 $south_row]
 set store_right [lindex $south_row end 1]
 
 # ----------------------------------------------------------------------------
-# Procedures
-# ----------------------------------------------------------------------------
-
-# Bits of a bus from bit 0 up, as the database names them.
-proc bus {name width} {
-    set bits {}
-    for {set bit 0} {$bit < $width} {incr bit} {
-        lappend bits "$name\[$bit\]"
-    }
-    return $bits
-}
-
-# Places the ports in order, from the given start along the edge.
-proc place_row {ports edge start pitch} {
-    upvar die_left left die_right right die_bottom bottom die_top top
-    set layer [expr {$edge in {north south} ? "met2" : "met3"}]
-    set position $start
-    foreach port $ports {
-        switch $edge {
-            north {set location [list $position $top]}
-            south {set location [list $position $bottom]}
-            east  {set location [list $right $position]}
-            west  {set location [list $left $position]}
-        }
-        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
-        set position [expr {$position + $pitch}]
-    }
-}
-
-# Start of a row of ports centred on a point.
-proc centred {center count pitch} {
-    expr {$center - ($count - 1) * $pitch / 2.0}
-}
-
-# ----------------------------------------------------------------------------
-# North: cell input and bootstrap, with the core clock and reset
+# Rows: centre and pitch
 # ----------------------------------------------------------------------------
 
 # The cell stream enters between the store and the hard-bit buffer, where it
 # splits west to the store and east to the extractor.
-set north_ports [concat clk rst_n cell_valid cell_ready cell_frame_start cell_preamble \
-    cell_subframe_start [bus cell_data 32] bs_valid [bus bs_l1b_mode 3]]
-set north_pitch 4.6
-set split [expr {($store_right + [lindex $hardbit 0]) / 2}]
-place_row $north_ports north [centred $split [llength $north_ports] $north_pitch] $north_pitch
+dict set rows north split centre [expr {($store_right + [lindex $hardbit 0]) / 2}]
+dict set rows north split pitch 4.6
 
-# ----------------------------------------------------------------------------
-# South: LLR link, hard-bit link and PLP cell output
-# ----------------------------------------------------------------------------
-
-# LLR ports leave through the three gaps of the store's south row, a third in
-# each, so that the formatter's beats run straight down from the read channel.
-set llr_ports [concat llr_valid llr_ready llr_add llr_first llr_last llr_code llr_abort \
-    [bus llr_mask 8] [bus llr_addr 11] [bus llr_data 48]]
-set llr_pitch 1.38
-set per_gap [expr {int(ceil([llength $llr_ports] / 3.0))}]
-for {set gap 0} {$gap < 3} {incr gap} {
-    set center [expr {([lindex $south_row $gap 1] + [lindex $south_row [expr {$gap + 1}] 0]) / 2}]
-    set ports [lrange $llr_ports [expr {$gap * $per_gap}] [expr {($gap + 1) * $per_gap - 1}]]
-    place_row $ports south [centred $center [llength $ports] $llr_pitch] $llr_pitch
+# LLR ports leave through the three gaps of the store's south row, so that
+# the formatter's beats run straight down from the read channel.
+for {set gap 1} {$gap <= 3} {incr gap} {
+    set west_bank [lindex $south_row [expr {$gap - 1}]]
+    set east_bank [lindex $south_row $gap]
+    dict set rows south gap$gap centre [expr {([lindex $west_bank 1] + [lindex $east_bank 0]) / 2}]
+    dict set rows south gap$gap pitch 1.38
 }
 
-# Hard-bit ports sit under the buffer's write port.
-set hb_ports [concat hb_valid hb_ready hb_last [bus hb_data 32]]
-set hb_pitch 4.6
-set center [expr {([lindex $hardbit 0] + [lindex $hardbit 1]) / 2}]
-place_row $hb_ports south [centred $center [llength $hb_ports] $hb_pitch] $hb_pitch
+# Hard-bit ports sit under the buffer's write port, PLP ports under the
+# extractor, east of the map.
+dict set rows south hard-bit centre [expr {([lindex $hardbit 0] + [lindex $hardbit 1]) / 2}]
+dict set rows south hard-bit pitch 4.6
+dict set rows south extractor centre [expr {([lindex $plp_map 1] + $die_right) / 2}]
+dict set rows south extractor pitch 4.6
 
-# PLP ports sit under the extractor, east of the map.
-set plp_ports [concat plp_valid plp_ready plp_first plp_last [bus plp_slot 2] [bus plp_data 32]]
-set plp_pitch 4.6
-set center [expr {([lindex $plp_map 1] + $die_right) / 2}]
-place_row $plp_ports south [centred $center [llength $plp_ports] $plp_pitch] $plp_pitch
-
-# ----------------------------------------------------------------------------
-# East: APB with its clock and reset
-# ----------------------------------------------------------------------------
-
-set apb_ports [concat [bus apb_prdata 32] apb_pready apb_pslverr apb_irq apb_psel apb_penable \
-    apb_pwrite apb_clk apb_rst_n [bus apb_paddr 12] [bus apb_pwdata 32]]
-set apb_pitch 10.2
-set center [expr {($die_top + $die_bottom) / 2}]
-place_row $apb_ports east [centred $center [llength $apb_ports] $apb_pitch] $apb_pitch
+set middle [expr {($die_top + $die_bottom) / 2}]
+dict set rows east middle centre $middle
+dict set rows east middle pitch 10.2
+dict set rows west middle centre $middle
+dict set rows west middle pitch 20.4
 
 # ----------------------------------------------------------------------------
-# West: test and scan
+# Placement
 # ----------------------------------------------------------------------------
 
-# Chains run from north to south, each chain's input beside its output.
-set west_ports {}
-for {set chain 7} {$chain >= 0} {incr chain -1} {
-    lappend west_ports "scan_out\[$chain\]" "scan_in\[$chain\]"
-    if {$chain == 4} {
-        lappend west_ports scan_en test_mode
+# Each row is centred on its landmark in table order. The positions must rise
+# along the edge through the whole table, so that the table order is the
+# order on silicon.
+foreach edge $edges {
+    set done {}
+    set row ""
+    set last -1e9
+    foreach entry [dict get $table $edge] {
+        if {[dict get $entry row] ne $row} {
+            set row [dict get $entry row]
+            if {![dict exists $rows $edge $row]} {
+                error "pins: $edge.csv names an unknown row $row"
+            }
+            if {$row in $done} {
+                error "pins: the $row row of $edge.csv is split by another row"
+            }
+            lappend done $row
+            set count 0
+            foreach other [dict get $table $edge] {
+                if {[dict get $other row] eq $row} {
+                    incr count
+                }
+            }
+            set pitch [dict get $rows $edge $row pitch]
+            set position [expr {[dict get $rows $edge $row centre] - ($count - 1) * $pitch / 2.0}]
+        }
+
+        set port [dict get $entry port]
+        if {$position <= $last} {
+            error "pins: $port at [format %.3f $position] um is not past the pin before it on the $edge edge"
+        }
+        switch $edge {
+            north {set location [list $position $die_top]}
+            south {set location [list $position $die_bottom]}
+            east  {set location [list $die_right $position]}
+            west  {set location [list $die_left $position]}
+        }
+        place_pin -pin_name $port -layer [dict get $entry layer] -location $location -force_to_die_boundary
+        set last $position
+        set position [expr {$position + $pitch}]
     }
 }
-set west_pitch 20.4
-place_row $west_ports west [centred $center [llength $west_ports] $west_pitch] $west_pitch
