@@ -253,9 +253,9 @@ check-flow: $(BUILD)/place/$(TOP).odb
 	python3 scripts/check_flow.py $(BUILD)/place $(BUILD)/floorplan/flow.log $(BUILD)/place/flow.log
 
 check-floorplan: $(BUILD)/place/$(TOP).odb
-	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def flow/config.mk \
+	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def flow/config.mk flow/pins \
 	    --floorplan $(BUILD)/floorplan/$(TOP).def
-	python3 scripts/test_check_floorplan.py $(BUILD)/place/$(TOP).def flow/config.mk
+	python3 scripts/test_check_floorplan.py $(BUILD)/place/$(TOP).def flow/config.mk flow/pins
 
 early: $(BUILD)/place/$(TOP).odb
 	$(SIGNOFF) --early $(BUILD)/place/$(TOP).def

@@ -10,6 +10,8 @@ import re
 import sys
 from collections import defaultdict
 
+from pin_table import TableError, compare, read_tables
+
 BANK = "sky130_sram_2kbyte_1rw1r_32x512_8"
 SMALL = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
@@ -267,25 +269,7 @@ def check_macros(design, size, faces, failures):
     return boxes, north, south
 
 
-def edge_of(point, die):
-    x, y = point
-    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
-    return min(distances, key=distances.get)
-
-
-def expected_edge(port):
-    if port in ("clk", "rst_n") or port.startswith(("cell_", "bs_")):
-        return "north"
-    if port.startswith(("llr_", "hb_", "plp_")):
-        return "south"
-    if port.startswith("apb_"):
-        return "east"
-    if port in ("test_mode", "scan_en") or port.startswith(("scan_in", "scan_out")):
-        return "west"
-    return None
-
-
-def check_pins(design, boxes, south, failures):
+def check_pins(design, boxes, south, tables, failures):
     die = design["die"]
     small = {name: b for name, b in boxes.items() if design["components"][name][0] == SMALL}
     hardbit = next((b for n, b in small.items() if re.search(r"hard|hb_", n, re.I)), None)
@@ -296,26 +280,29 @@ def check_pins(design, boxes, south, failures):
         gaps.append((boxes[west][2], boxes[east][0]))
     store_right = max(b[2] for n, b in boxes.items() if design["components"][n][0] == BANK)
 
-    for port, pin in design["pins"].items():
-        if pin["special"]:
-            continue
-        edge = expected_edge(port)
-        if not failures.check(edge is not None, f"port {port} belongs to no interface"):
-            continue
-        if not failures.check(pin["at"] is not None, f"port {port} is not placed"):
-            continue
-        found = edge_of(pin["at"], die)
-        failures.check(found == edge, f"port {port} is on the {found} edge, not the {edge}")
-        failures.check(pin["layer"] in ("met1", "met2", "met3", "met4"), f"port {port} is on {pin['layer']}")
-        x = pin["at"][0]
-        if port.startswith("llr_"):
-            failures.check(any(a <= x <= b for a, b in gaps), f"LLR port {port} is not under a gap of the south row")
-        elif port.startswith("hb_") and hardbit:
-            failures.check(hardbit[0] - 100 <= x <= hardbit[2] + 100, f"hard-bit port {port} is not beside the hard-bit buffer")
-        elif port.startswith("plp_") and plp_map:
-            failures.check(x >= plp_map[2], f"PLP port {port} is not east of the map")
-        elif edge == "north" and hardbit:
-            failures.check(store_right <= x <= hardbit[0], f"north port {port} is not between the store and the hard-bit buffer")
+    # Edge, layer and order by the pin tables
+    signal = {port: pin for port, pin in design["pins"].items() if not pin["special"]}
+    for fault in compare(signal, tables, die):
+        failures.check(False, fault)
+    print("pins: " + ", ".join(f"{edge} {len(rows)}" for edge, rows in tables.items()) + " held to the pin tables")
+
+    # Interfaces by their landmarks
+    for edge, rows in tables.items():
+        for row in rows:
+            port, group = row["port"], row["group"]
+            pin = signal.get(port)
+            if pin is None or pin["at"] is None:
+                continue
+            failures.check(pin["layer"] in ("met1", "met2", "met3", "met4"), f"port {port} is on {pin['layer']}")
+            x = pin["at"][0]
+            if group == "LLR link":
+                failures.check(any(a <= x <= b for a, b in gaps), f"LLR port {port} is not under a gap of the south row")
+            elif group == "hard-bit link" and hardbit:
+                failures.check(hardbit[0] - 100 <= x <= hardbit[2] + 100, f"hard-bit port {port} is not beside the hard-bit buffer")
+            elif group == "PLP output" and plp_map:
+                failures.check(x >= plp_map[2], f"PLP port {port} is not east of the map")
+            elif edge == "north" and hardbit:
+                failures.check(store_right <= x <= hardbit[0], f"north port {port} is not between the store and the hard-bit buffer")
 
 
 def check_layers(design, settings, failures):
@@ -464,6 +451,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("placed", help="placed DEF")
     parser.add_argument("config", help="the flow's config.mk")
+    parser.add_argument("pins", help="folder of the pin tables")
     parser.add_argument("--floorplan", help="DEF of the floorplan, for the starting utilization")
     args = parser.parse_args()
 
@@ -475,6 +463,10 @@ def main():
 
     design = read_def(args.placed)
     settings = read_config(args.config)
+    try:
+        tables = read_tables(args.pins)
+    except (OSError, TableError) as error:
+        raise SystemExit(f"check_floorplan: {error}")
 
     start = read_def(args.floorplan) if args.floorplan else design
     utilization, aspect = check_outline(start, size, failures, "floorplan" if args.floorplan else "placed")
@@ -485,7 +477,7 @@ def main():
         check_outline(design, size, failures, "placed")
 
     boxes, north, south = check_macros(design, size, faces, failures)
-    check_pins(design, boxes, south, failures)
+    check_pins(design, boxes, south, tables, failures)
     check_layers(design, settings, failures)
     check_scan(design, direction, failures)
 
