@@ -31,7 +31,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     BUILD_DIR=$(CURDIR)/$(BUILD) $(FLOW_TOOLS)
 
 .PHONY: all synth floorplan place cts route finish equivalence early bench cases signoff \
-        check-floorplan check-flow ci clean grt timing-cts timing-grt timing-route views bench-sim FORCE
+        check-floorplan check-flow ci clean grt timing-cts timing-grt timing-route views pin-tables \
+        bench-sim FORCE
 
 all: place
 
@@ -216,9 +217,13 @@ RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 VIEW_CORNERS := slow:ss_100C_1v60:max typical:tt_025C_1v80:nom fast:ff_n40C_1v95:min
 VIEW_CORNER_NAMES := $(foreach view,$(VIEW_CORNERS),$(firstword $(subst :, ,$(view))))
 
-# GDS, LEF, netlists, SDC by mode, and SPEF and Liberty by corner, each
-# corner in a session of its own.
-views: $(BUILD)/finish/$(TOP).odb
+# The pin order of each edge with its placed centres, held to the pin tables.
+pin-tables: $(BUILD)/finish/$(TOP).odb
+	python3 scripts/pin_table.py $(BUILD)/finish/$(TOP).def $(HANDOFF) --tables flow/pins
+
+# GDS, LEF, netlists, SDC by mode, SPEF and Liberty by corner, each corner in
+# a session of its own, and the pin tables.
+views: $(BUILD)/finish/$(TOP).odb pin-tables
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/finish/$(TOP).gds $(HANDOFF)/$(TOP).gds
 	for view in $(VIEW_CORNERS); do \
@@ -234,7 +239,8 @@ views: $(BUILD)/finish/$(TOP).odb
 	        $(call layout_script,flow/views_sdc.tcl,$(HANDOFF)/views_sdc_$$mode.log); \
 	done
 	for file in $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_power.v $(TOP)_func.sdc $(TOP)_shift.sdc \
-	    $(foreach corner,$(VIEW_CORNER_NAMES),$(TOP)_$(corner).lib $(TOP)_$(corner).spef); do \
+	    $(foreach corner,$(VIEW_CORNER_NAMES),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+	    $(foreach edge,north south east west,$(TOP)_pins_$(edge).csv); do \
 	    test -s $(HANDOFF)/$$file || { echo "views: $(HANDOFF)/$$file is missing"; exit 1; }; \
 	done
 
