@@ -588,9 +588,41 @@ west   18     ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
               ``scan_out[7:0]``
 =====  =====  ===========================================================
 
-The 84 east pins have an average pitch of about 16.3 um on the 1,370.88-um
-edge. The test and scan pins sit on the west edge to leave room at the east
+The test and scan pins sit on the west edge to leave room at the east
 corners.
+
+The order of the pins along each edge is held in a pin table of that edge,
+which the placement follows and the floorplan check holds the layout to.
+Each line of a table is one port bit with its interface, its layer and the
+row of pins that it belongs to. The lines run from west to east on the
+north and south edges and from south to north on the east and west edges.
+Every bus but the scan ports runs from bit 0, and the scan pins pair each
+chain's output with its input, from chain 7 in the south to chain 0 in the
+north. North and south pins are on met2, east and west pins on met3. Each
+row is centred on a landmark of the placed macros at a fixed pitch, as the
+following table gives.
+
+=====  =========  ====  ===============================================  =========
+edge   row        pins  centred on                                       pitch, um
+=====  =========  ====  ===============================================  =========
+north  split      43    midway between the store and the hard-bit        4.6
+                        buffer
+south  gap1       25    the first gap of the store's south row from the  1.38
+                        west
+south  gap2       25    the second gap                                   1.38
+south  gap3       24    the third gap                                    1.38
+south  hard-bit   35    the middle of the hard-bit buffer                4.6
+south  extractor  38    midway between the map and the east edge         4.6
+east   middle     84    the middle of the edge                           10.2
+west   middle     18    the middle of the edge                           20.4
+=====  =========  ====  ===============================================  =========
+
+A new order is made by editing the tables, which redoes the floorplan. A port
+of the design that is in no table, a table port that the design lacks, a port
+in two tables, or a row that does not follow the one before it along the
+edge stops the floorplan. The hand-off carries a copy of each table taken
+from the routed layout, with every pin's direction, layer and placed centre
+in um. It is written only when the routed order equals the tables.
 
 8.4 Layers and power
 --------------------
