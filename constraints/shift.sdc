@@ -103,11 +103,10 @@ set_output_delay {*}$apb_edge  -min 0.0  $apb_outputs
 # Clock crossing
 # ----------------------------------------------------------------------------
 
-# No chain mixes the clocks, and the functional crossings are as in func:
-# synchronized req, ack and irq, and words held while they are high. Each
-# path between the clocks is bounded by one core period of func.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
-# Data crossing the synchronizers and the held words has no hold relation.
+# Both clock pins take the tester's 50 ns scan clock in phase, so paths
+# between the domains, scan_en's included, are timed for setup at 50 ns like
+# any other. Hold between them is not checked, as in func: the functional
+# crossings are synchronized, no chain mixes the clocks, and a pattern
+# captures each domain in a cycle of its own.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]

@@ -348,12 +348,12 @@ outputs alike, and the parent's path between its test controller and the
 port must fit in it. The scan-shift check of run 10 shifted every chain of
 the routed netlist in 4,620 cycles at 50 ns.
 
-Both sign-off modes hold ``scan_en`` by case analysis, so its tree is timed
-in the flow only. In run 10 its latest arrival at a scan enable is 8.76 ns
-at ss, through 22 buffers and inverters, which the parent adds to its own
-delay to the ``scan_en`` pin. Capture cycles, with ``test_mode`` high and
-``scan_en`` low, lie in neither sign-off mode and are not timed by the
-block's sign-off.
+The ``shift`` mode leaves ``scan_en`` free with the same 20 ns budget, so the
+block's sign-off times the enable's buffer tree, the shift path and the
+capture path of every scan flip-flop at 50 ns. The parent's path to the
+``scan_en`` pin must fit in that budget. Test patterns must capture the
+``clk`` and ``apb_clk`` domains in separate cycles, because hold between the
+domains is not checked in either mode.
 
 The parent connects the eight chains to its own test controller, or joins
 them into chains of the chip. No chain mixes clocks, so the block contains

@@ -44,16 +44,18 @@ port                 dir  width  clock        budget  meaning
 ``apb_rst_n``        in   1      async                APB reset, active low
 ``test_mode``        in   1      static               1 in ``shift``, bypasses the
                                                       reset synchronizers
-``scan_en``          in   1      static               1 in ``shift``, also the test
-                                                      enable of every clock gate
+``scan_en``          in   1      ``clk``,     20.0    1 while the chains shift, 0 in
+                                 ``apb_clk``          capture and in ``func``, also
+                                                      the test enable of every clock
+                                                      gate
 ``scan_in[7:0]``     in   8      ``clk``,     20.0    chain inputs, chain 7 on
                                  ``apb_clk``          ``apb_clk``, 0 to 6 on ``clk``
 ``scan_out[7:0]``    out  8      ``clk``,     20.0    chain outputs
                                  ``apb_clk``
 ===================  ===  =====  ===========  ======  ==============================
 
-In ``func``, ``test_mode`` and ``scan_en`` must be 0. The scan budgets apply in
-``shift`` only.
+In ``func``, ``test_mode`` and ``scan_en`` must be 0. The scan budgets, that
+of ``scan_en`` included, apply in ``shift`` only.
 
 1.2 Cell input and bootstrap
 ----------------------------

@@ -368,9 +368,17 @@ clock        ``func``    ``shift``    flip-flops
 ===========  ==========  ===========  ===========================================
 
 The two modes are set by case analysis. In ``func``, ``test_mode`` and
-``scan_en`` are 0. In ``shift``, both are 1 and ``rst_n`` and ``apb_rst_n``
-are held inactive. In ``shift`` the scan ports are the only ports with
-external delays.
+``scan_en`` are 0. In ``shift``, ``test_mode`` is 1, ``rst_n`` and
+``apb_rst_n`` are held inactive, and ``scan_en`` is left free with the scan
+ports' input delay of 20 ns. The shift path and the capture path of every
+scan flip-flop, and the enable's own buffer tree, are then timed at 50 ns.
+Every port keeps an external delay of 20 ns in ``shift``.
+
+In ``shift`` the tester drives both clock pins in phase from its 50 ns scan
+clock, so paths between the two domains are timed for setup at 50 ns. Hold
+between the domains is checked in neither mode, because the functional
+crossings are synchronized, no chain mixes the clocks, and test patterns
+must capture the two domains in separate cycles.
 
 6.2 Clock-domain crossings
 --------------------------
