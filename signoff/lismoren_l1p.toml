@@ -137,7 +137,7 @@ workload = "test=workload"
 [[fault]]
 name    = "turned_bank"
 build   = "python3 tests/faults/turn_macro.py"
-command = "python3 scripts/check_floorplan.py build/place/lismoren_l1p.def flow/config.mk --floorplan build/floorplan/lismoren_l1p.def"
+command = "python3 scripts/check_floorplan.py build/place/lismoren_l1p.def flow/config.mk flow/pins --floorplan build/floorplan/lismoren_l1p.def"
 says    = 'south-row macro u_cell_store.g_bank\[4\].sram.macro is S, not R0 (N)'
 needs   = ["build/place/lismoren_l1p.def", "build/floorplan/lismoren_l1p.def"]
 
