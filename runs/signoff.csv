@@ -6,13 +6,13 @@ lismoren_l1p,bench_table_cycles,67632
 lismoren_l1p,cell_area_um2,786204
 lismoren_l1p,core_area_um2,7.51681e+06
 lismoren_l1p,die_area_um2,7.66431e+06
-lismoren_l1p,excepted_endpoints,242
-lismoren_l1p,exceptions,16
+lismoren_l1p,excepted_endpoints,10583
+lismoren_l1p,exceptions,13
 lismoren_l1p,hold_slack_ns,0.134878
 lismoren_l1p,max_delays_ns,12.5
 lismoren_l1p,period_ns,12.5
 lismoren_l1p,power_mw,188.745
 lismoren_l1p,setup_slack_ns,1.31707
 lismoren_l1p,synth_cells,60035
-lismoren_l1p,timed_endpoints,53733
+lismoren_l1p,timed_endpoints,64130
 lismoren_l1p,wire_length_um,4.17214e+06
