@@ -305,3 +305,67 @@ scan-shift: $(BUILD)/finish/$(TOP).odb
 # No unknown output of the RTL after reset, in four states.
 reset-check:
 	python3 scripts/reset_check.py --work $(DFT)/reset_check --simulator "$(SIMULATE)"
+
+# ----------------------------------------------------------------------------
+# Kit-update ECO
+# ----------------------------------------------------------------------------
+
+ECO := $(BUILD)/eco
+KIT := $(BUILD)/kit
+ECO_RESULTS := $(WORK)/results/sky130hd/$(TOP)/eco
+KIT_FILES := $(KIT)/dont_use.txt $(KIT)/layer_rc.tcl \
+             $(foreach rc,min nom max,$(KIT)/rules.openrcx.sky130A.$(rc).calibre)
+
+# The platform's own do-not-use list, as the flow reads it
+PLATFORM_DONT_USE = $(shell $(FLOW) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')
+
+.PHONY: eco check-eco
+
+eco: $(ECO)/$(TOP).gds
+
+# The ECO starts from the frozen design as built by make finish, and its stamp
+# holds that stage's own stamp rather than rebuilding it.
+$(ECO)/inputs.sha256: $(KIT_FILES) FORCE
+	@test -f $(BUILD)/finish/$(TOP).odb || { echo "eco: run make finish first"; exit 1; }
+	$(call stamp,$@,$(BUILD)/finish/inputs.sha256 $(KIT_FILES) $(wildcard eco/*) constraints/func.sdc \
+	    flow/routing_layers.tcl flow/global_route.tcl flow/tie_padding.tcl flow/export.tcl \
+	    flow/fill_layers.py flow/gds_pins.py)
+
+# $(call eco_step,STEP,START,OUT)
+define eco_step
+ECO_STEP=$(1) ECO_START=$(2) ECO_OUT=$(3) ECO_DIR=$(ECO) KIT_DIR=$(KIT) \
+DONT_USE_CELLS="$(PLATFORM_DONT_USE)" FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+$(LIB_FILES_BY_CORNER) \
+    $(call layout_script,eco/eco.tcl,$(ECO)/$(1).log)
+endef
+
+$(ECO)/1_place.odb: $(ECO)/inputs.sha256
+	$(call eco_step,place,$(BUILD)/finish/$(TOP).odb,$@)
+	grep "^ECO" $(ECO)/place.log
+
+$(ECO)/2_repair.odb: $(ECO)/1_place.odb
+	$(call eco_step,repair,$<,$@)
+	grep "^ECO" $(ECO)/repair.log
+
+$(ECO)/3_route.odb: $(ECO)/2_repair.odb
+	$(call eco_step,route,$<,$@)
+	grep "^ECO\|DRT-0199" $(ECO)/route.log | tail -5
+
+$(ECO)/$(TOP).odb: $(ECO)/3_route.odb
+	$(call eco_step,finish,$<,$@)
+	STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) STAGE_NETLIST=$(@:.odb=.v) \
+	    $(call layout_script,flow/export.tcl,$(ECO)/export.log)
+
+# The ECO's DEF streamed as the flow streams the frozen one, from a results
+# folder of its own
+$(ECO)/$(TOP).gds: $(ECO)/$(TOP).odb
+	mkdir -p $(ECO_RESULTS) $(WORK)/logs/sky130hd/$(TOP)/eco
+	cp $(ECO)/$(TOP).def $(ECO_RESULTS)/6_final.def
+	python3 flow/fill_layers.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(VIEWS)/sky130hd.lyt
+	$(FLOW) FLOW_VARIANT=eco KLAYOUT_TECH_FILE=$(CURDIR)/$(VIEWS)/sky130hd.lyt do-gds > $(ECO)/gds.log 2>&1
+	python3 flow/gds_pins.py $(ECO_RESULTS)/6_final.gds $@ $(TOP)
+
+# The check reads the built DEF as it stands and rebuilds nothing.
+check-eco:
+	python3 scripts/check_eco.py $(ECO)/$(TOP).def --frozen $(BUILD)/finish/$(TOP).def \
+	    --dont-use $(KIT)/dont_use.txt
