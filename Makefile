@@ -341,7 +341,7 @@ eco: $(ECO)/$(TOP).gds
 
 # The ECO starts from the frozen design as built by make finish, and its stamp
 # holds that stage's own stamp rather than rebuilding it.
-$(ECO)/inputs.sha256: $(KIT_FILES) FORCE
+$(ECO)/inputs.sha256: $(KIT)/summary.txt FORCE
 	@test -f $(BUILD)/finish/$(TOP).odb || { echo "eco: run make finish first"; exit 1; }
 	$(call stamp,$@,$(BUILD)/finish/inputs.sha256 $(KIT_FILES) $(wildcard eco/*) constraints/func.sdc \
 	    flow/routing_layers.tcl flow/global_route.tcl flow/tie_padding.tcl flow/export.tcl \
