@@ -1,0 +1,132 @@
+.. ===========================================================================
+.. 11_eco.rst  Kit-update ECO on the frozen routed design
+.. ===========================================================================
+
+Run 11: kit-update ECO on the frozen routed design
+==================================================
+
+The kit update bans the mux4 cells, the _1 drive of every four-input AOI
+and OAI cell, and the dlygate4sd and dlymetal6s2s delay cells, and it raises
+the capacitance of met1 to met3 by 10%. Run 11 applies it by ``make eco``
+to the finished database of run 10 (commit 5978d23), whose RTL, scripts and
+layout stay as they are. The ECO ran with 4 threads on commit 04f45f2, with
+the kit files of ``make kit``, in 2.5 minutes from the frozen database to
+the merged GDS.
+
+1. Banned cells
+---------------
+
+The frozen database holds 6,287 instances of banned cells, as the
+following table from ``build/eco/banned_before.tsv`` gives. None is a
+mux4, ``dlygate4sd1_1`` or ``dlymetal6s2s_1``. Each AOI and OAI cell took
+the smallest allowed drive of its own family with the same Liberty
+function, which is the _2 drive in every family. Both delay cells took
+``dlymetal6s6s_1``, the allowed dly cell of the same function with the
+longest delay in place at ff (0.21 ns against about 0.42 ns of
+``dlygate4sd3_1`` on the first instance). Hold repair found no violation
+after the swap and padded 13 ends that met narrowly.
+
+=====================  =========  ==================  ===================
+banned cell            instances  replacement         width, sites
+=====================  =========  ==================  ===================
+``o22ai_1``            3,813      ``o22ai_2``         5 to 10
+``a22oi_1``            1,435      ``a22oi_2``         6 to 10
+``o2bb2ai_1``          332        ``o2bb2ai_2``       7 to 12
+``o211ai_1``           285        ``o211ai_2``        6 to 10
+``a211oi_1``           136        ``a211oi_2``        6 to 10
+``a31oi_1``            121        ``a31oi_2``         5 to 10
+``a2bb2oi_1``          103        ``a2bb2oi_2``       7 to 12
+``o31ai_1``            47         ``o31ai_2``         6 to 10
+``dlygate4sd3_1``      13         ``dlymetal6s6s_1``  8 to 10
+``dlygate4sd2_1``      2          ``dlymetal6s6s_1``  7 to 10
+total                  6,287
+=====================  =========  ==================  ===================
+
+2. Placement and routing
+------------------------
+
+Filler cells and metal fill were taken out first. The replacements were
+legalized with every other cell locked, so that only the replaced cells
+moved. Of the 6,287, 3,756 moved, by 5.15 um on average and 24.30 um at
+most. Repair under the raised capacitance, with global-route parasitics,
+added 71 buffers for slew and capacitance and 13 for hold, and resized 77
+other cells. Setup repair found no failing path. Antenna repair on the global routes added 88 antenna loads and
+the router one diode. Ten unchanged cells were moved by a few sites to make
+room for the repair's cells.
+
+.. code-block:: text
+
+   ECO place: 3756 of 6287 changed cells moved, mean 5.15 um, worst 24.30 um (_100093_)
+   ECO place: 19461 nets touched, 19461 wires cleared
+   [INFO GRT-9010] 618 gcell edges exceed the adjusted capacity by 702 tracks; all have free tracks.
+   ECO repair: 51 of 185 changed cells moved, mean 2.17 um, worst 10.04 um (rebuffer21689)
+   [INFO GRT-9010] 687 gcell edges exceed the adjusted capacity by 769 tracks; all have free tracks.
+   [INFO DRT-0199]   Number of violations = 3049.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The incremental global route left no edge over its real track count, only
+over the reserves of the flow's layer adjustments. The router started from
+the kept wires of the untouched nets, took six iterations from 3,049
+violations to none, and ``check_antennas`` found no violation. The changes
+against the frozen layout are listed below.
+
+=====================================  ==================  ==================
+figure                                 run 10 (5978d23)    run 11 (ECO)
+=====================================  ==================  ==================
+banned instances                       6,287               0
+cells without fill and taps            76,634              76,806
+cells added, resized                   —                   173, 6,364
+cell area without fill and taps        786,076 um2         823,950 um2
+utilization                            46.9%               47.4%
+metal fill shapes                      1,716,957           1,715,166
+detailed-route violations              0                   0
+=====================================  ==================  ==================
+
+3. Timing
+---------
+
+``signoff run signoff/lismoren_l1p_eco.toml --only slack,electrical``
+extracted every corner with the kit's raised rules and passed both checks,
+42 of 42 slack items and 19 of 19 electrical items. The worst slacks by
+mode and corner are given in the following table, in ns.
+
+============  ============  ============  ============  ============
+corner        setup, func   hold, func    setup, shift  hold, shift
+============  ============  ============  ============  ============
+ss_100C_1v60  +1.181        +0.565        +9.198        +0.565
+tt_025C_1v80  +3.653        +0.259        +10.961       +0.259
+ff_n40C_1v95  +4.505        +0.137        +11.595       +0.137
+============  ============  ============  ============  ============
+
+.. code-block:: text
+
+   setup/func/ss_100C_1v60: 1.1812 ns (at least 0), u_cell_store.rows[1]$_DFFE_PP0P_/Q to u_cell_store.cursor[3][11]$_DFFE_PP0P_/D
+   hold/func/ff_n40C_1v95: 0.13687 ns (at least 0), u_cell_store.g_bank[5].sram.rd_data[21]$_DFFE_PP0P_/Q to u_formatter.u_demapper.g_lane[11].square_q[10]$_DFF_P_/SCD
+   slew/func/ss_100C_1v60: 0 pins over; worst u_cell_store.g_bank[5].sram.macro/addr1[1] 0.5868 ns (at most 0.75)
+
+The ECO cost 0.136 ns of the 1.317 ns of setup slack at ss that run 10 left.
+The worst path still runs from ``u_cell_store.rows[1]`` to a bit of
+``u_cell_store.cursor[3]``. Hold at ff went from +0.135 ns to +0.137 ns.
+The global-route estimate of the ECO gave +1.087 ns at ss, 0.094 ns under
+the extracted figure.
+
+4. Checks
+---------
+
+``make check-eco`` passed on the ECO's DEF, and the sign-off's comparison
+with the frozen finished DEF (``--only frozen``) passed with ports, logic,
+clock tree, pins, pin order and outline kept.
+
+.. code-block:: text
+
+   check_eco: pass, 636206 instances, none of 15 banned cells, 10 macros, die and 294 pins as frozen
+   PASS  frozen       6 of 6 items passed, 352 s
+
+The comparison counts 172 cells added, none removed, 6,364 resized, 4,996
+moved and 21,222 nets rerouted.
+
+What was not judged: equivalence, placement, routing, antennas, power and
+IR drop of the sign-off were not run on the ECO, nor the testbench, scan
+shift or hand-off views on its netlist. The SRAM timing rests on
+their typical-only views with a 10% derate, so those figures are estimates.
