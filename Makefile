@@ -332,8 +332,8 @@ ECO_RESULTS := $(WORK)/results/sky130hd/$(TOP)/eco
 KIT_FILES := $(KIT)/dont_use.txt $(KIT)/layer_rc.tcl \
              $(foreach rc,min nom max,$(KIT)/rules.openrcx.sky130A.$(rc).calibre)
 
-# The platform's own do-not-use list, as the flow reads it
-PLATFORM_DONT_USE = $(shell $(FLOW) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')
+# $(call flow_setting,NAME) is a setting as the flow reads it.
+flow_setting = $(shell $(FLOW) print-$(1) | sed -n 's/^$(1): //p')
 
 .PHONY: eco check-eco
 
@@ -350,7 +350,7 @@ $(ECO)/inputs.sha256: $(KIT)/summary.txt FORCE
 # $(call eco_step,STEP,START,OUT)
 define eco_step
 ECO_STEP=$(1) ECO_START=$(2) ECO_OUT=$(3) ECO_DIR=$(ECO) KIT_DIR=$(KIT) \
-DONT_USE_CELLS="$(PLATFORM_DONT_USE)" FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+DONT_USE_CELLS="$(call flow_setting,DONT_USE_CELLS)" FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
 $(LIB_FILES_BY_CORNER) \
     $(call layout_script,eco/eco.tcl,$(ECO)/$(1).log)
 endef
@@ -366,6 +366,7 @@ $(ECO)/2_repair.odb: $(ECO)/1_place.odb
 $(ECO)/3_route.odb: $(ECO)/2_repair.odb
 	$(call eco_step,route,$<,$@)
 	grep "^ECO\|DRT-0199" $(ECO)/route.log | tail -5
+	test ! -s $(ECO)/route_drc.rpt || { echo "eco: detailed routing left violations"; rm $@; exit 1; }
 
 $(ECO)/$(TOP).odb: $(ECO)/3_route.odb
 	$(call eco_step,finish,$<,$@)
