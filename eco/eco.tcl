@@ -340,12 +340,12 @@ switch $step {
         estimate_parasitics -global_routing
         report_slack before_repair
 
-        # Setup repair is held to the cells of failing paths, because before
-        # detailed routing it otherwise resizes thousands of cells that meet.
-        # The hold margin is the flow's.
+        # Setup repair skips its last pass, which before detailed routing
+        # resizes thousands of cells on paths that meet. The hold margin is
+        # the flow's.
         repair_design
-        repair_timing -setup -setup_margin 0.1 -few_cells -skip_size_down -skip_cell_moves -skip_placing_again
-        repair_timing -hold -hold_margin 0.1 -skip_cell_moves -skip_placing_again
+        repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_size_down
+        repair_timing -hold -hold_margin 0.1
 
         legalize_changed $block $before repair
         clear_touched_wires $block $before repair
