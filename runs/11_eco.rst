@@ -9,9 +9,9 @@ The kit update bans the mux4 cells, the _1 drive of every four-input AOI
 and OAI cell, and the dlygate4sd and dlymetal6s2s delay cells, and it raises
 the capacitance of met1 to met3 by 10%. Run 11 applies it by ``make eco``
 to the finished database of run 10 (commit 5978d23), whose RTL, scripts and
-layout stay as they are. The ECO ran with 4 threads on commit 04f45f2, with
-the kit files of ``make kit``, in 2.5 minutes from the frozen database to
-the merged GDS.
+layout stay as they are. The ECO ran with 4 threads on commit 8d3ff53, with
+the kit files of ``make kit``, in about two minutes from the frozen database
+to the merged GDS.
 
 1. Banned cells
 ---------------
@@ -50,25 +50,27 @@ legalized with every other cell locked, so that only the replaced cells
 moved. Of the 6,287, 3,756 moved, by 5.15 um on average and 24.30 um at
 most. Repair under the raised capacitance, with global-route parasitics,
 added 71 buffers for slew and capacitance and 13 for hold, and resized 77
-other cells. Setup repair found no failing path. Antenna repair on the global routes added 88 antenna loads and
-the router one diode. Ten unchanged cells were moved by a few sites to make
-room for the repair's cells.
+other cells. Setup repair found no failing path. Antenna repair on the
+global routes added 88 antenna loads. Thirteen unchanged cells were moved by
+a few sites, to make room for the repair's cells or to take them off the
+rails with the most supply drop.
 
 .. code-block:: text
 
    ECO place: 3756 of 6287 changed cells moved, mean 5.15 um, worst 24.30 um (_100093_)
    ECO place: 19461 nets touched, 19461 wires cleared
-   [INFO GRT-9010] 618 gcell edges exceed the adjusted capacity by 702 tracks; all have free tracks.
-   ECO repair: 51 of 185 changed cells moved, mean 2.17 um, worst 10.04 um (rebuffer21689)
-   [INFO GRT-9010] 687 gcell edges exceed the adjusted capacity by 769 tracks; all have free tracks.
-   [INFO DRT-0199]   Number of violations = 3049.
+   ECO repair: 52 of 187 changed cells moved, mean 2.37 um, worst 12.26 um (rebuffer7143)
+   ECO repair: 380 nets touched, 101 wires cleared
+   [INFO DRT-0199]   Number of violations = 3048.
    [INFO DRT-0199]   Number of violations = 0.
    [INFO ANT-0002] Found 0 net violations.
 
-The incremental global route left no edge over its real track count, only
-over the reserves of the flow's layer adjustments. The router started from
-the kept wires of the untouched nets, took six iterations from 3,049
-violations to none, and ``check_antennas`` found no violation. The changes
+The incremental global route left no gcell edge over its real track count.
+It used 702 tracks of the reserves that the flow's layer adjustments keep
+on 618 edges after the replacement, and 734 tracks on 656 edges before
+detailed routing. The router started from the kept wires of the untouched
+nets, took six iterations from 3,048 violations to none, and
+``check_antennas`` found no violation. The changes
 against the frozen layout are listed below.
 
 =====================================  ==================  ==================
@@ -76,10 +78,10 @@ figure                                 run 10 (5978d23)    run 11 (ECO)
 =====================================  ==================  ==================
 banned instances                       6,287               0
 cells without fill and taps            76,634              76,806
-cells added, resized                   —                   173, 6,364
+cells added, resized                   —                   172, 6,364
 cell area without fill and taps        786,076 um2         823,950 um2
 utilization                            46.9%               47.4%
-metal fill shapes                      1,716,957           1,715,166
+metal fill shapes                      1,716,957           1,715,180
 detailed-route violations              0                   0
 =====================================  ==================  ==================
 
@@ -94,21 +96,21 @@ mode and corner are given in the following table, in ns.
 ============  ============  ============  ============  ============
 corner        setup, func   hold, func    setup, shift  hold, shift
 ============  ============  ============  ============  ============
-ss_100C_1v60  +1.181        +0.565        +9.198        +0.565
+ss_100C_1v60  +1.182        +0.564        +9.198        +0.564
 tt_025C_1v80  +3.653        +0.259        +10.961       +0.259
 ff_n40C_1v95  +4.505        +0.137        +11.595       +0.137
 ============  ============  ============  ============  ============
 
 .. code-block:: text
 
-   setup/func/ss_100C_1v60: 1.1812 ns (at least 0), u_cell_store.rows[1]$_DFFE_PP0P_/Q to u_cell_store.cursor[3][11]$_DFFE_PP0P_/D
-   hold/func/ff_n40C_1v95: 0.13687 ns (at least 0), u_cell_store.g_bank[5].sram.rd_data[21]$_DFFE_PP0P_/Q to u_formatter.u_demapper.g_lane[11].square_q[10]$_DFF_P_/SCD
+   setup/func/ss_100C_1v60: 1.1821 ns (at least 0), u_cell_store.rows[1]$_DFFE_PP0P_/Q to u_cell_store.cursor[3][11]$_DFFE_PP0P_/D
+   hold/func/ff_n40C_1v95: 0.13692 ns (at least 0), u_cell_store.g_bank[5].sram.rd_data[21]$_DFFE_PP0P_/Q to u_formatter.u_demapper.g_lane[11].square_q[10]$_DFF_P_/SCD
    slew/func/ss_100C_1v60: 0 pins over; worst u_cell_store.g_bank[5].sram.macro/addr1[1] 0.5868 ns (at most 0.75)
 
-The ECO cost 0.136 ns of the 1.317 ns of setup slack at ss that run 10 left.
+The ECO cost 0.135 ns of the 1.317 ns of setup slack at ss that run 10 left.
 The worst path still runs from ``u_cell_store.rows[1]`` to a bit of
 ``u_cell_store.cursor[3]``. Hold at ff went from +0.135 ns to +0.137 ns.
-The global-route estimate of the ECO gave +1.087 ns at ss, 0.094 ns under
+The global-route estimate of the ECO gave +1.087 ns at ss, 0.095 ns under
 the extracted figure.
 
 4. Checks
@@ -121,10 +123,10 @@ clock tree, pins, pin order and outline kept.
 .. code-block:: text
 
    check_eco: pass, 636206 instances, none of 15 banned cells, 10 macros, die and 294 pins as frozen
-   PASS  frozen       6 of 6 items passed, 352 s
+   PASS  frozen       6 of 6 items passed, 306 s
 
-The comparison counts 172 cells added, none removed, 6,364 resized, 4,996
-moved and 21,222 nets rerouted.
+The comparison counts 172 cells added, none removed, 6,364 resized, 4,998
+moved and 21,216 nets rerouted.
 
 What was not judged: equivalence, placement, routing, antennas, power and
 IR drop of the sign-off were not run on the ECO, nor the testbench, scan

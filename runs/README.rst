@@ -23,7 +23,7 @@ run   what                          commit    stage        WNS ns  TNS ns    hol
 8     sign-off, store by codeword   74dac98   sign-off     +0.472  0.000     +0.106    0    0                  46.5%
 9     rebuilt, new machine          2c0ed9d   sign-off     +0.472  0.000     +0.106    0    0                  46.5%
 10    sign-off, setup margin        5978d23   sign-off     +1.317  0.000     +0.135    0    0                  46.9%
-11    kit-update ECO                04f45f2   ECO          +1.181  0.000     +0.137    0    0, 769 reserve     47.4%
+11    kit-update ECO                8d3ff53   ECO          +1.182  0.000     +0.137    0    0, 734 reserve     47.4%
 ====  ============================  ========  ===========  ======  ========  ========  ===  =================  ============
 
 Records:
