@@ -128,7 +128,18 @@ clock tree, pins, pin order and outline kept.
 The comparison counts 172 cells added, none removed, 6,364 resized, 4,998
 moved and 21,216 nets rerouted.
 
-What was not judged: equivalence, placement, routing, antennas, power and
-IR drop of the sign-off were not run on the ECO, nor the testbench, scan
-shift or hand-off views on its netlist. The SRAM timing rests on
+The project's own checks passed on the ECO's netlist too. The scan shift
+(``scripts/scan_shift.py`` with ``--netlist`` and ``--def`` of
+``build/eco/``) measured every chain at its traced length, and the
+equivalence checker, given ``build/eco/lismoren_l1p.v`` in place of the
+placed netlist of ``make equivalence``, found the ECO's netlist equal to the
+RTL with ``scan_en`` held at 0.
+
+.. code-block:: text
+
+   scan shift: PASS, 4620 cycles at 50 ns, simulation 4 s
+
+What was not judged: the sign-off's equivalence, placement, routing,
+antenna, power and IR drop checks were not run on the ECO, nor the
+testbench on its netlist or the hand-off views. The SRAM timing rests on
 their typical-only views with a 10% derate, so those figures are estimates.
