@@ -221,28 +221,35 @@ VIEW_CORNER_NAMES := $(foreach view,$(VIEW_CORNERS),$(firstword $(subst :, ,$(vi
 pin-tables: $(BUILD)/finish/$(TOP).odb
 	python3 scripts/pin_table.py $(BUILD)/finish/$(TOP).def $(HANDOFF) --tables flow/pins
 
-# GDS, LEF, netlists, SDC by mode, SPEF and Liberty by corner, each corner in
-# a session of its own, and the pin tables.
-views: $(BUILD)/finish/$(TOP).odb pin-tables
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/finish/$(TOP).gds $(HANDOFF)/$(TOP).gds
-	for view in $(VIEW_CORNERS); do \
-	    IFS=: read corner lib rules <<< "$$view"; \
-	    STAGE_ODB=$< VIEW_DIR=$(HANDOFF) VIEW_CORNER=$$corner \
-	    VIEW_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$lib.lib $(SRAM_LIBS)" \
-	    VIEW_RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$$rules.calibre \
-	        $(call layout_script,flow/views.tcl,$(HANDOFF)/views_$$corner.log); \
-	done
-	for mode in func shift; do \
-	    STAGE_ODB=$< VIEW_DIR=$(HANDOFF) VIEW_MODE=$$mode \
-	    VIEW_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)" \
-	        $(call layout_script,flow/views_sdc.tcl,$(HANDOFF)/views_sdc_$$mode.log); \
-	done
-	for file in $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_power.v $(TOP)_func.sdc $(TOP)_shift.sdc \
-	    $(foreach corner,$(VIEW_CORNER_NAMES),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
-	    $(foreach edge,north south east west,$(TOP)_pins_$(edge).csv); do \
-	    test -s $(HANDOFF)/$$file || { echo "views: $(HANDOFF)/$$file is missing"; exit 1; }; \
-	done
+# $(call handoff_views,ODB,DIR,RULES): GDS, LEF, netlists, SDC by mode, SPEF
+# and Liberty by corner, each corner in a session of its own, and the pin
+# tables, of a routed database beside its DEF and GDS. RULES is the stem of
+# the extraction rules of each corner.
+define handoff_views
+mkdir -p $(2)
+cp $(1:.odb=.gds) $(2)/$(TOP).gds
+python3 scripts/pin_table.py $(1:.odb=.def) $(2) --tables flow/pins
+for view in $(VIEW_CORNERS); do \
+    IFS=: read corner lib rules <<< "$$view"; \
+    STAGE_ODB=$(1) VIEW_DIR=$(2) VIEW_CORNER=$$corner \
+    VIEW_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$lib.lib $(SRAM_LIBS)" \
+    VIEW_RC_RULES=$(3).$$rules.calibre \
+        $(call layout_script,flow/views.tcl,$(2)/views_$$corner.log); \
+done
+for mode in func shift; do \
+    STAGE_ODB=$(1) VIEW_DIR=$(2) VIEW_MODE=$$mode \
+    VIEW_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)" \
+        $(call layout_script,flow/views_sdc.tcl,$(2)/views_sdc_$$mode.log); \
+done
+for file in $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_power.v $(TOP)_func.sdc $(TOP)_shift.sdc \
+    $(foreach corner,$(VIEW_CORNER_NAMES),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+    $(foreach edge,north south east west,$(TOP)_pins_$(edge).csv); do \
+    test -s $(2)/$$file || { echo "views: $(2)/$$file is missing"; exit 1; }; \
+done
+endef
+
+views: $(BUILD)/finish/$(TOP).odb
+	$(call handoff_views,$<,$(HANDOFF),$(RC_RULES_DIR)/rules.openrcx.sky130A)
 
 # ----------------------------------------------------------------------------
 # Kit update
@@ -294,9 +301,12 @@ cases:
 
 ci: bench bench-sim place check-flow equivalence early check-floorplan
 
-# Every stage to GDS, the whole sign-off and the project's own checks.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: finish bench-sim scan-shift reset-check check-floorplan views
+# Every stage to GDS, the ECO on it, the whole sign-off of both designs and
+# the project's own checks on both. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv, and --release applies the release bars.
+signoff: signoff-frozen signoff-eco
+
+signoff-frozen: finish bench-sim scan-shift reset-check check-floorplan views
 	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS)
 
 clean:
@@ -395,3 +405,23 @@ $(ECO)/$(TOP).gds: $(ECO)/$(TOP).odb
 check-eco:
 	python3 scripts/check_eco.py $(ECO)/$(TOP).def --frozen $(BUILD)/finish/$(TOP).def \
 	    --dont-use $(KIT)/dont_use.txt
+
+.PHONY: check-floorplan-eco scan-shift-eco views-eco signoff-frozen signoff-eco
+
+# The frozen floorplan's checks on the ECO's routed DEF, against the starting
+# utilization of the frozen floorplan.
+check-floorplan-eco:
+	python3 scripts/check_floorplan.py $(ECO)/$(TOP).def flow/config.mk flow/pins \
+	    --floorplan $(BUILD)/floorplan/$(TOP).def
+
+# Every chain of the ECO's routed netlist shifted in the simulator.
+scan-shift-eco: $(ECO)/$(TOP).gds
+	python3 scripts/scan_shift.py --netlist $(ECO)/$(TOP).v --def $(ECO)/$(TOP).def \
+	    --work $(DFT)/scan_shift_eco --simulator "$(SIMULATE)"
+
+# The ECO's views, extracted with the kit update's rules.
+views-eco: $(ECO)/$(TOP).gds
+	$(call handoff_views,$(ECO)/$(TOP).odb,$(HANDOFF)/eco,$(KIT)/rules.openrcx.sky130A)
+
+signoff-eco: finish eco check-eco check-floorplan-eco scan-shift-eco views-eco
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)

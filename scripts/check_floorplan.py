@@ -141,7 +141,9 @@ def read_def(path):
         found = re.match(r"\s*-\s+(\S+)", statement)
         if not found:
             continue
-        nets[found.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
+        # Connections only; a routed DEF's wire points follow the first '+'.
+        connections = statement.split("+", 1)[0]
+        nets[found.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
     design["nets"] = nets
 
     # Straps and rails only; vias and their fill patches are left out.

@@ -77,6 +77,13 @@ modes     = ["shift"]
 input_ns  = [0.1, 20.0]
 output_ns = [0.0, 20.0]
 
+# The scan enable is free in shift and keeps the scan ports' budget on the
+# west edge, so that its tree and the capture cycle are timed at 50 ns.
+[[timing.port]]
+name     = ["scan_en"]
+modes    = ["shift"]
+input_ns = [0.1, 20.0]
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -149,3 +156,34 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Faults of the ECO's own checks
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "kit_mux4_family"
+patch   = "tests/faults/kit_mux4_family.patch"
+command = "make kit"
+says    = "no mux4 cell"
+
+[[fault]]
+name    = "eco_banned_cell"
+build   = "bash tests/faults/eco_banned_cell.sh"
+command = "python3 scripts/check_eco.py build/eco/lismoren_l1p.def --frozen build/finish/lismoren_l1p.def --dont-use build/kit/dont_use.txt"
+says    = "banned cell sky130_fd_sc_hd__a22oi_1"
+needs   = ["build/eco/lismoren_l1p.def", "build/finish/lismoren_l1p.def"]
+
+[[fault]]
+name    = "eco_moved_macro"
+build   = "bash tests/faults/eco_moved_macro.sh"
+command = "python3 scripts/check_eco.py build/eco/lismoren_l1p.def --frozen build/finish/lismoren_l1p.def --dont-use build/kit/dont_use.txt"
+says    = "macro u_plp_map.u_sram.macro is at"
+needs   = ["build/eco/lismoren_l1p.def", "build/finish/lismoren_l1p.def"]
+
+[[fault]]
+name    = "eco_broken_scan_link"
+build   = "python3 tests/faults/break_scan_link.py build/eco/lismoren_l1p.v"
+command = "python3 scripts/scan_shift.py --netlist build/eco/lismoren_l1p.v --def build/eco/lismoren_l1p.def --work build/dft/scan_shift_eco --simulator tools/simulate.sh"
+says    = "never repeats the pattern of scan_in"
+needs   = ["build/eco/lismoren_l1p.v", "build/eco/lismoren_l1p.def"]

@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-NETLIST = "build/finish/lismoren_l1p.v"
+NETLIST = sys.argv[1] if len(sys.argv) > 1 else "build/finish/lismoren_l1p.v"
 
 text = open(NETLIST).read()
 link = re.search(r"\.SCD\((?!\s*1'b)([^()]*)\)", text)
