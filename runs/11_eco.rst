@@ -139,6 +139,13 @@ RTL with ``scan_en`` held at 0.
 
    scan shift: PASS, 4620 cycles at 50 ns, simulation 4 s
 
+The sign-off's LVS of the ECO's GDS (``--only drc,lvs``) passed with the
+SRAMs as black boxes, as in run 10.
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 2377 s
+
 What was not judged: the sign-off's equivalence, placement, routing,
 antenna, power and IR drop checks were not run on the ECO, nor the
 testbench on its netlist or the hand-off views. The SRAM timing rests on
