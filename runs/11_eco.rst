@@ -140,13 +140,18 @@ RTL with ``scan_en`` held at 0.
    scan shift: PASS, 4620 cycles at 50 ns, simulation 4 s
 
 The sign-off's LVS of the ECO's GDS (``--only drc,lvs``) passed with the
-SRAMs as black boxes, as in run 10.
+SRAMs as black boxes, as in run 10. Its DRC did not finish. The kernel's
+out-of-memory killer ended the rule deck's process after 50 minutes, at
+13.7 GB, while other sign-off runs shared the machine, so the run printed
+no DRC verdict.
 
 .. code-block:: text
 
    PASS  lvs          11 of 11 items passed, 2377 s
 
-What was not judged: the sign-off's equivalence, placement, routing,
-antenna, power and IR drop checks were not run on the ECO, nor the
-testbench on its netlist or the hand-off views. The SRAM timing rests on
+What was not judged: the sign-off's DRC of the ECO's GDS, and its
+equivalence, placement, routing, antenna, power and IR drop checks. Only
+the router's own check (no violation) and ``check_antennas`` stand for DRC
+and antennas. The testbench was not run on the ECO's netlist, and no
+hand-off views were built from it. The SRAM timing rests on
 their typical-only views with a 10% derate, so those figures are estimates.
