@@ -141,9 +141,9 @@ RTL with ``scan_en`` held at 0.
 
 The sign-off's LVS of the ECO's GDS (``--only drc,lvs``) passed with the
 SRAMs as black boxes, as in run 10. Its DRC did not finish. The kernel's
-out-of-memory killer ended the rule deck's process after 50 minutes, at
-13.7 GB, while other sign-off runs shared the machine, so the run printed
-no DRC verdict.
+out-of-memory killer ended a process of the run, at 13.7 GB, 50 minutes
+into the rule deck, while other sign-off runs shared the machine, and the
+run printed no DRC verdict.
 
 .. code-block:: text
 
