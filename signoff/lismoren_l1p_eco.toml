@@ -178,7 +178,7 @@ needs   = ["build/eco/lismoren_l1p.def", "build/finish/lismoren_l1p.def"]
 name    = "eco_moved_macro"
 build   = "bash tests/faults/eco_moved_macro.sh"
 command = "python3 scripts/check_eco.py build/eco/lismoren_l1p.def --frozen build/finish/lismoren_l1p.def --dont-use build/kit/dont_use.txt"
-says    = "macro u_plp_map.u_sram.macro is at"
+says    = "macro u_plp_map.u_sram.macro is sky130_sram_1kbyte_1rw1r_32x256_8 FIXED 4154260"
 needs   = ["build/eco/lismoren_l1p.def", "build/finish/lismoren_l1p.def"]
 
 [[fault]]
