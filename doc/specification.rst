@@ -725,6 +725,26 @@ raised, and a li1 wire over the substrate or a met4 wire under met5 is kept.
 Resistance is never changed. In each corner, 58 tables with 708 rows are
 raised.
 
+9.2 ECO
+-------
+
+The ECO is a scripted stage (``make eco``) on the frozen finished database,
+whose RTL, constraints and flow scripts stay unchanged. It swaps every
+banned instance for the smallest allowed drive of the same family and
+Liberty function, and each banned delay cell for the allowed delay cell of
+the same function with the longest delay at ff. The swapped cells are
+legalized with every other cell locked. Setup, hold, slew and capacitance
+are then repaired under the raised layer RC with the banned cells excluded,
+the touched nets are routed again incrementally, antennas are repaired, and
+the rows are filled again. Macros, pins and the outline are never moved.
+
+The ECO is signed off by its own configuration, with the same limits, the
+raised extraction rules in every corner, and a comparison with the frozen
+finished layout that keeps the ports, logic, clock tree, pins, pin order
+and outline. Two targets of its own are checked by the project's scripts
+on the ECO's DEF: no banned instance, and every macro, pin and the die as
+frozen.
+
 10. Verification status
 =======================
 
