@@ -456,3 +456,28 @@ The parent therefore exchanges views only. The netlists, SPEF, Liberty
 models and SDC of the ECO design replace those of the frozen design, and
 their SPEF and Liberty are extracted and timed with the scaled rules. The
 figures of sections 4 to 6 are those of the frozen design in run 10.
+
+The main figures of both designs are compared in the following table. The
+ECO's were measured by the sign-off's timing, power and placement checks on
+the layout of run 11 with the raised extraction rules. Timing and power
+rest on the SRAMs' typical-only views and are estimates.
+
+=====================================  ==================  ==================
+figure                                 frozen, run 10      ECO, run 11
+=====================================  ==================  ==================
+banned instances                       6,287               0
+setup slack, ``func``, ss              +1.317 ns           +1.182 ns
+hold slack, ff                         +0.135 ns           +0.137 ns
+setup slack, ``shift``, ss             +17.749 ns          +17.204 ns
+``clk`` latency at ss                  3.30 ns             3.43 ns
+``clk`` skew at ss                     0.40 ns             0.45 ns
+cell area                              786,204 um2         824,078 um2
+utilization after routing              46.9%               47.4%
+wire length                            4.17 m              4.21 m
+power at the workload                  188.7 mW            190.8 mW
+=====================================  ==================  ==================
+
+The ``shift`` figure of the frozen design is that of run 12, in which
+``scan_en`` is first timed in ``shift``. A parent that has balanced its
+``clk`` tree to the frozen block's latency must take the ECO's 0.13 ns
+later arrival into account at the port registers of sections 2 and 5.
