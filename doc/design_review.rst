@@ -115,7 +115,7 @@ DR-15  The project's own checks were    serious   Sign-off plants a fault in eac
                                                   and a changed PLP map word of
                                                   the modes case for the
                                                   testbench in the simulator.
-DR-16  Both sign-off modes held      serious   ``shift`` leaves ``scan_en``     slack in every mode and
+DR-16  Both sign-off modes held         serious   ``shift`` leaves ``scan_en``     slack in every mode and
        ``scan_en`` by case analysis,              free with the scan ports'        corner of sign-off run 12,
        so neither its buffer tree nor             20 ns budget on the west edge,   with ``scan_en`` as a
        the capture cycle at the 50 ns             and both clocks are timed        startpoint in ``shift``
