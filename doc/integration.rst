@@ -458,12 +458,11 @@ their SPEF and Liberty are extracted and timed with the scaled rules. The
 figures of sections 4 to 6 are those of the frozen design in run 10.
 
 The main figures of both designs are compared in the following table. The
-ECO's were measured by the sign-off's timing, power and placement checks on
-the layout of run 11 with the raised extraction rules. Timing and power
-rest on the SRAMs' typical-only views and are estimates.
+ECO's are those of its sign-off, run 13, with the raised extraction rules.
+Timing and power rest on the SRAMs' typical-only views and are estimates.
 
 =====================================  ==================  ==================
-figure                                 frozen, run 10      ECO, run 11
+figure                                 frozen, run 10      ECO, run 13
 =====================================  ==================  ==================
 banned instances                       6,287               0
 setup slack, ``func``, ss              +1.317 ns           +1.182 ns

@@ -25,6 +25,7 @@ run   what                          commit    stage        WNS ns  TNS ns    hol
 10    sign-off, setup margin        5978d23   sign-off     +1.317  0.000     +0.135    0    0                  46.9%
 11    kit-update ECO                8d3ff53   ECO          +1.182  0.000     +0.137    0    0, 734 reserve     47.4%
 12    frozen sign-off, release      c9529c7   sign-off     +1.317  0.000     +0.135    0    0                  46.9%
+13    ECO sign-off, release         bcc982c   sign-off     +1.182  0.000     +0.137    0    0                  47.4%
 ====  ============================  ========  ===========  ======  ========  ========  ===  =================  ============
 
 Records:
@@ -41,3 +42,4 @@ Records:
 - ``10_signoff_setup_margin.rst``
 - ``11_eco.rst``
 - ``12_signoff_closure.rst``
+- ``13_eco_signoff.rst``
