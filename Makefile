@@ -248,7 +248,11 @@ for file in $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_power.v $(TOP)_func.sdc $(TOP)
 done
 endef
 
-views: $(BUILD)/finish/$(TOP).odb
+# The hand-off views of both designs: the frozen one in build/handoff/ and
+# the ECO's in build/handoff/eco/.
+views: views-frozen views-eco
+
+views-frozen: $(BUILD)/finish/$(TOP).odb
 	$(call handoff_views,$<,$(HANDOFF),$(RC_RULES_DIR)/rules.openrcx.sky130A)
 
 # ----------------------------------------------------------------------------
@@ -306,7 +310,7 @@ ci: bench bench-sim place check-flow equivalence early check-floorplan
 # runs/signoff.csv, and --release applies the release bars.
 signoff: signoff-frozen signoff-eco
 
-signoff-frozen: finish bench-sim scan-shift reset-check check-floorplan views
+signoff-frozen: finish bench-sim scan-shift reset-check check-floorplan views-frozen
 	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS)
 
 clean:
@@ -406,7 +410,7 @@ check-eco:
 	python3 scripts/check_eco.py $(ECO)/$(TOP).def --frozen $(BUILD)/finish/$(TOP).def \
 	    --dont-use $(KIT)/dont_use.txt
 
-.PHONY: check-floorplan-eco scan-shift-eco views-eco signoff-frozen signoff-eco
+.PHONY: check-floorplan-eco scan-shift-eco views-eco views-frozen signoff-frozen signoff-eco
 
 # The frozen floorplan's checks on the ECO's routed DEF, against the starting
 # utilization of the frozen floorplan.

@@ -81,7 +81,8 @@ offsets and places the block's origin on a multiple of 0.46 um in x and
 The tables below give each edge's pin groups in order, with the span of
 their centres in um from the block's origin and their pitch, taken from the
 routed DEF of run 10. The full order, with the coordinates of every pin, is
-written by ``make views`` into ``build/handoff/`` as
+written by ``make views`` into ``build/handoff/`` (and, for the ECO
+design, into ``build/handoff/eco/``) as
 ``lismoren_l1p_pins_north.csv``, ``lismoren_l1p_pins_south.csv``,
 ``lismoren_l1p_pins_east.csv`` and ``lismoren_l1p_pins_west.csv``, from the
 routed DEF and the committed table of each edge in ``flow/pins/``. Those
@@ -365,8 +366,9 @@ from one test clock.
 7. Hand-off views
 =================
 
-``make views`` writes the hand-off views of the routed block into
-``build/handoff/``. Each corner's SPEF and Liberty model are written in a
+``make views`` writes the hand-off views of the frozen routed block into
+``build/handoff/`` (``make views-frozen``) and those of the ECO design into
+``build/handoff/eco/`` (``make views-eco``). Each corner's SPEF and Liberty model are written in a
 session of their own, because a session that loads several corners gives
 the fast model the slow corner's clock-to-output and would hide hold misses
 in the parent. The views are listed below. Run 10 wrote every view of the
