@@ -116,22 +116,22 @@ DR-15  The project's own checks were    serious   Sign-off plants a fault in eac
                                                   the modes case for the
                                                   testbench in the simulator.
 DR-16  Both sign-off modes held         serious   ``shift`` leaves ``scan_en``     slack in every mode and
-       ``scan_en`` by case analysis,              free with the scan ports'        corner of sign-off run 12,
-       so neither its buffer tree nor             20 ns budget on the west edge,   with ``scan_en`` as a
+       ``scan_en`` by case analysis,              free with the scan ports'        corner of sign-off runs 12
+       so neither its buffer tree nor             20 ns budget on the west edge,   and 14, with ``scan_en`` as a
        the capture cycle at the 50 ns             and both clocks are timed        startpoint in ``shift``
        test clock was timed. A repair             together for setup there.
        or ECO that lengthened the
        tree past the test clock would
        still sign off.
 DR-17  The pin order of both            minor     A committed table per edge       floorplan check in CI, and
-       neighbours existed only inside             gives the order, the placement   ``make views`` in run 12
+       neighbours existed only inside             gives the order, the placement   ``make views`` in runs 12, 14
        the placement script, so it                reads it, the floorplan check
        could change unnoticed and                 holds the placed pins to it,
        could not be handed over.                  and the views copy it with
                                                   each pin's place and layer.
 DR-18  The macro placement typed the    minor     The sizes are read from each     floorplan check in CI, with
-       SRAM sizes, so a changed view              macro's master, and the          the macros unchanged in run 12
-       would overlap the channels                 floorplan DEF is unchanged.
+       SRAM sizes, so a changed view              macro's master, and the          the macros unchanged in runs
+       would overlap the channels                 floorplan DEF is unchanged.      12 and 14
        without an error.
 =====  ===============================  ========  ===============================  ===============================
 

@@ -461,6 +461,8 @@ figures of sections 4 to 6 are those of the frozen design in run 10.
 
 The main figures of both designs are compared in the following table. The
 ECO's are those of its sign-off, run 13, with the raised extraction rules.
+Run 14, the release run, built both designs again from an empty build
+folder and gave the same figures for both.
 Timing and power rest on the SRAMs' typical-only views and are estimates.
 
 =====================================  ==================  ==================

@@ -26,6 +26,8 @@ run   what                          commit    stage        WNS ns  TNS ns    hol
 11    kit-update ECO                8d3ff53   ECO          +1.182  0.000     +0.137    0    0, 734 reserve     47.4%
 12    frozen sign-off, release      c9529c7   sign-off     +1.317  0.000     +0.135    0    0                  46.9%
 13    ECO sign-off, release         bcc982c   sign-off     +1.182  0.000     +0.137    0    0                  47.4%
+14    release 1.0, frozen           ae0938c   sign-off     +1.317  0.000     +0.135    0    0                  46.9%
+14    release 1.0, ECO              ae0938c   sign-off     +1.182  0.000     +0.137    0    0                  47.4%
 ====  ============================  ========  ===========  ======  ========  ========  ===  =================  ============
 
 Records:
@@ -43,3 +45,4 @@ Records:
 - ``11_eco.rst``
 - ``12_signoff_closure.rst``
 - ``13_eco_signoff.rst``
+- ``14_release.rst``
