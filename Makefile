@@ -31,7 +31,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     BUILD_DIR=$(CURDIR)/$(BUILD) $(FLOW_TOOLS)
 
 .PHONY: all synth floorplan place cts route finish equivalence early bench cases signoff \
-        check-floorplan check-flow ci clean grt timing-cts timing-grt timing-route views pin-tables \
+        check-floorplan check-flow ci clean grt timing-cts timing-grt timing-route views views-frozen pin-tables \
         bench-sim FORCE
 
 all: place
@@ -410,7 +410,7 @@ check-eco:
 	python3 scripts/check_eco.py $(ECO)/$(TOP).def --frozen $(BUILD)/finish/$(TOP).def \
 	    --dont-use $(KIT)/dont_use.txt
 
-.PHONY: check-floorplan-eco scan-shift-eco views-eco views-frozen signoff-frozen signoff-eco
+.PHONY: check-floorplan-eco scan-shift-eco views-eco signoff-frozen signoff-eco
 
 # The frozen floorplan's checks on the ECO's routed DEF, against the starting
 # utilization of the frozen floorplan.

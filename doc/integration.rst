@@ -368,8 +368,8 @@ from one test clock.
 
 ``make views`` writes the hand-off views of the frozen routed block into
 ``build/handoff/`` (``make views-frozen``) and those of the ECO design into
-``build/handoff/eco/`` (``make views-eco``). Each corner's SPEF and Liberty model are written in a
-session of their own, because a session that loads several corners gives
+``build/handoff/eco/`` (``make views-eco``). Each corner's SPEF and Liberty
+model are written in a session of their own, because a session that loads several corners gives
 the fast model the slow corner's clock-to-output and would hide hold misses
 in the parent. The views are listed below. Run 10 wrote every view of the
 table except the pin files, which were added to ``make views`` after it.
@@ -459,14 +459,13 @@ models and SDC of the ECO design replace those of the frozen design, and
 their SPEF and Liberty are extracted and timed with the scaled rules. The
 figures of sections 4 to 6 are those of the frozen design in run 10.
 
-The main figures of both designs are compared in the following table. The
-ECO's are those of its sign-off, run 13, with the raised extraction rules.
-Run 14, the release run, built both designs again from an empty build
-folder and gave the same figures for both.
-Timing and power rest on the SRAMs' typical-only views and are estimates.
+The main figures of both designs are compared in the following table,
+from the release run, run 14 at commit ae0938c, which signed off both; the
+ECO's are extracted with the raised rules. Timing and power rest on the
+SRAMs' typical-only views and are estimates.
 
 =====================================  ==================  ==================
-figure                                 frozen, run 10      ECO, run 13
+figure                                 frozen, run 14      ECO, run 14
 =====================================  ==================  ==================
 banned instances                       6,287               0
 setup slack, ``func``, ss              +1.317 ns           +1.182 ns
@@ -480,7 +479,6 @@ wire length                            4.17 m              4.21 m
 power at the workload                  188.7 mW            190.8 mW
 =====================================  ==================  ==================
 
-The ``shift`` figure of the frozen design is that of run 12, in which
-``scan_en`` is first timed in ``shift``. A parent that has balanced its
+A parent that has balanced its
 ``clk`` tree to the frozen block's latency must take the ECO's 0.13 ns
 later arrival into account at the port registers of sections 2 and 5.

@@ -14,6 +14,11 @@ ECO on that finished database, the ECO's own checks and views, and signed
 the ECO design off with the release bars. Both verdicts are **SIGNOFF
 PASS**.
 
+A first attempt on commit 1427bb9 was stopped in its first sign-off, about
+ten minutes in and with every check so far passing, because its ``make
+views`` built only the frozen design's views; commit 88a777e made it build
+both, and the run was started again from an empty folder.
+
 Commit ae0938c differs from the design of runs 12 and 13 (commit bcc982c)
 only in ``make views``, which now builds the hand-off views of both designs
 (``views-frozen`` and ``views-eco``), and in documents and run records. The
@@ -83,6 +88,9 @@ in 91 minutes:
 
 3. Figures
 ----------
+
+The layouts are those of the pictures ``route.png`` (frozen) and
+``eco_route.png`` (ECO) beside this record, since both DEFs are unchanged.
 
 =====================================  ======================  ======================
 figure                                 frozen                  ECO
