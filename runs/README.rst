@@ -28,6 +28,8 @@ run   what                          commit    stage        WNS ns  TNS ns    hol
 13    ECO sign-off, release         bcc982c   sign-off     +1.182  0.000     +0.137    0    0                  47.4%
 14    release 1.0, frozen           ae0938c   sign-off     +1.317  0.000     +0.135    0    0                  46.9%
 14    release 1.0, ECO              ae0938c   sign-off     +1.182  0.000     +0.137    0    0                  47.4%
+15    record renewed, frozen        343ae0b   sign-off     +1.317  0.000     +0.135    0    0                  46.9%
+15    record renewed, ECO           343ae0b   sign-off     +1.182  0.000     +0.137    0    0                  47.4%
 ====  ============================  ========  ===========  ======  ========  ========  ===  =================  ============
 
 Records:
@@ -46,3 +48,4 @@ Records:
 - ``12_signoff_closure.rst``
 - ``13_eco_signoff.rst``
 - ``14_release.rst``
+- ``15_record.rst``
