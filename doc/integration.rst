@@ -369,9 +369,9 @@ from one test clock.
 ``make views`` writes the hand-off views of the frozen routed block into
 ``build/handoff/`` (``make views-frozen``) and those of the ECO design into
 ``build/handoff/eco/`` (``make views-eco``). Each corner's SPEF and Liberty
-model are written in a session of their own, because a session that loads several corners gives
-the fast model the slow corner's clock-to-output and would hide hold misses
-in the parent. The views are listed below. Run 10 wrote every view of the
+model are written in a session of their own, because a session that loads
+several corners gives the fast model the slow corner's clock-to-output and
+would hide hold misses in the parent. The views are listed below. Run 10 wrote every view of the
 table except the pin files, which were added to ``make views`` after it.
 
 ==================================  ===========================================
@@ -479,6 +479,6 @@ wire length                            4.17 m              4.21 m
 power at the workload                  188.7 mW            190.8 mW
 =====================================  ==================  ==================
 
-A parent that has balanced its
-``clk`` tree to the frozen block's latency must take the ECO's 0.13 ns
-later arrival into account at the port registers of sections 2 and 5.
+A parent that has balanced its ``clk`` tree to the frozen block's latency
+must take the ECO's 0.13 ns later arrival into account at the port
+registers of sections 2 and 5.

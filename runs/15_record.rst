@@ -86,4 +86,5 @@ Its largest process peaked at 18.5 GB of resident memory.
 Every figure of both reports equals run 14's, apart from the RTL
 simulation's run time, and the figures written to ``runs/signoff.csv`` equal those
 already committed, so the file is unchanged. The figures are those of the
-table in run 14's record.
+table in run 14's record, and the layouts those of the pictures
+``route.png`` (frozen) and ``eco_route.png`` (ECO) beside this record.
