@@ -248,9 +248,10 @@ for file in $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_power.v $(TOP)_func.sdc $(TOP)
 done
 endef
 
-# The hand-off views of both designs: the frozen one in build/handoff/ and
-# the ECO's in build/handoff/eco/.
-views: views-frozen views-eco
+# The hand-off views of the three designs: the frozen one in build/handoff/,
+# the kit-update ECO's in build/handoff/eco/ and release 1.1's in
+# build/handoff/eco2/.
+views: views-frozen views-eco views-eco2
 
 views-frozen: $(BUILD)/finish/$(TOP).odb
 	$(call handoff_views,$<,$(HANDOFF),$(RC_RULES_DIR)/rules.openrcx.sky130A)
@@ -303,12 +304,12 @@ bench-sim:
 cases:
 	python3 -m model.make_cases
 
-ci: bench bench-sim place check-flow equivalence early check-floorplan
+ci: bench bench-eco2 bench-sim place check-flow equivalence early check-floorplan
 
-# Every stage to GDS, the ECO on it, the whole sign-off of both designs and
-# the project's own checks on both. SIGNOFF_ARGS=--record renews
+# Every stage to GDS, the ECOs on it, the whole sign-off of the three designs
+# and the project's own checks on each. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv, and --release applies the release bars.
-signoff: signoff-frozen signoff-eco
+signoff: signoff-frozen signoff-eco signoff-eco2
 
 signoff-frozen: finish bench-sim scan-shift reset-check check-floorplan views-frozen
 	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS)
@@ -429,3 +430,136 @@ views-eco: $(ECO)/$(TOP).gds
 
 signoff-eco: finish eco check-eco check-floorplan-eco scan-shift-eco views-eco
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+# ----------------------------------------------------------------------------
+# Release 1.1: LAST_ERROR as a functional ECO
+# ----------------------------------------------------------------------------
+
+ECO2 := $(BUILD)/eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_RESULTS := $(WORK)/results/sky130hd/$(TOP)/eco2
+ECO2_PATCHES := eco/last_error_rtl.patch eco/last_error_model.patch eco/last_error_bench.patch
+RELEASED_FILES = design.json $(sort $(shell find rtl model tb tests -type f -not -name '*.pyc'))
+
+# The patched RTL in the order that its design.json gives
+ECO2_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
+
+.PHONY: eco2 eco2-sources eco2-synth
+
+# The released sources copied and patched; the stamp stands outside the
+# copy, which the script empties.
+eco2-sources: $(ECO2_SRC)/design.json
+
+$(ECO2)/sources.sha256: FORCE
+	$(call stamp,$@,eco/eco2_sources.py $(ECO2_PATCHES) $(RELEASED_FILES))
+
+$(ECO2_SRC)/design.json: $(ECO2)/sources.sha256
+	python3 eco/eco2_sources.py $(ECO2_SRC)
+
+eco2-synth: $(ECO2)/synth/$(TOP).v
+
+$(ECO2)/synth/inputs.sha256: $(ECO2_SRC)/design.json $(VIEW_FILES) FORCE
+	$(call stamp,$@,$(ECO2_SRC)/design.json $(ECO2_SOURCES) tools/synth.tcl tools/tools.mk constraints/func.sdc $(VIEW_FILES))
+
+$(ECO2)/synth/$(TOP).v: $(ECO2)/synth/inputs.sha256
+	rm -rf $(ECO2)/synth/stages
+	$(call timed,eco2/synth,$(call synthesize,$(ECO2)/synth,$(VIEWS),constraints/func.sdc,$(ECO2_SOURCES)) > $(ECO2)/synth/synth.log 2>&1)
+	grep -E "^(cells|registers|area)" $(ECO2)/synth/synth.log
+
+eco2: $(ECO2)/$(TOP).gds
+
+# The ECO starts from the kit-update ECO as built by make eco, and its stamp
+# holds that stage's own stamp rather than rebuilding it.
+$(ECO2)/inputs.sha256: $(ECO2)/synth/$(TOP).v FORCE
+	@test -f $(ECO)/$(TOP).odb || { echo "eco2: run make eco first"; exit 1; }
+	$(call stamp,$@,$(ECO)/inputs.sha256 $(ECO2)/synth/$(TOP).v $(KIT_FILES) eco/eco2.tcl eco/eco2_cones.py \
+	    scripts/scan_shift.py constraints/func.sdc flow/routing_layers.tcl flow/global_route.tcl \
+	    flow/tie_padding.tcl flow/export.tcl flow/fill_layers.py flow/gds_pins.py)
+
+$(ECO2)/edits.txt: $(ECO2)/inputs.sha256
+	python3 eco/eco2_cones.py --synth $(ECO2)/synth/$(TOP).v --start $(ECO)/$(TOP).v --out $@
+
+# $(call eco2_step,STEP,START,OUT)
+define eco2_step
+ECO_STEP=$(1) ECO_START=$(2) ECO_OUT=$(3) ECO_DIR=$(ECO2) KIT_DIR=$(KIT) \
+DONT_USE_CELLS="$(call flow_setting,DONT_USE_CELLS)" FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
+$(LIB_FILES_BY_CORNER) \
+    $(call layout_script,eco/eco2.tcl,$(ECO2)/$(1).log)
+endef
+
+$(ECO2)/1_place.odb: $(ECO2)/edits.txt
+	$(call eco2_step,place,$(ECO)/$(TOP).odb,$@)
+	grep "^ECO2" $(ECO2)/place.log
+
+$(ECO2)/2_repair.odb: $(ECO2)/1_place.odb
+	$(call eco2_step,repair,$<,$@)
+	grep "^ECO2" $(ECO2)/repair.log
+
+$(ECO2)/3_route.odb: $(ECO2)/2_repair.odb
+	$(call eco2_step,route,$<,$@)
+	grep "^ECO2\|DRT-0199" $(ECO2)/route.log | tail -5
+	test ! -s $(ECO2)/route_drc.rpt || { echo "eco2: detailed routing left violations"; rm $@; exit 1; }
+
+$(ECO2)/$(TOP).odb: $(ECO2)/3_route.odb
+	$(call eco2_step,finish,$<,$@)
+	STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) STAGE_NETLIST=$(@:.odb=.v) \
+	    $(call layout_script,flow/export.tcl,$(ECO2)/export.log)
+
+$(ECO2)/$(TOP).gds: $(ECO2)/$(TOP).odb
+	mkdir -p $(ECO2_RESULTS) $(WORK)/logs/sky130hd/$(TOP)/eco2
+	cp $(ECO2)/$(TOP).def $(ECO2_RESULTS)/6_final.def
+	python3 flow/fill_layers.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(VIEWS)/sky130hd.lyt
+	$(FLOW) FLOW_VARIANT=eco2 KLAYOUT_TECH_FILE=$(CURDIR)/$(VIEWS)/sky130hd.lyt do-gds > $(ECO2)/gds.log 2>&1
+	python3 flow/gds_pins.py $(ECO2_RESULTS)/6_final.gds $@ $(TOP)
+
+.PHONY: eco2-except check-eco2 check-floorplan-eco2 scan-shift-eco2 views-eco2 bench-eco2 bench-sim-eco2 \
+        mutants-eco2 signoff-eco2
+
+ECO2_EXCEPT := signoff/$(TOP)_eco2_except.toml
+SIGNOFF_ECO2 := signoff run signoff/$(TOP)_eco2.toml
+
+# The frozen check's exceptions as the built ECO gives them
+eco2-except: $(ECO2)/$(TOP).odb
+	python3 eco/eco2_frozen.py $(ECO2) --out $(ECO2_EXCEPT)
+
+# Banned cells, macros, die and pins against the kit-update ECO, and the
+# committed exceptions against the built ECO. Nothing is rebuilt.
+check-eco2:
+	python3 scripts/check_eco.py $(ECO2)/$(TOP).def --frozen $(ECO)/$(TOP).def --dont-use $(KIT)/dont_use.txt
+	python3 eco/eco2_frozen.py $(ECO2) --out $(ECO2)/except.toml
+	cmp -s $(ECO2)/except.toml $(ECO2_EXCEPT) || \
+	    { echo "check-eco2: $(ECO2_EXCEPT) differs from the built ECO (make eco2-except writes it)"; exit 1; }
+
+check-floorplan-eco2:
+	python3 scripts/check_floorplan.py $(ECO2)/$(TOP).def flow/config.mk flow/pins \
+	    --floorplan $(BUILD)/floorplan/$(TOP).def
+
+# Every chain of the release 1.1 netlist shifted in the simulator, at its
+# new length.
+scan-shift-eco2: $(ECO2)/$(TOP).gds
+	python3 scripts/scan_shift.py --netlist $(ECO2)/$(TOP).v --def $(ECO2)/$(TOP).def \
+	    --design $(ECO2_SRC)/design.json --work $(DFT)/scan_shift_eco2 --simulator "$(SIMULATE)"
+
+# Views extracted with the kit update's rules; the pin tables must be
+# release 1.0's.
+views-eco2: $(ECO2)/$(TOP).gds
+	$(call handoff_views,$(ECO2)/$(TOP).odb,$(HANDOFF)/eco2,$(KIT)/rules.openrcx.sky130A)
+	for edge in north south east west; do \
+	    cmp $(HANDOFF)/eco/$(TOP)_pins_$$edge.csv $(HANDOFF)/eco2/$(TOP)_pins_$$edge.csv; \
+	done
+
+# The patched bench on the patched RTL, as CI runs it, and in the four-state
+# simulator
+bench-eco2: $(ECO2_SRC)/design.json
+	$(SIGNOFF_ECO2) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench_eco2
+
+bench-sim-eco2: $(ECO2_SRC)/design.json
+	python3 scripts/bench_sim.py --design $(ECO2_SRC)/design.json --work $(BUILD)/bench_sim_eco2 \
+	    --simulator "$(SIMULATE)" --jobs 4
+
+# Mutants of the LAST_ERROR logic against the patched bench
+mutants-eco2:
+	python3 eco/last_error_mutants.py --work $(BUILD)/mutants_eco2 --simulator "$(SIMULATE)" --jobs 4
+
+signoff-eco2: eco2 check-eco2 check-floorplan-eco2 scan-shift-eco2 views-eco2 bench-sim-eco2 mutants-eco2
+	$(SIGNOFF_ECO2) -j $(THREADS) $(SIGNOFF_ARGS)

@@ -5,6 +5,6 @@
 
 set -euo pipefail
 
-def=build/eco/lismoren_l1p.def
+def=${1:-build/eco/lismoren_l1p.def}
 grep -q " sky130_fd_sc_hd__a22oi_2 " "$def"
 sed -i '0,/ sky130_fd_sc_hd__a22oi_2 /s// sky130_fd_sc_hd__a22oi_1 /' "$def"

@@ -5,7 +5,7 @@
 
 set -euo pipefail
 
-def=build/eco/lismoren_l1p.def
+def=${1:-build/eco/lismoren_l1p.def}
 awk '$2 == "u_plp_map.u_sram.macro" && $7 ~ /^[0-9]+$/ { $7 += 460; moved = 1 } { print }
      END { exit !moved }' "$def" > "$def.fault"
 mv "$def.fault" "$def"

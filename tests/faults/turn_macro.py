@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-PLACED = "build/place/lismoren_l1p.def"
+PLACED = sys.argv[1] if len(sys.argv) > 1 else "build/place/lismoren_l1p.def"
 BANK = r"- u_cell_store\.g_bank\\\[4\\\]\.sram\.macro sky130_sram_2kbyte_1rw1r_32x512_8 \+ FIXED \( \d+ \d+ \)"
 
 text = open(PLACED).read()
