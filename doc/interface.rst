@@ -443,6 +443,10 @@ offset   name               access  reset   fields
 0x024    CW_UNCORRECTABLE   RO      0       uncorrectable codewords
 0x028    CRC_ERRORS         RO      0       frames failed on their CRC
 0x02C    BIT_CORRECTIONS    RO      0       bits corrected
+0x030    LAST_ERROR         RO      0       release 1.1 only: [6:0]
+                                            ERROR_CAUSE of the last bad
+                                            frame, [31:16] bits [15:0] of
+                                            its frame number
 0x040    PLP_SELECT0        RW      0       [6] enable, [5:0] plp_id
 0x044    PLP_SELECT1        RW      0       as PLP_SELECT0
 0x048    PLP_SELECT2        RW      0       as PLP_SELECT0
@@ -455,10 +459,11 @@ offset   name               access  reset   fields
                                             0x400 + 4i
 =======  =================  ======  ======  ======================================
 
-Addresses 0x030 to 0x03C, 0x050 to 0x07C, 0x098 to 0x3FC and 0x800 to 0xFFC
-are unmapped. Bits not listed below read 0, and writes to them are ignored.
-Every register except MAP is cleared by ``rst_n`` and kept through
-``apb_rst_n``.
+Addresses 0x034 to 0x03C, 0x050 to 0x07C, 0x098 to 0x3FC and 0x800 to 0xFFC
+are unmapped. So is 0x030 in release 1.0, where LAST_ERROR does not exist
+and a read of it ends with ``apb_pslverr``. Bits not listed below read 0, and
+writes to them are ignored. Every register except MAP is cleared by
+``rst_n`` and kept through ``apb_rst_n``.
 
 6.4 Fields
 ----------
@@ -501,8 +506,9 @@ bits    name               set when
 ======  =================  =====================================================
 
 ERROR_CAUSE is cleared when the block takes a frame's first cell, so the
-cause of a frame cut short by the next frame's start is seen only as the
-frame-bad event and in the counters. The failure
+cause of a frame cut short by the next frame's start is seen in release 1.0
+only as the frame-bad event and in the counters. Release 1.1 keeps it in
+LAST_ERROR. The failure
 that marks the frame bad sets its bit, and no later failure of the same frame
 is recorded. Two bits are set together only when two failures are found in
 the same cycle. An L1 cell with ``cell_preamble`` low marks the frame bad as
@@ -545,6 +551,37 @@ CRC_ERRORS             frames marked bad by a CRC failure, of L1-Basic or
                        L1-Detail
 BIT_CORRECTIONS        bits corrected in correctable codewords
 =====================  ========================================================
+
+LAST_ERROR exists in release 1.1 only. It holds the cause and the number of
+the most recent bad frame, so that software that serves the frame-bad
+interrupt late, or a frame cut short by the next start, still finds them.
+It is loaded at the ``clk`` edge that sets IRQ_STATUS[1], one edge after the
+edge that sets ERROR_CAUSE. Bits [6:0] take ERROR_CAUSE, which cannot change
+between these two edges, and bits [31:16] take bits [15:0] of the frame's
+own number, the FRAME_COUNT value that its start produced. Bits [15:7] read
+0. LAST_ERROR is 0 from ``rst_n`` until the first bad frame, so a non-zero
+[6:0] shows that a bad frame has been seen. A frame start, a good frame, an
+APB write and ``apb_rst_n`` leave it unchanged, and a write to 0x030 ends
+with ``apb_pslverr``.
+
+FRAME_COUNT takes a frame start one edge after the start, so a frame that is
+marked bad at its start loads LAST_ERROR at the same edge at which
+FRAME_COUNT reaches the frame's number. The edges at which the three
+registers change for frame n are listed below, for a frame taken at edge S
+and marked bad at edge B.
+
+==============================  ===============  ================  ==============
+frame n                         ERROR_CAUSE      IRQ_STATUS[1],    FRAME_COUNT
+                                                 LAST_ERROR
+==============================  ===============  ================  ==============
+marked bad later (B > S)        set at B         set at B + 1      n from S + 1
+marked bad at its start         set at S         set at S + 1      n from S + 1
+(no mode captured, first cell
+with ``cell_preamble`` low)
+cut short by the next start     [3] set at B,    set at B + 1      n + 1 one edge
+                                cleared by the                     after the next
+                                next start                         start
+==============================  ===============  ================  ==============
 
 PLP_SELECT0 to PLP_SELECT3 select the PLPs of slots 0 to 3. Bit [6] enables
 the slot and bits [5:0] hold its ``plp_id``. The four registers are sampled
