@@ -544,8 +544,9 @@ scan-shift-eco2: $(ECO2)/$(TOP).gds
 # release 1.0's.
 views-eco2: $(ECO2)/$(TOP).gds
 	$(call handoff_views,$(ECO2)/$(TOP).odb,$(HANDOFF)/eco2,$(KIT)/rules.openrcx.sky130A)
+	python3 scripts/pin_table.py $(ECO)/$(TOP).def $(ECO2)/release_1.0_pins --tables flow/pins
 	for edge in north south east west; do \
-	    cmp $(HANDOFF)/eco/$(TOP)_pins_$$edge.csv $(HANDOFF)/eco2/$(TOP)_pins_$$edge.csv; \
+	    cmp $(ECO2)/release_1.0_pins/$(TOP)_pins_$$edge.csv $(HANDOFF)/eco2/$(TOP)_pins_$$edge.csv; \
 	done
 
 # The patched bench on the patched RTL, as CI runs it, and in the four-state
@@ -563,3 +564,8 @@ mutants-eco2:
 
 signoff-eco2: eco2 check-eco2 check-floorplan-eco2 scan-shift-eco2 views-eco2 bench-sim-eco2 mutants-eco2
 	$(SIGNOFF_ECO2) -j $(THREADS) $(SIGNOFF_ARGS)
+
+# The register unit of release 1.1 with the ECO's new cells highlighted
+$(ECO2)/detail.png: $(ECO2)/$(TOP).def eco/eco2_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS) START_CELLS=$(abspath $(ECO2)/start_cells.txt) \
+	    PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) openroad -exit -no_init -gui eco/eco2_picture.tcl > $(ECO2)/detail.log 2>&1
