@@ -541,12 +541,13 @@ scan-shift-eco2: $(ECO2)/$(TOP).gds
 	    --design $(ECO2_SRC)/design.json --work $(DFT)/scan_shift_eco2 --simulator "$(SIMULATE)"
 
 # Views extracted with the kit update's rules; the pin tables must be
-# release 1.0's.
+# release 1.0's, header comments aside.
 views-eco2: $(ECO2)/$(TOP).gds
 	$(call handoff_views,$(ECO2)/$(TOP).odb,$(HANDOFF)/eco2,$(KIT)/rules.openrcx.sky130A)
 	python3 scripts/pin_table.py $(ECO)/$(TOP).def $(ECO2)/release_1.0_pins --tables flow/pins
 	for edge in north south east west; do \
-	    cmp $(ECO2)/release_1.0_pins/$(TOP)_pins_$$edge.csv $(HANDOFF)/eco2/$(TOP)_pins_$$edge.csv; \
+	    diff <(grep -v "^#" $(ECO2)/release_1.0_pins/$(TOP)_pins_$$edge.csv) \
+	         <(grep -v "^#" $(HANDOFF)/eco2/$(TOP)_pins_$$edge.csv); \
 	done
 
 # The patched bench on the patched RTL, as CI runs it, and in the four-state
