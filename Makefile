@@ -551,8 +551,9 @@ views-eco2: $(ECO2)/$(TOP).gds
 	done
 
 # The patched bench on the patched RTL, as CI runs it, and in the four-state
-# simulator
-bench-eco2: $(ECO2_SRC)/design.json
+# simulator. The configuration names the kit update's extraction rules, so
+# they are written first.
+bench-eco2: $(ECO2_SRC)/design.json $(KIT)/summary.txt
 	$(SIGNOFF_ECO2) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench_eco2
 
 bench-sim-eco2: $(ECO2_SRC)/design.json
