@@ -214,7 +214,9 @@ proc driver_of {net} {
     return ""
 }
 
-# A net and the nets that buffers repeat it on, each with its driver's centre
+# A net and the nets that start buffers repeat it on, each with its driver's
+# centre. New buffers are not followed, or a new buffer could be given its
+# own output as input.
 proc repeated_nets {net} {
     set found {}
     set queue [list $net]
@@ -234,7 +236,7 @@ proc repeated_nets {net} {
         lappend found [list $current $place]
         foreach iterm [$current getITerms] {
             set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "A" &&
+            if {[[$iterm getMTerm] getName] eq "A" && [dict exists $::start_names [$inst getName]] &&
                 [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm X] getNet]
                 if {$output ne "NULL"} {
@@ -365,6 +367,7 @@ switch $step {
         }
         write_list $eco_dir/start_cells.txt [lsort $names]
         set start [start_cells $eco_dir]
+        set ::start_names $start
 
         # Filler cells and metal fill come back after routing.
         remove_fillers
@@ -749,12 +752,22 @@ switch $step {
         write_list $eco_dir/scan_insertions.tsv $insertions
         puts "ECO2 place: chain lengths [join $lengths {, }]"
 
-        # Every pin of a new cell is connected.
+        # Every pin of a new cell is connected, and no input to the cell's
+        # own output.
         global_connect
         foreach name $added {
-            foreach iterm [[$block findInst $name] getITerms] {
-                if {[$iterm getNet] eq "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-                    error "ECO2: $name/[[$iterm getMTerm] getName] is not connected"
+            set inst [$block findInst $name]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                        error "ECO2: $name/[[$iterm getMTerm] getName] is not connected"
+                    }
+                    continue
+                }
+                set driver [driver_of $net]
+                if {![$net isSpecial] && ![$iterm isOutputSignal] && $driver ne "" && [$driver getInst] eq $inst} {
+                    error "ECO2: $name/[[$iterm getMTerm] getName] is driven by its own cell"
                 }
             }
         }
