@@ -331,6 +331,70 @@ proc replacement_of {name dont_use} {
     return $best
 }
 
+# Brackets inside a name are escaped, as the netlist reader stores them for
+# the start cells. Unescaped, a name such as r[0]$_DFF_ reads as a bus bit
+# in the netlist and SPEF, and its pins lose their parasitics.
+proc database_name {name} {
+    string map {"[" "\\[" "]" "\\]"} $name
+}
+
+# The next drive of a cell's own family, with the same function, or ""
+proc next_drive {name dont_use} {
+    set family [regsub {_[0-9]+$} [regsub {^sky130_fd_sc_hd__} $name ""] ""]
+    set area [get_property [lindex [get_lib_cells */$name] 0] area]
+    set output ""
+    foreach pin [get_lib_pins -quiet */$name/*] {
+        if {[get_property $pin direction] eq "output"} {
+            set output $pin
+        }
+    }
+    set best ""
+    set best_area 0.0
+    set candidates [lsort -unique [lmap cell [get_lib_cells -quiet */sky130_fd_sc_hd__${family}_*] {get_name $cell}]]
+    foreach candidate $candidates {
+        set candidate_area [get_property [lindex [get_lib_cells */$candidate] 0] area]
+        set pin [lindex [get_lib_pins -quiet */$candidate/[get_name $output]] 0]
+        if {[lsearch -exact $dont_use $candidate] >= 0 || $candidate_area <= $area || $pin eq "" ||
+            [get_property $pin function] ne [get_property $output function]} {
+            continue
+        }
+        if {$best eq "" || $candidate_area < $best_area} {
+            set best $candidate
+            set best_area $candidate_area
+        }
+    }
+    return $best
+}
+
+# New gates whose output still breaks the slew limit take the next drive of
+# their family. repair_design buffers their loads instead, which leaves a
+# weak gate such as a2111oi_0 over the limit on its own output.
+proc upsize_slow_gates {block start_cells dont_use} {
+    set limit [sta::max_slew_check_limit]
+    set db [ord::get_db]
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_cells $name] || [$inst findITerm CLK] ne "NULL" || [string first "\\" $name] >= 0} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [get_pins $name/[[$iterm getMTerm] getName]]
+            if {[get_property $pin slew_max] <= $limit} {
+                continue
+            }
+            set master [next_drive [[$inst getMaster] getName] $dont_use]
+            if {$master ne "" && [$inst swapMaster [$db findMaster $master]]} {
+                incr resized
+            }
+        }
+    }
+    return $resized
+}
+
 proc read_list {path} {
     set file [open $path]
     set names [split [string trim [read $file]] "\n"]
@@ -396,6 +460,7 @@ switch $step {
             switch [lindex $words 0] {
                 cell - flop {
                     lassign $words kind name master
+                    set name [database_name $name]
                     if {$kind eq "flop"} {
                         # New registers are scan flip-flops from the start.
                         set master [regsub {^sky130_fd_sc_hd__} $master sky130_fd_sc_hd__s]
@@ -423,7 +488,7 @@ switch $step {
                         if {$side eq "start"} {
                             error "ECO2: no net $net_name in the starting database"
                         }
-                        set net [odb::dbNet_create $block $net_name]
+                        set net [odb::dbNet_create $block [database_name $net_name]]
                     }
                     if {$kind eq "data"} {
                         lappend changed $inst
@@ -789,6 +854,9 @@ switch $step {
         estimate_parasitics -global_routing
         report_slack before_repair
 
+        # Setup repair skips its last pass, which before detailed routing
+        # resizes thousands of cells on paths that meet. The hold margin is
+        # the flow's.
         repair_design
         repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_size_down
         repair_timing -hold -hold_margin 0.1
@@ -798,6 +866,28 @@ switch $step {
         clear_touched_wires $block $before repair
         global_route -end_incremental -congestion_report_file $eco_dir/congestion_repair.rpt
         estimate_parasitics -global_routing
+        report_slack repair
+
+        # Further rounds on the new global routes mend what legalization and
+        # the routes left. A slew margin on the first round instead buffered
+        # hundreds of start nets that were near their limits.
+        for {set round 1} {$round <= 3} {incr round} {
+            set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+            puts "ECO2 repair: round $round, $violations slew and capacitance violations"
+            if {$violations == 0} {
+                break
+            }
+            set before [snapshot $block]
+            set held [hold_start_cells $block $start]
+            global_route -start_incremental
+            puts "ECO2 repair: [upsize_slow_gates $block $start $dont_use] new gates take a larger drive"
+            repair_design
+            legalize_new $block $start repair_$round
+            release_start_cells $held
+            clear_touched_wires $block $before repair_$round
+            global_route -end_incremental -congestion_report_file $eco_dir/congestion_repair.rpt
+            estimate_parasitics -global_routing
+        }
         report_slack repair
         report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} > $eco_dir/setup_paths_repair.rpt
         report_checks -path_delay min -corner fast -group_path_count 5 > $eco_dir/hold_paths_repair.rpt
