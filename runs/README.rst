@@ -30,6 +30,7 @@ run   what                          commit    stage        WNS ns  TNS ns    hol
 14    release 1.0, ECO              ae0938c   sign-off     +1.182  0.000     +0.137    0    0                  47.4%
 15    record renewed, frozen        343ae0b   sign-off     +1.317  0.000     +0.135    0    0                  46.9%
 15    record renewed, ECO           343ae0b   sign-off     +1.182  0.000     +0.137    0    0                  47.4%
+16    release 1.1 ECO, recorded     f22cb31   sign-off     +1.182  0.000     +0.137    0    0                  47.4%
 ====  ============================  ========  ===========  ======  ========  ========  ===  =================  ============
 
 Records:
@@ -49,3 +50,4 @@ Records:
 - ``13_eco_signoff.rst``
 - ``14_release.rst``
 - ``15_record.rst``
+- ``16_last_error_eco.rst``
