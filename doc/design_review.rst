@@ -12,7 +12,8 @@ review worked concrete cases through the plan, recomputed its budgets, and
 kept only faults that it could show with a failing case. Every finding was
 fixed in the plan, and the fixes are part of the specification, the
 interface and the microarchitecture documents. The review of the
-implementation added DR-15 to DR-18. Severity is serious where the fault
+implementation added DR-15 to DR-18, and the plan of release 1.1 DR-19 to
+DR-22. Severity is serious where the fault
 breaks a function or a target, and minor where it costs margin.
 
 1. Findings
@@ -133,6 +134,31 @@ DR-18  The macro placement typed the    minor     The sizes are read from each  
        SRAM sizes, so a changed view              macro's master, and the          the macros unchanged in runs
        would overlap the channels                 floorplan DEF is unchanged.      12 and 14
        without an error.
+DR-19  FRAME_COUNT takes a frame        serious   LAST_ERROR is loaded with        ``errors`` (frames 17, 23, 31
+       start one edge late, so a frame            IRQ_STATUS[1] from ERROR_CAUSE   and 32: no mode, first cell
+       marked bad at its start (no                and FRAME_COUNT plus the frame   low, back-to-back bad starts,
+       mode captured, first cell with             start still in flight.           second cell low at frame 29),
+       ``cell_preamble`` low, back-to-                                             ``aborts`` (cut frames read
+       back bad starts) would record                                               after the next start) and
+       the previous frame's number. A                                              ``registers`` (cycle sweep),
+       bench of mid-frame failures                                                 release 1.1 bench,
+       misses it.                                                                  ``tb/README.rst`` section 11,
+                                                                                   pass in run 16
+DR-20  The frozen synthesis bans no     serious   Banned masters of the copied     the banned-cell check on the
+       kit-update cell, so the copied             cones are replaced by the        release 1.1 DEF (``make
+       read multiplexer brings back               kit-update rule, the smallest    check-eco2``), with its fault
+       ``a22oi_1``, ``o22ai_1`` and               allowed drive of the same        in sign-off, 115 replaced and
+       other banned cells.                        family, before legalization.     none left in run 16
+DR-21  The frozen comparison forbids    minor     Start cells are locked through   the frozen check of the release
+       any start cell to move, and                legalization and repair, and     1.1 sign-off, with the cells
+       repair shifts placed cells to              marked do-not-touch through      added, removed, resized and
+       make room for its buffers.                 repair, so only new cells are    moved in the run record (none
+                                                  sized and moved.                 resized or moved in run 16)
+DR-22  The router also reroutes wires   minor     Setup and hold are signed off    slack at every corner in both
+       of nets that were not cleared,             over the whole block, not only   modes in the release 1.1
+       clock trunks among them, so                the patch.                       sign-off, run 16 (2,501 nets
+       latency near the register unit                                              rerouted)
+       can move.
 =====  ===============================  ========  ===============================  ===============================
 
 2. Second review of the plan

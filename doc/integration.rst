@@ -16,9 +16,10 @@ has full scan in eight chains.
 The figures in this document come from sign-off run 10 (commit 5978d23),
 which gave SIGNOFF PASS, and from the routed layout and hand-off views of
 that run. Figures that rest on the SRAMs' typical-only timing or power views
-are estimates and are marked so. The block is handed over twice, as frozen
-and after the kit-update ECO. Section 8 shows that the placement, pins and
-supply connections below hold for both.
+are estimates and are marked so. The block is handed over as frozen, after
+the kit-update ECO, and as release 1.1 with the LAST_ERROR register.
+Sections 8 and 9 show that the placement, pins and supply connections below
+hold for all three.
 
 1. Outline and placement
 ========================
@@ -367,8 +368,9 @@ from one test clock.
 =================
 
 ``make views`` writes the hand-off views of the frozen routed block into
-``build/handoff/`` (``make views-frozen``) and those of the ECO design into
-``build/handoff/eco/`` (``make views-eco``). Each corner's SPEF and Liberty
+``build/handoff/`` (``make views-frozen``), those of the ECO design into
+``build/handoff/eco/`` (``make views-eco``) and those of release 1.1 into
+``build/handoff/eco2/`` (``make views-eco2``). Each corner's SPEF and Liberty
 model are written in a session of their own, because a session that loads
 several corners gives the fast model the slow corner's clock-to-output and
 would hide hold misses in the parent. The views are listed below. Run 10 wrote every view of the
@@ -482,3 +484,68 @@ power at the workload                  188.7 mW            190.8 mW
 A parent that has balanced its ``clk`` tree to the frozen block's latency
 must take the ECO's 0.13 ns later arrival into account at the port
 registers of sections 2 and 5.
+
+9. Release 1.1
+==============
+
+Release 1.1 adds the read-only register LAST_ERROR at 0x030 (Lismoren-L1P
+interface, section 6.4) as a functional ECO on the routed kit-update ECO. It
+keeps the outline, every macro and every pin of sections 1 to 3, the port
+list and the clock and reset rules of section 5, so a parent that holds the
+kit-update ECO takes release 1.1 by exchanging views. Its pin tables equal
+release 1.0's. The differences are listed below.
+
+=============================  ==================================  ==================================
+item                           kit-update ECO                      release 1.1
+=============================  ==================================  ==================================
+registers                      as in the interface, 0x030          LAST_ERROR at 0x030
+                               unmapped
+flip-flops                     10,394                              10,417
+scan chains 0 to 6             1,475 or 1,476 flip-flops           1,478 or 1,479 flip-flops
+standard cells                 as routed in run 11                 the read response's cones copied
+                                                                   from the resynthesized RTL, the
+                                                                   old ones swept, every other cell
+                                                                   in place
+extraction rules               the kit's, met1 to met3 scaled by   the same
+                               1.10
+hand-off views                 ``build/handoff/eco/``              ``build/handoff/eco2/``, with the
+                                                                   same file names
+=============================  ==================================  ==================================
+
+The chains of release 1.1 are listed below. Each new flip-flop joined the
+shortest ``clk`` chain in front of its nearest flip-flop there, so no chain
+end moved and chain 7 is unchanged. A test program that shifts the chains
+of release 1.0 must take the new lengths.
+
+=====  ===========  ==================  ==================
+chain  clock        release 1.0         release 1.1
+=====  ===========  ==================  ==================
+0      ``clk``      1,475               1,478
+1      ``clk``      1,475               1,478
+2      ``clk``      1,476               1,479
+3      ``clk``      1,475               1,479
+4      ``clk``      1,476               1,479
+5      ``clk``      1,475               1,479
+6      ``clk``      1,476               1,479
+7      ``apb_clk``  66                  66
+total               10,394              10,417
+=====  ===========  ==================  ==================
+
+The main figures are compared in the following table, from run 14 for the
+kit-update ECO and from run 16 (commit f22cb31) for release 1.1, both
+extracted with the raised rules. Timing and power rest on the SRAMs'
+typical-only views and are estimates.
+
+=====================================  ==================  ==================
+figure                                 ECO, run 14         release 1.1, run 16
+=====================================  ==================  ==================
+setup slack, ``func``, ss              +1.182 ns           +1.182 ns
+hold slack, ff                         +0.137 ns           +0.137 ns
+setup slack, ``shift``, ss             +17.204 ns          +17.166 ns
+``clk`` latency at ss                  3.43 ns             3.44 ns
+``clk`` skew at ss                     0.45 ns             0.45 ns
+cell area                              824,078 um2         827,634 um2
+utilization after routing              47.4%               47.4%
+wire length                            4.21 m              4.31 m
+power at the workload                  190.8 mW            191.0 mW
+=====================================  ==================  ==================

@@ -829,6 +829,10 @@ noise                          Gaussian, sigma 0.04 of the unit amplitude, on I
                                and Q
 =============================  ================================================
 
+On release 1.1 the patched testbench, which also checks LAST_ERROR, passes
+all twelve runs under the sign-off command and in the four-state simulator
+(run 16, commit f22cb31).
+
 The ``errors`` run makes every failure of ERROR_CAUSE, a failed L1-Basic
 among them, each followed by a good frame. It found that a frame failing at
 its first cell raised no ``llr_abort``. The sequencer was mended after the
