@@ -34,18 +34,6 @@ def moved(path, out):
     return path
 
 
-def moved_plusargs(entry, out):
-    """A bench run's plusargs, with each +name=PATH into a copied folder
-    moved into the copy (the folder of the cases, for one)."""
-    words = []
-    for word in entry.split():
-        if word.startswith("+") and "=" in word:
-            name, value = word.split("=", 1)
-            word = f"{name}={moved(value, out)}"
-        words.append(word)
-    return " ".join(words)
-
-
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: eco2_sources.py OUT_DIR")
@@ -94,7 +82,6 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [moved(path, out) for path in bench[key]]
-    bench["plusargs"] = [moved_plusargs(entry, out) for entry in bench["plusargs"]]
     design["model"] = moved(design["model"], out)
     (target / "design.json").write_text(json.dumps(design, indent=1) + "\n")
 
