@@ -352,7 +352,6 @@ reset-check:
 
 ECO := $(BUILD)/eco
 KIT := $(BUILD)/kit
-ECO_RESULTS := $(WORK)/results/sky130hd/$(TOP)/eco
 KIT_FILES := $(KIT)/dont_use.txt $(KIT)/layer_rc.tcl \
              $(foreach rc,min nom max,$(KIT)/rules.openrcx.sky130A.$(rc).calibre)
 
@@ -367,17 +366,30 @@ eco: $(ECO)/$(TOP).gds
 # holds that stage's own stamp rather than rebuilding it.
 $(ECO)/inputs.sha256: $(KIT)/summary.txt FORCE
 	@test -f $(BUILD)/finish/$(TOP).odb || { echo "eco: run make finish first"; exit 1; }
-	$(call stamp,$@,$(BUILD)/finish/inputs.sha256 $(KIT_FILES) $(wildcard eco/*) constraints/func.sdc \
+	$(call stamp,$@,$(BUILD)/finish/inputs.sha256 $(KIT_FILES) eco/eco.tcl eco/kit_update.py constraints/func.sdc \
 	    flow/routing_layers.tcl flow/global_route.tcl flow/tie_padding.tcl flow/export.tcl \
 	    flow/fill_layers.py flow/gds_pins.py)
 
-# $(call eco_step,STEP,START,OUT)
-define eco_step
-ECO_STEP=$(1) ECO_START=$(2) ECO_OUT=$(3) ECO_DIR=$(ECO) KIT_DIR=$(KIT) \
+# $(call eco_run,SCRIPT,DIR,STEP,START,OUT) runs one step of an ECO script
+define eco_run
+ECO_STEP=$(3) ECO_START=$(4) ECO_OUT=$(5) ECO_DIR=$(2) KIT_DIR=$(KIT) \
 DONT_USE_CELLS="$(call flow_setting,DONT_USE_CELLS)" FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
 $(LIB_FILES_BY_CORNER) \
-    $(call layout_script,eco/eco.tcl,$(ECO)/$(1).log)
+    $(call layout_script,$(1),$(2)/$(3).log)
 endef
+
+# $(call eco_stream,DIR,VARIANT) streams an ECO's DEF as the flow streams the
+# frozen one, from a results folder of its own
+define eco_stream
+mkdir -p $(WORK)/results/sky130hd/$(TOP)/$(2) $(WORK)/logs/sky130hd/$(TOP)/$(2)
+cp $(1)/$(TOP).def $(WORK)/results/sky130hd/$(TOP)/$(2)/6_final.def
+python3 flow/fill_layers.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(VIEWS)/sky130hd.lyt
+$(FLOW) FLOW_VARIANT=$(2) KLAYOUT_TECH_FILE=$(CURDIR)/$(VIEWS)/sky130hd.lyt do-gds > $(1)/gds.log 2>&1
+python3 flow/gds_pins.py $(WORK)/results/sky130hd/$(TOP)/$(2)/6_final.gds $(1)/$(TOP).gds $(TOP)
+endef
+
+# $(call eco_step,STEP,START,OUT)
+eco_step = $(call eco_run,eco/eco.tcl,$(ECO),$(1),$(2),$(3))
 
 $(ECO)/1_place.odb: $(ECO)/inputs.sha256
 	$(call eco_step,place,$(BUILD)/finish/$(TOP).odb,$@)
@@ -397,14 +409,8 @@ $(ECO)/$(TOP).odb: $(ECO)/3_route.odb
 	STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) STAGE_NETLIST=$(@:.odb=.v) \
 	    $(call layout_script,flow/export.tcl,$(ECO)/export.log)
 
-# The ECO's DEF streamed as the flow streams the frozen one, from a results
-# folder of its own
 $(ECO)/$(TOP).gds: $(ECO)/$(TOP).odb
-	mkdir -p $(ECO_RESULTS) $(WORK)/logs/sky130hd/$(TOP)/eco
-	cp $(ECO)/$(TOP).def $(ECO_RESULTS)/6_final.def
-	python3 flow/fill_layers.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(VIEWS)/sky130hd.lyt
-	$(FLOW) FLOW_VARIANT=eco KLAYOUT_TECH_FILE=$(CURDIR)/$(VIEWS)/sky130hd.lyt do-gds > $(ECO)/gds.log 2>&1
-	python3 flow/gds_pins.py $(ECO_RESULTS)/6_final.gds $@ $(TOP)
+	$(call eco_stream,$(ECO),eco)
 
 # The check reads the built DEF as it stands and rebuilds nothing.
 check-eco:
@@ -437,7 +443,6 @@ signoff-eco: finish eco check-eco check-floorplan-eco scan-shift-eco views-eco
 
 ECO2 := $(BUILD)/eco2
 ECO2_SRC := $(ECO2)/src
-ECO2_RESULTS := $(WORK)/results/sky130hd/$(TOP)/eco2
 ECO2_PATCHES := eco/last_error_rtl.patch eco/last_error_model.patch eco/last_error_bench.patch
 RELEASED_FILES = design.json $(sort $(shell find rtl model tb tests -type f -not -name '*.pyc'))
 
@@ -480,12 +485,7 @@ $(ECO2)/edits.txt: $(ECO2)/inputs.sha256
 	python3 eco/eco2_cones.py --synth $(ECO2)/synth/$(TOP).v --start $(ECO)/$(TOP).v --out $@
 
 # $(call eco2_step,STEP,START,OUT)
-define eco2_step
-ECO_STEP=$(1) ECO_START=$(2) ECO_OUT=$(3) ECO_DIR=$(ECO2) KIT_DIR=$(KIT) \
-DONT_USE_CELLS="$(call flow_setting,DONT_USE_CELLS)" FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
-$(LIB_FILES_BY_CORNER) \
-    $(call layout_script,eco/eco2.tcl,$(ECO2)/$(1).log)
-endef
+eco2_step = $(call eco_run,eco/eco2.tcl,$(ECO2),$(1),$(2),$(3))
 
 $(ECO2)/1_place.odb: $(ECO2)/edits.txt
 	$(call eco2_step,place,$(ECO)/$(TOP).odb,$@)
@@ -506,11 +506,7 @@ $(ECO2)/$(TOP).odb: $(ECO2)/3_route.odb
 	    $(call layout_script,flow/export.tcl,$(ECO2)/export.log)
 
 $(ECO2)/$(TOP).gds: $(ECO2)/$(TOP).odb
-	mkdir -p $(ECO2_RESULTS) $(WORK)/logs/sky130hd/$(TOP)/eco2
-	cp $(ECO2)/$(TOP).def $(ECO2_RESULTS)/6_final.def
-	python3 flow/fill_layers.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(VIEWS)/sky130hd.lyt
-	$(FLOW) FLOW_VARIANT=eco2 KLAYOUT_TECH_FILE=$(CURDIR)/$(VIEWS)/sky130hd.lyt do-gds > $(ECO2)/gds.log 2>&1
-	python3 flow/gds_pins.py $(ECO2_RESULTS)/6_final.gds $@ $(TOP)
+	$(call eco_stream,$(ECO2),eco2)
 
 .PHONY: eco2-except check-eco2 check-floorplan-eco2 scan-shift-eco2 views-eco2 bench-eco2 bench-sim-eco2 \
         mutants-eco2 signoff-eco2
