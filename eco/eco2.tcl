@@ -2,6 +2,10 @@
 # eco2.tcl  LAST_ERROR functional ECO on the kit-update database
 # ============================================================================
 
+# The setup, the do-not-use list and the first procedures follow
+# eco/eco.tcl, and driver_of follows flow/scan_stitch.tcl. Those scripts are
+# kept as release 1.0 signed them off, so this one carries its own copies.
+
 set eco_dir      $::env(ECO_DIR)
 set kit_dir      $::env(KIT_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
@@ -138,7 +142,7 @@ proc clear_touched_wires {block before label} {
 # Start cells are locked, so that legalization moves only the new ones, and
 # are set back to PLACED after it. New cells keep a free site on either side,
 # because a cone packed into every gap left the router short of pin access.
-proc legalize_new {block start_cells label} {
+proc legalize_new {block start_cells} {
     set locked {}
     set new {}
     foreach inst [$block getInsts] {
@@ -425,12 +429,11 @@ proc start_cells {eco_dir} {
 
 switch $step {
     place {
-        set names {}
+        set start [dict create]
         foreach inst [$block getInsts] {
-            lappend names [$inst getName]
+            dict set start [$inst getName] 1
         }
-        write_list $eco_dir/start_cells.txt [lsort $names]
-        set start [start_cells $eco_dir]
+        write_list $eco_dir/start_cells.txt [lsort [dict keys $start]]
         set ::start_names $start
 
         # Filler cells and metal fill come back after routing.
@@ -717,7 +720,7 @@ switch $step {
             $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
             $inst setPlacementStatus PLACED
         }
-        legalize_new $block $start place
+        legalize_new $block $start
 
         # Repeated start nets: each new pin takes the copy nearest to it.
         set moved_pins 0
@@ -861,7 +864,7 @@ switch $step {
         repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_size_down
         repair_timing -hold -hold_margin 0.1
 
-        legalize_new $block $start repair
+        legalize_new $block $start
         release_start_cells $held
         clear_touched_wires $block $before repair
         global_route -end_incremental -congestion_report_file $eco_dir/congestion_repair.rpt
@@ -882,7 +885,7 @@ switch $step {
             global_route -start_incremental
             puts "ECO2 repair: [upsize_slow_gates $block $start $dont_use] new gates take a larger drive"
             repair_design
-            legalize_new $block $start repair_$round
+            legalize_new $block $start
             release_start_cells $held
             clear_touched_wires $block $before repair_$round
             global_route -end_incremental -congestion_report_file $eco_dir/congestion_repair.rpt
@@ -900,7 +903,7 @@ switch $step {
         set held [hold_start_cells $block $start]
         global_route -start_incremental
         repair_antennas -iterations 5 -ratio_margin 30
-        legalize_new $block $start antennas
+        legalize_new $block $start
         release_start_cells $held
         clear_touched_wires $block $before antennas
         global_route -end_incremental -congestion_report_file $eco_dir/congestion_route.rpt
