@@ -64,6 +64,28 @@ of a net, 70 nets without full parasitics because the new flip-flops'
 names were not escaped as the start names are, and two new gates over the
 slew limit; each is fixed at its cause in the script.
 
+Two earlier attempts of this run were stopped once the sign-off had shown
+their fault. At b8a7219 the structure check found the two self-driven
+buffers:
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed, 124 s
+           fail loop: 2 combinational loops not listed under [[allow]] what = "loop": (eco2__060548_), (eco2__060549_)
+
+At 4ac2c75 the parasitics and slew checks failed, on the unescaped names
+and the two weak gates:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 1066 s
+           fail ss_100C_1v60: 70 of 79719 loaded nets have no or partial parasitics (unrouted or open?): clknet_leaf_227_clk, clknet_leaf_230_clk, clknet_leaf_248_clk, eco2__009577_, eco2__009578_ and 65 more
+   FAIL  electrical   17 of 19 items passed, 1066 s
+           fail slew/func/ss_100C_1v60: 4 pins over; worst eco2__086904_/C1 0.9216 ns (at most 0.75), eco2__086903_/X 0.9215 ns (at most 0.75)
+
+Before the record run at f22cb31, a sign-off of the structure, frozen,
+parasitics and electrical checks alone passed on its layout.
+
 2. Own checks
 -------------
 

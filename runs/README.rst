@@ -30,6 +30,8 @@ run   what                          commit    stage        WNS ns  TNS ns    hol
 14    release 1.0, ECO              ae0938c   sign-off     +1.182  0.000     +0.137    0    0                  47.4%
 15    record renewed, frozen        343ae0b   sign-off     +1.317  0.000     +0.135    0    0                  46.9%
 15    record renewed, ECO           343ae0b   sign-off     +1.182  0.000     +0.137    0    0                  47.4%
+16    release 1.1, stopped: loops   b8a7219   sign-off     —       —         —         —    0                  —
+16    release 1.1, stopped: RC      4ac2c75   sign-off     —       —         —         —    0                  —
 16    release 1.1 ECO, recorded     f22cb31   sign-off     +1.182  0.000     +0.137    0    0                  47.4%
 ====  ============================  ========  ===========  ======  ========  ========  ===  =================  ============
 
