@@ -509,7 +509,7 @@ $(ECO2)/$(TOP).gds: $(ECO2)/$(TOP).odb
 	$(call eco_stream,$(ECO2),eco2)
 
 .PHONY: eco2-except check-eco2 check-floorplan-eco2 scan-shift-eco2 views-eco2 bench-eco2 bench-sim-eco2 \
-        mutants-eco2 signoff-eco2
+        mutants-eco2 signoff-eco2 wire-delta-eco2
 
 ECO2_EXCEPT := signoff/$(TOP)_eco2_except.toml
 SIGNOFF_ECO2 := signoff run signoff/$(TOP)_eco2.toml
@@ -525,6 +525,13 @@ check-eco2:
 	python3 eco/eco2_frozen.py $(ECO2) --out $(ECO2)/except.toml
 	cmp -s $(ECO2)/except.toml $(ECO2_EXCEPT) || \
 	    { echo "check-eco2: $(ECO2_EXCEPT) differs from the built ECO (make eco2-except writes it)"; exit 1; }
+
+# The routed wire of release 1.1 against the kit-update ECO's, net by net:
+# same, rerouted, reconnected, added and removed. A report, not a gate; the
+# parser's own test runs first.
+wire-delta-eco2: $(ECO2)/$(TOP).def
+	python3 scripts/test_wire_delta.py
+	python3 scripts/wire_delta.py $(ECO)/$(TOP).def $(ECO2)/$(TOP).def --top 20 --out $(ECO2)/wire_delta.txt
 
 check-floorplan-eco2:
 	python3 scripts/check_floorplan.py $(ECO2)/$(TOP).def flow/config.mk flow/pins \
