@@ -144,8 +144,33 @@ rest are the buffers of repair and one antenna diode. No start cell was
 resized or moved. The router rerouted 2,501 nets, against the 1,273 whose
 pins the place step changed and those that repair touched, so some nets
 that no step cleared were routed again too (DR-22). The wire grew by
-0.10 m (2.4%), spread over met1 to met4, which this record does not break
-down further.
+0.10 m (2.4%), spread over met1 to met4.
+
+After the run, ``make wire-delta-eco2`` (commit 5f22392) broke the growth
+down net by net on the DEFs that ``make eco2`` rebuilt byte for byte at
+7fdde13. Its table, in um of routed DEF wire:
+
+.. code-block:: text
+
+   class           nets       old um       new um    delta um
+   same           78308      4084115      4084115          +0
+   rerouted         140        32876        32932         +56
+   reconnected      690        66349        70930       +4581
+   added           1090            0       125076     +125076
+   removed          580        28130            0      -28130
+   all            80808      4211470      4313053     +101583
+
+Nets that kept their pins barely changed (+56 um over 140 nets). The
+growth is the new logic's own wire: the 1,090 new nets average 115 um
+against 48 um for the 580 nets that were swept with the old cones, and
+the 690 nets whose pins changed grew by 6.9%. The place step puts each new
+cell at the centre of its pins and then on the nearest free slot of a
+swept cell, taking the cells in list order, so the later cells of a cone
+can land far from their centres. Repair then found 306 slew and 56
+capacitance violations and inserted 475 buffers for them over its rounds
+(and 11 for hold), and the nets of
+those buffers are among the new ones. How much of the extra length each of
+the two causes gives was not measured.
 
 The main figures against the kit-update ECO of run 14 are listed below.
 
