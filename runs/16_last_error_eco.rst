@@ -160,17 +160,16 @@ down net by net on the DEFs that ``make eco2`` rebuilt byte for byte at
    removed          580        28130            0      -28130
    all            80808      4211470      4313053     +101583
 
-Nets that kept their pins barely changed (+56 um over 140 nets). The
-growth is the new logic's own wire: the 1,090 new nets average 115 um
-against 48 um for the 580 nets that were swept with the old cones, and
-the 690 nets whose pins changed grew by 6.9%. The place step puts each new
-cell at the centre of its pins and then on the nearest free slot of a
-swept cell, taking the cells in list order, so the later cells of a cone
-can land far from their centres. Repair then found 306 slew and 56
-capacitance violations and inserted 475 buffers for them over its rounds
-(and 11 for hold), and the nets of
-those buffers are among the new ones. How much of the extra length each of
-the two causes gives was not measured.
+Nets that kept their pins barely changed (+56 um over 140 nets). The growth
+is the new logic's own wire: the 1,090 new nets average 115 um against 48
+um for the 580 nets that were swept with the old cones, and the 690 nets
+whose pins changed grew by 6.9%. The place step puts each new cell at the
+centre of its pins and then on the nearest free slot of a swept cell,
+taking the cells in list order, so the later cells of a cone can land far
+from their centres. Repair then found 306 slew and 56 capacitance
+violations and inserted 475 buffers for them over its rounds (and 11 for
+hold), and the nets of those buffers are among the new ones. How much of
+the extra length each of the two causes gives was not measured.
 
 The main figures against the kit-update ECO of run 14 are listed below.
 
