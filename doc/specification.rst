@@ -831,7 +831,7 @@ noise                          Gaussian, sigma 0.04 of the unit amplitude, on I
 
 On release 1.1 the patched testbench, which also checks LAST_ERROR, passes
 all twelve runs under the sign-off command and in the four-state simulator
-(run 16, commit f22cb31).
+(run 16, commit f22cb31, and the release run, run 17 at commit 419a850).
 
 The ``errors`` run makes every failure of ERROR_CAUSE, a failed L1-Basic
 among them, each followed by a good frame. It found that a frame failing at
