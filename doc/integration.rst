@@ -534,8 +534,8 @@ total               10,394              10,417
 The main figures are compared in the following table, from run 14 for the
 kit-update ECO and from run 16 (commit f22cb31) for release 1.1, both
 extracted with the raised rules. The release run of release 1.1, run 17 at
-commit 419a850, signed off all three designs and gave the same figures. Timing and power rest on the SRAMs'
-typical-only views and are estimates.
+commit 419a850, signed off all three designs and gave the same figures.
+Timing and power rest on the SRAMs' typical-only views and are estimates.
 
 =====================================  ==================  ==================
 figure                                 ECO, run 14         release 1.1, run 16

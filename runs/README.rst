@@ -33,6 +33,7 @@ run   what                          commit    stage        WNS ns  TNS ns    hol
 16    release 1.1, stopped: loops   b8a7219   sign-off     —       —         —         —    0                  —
 16    release 1.1, stopped: RC      4ac2c75   sign-off     —       —         —         —    0                  —
 16    release 1.1 ECO, recorded     f22cb31   sign-off     +1.182  0.000     +0.137    0    0                  47.4%
+17    release 1.1, stopped: halt    f2de8a2   sign-off     +1.317  0.000     +0.135    0    0                  46.9%
 17    release 1.1, frozen           419a850   sign-off     +1.317  0.000     +0.135    0    0                  46.9%
 17    release 1.1, ECO              419a850   sign-off     +1.182  0.000     +0.137    0    0                  47.4%
 17    release 1.1, LAST_ERROR ECO   419a850   sign-off     +1.182  0.000     +0.137    0    0                  47.4%
