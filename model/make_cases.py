@@ -27,12 +27,14 @@ class Fault:
     with cell_preamble low, cut_short the (codeword, arrival) before which
     the frame's cells end, and word_change a (codeword, words added) of the
     decoder's return. An arrival counts the codeword's own cells in the
-    order in which they arrive."""
+    order in which they arrive. With next_at_once the next frame's bootstrap
+    pulse follows the frame's last cell at once."""
     cause: int
     clear_mode: bool = False
     preamble_low: tuple = ()
     cut_short: tuple = ()
     word_change: tuple = ()
+    next_at_once: bool = False
 
 
 @dataclass
@@ -197,6 +199,17 @@ def run_errors(rng):
         frames.append(failure)
         frames.append(simple_frame(extra, 7 - index % 7, 1 + (3 * index) % 7,
                                    slot=index % 4, chosen=index % 3))
+
+    # Frames marked bad just after their start: the second L1 cell low, then
+    # a start with no mode followed at once by a start with its first cell low
+    frames += [
+        (simple_frame(extra, 6, 3), Fault(registers.PREAMBLE_ERROR, preamble_low=(0, 1))),
+        simple_frame(extra, 4, 5, slot=1, chosen=2),
+        (simple_frame(extra, 5, 2),
+         Fault(registers.NO_BOOTSTRAP, clear_mode=True, next_at_once=True)),
+        (simple_frame(extra, 7, 4), Fault(registers.PREAMBLE_ERROR, preamble_low=(0, 0))),
+        simple_frame(extra, 3, 6, slot=2, chosen=1),
+    ]
     return frames
 
 
@@ -226,6 +239,18 @@ def run_short(rng):
         simple_frame(rng, 5, 6, slot=1, chosen=2),
         simple_frame(rng, 6, 7, slot=2, chosen=1),
     ]
+
+
+def run_core_reset(rng):
+    """A frame with no mode before the frames that the core resets strike."""
+    bad = simple_frame(np.random.default_rng(1071), 5, 2)
+    return [(bad, Fault(registers.NO_BOOTSTRAP, clear_mode=True))] + run_short(rng)
+
+
+def run_apb_reset(rng):
+    """A frame that fails its L1-Detail CRC before the frames of run_short."""
+    bad = simple_frame(np.random.default_rng(1081), 6, 5, crc_error=True, errors=(1, 1))
+    return [bad] + run_short(rng)
 
 
 def run_registers(rng):
@@ -302,13 +327,24 @@ RUNS = {
     "stalls": (104, run_stalls),
     "errors": (105, run_errors),
     "overflow": (106, run_overflow),
-    "core_reset": (107, run_short),
-    "apb_reset": (108, run_short),
+    "core_reset": (107, run_core_reset),
+    "apb_reset": (108, run_apb_reset),
     "registers": (109, run_registers),
     "workload": (110, run_workload),
     "spread": (111, run_spread),
     "aborts": (112, run_aborts),
 }
+
+# The bench's core resets strike in the first good frame of these runs, which
+# is then sent again, so FRAME_COUNT starts from 0 there.
+CORE_RESET_RUNS = {"core_reset"}
+
+# Frame starts with no mode captured that the bench sends after the last
+# frame. First come two single starts at each offset of the cycle sweep, then
+# bursts, each given by the frame number it ends on. Together the bursts set
+# every bit of LAST_ERROR[31:16] and of the FRAME_COUNT bits that it adds.
+SWEEP_OFFSETS = {"registers": 16}
+BURSTS = {"registers": (0x7FFF, 0x8000, 0x8001)}
 
 # ----------------------------------------------------------------------------
 # Expected results
@@ -427,6 +463,22 @@ def write_hex(path, values, digits):
     path.write_text(HEADER + "".join("%0*x\n" % (digits, value) for value in values))
 
 
+def start_steps(name, frames):
+    """Count of sweep starts and LAST_ERROR after each, then count of bursts
+    and starts, FRAME_COUNT and LAST_ERROR of each."""
+    number = frames
+    sweep = []
+    for _ in range(2 * SWEEP_OFFSETS.get(name, 0)):
+        number += 1
+        sweep.append(registers.last_error(number, registers.NO_BOOTSTRAP))
+    bursts = []
+    for target in BURSTS.get(name, ()):
+        bursts.extend([target - number, target,
+                       registers.last_error(target, registers.NO_BOOTSTRAP)])
+        number = target
+    return [len(sweep)] + sweep + [len(bursts) // 3] + bursts
+
+
 def write_run(name, folder):
     seed, frames, results, sent, faults = simulate(name)
     folder.mkdir(parents=True, exist_ok=True)
@@ -437,9 +489,10 @@ def write_run(name, folder):
         fault = faults[number]
         clear = int(bool(fault and fault.clear_mode))
         short = int(bool(fault and fault.cut_short))
+        at_once = int(bool(fault and fault.next_at_once))
         cells.extend((flags << 32) | word for word, flags in frame.cells)
-        frame_lines.append((int(result.good) << 31) | (result.mode << 28) | (short << 25)
-                           | (clear << 24) | (len(result.codewords) << 16)
+        frame_lines.append((int(result.good) << 31) | (result.mode << 28) | (at_once << 26)
+                           | (short << 25) | (clear << 24) | (len(result.codewords) << 16)
                            | (len(result.optional) << 8) | result.error_cause)
         selects.extend(frame.spec.selects)
         l1b.extend(result.l1b_words)
@@ -455,6 +508,10 @@ def write_run(name, folder):
         plp.extend((slot << 34) | (int(first) << 33) | (int(last) << 32) | word
                    for slot, first, last, word in result.plp_cells)
 
+    restart = None
+    if name in CORE_RESET_RUNS:
+        restart = next(number for number, result in enumerate(results) if result.good)
+
     meta = [len(cells), len(frames), len(codewords), len(plp), len(hard_bits), seed]
     write_hex(folder / "meta.hex", meta, 8)
     write_hex(folder / "cells.hex", cells, 9)
@@ -466,6 +523,8 @@ def write_run(name, folder):
     write_hex(folder / "llr.hex", llr, 8)
     write_hex(folder / "hb.hex", hard_bits, 8)
     write_hex(folder / "plp.hex", plp, 9)
+    write_hex(folder / "last.hex", registers.last_errors(results, restart), 8)
+    write_hex(folder / "starts.hex", start_steps(name, len(frames)), 8)
     return frames, results
 
 

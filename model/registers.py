@@ -14,6 +14,7 @@ NO_BOOTSTRAP = 1 << 5
 UNSUPPORTED = 1 << 6
 
 L1B_FIELD_WORDS = 6
+FRAME_NUMBER_MASK = 0xFFFF
 
 
 def l1b_words(field_bits):
@@ -22,3 +23,22 @@ def l1b_words(field_bits):
     bits[:len(field_bits)] = field_bits
     return [int.from_bytes(np.packbits(bits[32 * w:32 * w + 32]).tobytes(), "big")
             for w in range(L1B_FIELD_WORDS)]
+
+
+def last_error(number, cause):
+    """LAST_ERROR of a frame marked bad, number being the FRAME_COUNT value
+    that the frame's own start produced."""
+    return ((number & FRAME_NUMBER_MASK) << 16) | cause
+
+
+def last_errors(results, restart=None):
+    """LAST_ERROR once each frame is over. Frames count from 1, and from 1
+    again at frame restart, before which a core reset clears the register."""
+    value, first, values = 0, 0, []
+    for number, result in enumerate(results):
+        if number == restart:
+            value, first = 0, number
+        if not result.good:
+            value = last_error(number - first + 1, result.error_cause)
+        values.append(value)
+    return values

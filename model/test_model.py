@@ -473,6 +473,24 @@ def test_optional_codewords():
     assert len(sent) == 1 and not result.optional
 
 
+def test_last_error():
+    good = block.FrameResult(7, good=True)
+    no_mode = block.FrameResult(0, error_cause=registers.NO_BOOTSTRAP)
+    cut = block.FrameResult(6, error_cause=registers.PREAMBLE_ERROR)
+    results = [good, no_mode, good, cut, good]
+    assert registers.last_errors(results) == [0, 0x20020, 0x20020, 0x40008, 0x40008]
+    assert registers.last_errors(results, restart=2) == [0, 0x20020, 0, 0x20008, 0x20008]
+    assert registers.last_error(0x18001, registers.UNSUPPORTED) == 0x80010040
+
+    # The sweep counts on from the frames, each burst ends on its number
+    steps = make_cases.start_steps("registers", 4)
+    assert steps[:3] == [32, 0x50020, 0x60020] and steps[32] == 0x240020
+    bursts = steps[33:]
+    assert bursts[0] == 3 and sum(bursts[1::3]) == 0x8001 - 36
+    assert bursts[2::3] == [0x7FFF, 0x8000, 0x8001]
+    assert make_cases.start_steps("modes", 7) == [0, 0]
+
+
 def test_cases_are_current():
     with tempfile.TemporaryDirectory() as scratch:
         for name in make_cases.RUNS:

@@ -173,4 +173,40 @@ module l1p_tb_cell_source #(
     idle_cell();
   endtask
 
+  // A bootstrap pulse that clears the mode, so that every later frame starts
+  // with no mode captured
+  task automatic clear_mode();
+    @(posedge clk);
+    #(DRIVE_NS);
+    bs_valid    = 1'b1;
+    bs_l1b_mode = '0;
+    @(posedge clk);
+    #(DRIVE_NS);
+    bs_valid = 1'b0;
+    repeat (2) begin
+      @(posedge clk);
+      #(DRIVE_NS);
+    end
+  endtask
+
+  // Frame starts of one cell each, offered back to back from the time of
+  // the call
+  task automatic send_starts(input int count);
+    current_index    = -1;
+    current_frame    = -1;
+    cell_valid       = 1'b1;
+    cell_data        = '0;
+    cell_frame_start = 1'b1;
+    cell_preamble    = 1'b1;
+    cell_is_data     = 1'b0;
+    for (int i = 0; i < count; i++) begin
+      do begin
+        @(posedge clk);
+      end while (!cell_ready);
+      accepted++;
+    end
+    #(DRIVE_NS);
+    idle_cell();
+  endtask
+
 endmodule

@@ -57,6 +57,8 @@ module l1p_tb_decoder #(
   int latency_max   = 200;
   int hold_codeword = -1;
   bit hold_in_reset = 1'b0;
+  // Frame starts closer than 16 cycles keep llr_abort high for longer
+  bit long_aborts   = 1'b0;
   int current_frame = 0;
   int frame_first   = 0;
   int frame_end     = 0;
@@ -477,7 +479,7 @@ module l1p_tb_decoder #(
     end else begin
       if (frame_abort) begin
         frame_aborts++;
-        if (abort_length != ABORT_CYCLES) begin
+        if (abort_length != ABORT_CYCLES && !long_aborts) begin
           fail($sformatf("llr_abort high for %0d cycles after a frame was marked bad, expected %0d",
                          abort_length, ABORT_CYCLES));
         end
