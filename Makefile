@@ -32,7 +32,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place cts route finish equivalence early bench cases signoff \
         check-floorplan check-flow ci clean grt timing-cts timing-grt timing-route views views-frozen pin-tables \
-        bench-sim FORCE
+        bench-sim mutants-last-error FORCE
 
 all: place
 
@@ -248,10 +248,9 @@ for file in $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_power.v $(TOP)_func.sdc $(TOP)
 done
 endef
 
-# The hand-off views of the three designs: the frozen one in build/handoff/,
-# the kit-update ECO's in build/handoff/eco/ and release 1.1's in
-# build/handoff/eco2/.
-views: views-frozen views-eco views-eco2
+# The hand-off views of the two designs: the frozen one in build/handoff/ and
+# the kit-update ECO's in build/handoff/eco/.
+views: views-frozen views-eco
 
 views-frozen: $(BUILD)/finish/$(TOP).odb
 	$(call handoff_views,$<,$(HANDOFF),$(RC_RULES_DIR)/rules.openrcx.sky130A)
@@ -304,14 +303,18 @@ bench-sim:
 cases:
 	python3 -m model.make_cases
 
-ci: bench bench-eco2 bench-sim place check-flow equivalence early check-floorplan
+# Mutants of the LAST_ERROR logic against the bench in the simulator
+mutants-last-error:
+	python3 scripts/last_error_mutants.py --work $(BUILD)/mutants_last_error --simulator "$(SIMULATE)" --jobs 4
 
-# Every stage to GDS, the ECOs on it, the whole sign-off of the three designs
-# and the project's own checks on each. SIGNOFF_ARGS=--record renews
+ci: bench bench-sim place check-flow equivalence early check-floorplan
+
+# Every stage to GDS, the kit-update ECO on it, the whole sign-off of both
+# designs and the project's own checks on each. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv, and --release applies the release bars.
-signoff: signoff-frozen signoff-eco signoff-eco2
+signoff: signoff-frozen signoff-eco
 
-signoff-frozen: finish bench-sim scan-shift reset-check check-floorplan views-frozen
+signoff-frozen: finish bench-sim mutants-last-error scan-shift reset-check check-floorplan views-frozen
 	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS)
 
 clean:
@@ -436,141 +439,3 @@ views-eco: $(ECO)/$(TOP).gds
 
 signoff-eco: finish eco check-eco check-floorplan-eco scan-shift-eco views-eco
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
-
-# ----------------------------------------------------------------------------
-# Release 1.1: LAST_ERROR as a functional ECO
-# ----------------------------------------------------------------------------
-
-ECO2 := $(BUILD)/eco2
-ECO2_SRC := $(ECO2)/src
-ECO2_PATCHES := eco/last_error_rtl.patch eco/last_error_model.patch eco/last_error_bench.patch
-RELEASED_FILES = design.json $(sort $(shell find rtl model tb tests -type f -not -name '*.pyc'))
-
-# The patched RTL in the order that its design.json gives
-ECO2_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
-
-.PHONY: eco2 eco2-sources eco2-synth
-
-# The released sources copied and patched; the stamp stands outside the
-# copy, which the script empties.
-eco2-sources: $(ECO2_SRC)/design.json
-
-$(ECO2)/sources.sha256: FORCE
-	$(call stamp,$@,eco/eco2_sources.py $(ECO2_PATCHES) $(RELEASED_FILES))
-
-$(ECO2_SRC)/design.json: $(ECO2)/sources.sha256
-	python3 eco/eco2_sources.py $(ECO2_SRC)
-
-eco2-synth: $(ECO2)/synth/$(TOP).v
-
-$(ECO2)/synth/inputs.sha256: $(ECO2_SRC)/design.json $(VIEW_FILES) FORCE
-	$(call stamp,$@,$(ECO2_SRC)/design.json $(ECO2_SOURCES) tools/synth.tcl tools/tools.mk constraints/func.sdc $(VIEW_FILES))
-
-$(ECO2)/synth/$(TOP).v: $(ECO2)/synth/inputs.sha256
-	rm -rf $(ECO2)/synth/stages
-	$(call timed,eco2/synth,$(call synthesize,$(ECO2)/synth,$(VIEWS),constraints/func.sdc,$(ECO2_SOURCES)) > $(ECO2)/synth/synth.log 2>&1)
-	grep -E "^(cells|registers|area)" $(ECO2)/synth/synth.log
-
-eco2: $(ECO2)/$(TOP).gds
-
-# The ECO starts from the kit-update ECO as built by make eco, and its stamp
-# holds that stage's own stamp rather than rebuilding it.
-$(ECO2)/inputs.sha256: $(ECO2)/synth/$(TOP).v FORCE
-	@test -f $(ECO)/$(TOP).odb || { echo "eco2: run make eco first"; exit 1; }
-	$(call stamp,$@,$(ECO)/inputs.sha256 $(ECO2)/synth/$(TOP).v $(KIT_FILES) eco/eco2.tcl eco/eco2_cones.py \
-	    scripts/scan_shift.py constraints/func.sdc flow/routing_layers.tcl flow/global_route.tcl \
-	    flow/tie_padding.tcl flow/export.tcl flow/fill_layers.py flow/gds_pins.py)
-
-$(ECO2)/edits.txt: $(ECO2)/inputs.sha256
-	python3 eco/eco2_cones.py --synth $(ECO2)/synth/$(TOP).v --start $(ECO)/$(TOP).v --out $@
-
-# $(call eco2_step,STEP,START,OUT)
-eco2_step = $(call eco_run,eco/eco2.tcl,$(ECO2),$(1),$(2),$(3))
-
-$(ECO2)/1_place.odb: $(ECO2)/edits.txt
-	$(call eco2_step,place,$(ECO)/$(TOP).odb,$@)
-	grep "^ECO2" $(ECO2)/place.log
-
-$(ECO2)/2_repair.odb: $(ECO2)/1_place.odb
-	$(call eco2_step,repair,$<,$@)
-	grep "^ECO2" $(ECO2)/repair.log
-
-$(ECO2)/3_route.odb: $(ECO2)/2_repair.odb
-	$(call eco2_step,route,$<,$@)
-	grep "^ECO2\|DRT-0199" $(ECO2)/route.log | tail -5
-	test ! -s $(ECO2)/route_drc.rpt || { echo "eco2: detailed routing left violations"; rm $@; exit 1; }
-
-$(ECO2)/$(TOP).odb: $(ECO2)/3_route.odb
-	$(call eco2_step,finish,$<,$@)
-	STAGE_ODB=$@ STAGE_DEF=$(@:.odb=.def) STAGE_NETLIST=$(@:.odb=.v) \
-	    $(call layout_script,flow/export.tcl,$(ECO2)/export.log)
-
-$(ECO2)/$(TOP).gds: $(ECO2)/$(TOP).odb
-	$(call eco_stream,$(ECO2),eco2)
-
-.PHONY: eco2-except check-eco2 check-floorplan-eco2 scan-shift-eco2 views-eco2 bench-eco2 bench-sim-eco2 \
-        mutants-eco2 signoff-eco2 wire-delta-eco2
-
-ECO2_EXCEPT := signoff/$(TOP)_eco2_except.toml
-SIGNOFF_ECO2 := signoff run signoff/$(TOP)_eco2.toml
-
-# The frozen check's exceptions as the built ECO gives them
-eco2-except: $(ECO2)/$(TOP).odb
-	python3 eco/eco2_frozen.py $(ECO2) --out $(ECO2_EXCEPT)
-
-# Banned cells, macros, die and pins against the kit-update ECO, and the
-# committed exceptions against the built ECO. Nothing is rebuilt.
-check-eco2:
-	python3 scripts/check_eco.py $(ECO2)/$(TOP).def --frozen $(ECO)/$(TOP).def --dont-use $(KIT)/dont_use.txt
-	python3 eco/eco2_frozen.py $(ECO2) --out $(ECO2)/except.toml
-	cmp -s $(ECO2)/except.toml $(ECO2_EXCEPT) || \
-	    { echo "check-eco2: $(ECO2_EXCEPT) differs from the built ECO (make eco2-except writes it)"; exit 1; }
-
-# The routed wire of release 1.1 against the kit-update ECO's, net by net:
-# same, rerouted, reconnected, added and removed. A report, not a gate; the
-# parser's own test runs first.
-wire-delta-eco2: $(ECO2)/$(TOP).def
-	python3 scripts/test_wire_delta.py
-	python3 scripts/wire_delta.py $(ECO)/$(TOP).def $(ECO2)/$(TOP).def --top 20 --out $(ECO2)/wire_delta.txt
-
-check-floorplan-eco2:
-	python3 scripts/check_floorplan.py $(ECO2)/$(TOP).def flow/config.mk flow/pins \
-	    --floorplan $(BUILD)/floorplan/$(TOP).def
-
-# Every chain of the release 1.1 netlist shifted in the simulator, at its
-# new length.
-scan-shift-eco2: $(ECO2)/$(TOP).gds
-	python3 scripts/scan_shift.py --netlist $(ECO2)/$(TOP).v --def $(ECO2)/$(TOP).def \
-	    --design $(ECO2_SRC)/design.json --work $(DFT)/scan_shift_eco2 --simulator "$(SIMULATE)"
-
-# Views extracted with the kit update's rules; the pin tables must be
-# release 1.0's, header comments aside.
-views-eco2: $(ECO2)/$(TOP).gds
-	$(call handoff_views,$(ECO2)/$(TOP).odb,$(HANDOFF)/eco2,$(KIT)/rules.openrcx.sky130A)
-	python3 scripts/pin_table.py $(ECO)/$(TOP).def $(ECO2)/release_1.0_pins --tables flow/pins
-	for edge in north south east west; do \
-	    diff <(grep -v "^#" $(ECO2)/release_1.0_pins/$(TOP)_pins_$$edge.csv) \
-	         <(grep -v "^#" $(HANDOFF)/eco2/$(TOP)_pins_$$edge.csv); \
-	done
-
-# The patched bench on the patched RTL, as CI runs it, and in the four-state
-# simulator. The configuration names the kit update's extraction rules, so
-# they are written first.
-bench-eco2: $(ECO2_SRC)/design.json $(KIT)/summary.txt
-	$(SIGNOFF_ECO2) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench_eco2
-
-bench-sim-eco2: $(ECO2_SRC)/design.json
-	python3 scripts/bench_sim.py --design $(ECO2_SRC)/design.json --work $(BUILD)/bench_sim_eco2 \
-	    --simulator "$(SIMULATE)" --jobs 4
-
-# Mutants of the LAST_ERROR logic against the patched bench
-mutants-eco2:
-	python3 eco/last_error_mutants.py --work $(BUILD)/mutants_eco2 --simulator "$(SIMULATE)" --jobs 4
-
-signoff-eco2: eco2 check-eco2 check-floorplan-eco2 scan-shift-eco2 views-eco2 bench-sim-eco2 mutants-eco2
-	$(SIGNOFF_ECO2) -j $(THREADS) $(SIGNOFF_ARGS)
-
-# The register unit of release 1.1 with the ECO's new cells highlighted
-$(ECO2)/detail.png: $(ECO2)/$(TOP).def eco/eco2_picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS) START_CELLS=$(abspath $(ECO2)/start_cells.txt) \
-	    PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) openroad -exit -no_init -gui eco/eco2_picture.tcl > $(ECO2)/detail.log 2>&1

@@ -159,3 +159,9 @@ name    = "changed_map_word"
 patch   = "tests/faults/modes_map_word.patch"
 command = "make bench-sim"
 says    = "frame 0 MAP word 0 (0x400) reads 80000009, expected 80000008"
+
+[[fault]]
+name    = "last_error_equal_mutant"
+patch   = "tests/faults/last_error_equal_mutant.patch"
+command = "python3 scripts/last_error_mutants.py --work build/mutants_last_error_fault --only in_flight_inverted --jobs 4"
+says    = "1 survived"

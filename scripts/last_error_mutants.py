@@ -7,7 +7,6 @@ import argparse
 import json
 import os
 import re
-import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -17,7 +16,6 @@ sys.path.insert(0, str(ROOT / "scripts"))
 
 from sim_files import SimulationError, model_files, simulate, write_list  # noqa: E402
 
-RTL_PATCH = ROOT / "eco" / "last_error_rtl.patch"
 TARGET = "rtl/l1p_registers.sv"
 
 # Runs that catch most mutants go first, since a mutant stops at its first
@@ -37,33 +35,6 @@ class MutantError(Exception):
 # ----------------------------------------------------------------------------
 # Mutant list
 # ----------------------------------------------------------------------------
-
-
-def added_lines(patch, target):
-    """Line number in the patched file and text of every line that the
-    patch adds to target."""
-    added = {}
-    current = None
-    number = 0
-    for line in patch.read_text().splitlines():
-        if line.startswith("+++ "):
-            current = line[4:].split("\t")[0].strip()
-            number = 0
-            continue
-        header = re.match(r"@@ -\d+(?:,\d+)? \+(\d+)(?:,\d+)? @@", line)
-        if header:
-            number = int(header.group(1))
-            continue
-        if current != f"b/{target}" or not number:
-            continue
-        if line.startswith("+"):
-            added[number] = line[1:]
-            number += 1
-        elif line.startswith(" "):
-            number += 1
-    if not added:
-        raise MutantError(f"{patch.name} adds no line to {target}")
-    return added
 
 
 def read_list(path):
@@ -102,18 +73,16 @@ def read_list(path):
     return mutants
 
 
-def mutate(source, added, name, text, mutated):
+def mutate(source, name, text, mutated):
     """The source with the mutant applied, and the line it changes."""
-    hits = [number for number, line in added.items() if text in line]
+    lines = source.splitlines()
+    hits = [number for number, line in enumerate(lines, 1) if text in line]
     if len(hits) != 1:
-        raise MutantError(f"{name}: '{text}' lies in {len(hits)} lines that the RTL patch adds, not 1")
+        raise MutantError(f"{name}: '{text}' lies in {len(hits)} lines of {TARGET}, not 1")
     number = hits[0]
-    line = added[number]
+    line = lines[number - 1]
     if line.count(text) != 1:
         raise MutantError(f"{name}: '{text}' occurs {line.count(text)} times in line {number}")
-    lines = source.splitlines()
-    if number > len(lines) or lines[number - 1] != line:
-        raise MutantError(f"{name}: line {number} of the copy is not the line that the RTL patch adds")
     changed = line.replace(text, mutated)
     if changed == line:
         raise MutantError(f"{name}: the mutant changes nothing")
@@ -174,8 +143,8 @@ def check_mutant(mutant, context):
 
 def main():
     parser = argparse.ArgumentParser(description="Run the testbench against mutants of the LAST_ERROR logic.")
-    parser.add_argument("--list", default=ROOT / "eco" / "last_error_mutants.txt", type=Path)
-    parser.add_argument("--work", required=True, type=Path, help="folder for the copy, mutants and logs")
+    parser.add_argument("--list", default=ROOT / "scripts" / "last_error_mutants.txt", type=Path)
+    parser.add_argument("--work", required=True, type=Path, help="folder for the mutants and logs")
     parser.add_argument("--simulator", default="tools/simulate.sh")
     parser.add_argument("--jobs", default=4, type=int)
     parser.add_argument("--only", action="append", default=[], help="mutants by name, all by default")
@@ -184,7 +153,7 @@ def main():
     os.environ.setdefault("SIM_THREADS", "1")
     work = args.work.resolve()
 
-    # Mutants, checked against the patch before anything runs
+    # Mutants, checked before anything runs
     try:
         mutants = read_list(args.list)
         if args.only:
@@ -192,24 +161,16 @@ def main():
             if unknown:
                 raise MutantError(f"no such mutant: {' '.join(unknown)}")
             mutants = [mutant for mutant in mutants if mutant[0] in args.only]
-        added = added_lines(RTL_PATCH, TARGET)
     except (MutantError, OSError) as error:
         print(f"LAST_ERROR mutants: ERROR, {error}")
         return 2
 
-    # Patched copy
-    result = subprocess.run([sys.executable, str(ROOT / "eco" / "eco2_sources.py"), str(work / "src")],
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        print(result.stdout + result.stderr, end="")
-        print("LAST_ERROR mutants: ERROR, the patched copy was not built")
-        return 2
     try:
-        design = json.loads((work / "src" / "design.json").read_text())
+        design = json.loads((ROOT / "design.json").read_text())
         files = [(ROOT / path).resolve() for path in design["files"]]
         target = next(path for path in files if path.as_posix().endswith(TARGET))
         source = target.read_text()
-        sources = [(name, mutate(source, added, name, text, mutated)[0]) for name, text, mutated in mutants]
+        sources = [(name, mutate(source, name, text, mutated)[0]) for name, text, mutated in mutants]
         bench = design["bench"]
         listed = bench["plusargs"]
         runs = [plusarg for plusarg in FIRST_RUNS if plusarg in listed]
@@ -221,7 +182,7 @@ def main():
             "files": models + files + [(ROOT / path).resolve() for path in bench["files"]],
         }
     except (MutantError, SimulationError, OSError, KeyError, ValueError, StopIteration) as error:
-        print(f"LAST_ERROR mutants: ERROR, {error or 'no ' + TARGET + ' in the copy'}")
+        print(f"LAST_ERROR mutants: ERROR, {error or 'no ' + TARGET + ' in design.json'}")
         return 2
 
     # Every run passes without a mutant, and sets the time limit of its own
