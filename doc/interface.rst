@@ -221,7 +221,8 @@ first data cell it still starts subframe 1, and subframe 0 is then empty.
 2.4 When ``cell_ready`` is low
 ------------------------------
 
-``cell_ready`` is low in the cases below. No cell is lost in any of them.
+``cell_ready`` is low only in the cases below. No cell is lost in any of
+them.
 
 * ``rst_n`` is asserted or the core has not yet left reset.
 * The cell store is full (4,096 cells).
@@ -349,13 +350,15 @@ interval V and subslice length L from the map. A slot that is not enabled, or
 whose PLP is not found, extracts nothing.
 
 Data cell n of the slot's subframe is a member when S <= n < S + Z for a PLP
-of type 0. For a PLP of type 1, it is a member when n >= S,
-floor((n - S) / V) < N and (n - S) mod V < L, where L = floor(Z / N). A cell
-that is a member of several slots goes out once, with the lowest slot number,
-and counts as a cell of that slot only. ``plp_first`` marks a slot's first
-member cell in the subframe and ``plp_last`` its last, the Z-th for type 0 and
-the (N x L)-th for type 1. Cells that are not members are dropped. A PLP of
-type 1 with V = 0 or N = 0 has no members.
+of type 0. For a PLP of type 1, it is a member when n >= S, floor((n - S) / V)
+< N and (n - S) mod V < L, where L = floor(Z / N). A cell that is a member of
+several slots goes out once, with the lowest slot number, and counts as a cell
+of that slot only. ``plp_first`` marks a slot's first member cell in the
+subframe and ``plp_last`` its last, the Z-th for type 0 and the (N x L)-th for
+type 1. The flags follow the cell's position in the slot's PLP, so a slot
+whose first or last member cell goes out with a lower slot shows no
+``plp_first`` or ``plp_last``. Cells that are not members are dropped. A PLP
+of type 1 with V = 0 or N = 0 has no members.
 
 A PLP of type 1 whose interval V is less than its subslice length L gets no
 ``plp_last``. This is a known limitation. ATSC A/322, "Physical Layer
@@ -364,14 +367,14 @@ Protocol", does not allow such a PLP.
 5.2 Timing and back-pressure
 ----------------------------
 
-A member cell accepted at ``cell_*`` at a rising edge of ``clk`` is
-presented on ``plp_*``, with ``plp_valid`` high, no more than 4 edges later,
-provided the extractor had loaded its slots when the cell was accepted and
-``plp_ready`` has been high since. Up to three data cells can be accepted
-before the slots are loaded, and they wait inside the block until then.
-Cells leave in arrival order. When ``plp_ready`` is low the cells wait in the
-extractor's pipeline, and when it is full ``cell_ready`` falls. No cell is
-lost. Data cells of a bad frame are dropped until the next
+A member cell accepted at ``cell_*`` at a rising edge of ``clk`` is presented
+on ``plp_*``, with ``plp_valid`` high, no more than 4 edges after the edge
+that accepts it, provided the extractor had loaded its slots when the cell was
+accepted and ``plp_ready`` has been high since. Up to three data cells can be
+accepted before the slots are loaded, and they wait inside the block until
+then. Cells leave in arrival order. When ``plp_ready`` is low the cells wait
+in the extractor's pipeline, and when it is full ``cell_ready`` falls. No cell
+is lost. Data cells of a bad frame are dropped until the next
 ``cell_frame_start``.
 
 6. APB
@@ -388,9 +391,10 @@ cycle and the first access cycle, in which the request is launched, two
 cycles for a register), two ``apb_clk`` cycles to synchronize the answer and
 one more to drive ``apb_pready``. A MAP read takes about four ``clk`` cycles
 more, and waits while the extractor loads its slots (section 7). Read data
-and ``apb_pslverr`` are valid in the cycle in which ``apb_pready`` is high. A
-register access ends at most 8 ``apb_clk`` cycles after its setup phase, and
-a MAP read at most 20.
+and ``apb_pslverr`` are valid in the cycle in which ``apb_pready`` is high.
+A register access takes at most 8 ``apb_clk`` cycles and a MAP read at most
+20, counted from the ``apb_clk`` edge that samples the setup phase to the
+edge that samples ``apb_pready`` high.
 
 A transfer ends with ``apb_pslverr`` high, read data 0 and no effect in the
 cases below.
@@ -488,9 +492,9 @@ bits    name               meaning
 4       unsupported        ERROR_CAUSE[6], the frame carries a field value
                            flagged as unsupported or its L1-Detail parse ran
                            past the fields
-10:8    l1b_mode           last L1-Basic mode captured from ``bs_*``, 0 before
-                           the first
-11      mode_captured      a mode has been captured since reset
+10:8    l1b_mode           the captured L1-Basic mode, 0 when none is captured
+11      mode_captured      a mode is captured (cleared by ``rst_n`` and by a
+                           ``bs_valid`` with mode 0)
 ======  =================  =====================================================
 
 IRQ_STATUS records events. A bit is set by its event, whatever IRQ_ENABLE
@@ -505,16 +509,16 @@ bits    name               set when
 2       map_overflow       STATUS.map_overflow is set
 ======  =================  =====================================================
 
-ERROR_CAUSE is cleared when the block takes a frame's first cell, so the
-cause of a frame cut short by the next frame's start is seen in release 1.0
-only as the frame-bad event and in the counters. Release 1.1 keeps it in
-LAST_ERROR. The failure
-that marks the frame bad sets its bit, and no later failure of the same frame
-is recorded. Two bits are set together only when two failures are found in
-the same cycle. An L1 cell with ``cell_preamble`` low marks the frame bad as
-soon as it is taken. The CRC is judged only after every codeword of the
-frame has been decoded, so a frame with an uncorrectable codeword reports
-bit 0 and not bit 1.
+ERROR_CAUSE is cleared when the block takes a frame's first cell, so the cause
+of a frame cut short by the next frame's start is seen in release 1.0 only as
+the frame-bad event and in the counters. Release 1.1 keeps it in LAST_ERROR.
+The failure that marks the frame bad sets its bit, and no later failure of the
+same frame is recorded. Two bits are set together only when two failures are
+found in the same cycle. An additional parity mode other than 0 sets bit 6
+alone, whatever the size fields hold. An L1 cell with ``cell_preamble`` low
+marks the frame bad as soon as it is taken. The CRC is judged only after every
+codeword of the frame has been decoded, so a frame with an uncorrectable
+codeword reports bit 0 and not bit 1.
 
 ======  =================  =====================================================
 bits    name               failure

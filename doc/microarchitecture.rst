@@ -593,6 +593,3 @@ is seen low, and ``apb_pready`` stays low meanwhile. After a core reset the
 core side acts on no request until it has seen ``req`` low. An address whose
 bits [1:0] are not 0 gives ``apb_pslverr``. The register file and its map are
 in the Lismoren-L1P interface, section 6.
-
-The L1B_FIELDS registers show ``l1b_fields`` of the parser directly, so they
-change as the L1-Basic bytes arrive, before the CRC is known.
