@@ -168,7 +168,7 @@ data cell.
 ============  =====  =====  =====  =====  =====  =====  =====
 mode          1      2      3      4      5      6      7
 ============  =====  =====  =====  =====  =====  =====  =====
-N (cells)     3,820  934    484    259    163    112    71
+N (cells)     3,820  934    484    259    163    112    69
 ============  =====  =====  =====  =====  =====  =====  =====
 
 ``bs_valid`` and ``bs_l1b_mode`` are taken into a register, and the mode is
@@ -190,8 +190,10 @@ The following rules bind the cell source.
   due cuts that frame short. Once the frame's L1-Basic has been parsed, or at
   once while L1-Basic cells are still due, the open frame is marked bad with
   ERROR_CAUSE[3] and the cell starts the next frame. While L1-Basic is being
-  decoded the cell waits. A frame whose L1 cells stop with no new frame start
-  stays open.
+  decoded the cell waits. Wherever the cut falls, the next frame enters and
+  decodes normally, because the formatter's size unit and every back-end unit
+  return to idle on the abort. A frame whose L1 cells stop with no new frame
+  start stays open.
 * ``bs_valid`` for a frame comes before the frame's first cell is offered,
   and not again until that cell has been accepted. A ``bs_valid`` in the
   cycle just before the block takes the first cell gives the cell count and
@@ -200,13 +202,13 @@ The following rules bind the cell source.
 * ``cell_preamble`` is high on every L1 cell. An L1 cell with
   ``cell_preamble`` low marks the frame bad with ERROR_CAUSE[3].
   ``cell_preamble`` is not checked on data cells.
-* L1-Basic cells arrive in row order. The rows of the L1-Detail codewords
-  are dealt over the P = L1B_preamble_num_symbols + 1 preamble symbols, and
-  each symbol carries its rows of codeword 0, then of codeword 1 and so on,
-  as the Lismoren-L1P microarchitecture gives in section 3.4. A frame whose
-  spread L1-Detail would need more than the 4,096-cell store, as defined
-  there, is marked bad with ERROR_CAUSE[2] before any L1-Detail cell is
-  accepted. With P = 1 every L1-Detail that the block supports fits.
+* L1-Basic cells arrive in row order. The L1-Detail cells are spread over
+  the P = L1B_preamble_num_symbols + 1 preamble symbols in the order of
+  ATSC A/322, taken over all the L1-Detail cells of the frame, as the
+  Lismoren-L1P microarchitecture gives in section 3.4. A frame whose spread
+  needs a store span W above 4,096 cells, as defined there, is marked bad
+  with ERROR_CAUSE[2] before any L1-Detail cell is accepted. With P = 1
+  every L1-Detail that the block supports fits.
 
 2.3 Subframes
 -------------
@@ -225,7 +227,9 @@ first data cell it still starts subframe 1, and subframe 0 is then empty.
 them.
 
 * ``rst_n`` is asserted or the core has not yet left reset.
-* The cell store is full (4,096 cells).
+* The cell store has no free place, because 4,096 places lie between the
+  oldest place not yet freed and the newest (Lismoren-L1P microarchitecture,
+  section 3.4).
 * The cell is beyond the L1-Basic count and L1-Basic has not yet been decoded,
   checked and parsed.
 * The cell is a data cell of a frame that is not bad, and the extractor has
@@ -254,13 +258,14 @@ no mode captured, cells are accepted and dropped until the next
 ---------
 
 A codeword is sent as beats of up to eight LLRs. Lane i of a beat carries
-codeword bit 8 x ``llr_addr`` + i, for ``llr_addr`` from 0 to 2,024. Only
-the lanes whose bit in ``llr_mask`` is 1 are valid. The other lanes carry no
+codeword bit 8 x ``llr_addr`` + i, for ``llr_addr`` from 0 to 2,024. Only the
+lanes whose bit in ``llr_mask`` is 1 are valid. The other lanes carry no
 defined value and must be ignored. With ``llr_add`` low the valid lanes are
 written into the decoder's message memory. With ``llr_add`` high they are
-added to the LLRs already written there and saturated to the range -31 to
-+31. ``llr_code`` is constant on every beat of a codeword, and it is 0 for
-L1-Basic and L1-Detail modes 1 and 2, and 1 for L1-Detail modes 3 to 7.
+added to the LLRs already written there, and the sum is saturated to the
+range -31 to +31 after each add. ``llr_code`` is constant on every beat of a
+codeword, and it is 0 for L1-Basic and L1-Detail modes 1 and 2, and 1 for
+L1-Detail modes 3 to 7.
 
 3.2 Rules
 ---------
@@ -270,40 +275,46 @@ The block keeps the following rules on every codeword.
 * The first beat has ``llr_first`` high and the last has ``llr_last`` high.
   No other beat has either.
 * Each of the 16,200 codeword bits is written in exactly one beat.
-* Each bit that is sent twice (repetition, mode 1) is added in exactly one
-  further beat, and that beat comes after the beat that wrote the bit.
+* A bit sent twice (repetition, mode 1) is added in exactly one further beat,
+  and a bit sent three times in exactly two. Each of these beats comes after
+  the beat of the copy before it.
 * A codeword's beats all come before the next codeword's first beat.
-* No beat is presented while ``llr_abort`` is high after a reset. After a
-  frame is aborted (section 3.3), up to two beats of the aborted codeword that
-  were already in the link's skid buffer may still be presented while
-  ``llr_abort`` is high, and the decoder drops them with that codeword.
+* No beat is presented while ``llr_abort`` is high after a reset.
+* When a frame is aborted (section 3.3), at most two beats of the aborted
+  codeword can still be presented. A beat presented when ``llr_abort`` rises
+  stays presented, unchanged, until the decoder takes it. No beat of the
+  aborted codeword is presented once ``llr_abort`` has fallen.
 
 The final message memory then holds the values that the Lismoren-L1P
-microarchitecture gives in section 3.2: +31 for a shortened bit, 0 for a punctured
-bit, the bit's LLR for a bit sent once, and the saturated sum of both LLRs
-for a bit sent twice.
+microarchitecture tabulates in section 3.2 for bits that are shortened,
+punctured, or sent once, twice or three times.
 
 The order is otherwise free. The block chooses the order and grouping of its
 beats, where the fill beats of shortened and punctured bits fall among the
-beats of the cells, and which copy of a repeated bit is written and which is
-added. The beat with ``llr_last`` may be a fill beat. The decoder must accept beats in any order that keeps the rules above,
-and the testbench checks only the final memory and these rules.
+beats of the cells, and which copy of a bit sent twice is written and which is
+added. The beat with ``llr_last`` may be a fill beat. The decoder must accept
+beats in any order that keeps the rules above, and the testbench checks only
+the final memory and these rules.
 
 3.3 Abort
 ---------
 
 ``llr_abort`` is high while ``rst_n`` is asserted and for 16 ``clk`` cycles
-after the core leaves reset. It falls between 16 and 32 cycles after
-``rst_n`` rises. It is also raised for 16 cycles when a frame is marked bad,
-whatever the cause, so that the decoder drops a partly sent codeword. The
-block may send the codewords that follow one still being decoded, so when a
-codeword fails, each later codeword of its frame may have been sent not at
-all, in part or whole, and its hard bits may be on their way back. While it is high, the
-decoder must drop every codeword of this block that it holds, both beats
-received and hard bits not yet returned. A decoder that is still returning
-words of a dropped codeword may finish them, and the block takes and
-discards them, but it must return no such word after it has accepted the
-first beat of the next codeword.
+after the core leaves reset. It falls between 16 and 32 cycles after ``rst_n``
+rises. It is also raised when a frame is marked bad, whatever the cause, so
+that the decoder drops a partly sent codeword. It then stays high for 16
+cycles, and longer while a beat of the aborted codeword is still presented and
+not taken. The decoder must therefore keep taking beats while ``llr_abort`` is
+high, or the abort does not end.
+
+The block may send the codewords that follow one still being decoded, so when
+a codeword fails, each later codeword of its frame may have been sent not at
+all, in part or whole, and its hard bits may be on their way back. While
+``llr_abort`` is high, the decoder must drop every beat that it takes and
+every codeword of this block that it holds, both beats received and hard bits
+not yet returned. A decoder that is still returning words of a dropped
+codeword may finish them, and the block takes and discards them, but it must
+return no such word after it has accepted the first beat of the next codeword.
 The block starts no codeword while ``llr_abort`` is high.
 
 4. Hard-bit link
@@ -343,22 +354,24 @@ of reset, and every word is accepted and discarded.
 5.1 Slots and membership
 ------------------------
 
-Four slots are set by PLP_SELECT0 to PLP_SELECT3. A slot matches the first
-PLP in parse order whose ``plp_id`` equals the slot's and whose layer is 0,
-and takes that PLP's subframe index, start S, size Z, type, subslice count N,
+Four slots are set by PLP_SELECT0 to PLP_SELECT3. A slot matches the first PLP
+in parse order whose ``plp_id`` equals the slot's and whose layer is 0, and
+takes that PLP's subframe index, start S, size Z, type, L1D_plp_num_subslices,
 interval V and subslice length L from the map. A slot that is not enabled, or
 whose PLP is not found, extracts nothing.
 
 Data cell n of the slot's subframe is a member when S <= n < S + Z for a PLP
-of type 0. For a PLP of type 1, it is a member when n >= S, floor((n - S) / V)
-< N and (n - S) mod V < L, where L = floor(Z / N). A cell that is a member of
-several slots goes out once, with the lowest slot number, and counts as a cell
-of that slot only. ``plp_first`` marks a slot's first member cell in the
-subframe and ``plp_last`` its last, the Z-th for type 0 and the (N x L)-th for
-type 1. The flags follow the cell's position in the slot's PLP, so a slot
-whose first or last member cell goes out with a lower slot shows no
-``plp_first`` or ``plp_last``. Cells that are not members are dropped. A PLP
-of type 1 with V = 0 or N = 0 has no members.
+of type 0. L1D_plp_num_subslices is the subslice count less one, so a PLP of
+type 1 has N = L1D_plp_num_subslices + 1 subslices of L = floor(Z / N) cells.
+Its data cell n is a member when n >= S,
+floor((n - S) / V) <= L1D_plp_num_subslices and (n - S) mod V < L. A cell
+that is a member of several slots goes out once, with the lowest slot number,
+and counts as a cell of that slot only. ``plp_first`` marks a slot's first
+member cell in the subframe and ``plp_last`` its last, the Z-th for type 0
+and the (N x L)-th for type 1. The flags follow the cell's position in the
+slot's PLP, so a slot whose first or last member cell goes out with a lower
+slot shows no ``plp_first`` or ``plp_last``. Cells that are not members are
+dropped. A PLP of type 1 with V = 0 has no members.
 
 A PLP of type 1 whose interval V is less than its subslice length L gets no
 ``plp_last``. This is a known limitation. ATSC A/322, "Physical Layer

@@ -86,16 +86,19 @@ lane and the rest follow the cycle. Lanes beyond P (QPSK) are masked.
 the partly shortened group's count ``N_short_part``, ``N_punc``, ``N_FEC``,
 ``N_repeat``, ``N_total = N_FEC + N_repeat``, ``eta`` and the row count
 ``R = N_total / eta``, which is the codeword's cell count. The parity bits
-sent once are ``P_tx = 16200 - K_ldpc - N_punc``.
+sent after the repetition part are ``P_tx = 16200 - K_ldpc - N_punc``.
+``N_repeat`` is 0 except in mode 1, where it is 3672 for L1-Basic and
+``2 * floor(61 * N_outer / 16) - 508`` for L1-Detail.
 
 L1-Basic always has ``K_sig`` = 200. L1-Detail of ``K_L1D`` =
 8 x L1B_L1_Detail_size_bytes bits is split into
-``N_cw = ceil(K_L1D / K_seg)`` codewords of ``K_sig = 8 * ceil(K_L1D / (8 * N_cw))``
-bits each, the last padded with zero bits after the CRC. ``K_seg`` is 1592
-for mode 1 (the largest whole-byte ``K_sig`` whose repeated bits fit in the
-parity), 3072 for mode 2 (code A less BCH parity) and 6312 for modes 3 to 7
-(code B less BCH parity). The assumption is stated in the specification
-because the open transmitter covers one codeword only.
+``N_cw = ceil(K_L1D / K_seg)`` codewords of
+``K_sig = 8 * ceil(K_L1D / (8 * N_cw))`` bits each, the last padded with
+zero bits after the CRC. ``K_seg`` is the segment size of ATSC A/322 (L1
+signaling, L1-Detail segmentation): 2352 for mode 1, 3072 for mode 2 and
+6312 for modes 3 to 7. The split into codewords of equal size is an
+assumption stated in the specification, because the open transmitter covers
+one codeword only.
 
 3.2 From a cell to codeword bits
 --------------------------------
@@ -112,7 +115,8 @@ range of ``s``                         codeword bit ``c``
 =====================================  ==============================================
 s < N_outer                            the s-th information bit that is not shortened,
                                        counting in codeword order
-N_outer <= s < N_outer + N_repeat      parity(s - N_outer), the first copy
+N_outer <= s < N_outer + N_repeat      parity((s - N_outer) mod 12960), the
+                                       repetition part
 otherwise                              parity(s - N_outer - N_repeat)
 =====================================  ==============================================
 
@@ -123,7 +127,17 @@ Shortened information bits are the ``N_pad`` whole groups first in the
 shortening row, and the first ``N_short_part`` bits of the next group in that
 row. Reordered parity bits ``q >= max(P_tx, N_repeat)`` are punctured.
 
-Expected value of each of the 16,200 codeword bits after the link:
+N_repeat exceeds the 12,960 parity bits of code A from K_sig = 1600 on. The
+repetition part then starts again at the first reordered parity bit, and the
+bits ``q < min(P_tx, N_repeat - 12960)`` are sent three times. An L1-Detail
+of 250 bytes in mode 1, for example, is one codeword with K_sig = 2000,
+N_outer = 2168, N_punc = 3752, N_FEC = 11376, N_repeat = 16022 and 13,699
+cells, and its reordered parity bits 0 to 3061 are sent three times.
+
+The expected value of each of the 16,200 codeword bits after the link is
+given below. LLR_1, LLR_2 and LLR_3 are the copies of a bit in the order of
+their beats, which is the order in which their rows reach the formatter
+(section 3.3), and sat() saturates to [-31, +31].
 
 ===========================  ============================================
 codeword bit                 final LLR in the decoder's message memory
@@ -131,16 +145,18 @@ codeword bit                 final LLR in the decoder's message memory
 shortened                    +31
 punctured, never sent        0
 sent once                    its LLR
-sent twice (repetition)      sat(LLR_1 + LLR_2), saturated to [-31, +31]
+sent twice                   sat(LLR_1 + LLR_2)
+sent three times             sat(sat(LLR_1 + LLR_2) + LLR_3)
 ===========================  ============================================
 
 3.3 Beats
 ---------
 
-The formatter sends the bits of the cells in arrival order and the shortened
-and punctured bits as fill beats. The bench checks only the final memory and
-the rules of the Lismoren-L1P interface, section 3.2, not the order or
-grouping of beats.
+The formatter takes the cells of a codeword in row order, for L1-Detail as
+well (section 3.4). It sends their bits in that order and the shortened and
+punctured bits as fill beats. The bench checks only the final memory and the
+rules of the Lismoren-L1P interface, section 3.2, not the order or grouping of
+beats.
 
 The demapper inside the formatter has no ready on its output. The formatter
 therefore keeps a row buffer of 12 entries and issues a cell to the
@@ -150,60 +166,66 @@ in flight has claimed.
 Beats are coalesced per column. Each of the ``eta`` columns of a row owns an
 open beat, which collects consecutive LLRs of one address and one kind
 (written or added), up to eight rows. An open beat is closed when its
-column's next LLR has another address or kind, at each symbol change and at
-the codeword's end. Closed beats go to the link with written beats ahead of
-added ones.
+column's next LLR has another address or kind, and at the codeword's end.
+Closed beats go to the link with written beats ahead of added ones.
 
-Of the two copies of a repeated bit, whichever arrives first is written and
-the other is added (``llr_add``). If both copies lie in one row, the copy in
-the repetition part is written. A written beat closes at most eight arrivals
-after its LLR, so when both copies of a bit are eight or fewer arrivals
-apart, that arrival takes two passes. The first places the written copies,
-and the second closes every open beat and places the added copies. Among whole-byte sizes this happens only for
-L1-Detail mode 1 with K_sig = 512, at about 2.7 cycles a cell, and the
-result is still correct.
+The copy of a repeated bit in the lowest row is written, and every later
+copy is added (``llr_add``). If two copies lie in one row, the copy in the
+repetition part is written. A beat closes at most eight rows after its first
+LLR, so copies that are more than eight rows apart reach the link in row
+order. When two copies of a bit are eight or fewer rows apart, the later row
+takes two passes. The first places the written copies, and the second closes
+every open beat and places the added copies. Among whole-byte sizes this
+happens only for L1-Detail mode 1 with K_sig = 512, at about 2.7 cycles a
+cell, and the result is still correct. The copies of a bit sent three times
+are always more than eight rows apart.
 
 Fill beats carry +31 (shortened) or 0 (punctured) in every lane, with the
 mask selecting the bits, and use the link cycles that the cell beats leave
 free. The beat with ``llr_last`` may be a fill beat.
 
-3.4 Arrival order of L1-Detail rows
------------------------------------
+3.4 Arrival order of L1-Detail cells
+------------------------------------
 
-L1-Basic rows arrive in order 0, 1, 2 and so on. The L1-Detail codewords of
-a frame with ``P = L1B_preamble_num_symbols + 1`` preamble symbols deal
-their rows over the symbols: row ``j`` is sent in symbol ``j mod P``. Symbol
-``p`` holds ``q(p) = ceil((R - p) / P)`` rows of every codeword, so the
-symbols carry ``T(p) = q(0) + ... + q(p - 1)`` rows of a codeword before
-symbol ``p``. The symbols arrive in turn, and each carries the rows of
-codeword 0, then those of codeword 1 and so on, each in increasing order.
-Row ``j = p + P * m`` of codeword ``c`` out of N_cw is therefore L1-Detail
-arrival
+L1-Basic cells arrive in row order. The ``N`` = L1B_L1_Detail_total_cells
+L1-Detail cells of a frame are numbered over all its codewords in row order,
+so that row ``j`` of codeword ``c`` is cell ``i = c * R + j``. ATSC A/322
+spreads them over the ``P = L1B_preamble_num_symbols + 1`` preamble
+symbols. It writes the cells row by row into P columns, reads them out
+column by column and appends the ``N mod P`` cells left over. With
+``Q = floor(N / P)``, cell ``i`` is therefore L1-Detail arrival
 
-    N_cw x T(p) + c x q(p) + m.
+    a(i) = (i mod P) * Q + floor(i / P)    for i < P * Q
+    a(i) = i                               otherwise.
 
-With P = 1, or a single codeword, the codewords arrive one after another.
-The store is read codeword by codeword (section 7.2), so the formatter takes
-the rows of one codeword in the order ``p + P * m`` over ``p`` and then
-``m``, which the formatter calls the codeword's arrival order.
+For one codeword of R = 5 rows and P = 2, the rows arrive in the order 0, 2,
+1, 3, 4. With P = 1 the cells arrive in row order.
 
-A store place is written again only after every cell that arrived before it
-has been read. While codeword 0 waits for its rows in the last symbol, the
-store must therefore hold every arrival from the first row of codeword 1 on.
-With ``p* = min(P, R) - 1``, the last symbol that carries rows, that span is
+The store reads the cells in row order, cell ``i`` from place
+``first + a(i)``, where ``first`` is the place of the first L1-Detail
+arrival. The formatter therefore takes the rows of every codeword in row
+order, as for L1-Basic.
 
-    W = N_cw x T(p*) + q(p*) - q(0)
+A store place is written again only after every earlier arrival has been
+read. With ``k`` the next cell to read, the places below
+``first + floor(k / P)`` are free while ``k < P * Q``, and the places below
+``first + k`` after that. Cell ``k = m * P + P - 1`` of the last column is
+arrival ``(P - 1) * Q + m`` and is read while the places from ``first + m``
+on are held, so the store must hold a span of
 
-cells for N_cw of 2 or more, and it is largest for codeword 0. A frame with
-W above 4,096 is marked bad with a size error before any L1-Detail cell is
-taken. For P = 2 that is an L1-Detail of about 8,200 cells, and for P = 8
-about 4,700. A store that freed every place as soon as it was read would
-gain at most one codeword's rows, and would need a flag per place.
+    W = (P - 1) * Q + 1
 
-With P > 1, consecutive arrivals of one symbol are P rows apart, so the bits
-of one column in consecutive arrivals are P apart and a beat holds fewer
-LLRs. QPSK, 16-NUC and 64-NUC codewords can then become bound by the link at
-large P. 256-NUC codewords never are.
+cells. A frame with W above 4,096 is marked bad with a size error
+(ERROR_CAUSE[2]) before any L1-Detail cell is taken. The table below gives
+the largest L1-Detail that fits for each P.
+
+========  =====  =====  =====  =====  =====  =====  =====
+P         2      3      4      5      6      7      8
+========  =====  =====  =====  =====  =====  =====  =====
+N, cells  8,191  6,143  5,463  5,119  4,919  4,780  4,687
+========  =====  =====  =====  =====  =====  =====  =====
+
+With P = 1, W is 1 and every L1-Detail fits.
 
 4. Outer code, descrambling and CRC
 ===================================
@@ -263,7 +285,8 @@ words   content     layout
 ======  ==========  ===========================================================
 0-31    slot k at   w0: [31] found, [30] type, [29:28] layer (0), [23:16]
         8k to 8k+7  subframe index, [5:0] plp_id.  w1: [23:0] plp_start.
-                    w2: [23:0] plp_size.  w3: [13:0] num_subslices.
+                    w2: [23:0] plp_size.  w3: [13:0] num_subslices as
+                    sent, the subslice count less one.
                     w4: [23:0] subslice_interval.  w5: [23:0] subslice_length.
                     w6: [3:0] plp_mod, [7:4] plp_cod, [11:8] plp_fec_type,
                     [13:12] TI_mode.  w7: 0
@@ -279,13 +302,16 @@ words   content     layout
 ======  ==========  ===========================================================
 
 Every L1-Detail parse writes all 32 slot words and the header. An entry that
-does not fit whole is not written, later entries are dropped, and the
-overflow bit is set. After the entries, the rest of the general area is
-written with zeros, so that unused words read 0. A PLP of type 0 is written
-as one subslice with interval 0 and a subslice length of ``plp_size``. For
-type 1 the subslice length is ``floor(plp_size / num_subslices)``, and 0 when
-``num_subslices`` is 0. A slot that is disabled, or whose
-PLP is not found, is written as eight zero words and extracts nothing.
+does not fit whole is not written, later entries are dropped, and the overflow
+bit is set. After the entries, the rest of the general area is written with
+zeros, so that unused words read 0. A PLP of type 0 is written as one
+subslice, with ``num_subslices`` 0, interval 0 and a subslice length of
+``plp_size``. For type 1 the subslice length is
+``floor(plp_size / (num_subslices + 1))``. A PLP whose L1D_plp_fec_type is
+6 to 15 carries no L1D_plp_mod and L1D_plp_cod. Its ``plp_mod`` and
+``plp_cod`` then read 0 in slot word 6, and so does ``plp_mod`` in the second
+word of its entry. A slot that is disabled, or whose PLP is not found, is
+written as eight zero words and extracts nothing.
 
 A slot matches the first PLP in parse order whose ``plp_id`` equals the
 slot's and whose layer is 0. The selection registers are sampled when the
@@ -302,10 +328,11 @@ Data cells are counted per subframe from 0. Subframe 0 starts with the first
 data cell of the frame, which may lie in the preamble, and each
 ``cell_subframe_start`` on a data cell starts the next subframe. A
 ``cell_subframe_start`` on the first data cell opens subframe 1. For a slot
-with start S, size Z, interval V, length L and N subslices, data cell ``n``
-of the slot's subframe is a member when, for type 0, S <= n < S + Z, and for
-type 1, n >= S, (n - S) / V < N and (n - S) mod V < L. The extractor keeps a
-position and a subslice counter for each slot and compares, without
+with start S, size Z, interval V, length L and N = ``num_subslices`` + 1
+subslices, data cell ``n`` of the slot's subframe is a member when, for type
+0, S <= n < S + Z, and for type 1, n >= S,
+floor((n - S) / V) <= ``num_subslices`` and (n - S) mod V < L. The extractor
+keeps a position and a subslice counter for each slot and compares, without
 dividing. A cell in more than one slot goes out once, with the lowest slot
 number. ``plp_first`` marks a slot's first member cell in the subframe and
 ``plp_last`` its last (the Z-th, or N * L-th for type 1). A type 1 slot with
@@ -394,7 +421,7 @@ frame_open           in            high while the previous frame is processed,
 ===================  ======  ====  ===============================================
 
 The unit keeps the L1-Basic cell count of each mode itself, 3,820, 934, 484,
-259, 163, 112 and 71 cells for modes 1 to 7. ``bs_*`` is registered once
+259, 163, 112 and 69 cells for modes 1 to 7. ``bs_*`` is registered once
 before capture, and a ``bs_valid`` with mode 0 clears the captured mode. The
 mode is read when a frame's first cell is taken, and the sequencer reads it
 one cycle later, so a capture at the end of the take cycle gives the two
@@ -422,18 +449,14 @@ ahead, one bank each. ``flush`` (from the sequencer) empties the store, and a
 flush wins over a write in the same cycle.
 
 L1-Basic is read in arrival order. When the sequencer has checked the
-L1-Detail sizes it pulses ``layout_load`` with N_cw, P, ``rows`` = floor(R /
-P) and ``long`` = R mod P, so that q(p) is ``rows`` + 1 for p below
-``long``. The store then keeps one cursor per symbol, set up in N_cw cycles
-by adding T(p) once per codeword, and reads each codeword's rows symbol by
-symbol, skipping symbols that hold none. A read that jumps to another symbol
-waits a cycle when its bank still holds a cell read ahead.
+L1-Detail sizes it pulses ``layout_load`` with P and Q = floor(N / P). The
+store then reads the L1-Detail cells in row order, cell ``i`` from place
+``first + a(i)``, and frees places as section 3.4 gives. A read waits a cycle
+when its bank still holds a cell read ahead.
 
-``in_ready`` falls when 4,096 cells lie between the oldest unread arrival and
-the newest. While a codeword is read in symbol 1 or later, the oldest unread
-arrival is the first row of the next codeword. The sequencer rejects every
-layout whose span W exceeds the store (section 3.4), so the store never
-waits on itself.
+``in_ready`` falls when 4,096 places lie between the oldest place not yet
+freed and the newest. The sequencer rejects every layout whose span W exceeds
+the store (section 3.4), so the store never waits on itself.
 
 7.3 l1p_demapper
 ----------------
@@ -456,20 +479,18 @@ above K_seg (3,072 for L1-Basic) or mode 0.
 -----------------
 
 The formatter takes ``cw_start`` from the sequencer with ``cw_is_detail``,
-``cw_mode``, ``cw_k_sig`` and ``cw_symbols`` (P, 1 to 8, ignored for
-L1-Basic). After about 250 cycles of sizes and tables it reads the
-codeword's ``R`` cells from the store, demaps them, and drives the LLR link
-ports (``llr_*`` except ``llr_abort``) through its skid buffer. It pulses
-``cw_done`` after the beat with ``llr_last`` has been accepted. For a
-K_sig of 0 or above K_seg, mode 0, or P outside 1 to 8 it pulses
-``cw_error`` instead of ``cw_done`` and sends nothing. ``cw_abort`` from the
-sequencer stops the codeword at once, drops the rows still in the demapper
-and clears the beats that have not reached the skid buffer. The sizes of
-the current codeword stay on ``cw_code``, ``cw_n_outer`` [12:0],
-``cw_row`` [2:0], ``cw_n_pad`` [4:0], ``cw_n_short_part`` [8:0] and
-``cw_cells`` [13:0] from ``cw_sizes_valid`` until the next ``cw_start``,
-for the BCH decoder and the sequencer. ``first_beat`` pulses when the beat
-with ``llr_first`` is accepted.
+``cw_mode`` and ``cw_k_sig``. After about 250 cycles of sizes and tables it
+reads the codeword's ``R`` cells from the store, demaps them, and drives the
+LLR link ports (``llr_*`` except ``llr_abort``) through its skid buffer. It
+pulses ``cw_done`` after the beat with ``llr_last`` has been accepted. For a
+K_sig of 0 or above K_seg, or mode 0, it pulses ``cw_error`` instead of
+``cw_done`` and sends nothing. ``cw_abort`` from the sequencer stops the
+codeword at once, drops the rows still in the demapper and clears the beats
+that have not reached the skid buffer. The sizes of the current codeword stay
+on ``cw_code``, ``cw_n_outer`` [12:0], ``cw_row`` [2:0], ``cw_n_pad`` [4:0],
+``cw_n_short_part`` [8:0] and ``cw_cells`` [13:0] from ``cw_sizes_valid``
+until the next ``cw_start``, for the BCH decoder and the sequencer.
+``first_beat`` pulses when the beat with ``llr_first`` is accepted.
 
 7.6 l1p_hardbit_buffer
 ----------------------
@@ -522,6 +543,20 @@ TI mode 3. ``parse_error`` is set when the fields run past
 8 x L1B_L1_Detail_size_bytes - 32 bits. Parsing and map writes finish in
 either case.
 
+The parse follows the L1-Detail syntax of ATSC A/322, in which the fields
+below are sent only under the condition given.
+
+==============================  =============================================
+field                           sent
+==============================  =============================================
+L1D_bsid                        for L1D_version 1 or above
+L1D_plp_mod, L1D_plp_cod        for L1D_plp_fec_type 0 to 5
+L1D_plp_HTI_num_fec_blocks      for k = 0 to L1D_plp_HTI_num_ti_blocks when
+                                L1D_plp_TI_mode is 2 and
+                                L1D_plp_HTI_inter_subframe is 1, otherwise
+                                once
+==============================  =============================================
+
 7.10 l1p_plp_map
 ----------------
 
@@ -541,9 +576,10 @@ the new frame's first data cell belong to the old frame and are dropped.
 7.12 l1p_sequencer
 ------------------
 
-The sequencer steps through the states idle, basic wait, basic, detail
-check, the two divisions for N_cw and K_sig, detail sizes, the division of R
-by P, detail cells, detail, valid and bad. Its rules are listed below.
+The sequencer steps through the states idle, basic wait, basic, detail check,
+the two divisions for N_cw and K_sig, detail sizes, the division of
+L1B_L1_Detail_total_cells by P, detail cells, detail, valid and bad. Its rules
+are listed below.
 
 * ``table_valid`` rises once every L1-Detail codeword has been decoded, the
   CRC has passed and the parse is done without a flag, and it is cleared at
@@ -560,16 +596,16 @@ by P, detail cells, detail, valid and bad. Its rules are listed below.
 * The first L1-Detail codeword is started before any L1-Detail cell enters,
   and N_cw x R is compared with L1B_L1_Detail_total_cells. A difference, or
   a span W above 4,096 cells (section 3.4), is a size error (ERROR_CAUSE[2]).
-  Both sums take N_cw cycles. ``layout_load`` follows with
-  ``l1d_cells_valid``.
+  ``layout_load`` follows with ``l1d_cells_valid``.
 * ``frame_cut`` marks the open frame bad with ERROR_CAUSE[3], as an L1 cell
   with ``cell_preamble`` low does.
 * ``expected_words`` is 102 for code A and 203 for code B.
 * A failed frame flushes the store, aborts the formatter and raises
-  ``llr_abort`` for 16 cycles, so that the decoder drops a partly sent
-  codeword. ``llr_abort`` is also high during the core reset and for 16
-  cycles after its release. Up to two beats already in the link's skid buffer
-  may still leave while it is high after a frame abort.
+  ``llr_abort``, so that the decoder drops a partly sent codeword.
+  ``llr_abort`` stays high for 16 cycles, and longer while a beat of the
+  aborted codeword waits in the link's skid buffer. At most two such beats can
+  still leave while it is high, and none after it falls. ``llr_abort`` is also
+  high during the core reset and for 16 cycles after its release.
 * A codeword already in the hard-bit buffer when its frame fails is still
   decoded, so that the buffer is released. The next L1-Basic codeword waits
   until the BCH decoder is idle, and ``cw_start`` waits while ``llr_abort``

@@ -103,14 +103,14 @@ that failure only.
   fields (section 2).
 
 The store is then flushed, the formatter stops, and ``llr_abort`` is raised
-for 16 cycles so that the decoder drops a partly sent codeword. The codewords
-after a failed one may have been sent in part or whole, and the hard-bit
-words returned for them are discarded until the next frame's first beat. A codeword
-already in the hard-bit buffer is still decoded, so that the buffer is
-released. The next frame's L1-Basic codeword is not started until the BCH
-decoder is idle and ``llr_abort`` is low. The remaining cells of a bad frame
-are accepted and dropped until the next ``cell_frame_start``, so that the
-following frame always enters. ``table_valid`` is cleared at every frame
+for at least 16 cycles so that the decoder drops a partly sent codeword. The
+codewords after a failed one may have been sent in part or whole, and the
+hard-bit words returned for them are discarded until the next frame's first
+beat. A codeword already in the hard-bit buffer is still decoded, so that the
+buffer is released. The next frame's L1-Basic codeword is not started until
+the BCH decoder is idle and ``llr_abort`` is low. The remaining cells of a bad
+frame are accepted and dropped until the next ``cell_frame_start``, so that
+the following frame always enters. ``table_valid`` is cleared at every frame
 start. STATUS, ERROR_CAUSE and ``apb_irq`` report the failure.
 
 2. Supported signaling
@@ -145,25 +145,22 @@ the frame is marked bad once its CRC has passed. The injection level of an
 enhanced-layer PLP is parsed so that the parse stays aligned, and a slot
 selects only a PLP of layer 0.
 
-Four points of ATSC A/322 could not be confirmed against the standard's own
+Three points of ATSC A/322 could not be confirmed against the standard's own
 text, which was read only as far as an open-source transmitter implements it.
 They are assumptions of this design and of its reference model.
 
 * L1-Detail segmentation (A/322, L1 signaling, L1-Detail segmentation). An
-  L1-Detail of K_L1D = 8 x L1B_L1_Detail_size_bytes bits is split into
-  N_cw = ceil(K_L1D / K_seg) codewords of equal K_sig, a whole number of bytes,
-  with zero padding after the CRC in the last codeword. Each codeword,
-  padding included, is scrambled from the preset. K_seg is 1,592 for
-  mode 1, the largest whole-byte K_sig whose 12,912 repeated bits still fit in
-  the 12,960 parity bits of code A. K_seg is 3,072 for mode 2 and 6,312 for
-  modes 3 to 7, which is K_ldpc less the 168 BCH parity bits.
+  L1-Detail of K_L1D = 8 x L1B_L1_Detail_size_bytes bits is split into N_cw =
+  ceil(K_L1D / K_seg) codewords of equal K_sig, a whole number of bytes, with
+  zero padding after the CRC in the last codeword. Each codeword, padding
+  included, is scrambled from the preset. The segment sizes K_seg are the
+  standard's (Lismoren-L1P microarchitecture, section 3.1), but the split was
+  checked only against a transmitter that sends one codeword.
 * CRC-32 feedback mask (A/322, L1 signaling, CRC). The design uses
   0x00210801, with the register preset to all ones and no final inversion.
   The commonly used CRC-32 mask is 0x04C11DB7. The mask is one constant in
   ``l1p_l1_checker`` and the reference model and is to be confirmed before
   release.
-* L1D_plp_num_subslices (A/322, L1 signaling, L1-Detail syntax) is read as
-  the number of subslices itself, not as the number less one.
 * L1-Detail fields of subframes after the first, and of MIMO, channel bonding
   and LDM (A/322, L1 signaling, L1-Detail syntax). The transmitter sends one
   subframe, so the fields of later subframes are taken from the syntax as
@@ -177,38 +174,38 @@ puncturing and repetition. The largest L1-Detail codeword of each mode is
 the one with K_sig = K_seg. The table below gives these sizes, with the cells
 of each codeword against the 4,096-cell store.
 
-=========  ====  ======  =====  =======  =========  =========  ======  ==========  ========
-codeword   mode  code    K_sig  N_outer  shortened  punctured  sent    cells       hard-bit
-                                         bits       bits       twice               words
-=========  ====  ======  =====  =======  =========  =========  ======  ==========  ========
-L1-Basic   1     A       200    368      2,872      9,360      3,600   3,820       102
-L1-Basic   2     A       200    368      2,872      11,460     0       934         102
-L1-Basic   3     A       200    368      2,872      12,360     0       484         102
-L1-Basic   4     A       200    368      2,872      12,292     0       259         102
-L1-Basic   5     A       200    368      2,872      12,350     0       163         102
-L1-Basic   6     A       200    368      2,872      12,432     0       112         102
-L1-Basic   7     A       200    368      2,872      12,760     0       71          102
-L1-Detail  1     A       1,592  1,760    1,480      5,180      7,780   11,226      102
-L1-Detail  2     A       3,072  3,240    0          6,036      0       5,082       102
-L1-Detail  3     B       6,312  6,480    0          4,652      0       5,774       203
-L1-Detail  4     B       6,312  6,480    0          3,200      0       3,250       203
-L1-Detail  5     B       6,312  6,480    0          4,284      0       1,986       203
-L1-Detail  6     B       6,312  6,480    0          4,896      0       1,413       203
-L1-Detail  7     B       6,312  6,480    0          8,240      0       995         203
-=========  ====  ======  =====  =======  =========  =========  ======  ==========  ========
+=========  ====  ====  =====  =======  =========  =========  ======  ======  ======  ========
+codeword   mode  code  K_sig  N_outer  shortened  punctured  sent    sent    cells   hard-bit
+                                       bits       bits       twice   three           words
+                                                                     times
+=========  ====  ====  =====  =======  =========  =========  ======  ======  ======  ========
+L1-Basic   1     A     200    368      2,872      9,360      3,600   0       3,820   102
+L1-Basic   2     A     200    368      2,872      11,460     0       0       934     102
+L1-Basic   3     A     200    368      2,872      12,360     0       0       484     102
+L1-Basic   4     A     200    368      2,872      12,292     0       0       259     102
+L1-Basic   5     A     200    368      2,872      12,350     0       0       163     102
+L1-Basic   6     A     200    368      2,872      12,432     0       0       112     102
+L1-Basic   7     A     200    368      2,872      12,776     0       0       69      102
+L1-Detail  1     A     2,352  2,520    720        2,520      4,694   5,746   15,833  102
+L1-Detail  2     A     3,072  3,240    0          6,036      0       0       5,082   102
+L1-Detail  3     B     6,312  6,480    0          4,652      0       0       5,774   203
+L1-Detail  4     B     6,312  6,480    0          3,200      0       0       3,250   203
+L1-Detail  5     B     6,312  6,480    0          4,284      0       0       1,986   203
+L1-Detail  6     B     6,312  6,480    0          4,896      0       0       1,413   203
+L1-Detail  7     B     6,312  6,480    0          8,240      0       0       995     203
+=========  ====  ====  =====  =======  =========  =========  ======  ======  ======  ========
 
 L1-Detail codewords of modes 1 to 3 can be larger than the store. Mode 1
-exceeds it from K_sig = 424 bits, mode 2 from 2,416 and mode 3 from 4,328.
-The store frees a place once every earlier cell has been read, so codewords
-of any size stream through when the preamble has one symbol. Over P
-preamble symbols, each symbol carries its share of every codeword in turn,
-so codeword 0 is complete only once the last symbol arrives, and the store
-must hold the share of every later codeword in between. Its span, W = N_cw x
-T(p*) + q(p*) - q(0) cells as the Lismoren-L1P microarchitecture derives in
-section 3.4, must not exceed 4,096. That admits about 8,200 L1-Detail cells
-at P = 2 and 4,700 at P = 8. A frame beyond it is marked bad with a size
-error. L1-Detail of up to 8,191 bytes gives at most 42
-codewords in mode 1, 22 in mode 2 and 11 in modes 3 to 7.
+exceeds it from K_sig = 424 bits, mode 2 from 2,416 and mode 3 from 4,328. The
+store frees a place once every earlier cell has been read, so codewords of any
+size stream through when the preamble has one symbol. Over P preamble symbols,
+A/322 writes the frame's L1-Detail cells into P columns and sends them column
+by column, so the store must hold about (P - 1) / P of the L1-Detail at once.
+The Lismoren-L1P microarchitecture derives this span W in section 3.4 and
+tabulates the largest L1-Detail that fits for each P. W must not exceed 4,096
+cells, and a frame beyond it is marked bad with a size error. L1-Detail of up
+to 8,191 bytes gives at most 28 codewords in mode 1, 22 in mode 2 and 11 in
+modes 3 to 7.
 
 The decoder returns K_ldpc information bits in 32-bit words, 3,240 bits in
 102 words for code A and 6,480 bits in 203 words for code B. Both fit the
@@ -216,15 +213,12 @@ The decoder returns K_ldpc information bits in 32-bit words, 3,240 bits in
 
 Each LLR beat carries up to eight codeword bits, so a codeword takes at least
 16,200 / 8 = 2,025 write beats. Mode 1 adds at least one add beat for every
-eight bits sent twice, which is 450 beats for L1-Basic and 973 for the
-largest L1-Detail codeword. Beats that cross a parity group or a shortened
-group carry fewer than eight lanes. With P preamble symbols the bits of one
-column in consecutive arrivals are P apart, so at P > 1 a beat holds fewer
-LLRs. The link takes one beat a cycle, so a codeword needs at least 2,025
-cycles of the link, and the small codewords of modes 4 to 7 are bound by the
-link rather than the demapper. At large P, QPSK, 16-NUC and 64-NUC codewords
-can also become bound by the link. 256-NUC, which sets the deadline, never
-is. The beats measured per codeword are given in section 4.
+eight added copies, which is 450 beats for L1-Basic and 2,024 for the largest
+L1-Detail codeword, with its 16,186 added copies. Beats that cross a parity
+group or a shortened group carry fewer than eight lanes. The link takes one
+beat a cycle, so a codeword needs at least 2,025 cycles of the link, and the
+small codewords of modes 4 to 7 are bound by the link rather than the
+demapper. The beats measured per codeword are given in section 4.
 
 4. Throughput and deadline
 ==========================
@@ -477,10 +471,10 @@ count  macro (wrapper)                         size (um)  use
                                                           extractor and the register window
 =====  ======================================  =========  ==================================
 
-The cell store places cell i in bank i mod 8. A cell is never read in the
-cycle in which it is written, so the two ports of a macro do not meet on one
-word. The map read port waits a cycle instead of reading a word that the
-parser writes in the same cycle.
+The cell store places its m-th arrival in bank m mod 8. A cell is never read
+in the cycle in which it is written, so the two ports of a macro do not meet
+on one word. The map read port waits a cycle instead of reading a word that
+the parser writes in the same cycle.
 
 The kit provides Liberty for these macros at the typical corner only. They
 therefore carry a 10 % derate at every corner, and every figure that rests
