@@ -15,17 +15,16 @@ module l1p_cell_store (
 
   // L1-Detail layout over the preamble symbols
   input  logic        layout_load,
-  input  logic [5:0]  layout_codewords,
   input  logic [3:0]  layout_symbols,
-  input  logic [13:0] layout_rows,
-  input  logic [2:0]  layout_long
+  input  logic [11:0] layout_rows
 );
 
   localparam logic [12:0] DEPTH = 13'd4096;
 
-  // Cell indices count arrivals modulo 8192. Every distance between two live
-  // indices is at most 4096, because the sequencer rejects a layout whose
-  // codeword spans more, so the differences below never wrap.
+  // Cell indices count arrivals modulo 8192. The sequencer rejects a layout
+  // whose span exceeds the store, so the read index is never more than 4096
+  // places behind the next write or 4094 ahead of it, and the differences
+  // below never wrap.
 
   // ==========================================================================
   // Write stage
@@ -64,48 +63,24 @@ module l1p_cell_store (
   end
 
   // ==========================================================================
-  // Layout of L1-Detail
-  // ==========================================================================
-
-  // Symbol p holds q(p) = rows + (p < long) cells of every codeword, and its
-  // block starts codewords x T(p) cells after the first L1-Detail cell, with
-  // T(p) = p x rows + min(p, long). Each cursor holds the next cell of its
-  // symbol and is set up by adding T(p) once per codeword.
-  logic        layout_active;
-  logic [5:0]  layout_steps;
-  logic [5:0]  codewords_left;
-  logic [3:0]  symbols;
-  logic [13:0] rows;
-  logic [2:0]  long_symbols;
-  logic [2:0]  segment;
-  logic [13:0] segment_left;
-  logic [12:0] cursor [8];
-  logic [12:0] symbol_offset [8];
-  logic        segment_end;
-  logic        more_symbols;
-  logic [2:0]  next_segment;
-
-  function automatic logic [13:0] segment_length(input logic [2:0] symbol);
-    segment_length = rows + 14'(symbol < long_symbols);
-  endfunction
-
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      symbol_offset[p] = 13'(rows * 14'(p)) + 13'((3'(p) < long_symbols) ? 3'(p) : long_symbols);
-    end
-  end
-
-  assign next_segment = segment + 3'd1;
-  assign segment_end  = segment_left == 14'd1;
-  assign more_symbols = (4'(segment) + 4'd1 < symbols) && (segment_length(next_segment) != '0);
-
-  // ==========================================================================
   // Read control
   // ==========================================================================
 
-  // The bank read registers hold up to three cells read ahead. A jump between
-  // symbols can land on a bank whose register still holds an unread cell, so
-  // the banks of the cells in flight are queued and such a bank is skipped.
+  // L1-Detail arrives as a matrix of P columns and Q full rows, written row
+  // by row and sent column by column, with the N mod P cells of the short
+  // row appended. A cell of the matrix lies column x Q + row places after the
+  // first L1-Detail place, so a read steps by Q along a row and then goes
+  // back to one place after the row's start.
+  logic        spread;
+  logic [2:0]  column;
+  logic [2:0]  last_column;
+  logic [11:0] row_step;
+  logic [11:0] rows_left;
+  logic [12:0] row_place;
+
+  // The bank read registers hold up to three cells read ahead. A step along
+  // a row can land on a bank whose register still holds an unread cell, so
+  // the banks of the cells in flight are queued and such a bank waits.
   logic [12:0] read_index;
   logic [12:0] oldest;
   logic [12:0] written_ahead;
@@ -133,35 +108,31 @@ module l1p_cell_store (
     end
   end
 
-  assign read_issue = readable && (ahead < 3'd3) && !bank_busy && (layout_steps == '0);
+  assign read_issue = readable && (ahead < 3'd3) && !bank_busy && !layout_load;
   assign out_valid  = landed != 2'd0;
   assign out_fire   = out_valid & out_ready;
 
-  // A cell's place is free once every earlier arrival has been read. In a
-  // later symbol of a codeword that is the next codeword's first cell.
-  assign oldest = (layout_active && segment != '0 && codewords_left != 6'd1) ? cursor[0] : read_index;
+  // Every unread cell of the matrix lies at or after the start of the row
+  // being read, which is therefore the oldest place still needed.
+  assign oldest = spread ? row_place : read_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_index     <= '0;
-      reading        <= 1'b0;
-      landed         <= '0;
-      bank_queue     <= '{default: '0};
-      layout_active  <= 1'b0;
-      layout_steps   <= '0;
-      codewords_left <= '0;
-      symbols        <= 4'd1;
-      rows           <= '0;
-      long_symbols   <= '0;
-      segment        <= '0;
-      segment_left   <= '0;
-      cursor         <= '{default: '0};
+      read_index  <= '0;
+      reading     <= 1'b0;
+      landed      <= '0;
+      bank_queue  <= '{default: '0};
+      spread      <= 1'b0;
+      column      <= '0;
+      last_column <= '0;
+      row_step    <= '0;
+      rows_left   <= '0;
+      row_place   <= '0;
     end else if (flush) begin
-      read_index    <= '0;
-      reading       <= 1'b0;
-      landed        <= '0;
-      layout_active <= 1'b0;
-      layout_steps  <= '0;
+      read_index <= '0;
+      reading    <= 1'b0;
+      landed     <= '0;
+      spread     <= 1'b0;
     end else begin
       reading <= read_issue;
       landed  <= landed + 2'(reading) - 2'(out_fire);
@@ -175,44 +146,32 @@ module l1p_cell_store (
         bank_queue[2'(ahead - 3'(out_fire))] <= read_bank;
       end
 
+      // L1-Detail matrix from the next place
       if (layout_load) begin
-        layout_active  <= 1'b1;
-        layout_steps   <= layout_codewords;
-        codewords_left <= layout_codewords;
-        symbols        <= layout_symbols;
-        rows           <= layout_rows;
-        long_symbols   <= layout_long;
-        segment        <= '0;
-        segment_left   <= layout_rows + 14'(layout_long != '0);
-        cursor         <= '{default: read_index};
-      end else if (layout_steps != '0) begin
-        layout_steps <= layout_steps - 6'd1;
-        for (int p = 0; p < 8; p++) begin
-          cursor[p] <= cursor[p] + symbol_offset[p];
-        end
+        spread      <= (layout_symbols > 4'd1) && (layout_rows != '0);
+        column      <= '0;
+        last_column <= 3'(layout_symbols - 4'd1);
+        row_step    <= layout_rows;
+        rows_left   <= layout_rows;
+        row_place   <= read_index;
       end
 
+      // Next place
       if (read_issue) begin
-        if (!layout_active) begin
+        if (!spread) begin
           read_index <= read_index + 13'd1;
-        end else if (!segment_end) begin
-          read_index   <= read_index + 13'd1;
-          segment_left <= segment_left - 14'd1;
+        end else if (column != last_column) begin
+          column     <= column + 3'd1;
+          read_index <= read_index + 13'(row_step);
+        end else if (rows_left == 12'd1) begin
+          column     <= '0;
+          spread     <= 1'b0;
+          read_index <= read_index + 13'd1;
         end else begin
-          cursor[segment] <= read_index + 13'd1;
-          if (more_symbols) begin
-            segment      <= next_segment;
-            segment_left <= segment_length(next_segment);
-            read_index   <= cursor[next_segment];
-          end else if (codewords_left == 6'd1) begin
-            layout_active <= 1'b0;
-            read_index    <= read_index + 13'd1;
-          end else begin
-            codewords_left <= codewords_left - 6'd1;
-            segment        <= '0;
-            segment_left   <= segment_length(3'd0);
-            read_index     <= (segment == '0) ? read_index + 13'd1 : cursor[0];
-          end
+          column     <= '0;
+          rows_left  <= rows_left - 12'd1;
+          row_place  <= row_place + 13'd1;
+          read_index <= row_place + 13'd1;
         end
       end
     end

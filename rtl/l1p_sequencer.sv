@@ -20,16 +20,14 @@ module l1p_sequencer (
   // Cell store
   output logic         store_flush,
   output logic         layout_load,
-  output logic [5:0]   layout_codewords,
-  output logic [13:0]  layout_rows,
-  output logic [2:0]   layout_long,
+  output logic [3:0]   layout_symbols,
+  output logic [11:0]  layout_rows,
 
   // Formatter
   output logic         cw_start,
   output logic         cw_is_detail,
   output logic [2:0]   cw_mode,
   output logic [12:0]  cw_k_sig,
-  output logic [3:0]   cw_symbols,
   output logic         cw_abort,
   input  logic         cw_done,
   input  logic         cw_error,
@@ -176,10 +174,9 @@ module l1p_sequencer (
   logic [5:0]  sum_left;
   logic        sum_settled;
   logic        cells_differ;
-  logic [18:0] spread_sum;
-  logic [13:0] spread_step;
-  logic        spread_bad;
-  logic        rows_short;
+  logic [2:0]  span_left;
+  logic [18:0] span_sum;
+  logic        span_bad;
 
   l1p_divider #(.WIDTH(16)) divider (
     .clk       (clk),
@@ -194,13 +191,7 @@ module l1p_sequencer (
 
   assign divide_ceiling = divide_quotient + 16'(divide_remainder != 16'd0);
 
-  // Span of codeword 0 over the preamble symbols, from the first cell of
-  // codeword 1 to its own last cell, summed once per codeword. A store place
-  // is reused only after every earlier arrival is read, so a span beyond the
-  // store would hang it.
-  assign rows_short  = cw_cells < 14'(cw_symbols);
-  assign spread_step = rows_short ? cw_cells - 14'd1 : cw_cells - layout_rows;
-  assign detail_mode    = l1d_fec_type + 3'd1;
+  assign detail_mode = l1d_fec_type + 3'd1;
 
   // K_seg of each L1-Detail mode
   always_comb begin
@@ -258,8 +249,8 @@ module l1p_sequencer (
         cause[CAUSE_UNSUPPORTED] = extra_parity;
         cause[CAUSE_SIZE]        = ~extra_parity & size_invalid;
       end
-      if (state == S_DETAIL_CELLS && sum_left == 6'd0 && sum_settled) begin
-        cause[CAUSE_SIZE] = cells_differ | spread_bad;
+      if (state == S_DETAIL_CELLS && sum_left == 6'd0 && span_left == 3'd0 && sum_settled) begin
+        cause[CAUSE_SIZE] = cells_differ | span_bad;
       end
       if (state == S_DETAIL && decoding_done && !bch_busy && crc_seen && crc_good && parse_seen) begin
         cause[CAUSE_UNSUPPORTED] = parse_flags;
@@ -345,14 +336,12 @@ module l1p_sequencer (
       l1d_cells_valid     <= 1'b0;
       store_flush         <= 1'b0;
       layout_load         <= 1'b0;
-      layout_codewords    <= '0;
+      layout_symbols      <= 4'd1;
       layout_rows         <= '0;
-      layout_long         <= '0;
       cw_start            <= 1'b0;
       cw_is_detail        <= 1'b0;
       cw_mode             <= '0;
       cw_k_sig            <= '0;
-      cw_symbols          <= 4'd1;
       cw_abort            <= 1'b0;
       abort_link          <= 1'b0;
       expected_words      <= WORDS_CODE_A;
@@ -376,8 +365,9 @@ module l1p_sequencer (
       sum_left            <= '0;
       sum_settled         <= 1'b0;
       cells_differ        <= 1'b0;
-      spread_sum          <= '0;
-      spread_bad          <= 1'b0;
+      span_left           <= '0;
+      span_sum            <= '0;
+      span_bad            <= 1'b0;
       extra_parity        <= 1'b0;
       size_invalid        <= 1'b0;
       event_table_valid   <= 1'b0;
@@ -400,8 +390,8 @@ module l1p_sequencer (
       count_good_frame   <= 1'b0;
       count_crc_error    <= 1'b0;
       cells_differ       <= cell_sum != l1d_total_cells;
-      spread_bad         <= (layout_codewords > 6'd1) &&
-                            (spread_sum > STORE_CELLS + 19'(!rows_short && layout_long != '0));
+      span_bad           <= (span_sum > STORE_CELLS) ||
+                            (layout_symbols != 4'd1 && l1d_total_cells[18:16] != '0);
 
       // L1-Basic checks, registered because the parser's fields are stable
       // well before they are used
@@ -448,7 +438,6 @@ module l1p_sequencer (
         cw_is_detail        <= 1'b0;
         cw_mode             <= l1b_mode;
         cw_k_sig            <= BASIC_K_SIG;
-        cw_symbols          <= 4'd1;
         expected_words      <= WORDS_CODE_A;
         crc_bytes           <= BASIC_CRC_BYTES;
         crc_seen            <= 1'b0;
@@ -530,7 +519,7 @@ module l1p_sequencer (
               cw_is_detail   <= 1'b1;
               cw_mode        <= detail_mode;
               cw_k_sig       <= {divide_ceiling[9:0], 3'b000};
-              cw_symbols     <= {1'b0, preamble_num_symbols} + 4'd1;
+              layout_symbols <= {1'b0, preamble_num_symbols} + 4'd1;
               expected_words <= (detail_mode >= 3'd3) ? WORDS_CODE_B : WORDS_CODE_A;
               crc_bytes      <= (l1d_size_bytes >= 13'd4) ? l1d_size_bytes - 13'd4 : 13'd0;
               format_left    <= detail_codewords;
@@ -548,33 +537,38 @@ module l1p_sequencer (
           S_DETAIL_SIZES: begin
             if (cw_sizes_valid && !cw_start) begin
               divide_start    <= 1'b1;
-              divide_dividend <= 16'(cw_cells);
-              divide_divisor  <= 16'(cw_symbols);
+              divide_dividend <= l1d_total_cells[15:0];
+              divide_divisor  <= 16'(layout_symbols);
               state           <= S_DIVIDE_ROWS;
             end
           end
 
-          // Rows of a codeword in each preamble symbol
+          // Full rows Q of the L1-Detail matrix. A total of 65,536 cells or
+          // more is cut here, but is already too wide for the store when P > 1.
           S_DIVIDE_ROWS: begin
             if (divide_done) begin
-              layout_codewords <= detail_codewords;
-              layout_rows      <= divide_quotient[13:0];
-              layout_long      <= divide_remainder[2:0];
-              cell_sum         <= '0;
-              spread_sum       <= '0;
-              sum_left         <= detail_codewords;
-              sum_settled      <= 1'b0;
-              state            <= S_DETAIL_CELLS;
+              layout_rows <= divide_quotient[11:0];
+              cell_sum    <= '0;
+              sum_left    <= detail_codewords;
+              span_sum    <= 19'd1;
+              span_left   <= 3'(layout_symbols - 4'd1);
+              sum_settled <= 1'b0;
+              state       <= S_DETAIL_CELLS;
             end
           end
 
-          // N_cw times the codeword's cells and span, compared a cycle after
-          // the sums
+          // N_cw times the codeword's cells and W = (P - 1) x Q + 1, compared
+          // a cycle after the sums
           S_DETAIL_CELLS: begin
-            if (sum_left != 6'd0) begin
-              cell_sum   <= cell_sum + 19'(cw_cells);
-              spread_sum <= spread_sum + 19'(spread_step);
-              sum_left   <= sum_left - 6'd1;
+            if (sum_left != 6'd0 || span_left != 3'd0) begin
+              if (sum_left != 6'd0) begin
+                cell_sum <= cell_sum + 19'(cw_cells);
+                sum_left <= sum_left - 6'd1;
+              end
+              if (span_left != 3'd0) begin
+                span_sum  <= span_sum + 19'(divide_quotient);
+                span_left <= span_left - 3'd1;
+              end
             end else if (!sum_settled) begin
               sum_settled <= 1'b1;
             end else begin

@@ -111,10 +111,8 @@ module lismoren_l1p #(
   logic        frame_open;
   logic        frame_cut;
   logic        layout_load;
-  logic [5:0]  layout_codewords;
-  logic [13:0] layout_rows;
-  logic [2:0]  layout_long;
-  logic [3:0]  cw_symbols;
+  logic [3:0]  layout_symbols;
+  logic [11:0] layout_rows;
 
   l1p_cell_input u_cell_input (
     .clk                 (clk),
@@ -160,10 +158,8 @@ module lismoren_l1p #(
     .out_data         (store_out_data),
     .flush            (store_flush),
     .layout_load      (layout_load),
-    .layout_codewords (layout_codewords),
-    .layout_symbols   (cw_symbols),
-    .layout_rows      (layout_rows),
-    .layout_long      (layout_long)
+    .layout_symbols   (layout_symbols),
+    .layout_rows      (layout_rows)
   );
 
   // ==========================================================================
@@ -186,6 +182,8 @@ module lismoren_l1p #(
   logic [13:0] cw_cells;
   logic        cw_sizes_valid;
 
+  // The store hands over every codeword in row order, so the formatter is
+  // given a single preamble symbol.
   l1p_formatter #(
     .LANES (LANES)
   ) u_formatter (
@@ -197,7 +195,7 @@ module lismoren_l1p #(
     .cw_is_detail    (cw_is_detail),
     .cw_mode         (cw_mode),
     .cw_k_sig        (cw_k_sig),
-    .cw_symbols      (cw_symbols),
+    .cw_symbols      (4'd1),
     .cw_done         (cw_done),
     .cw_error        (cw_error),
     .first_beat      (first_beat),
@@ -432,14 +430,12 @@ module lismoren_l1p #(
     .frame_open                 (frame_open),
     .store_flush                (store_flush),
     .layout_load                (layout_load),
-    .layout_codewords           (layout_codewords),
+    .layout_symbols             (layout_symbols),
     .layout_rows                (layout_rows),
-    .layout_long                (layout_long),
     .cw_start                   (cw_start),
     .cw_is_detail               (cw_is_detail),
     .cw_mode                    (cw_mode),
     .cw_k_sig                   (cw_k_sig),
-    .cw_symbols                 (cw_symbols),
     .cw_abort                   (cw_abort),
     .cw_done                    (cw_done),
     .cw_error                   (cw_error),
