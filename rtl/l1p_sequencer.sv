@@ -196,7 +196,7 @@ module l1p_sequencer (
   // K_seg of each L1-Detail mode
   always_comb begin
     unique case (detail_mode)
-      3'd1:    segment_bits = 13'd1592;
+      3'd1:    segment_bits = 13'd2352;
       3'd2:    segment_bits = 13'd3072;
       default: segment_bits = 13'd6312;
     endcase
