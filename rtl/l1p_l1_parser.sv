@@ -196,6 +196,7 @@ module l1p_l1_parser (
 
   logic [7:0]  subframe_index;
   logic        subframe_sbs;
+  logic        bsid_sent;
   logic [5:0]  plp_left;
   logic [1:0]  plp_layer;
   logic [1:0]  plp_ti_mode;
@@ -268,7 +269,7 @@ module l1p_l1_parser (
         end
       end
       BSID: begin
-        group_width = 6'd16;
+        group_width = bsid_sent ? 6'd16 : 6'd0;
       end
       default: begin
         group_width = 6'd0;
@@ -523,6 +524,7 @@ module l1p_l1_parser (
       subframe_mimo           <= 1'b0;
       subframe_sbs            <= 1'b0;
       subframe_seen           <= 1'b0;
+      bsid_sent               <= 1'b0;
       plp_layer               <= '0;
       plp_ti_mode             <= '0;
       plp_mod                 <= '0;
@@ -531,6 +533,9 @@ module l1p_l1_parser (
       subframe_seen <= 1'b0;
     end else if (group_pop) begin
       case (state)
+        HEAD: begin
+          bsid_sent <= window[39:36] != 4'd0;
+        end
         SUBFRAME: begin
           subframe_seen <= 1'b1;
           if (subframe_index == 8'd0) begin
