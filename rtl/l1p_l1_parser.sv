@@ -60,6 +60,7 @@ module l1p_l1_parser (
     NUM_PLP,
     PLP_ID,
     PLP_SIZE,
+    PLP_CODING,
     PLP_BLOCK,
     PLP_SUBSLICE,
     PLP_INTERLEAVER,
@@ -199,9 +200,11 @@ module l1p_l1_parser (
   logic        bsid_sent;
   logic [5:0]  plp_left;
   logic [1:0]  plp_layer;
+  logic        plp_coded;
   logic [1:0]  plp_ti_mode;
   logic [3:0]  plp_mod;
   logic        plp_type;
+  logic        plp_extended;
 
   l1p_field_buffer u_field_buffer (
     .clk       (gated_clk),
@@ -246,7 +249,10 @@ module l1p_l1_parser (
         group_width = 6'd33;
       end
       PLP_SIZE: begin
-        group_width = 6'd40;
+        group_width = 6'd30;
+      end
+      PLP_CODING: begin
+        group_width = plp_coded ? 6'd10 : 6'd2;
       end
       PLP_BLOCK: begin
         group_width = ((plp_ti_mode == 2'd0) ? 6'd15 : 6'd0)
@@ -258,8 +264,7 @@ module l1p_l1_parser (
       end
       PLP_INTERLEAVER: begin
         if (plp_layer == 2'd0) begin
-          group_width = ((plp_ti_mode == 2'd1 || plp_ti_mode == 2'd2) && plp_mod == 4'd0)
-                      ? 6'd1 : 6'd0;
+          group_width = plp_extended ? 6'd1 : 6'd0;
           if (plp_ti_mode == 2'd1) begin
             group_width = group_width + 6'd14;
           end
@@ -333,9 +338,12 @@ module l1p_l1_parser (
   // PLP_SIZE group
   assign window_plp_size     = window[39:16];
   assign window_plp_fec_type = window[13:10];
-  assign window_plp_mod      = window[9:6];
-  assign window_plp_cod      = window[5:2];
-  assign window_plp_ti_mode  = window[1:0];
+
+  // PLP_CODING group. FEC types 6 to 15 send neither modulation nor code
+  // rate, and both are then kept as 0.
+  assign window_plp_mod     = plp_coded ? window[39:36] : 4'd0;
+  assign window_plp_cod     = plp_coded ? window[35:32] : 4'd0;
+  assign window_plp_ti_mode = plp_coded ? window[31:30] : window[39:38];
 
   // L1D_plp_type, behind the FEC block start of TI modes 0 and 1
   always_comb begin
@@ -436,6 +444,11 @@ module l1p_l1_parser (
           end
           PLP_SIZE: begin
             if (group_pop) begin
+              state <= PLP_CODING;
+            end
+          end
+          PLP_CODING: begin
+            if (group_pop) begin
               state <= PLP_BLOCK;
             end
           end
@@ -526,6 +539,7 @@ module l1p_l1_parser (
       subframe_seen           <= 1'b0;
       bsid_sent               <= 1'b0;
       plp_layer               <= '0;
+      plp_coded               <= 1'b0;
       plp_ti_mode             <= '0;
       plp_mod                 <= '0;
       plp_type                <= 1'b0;
@@ -554,6 +568,9 @@ module l1p_l1_parser (
           plp_layer <= window_plp_layer;
         end
         PLP_SIZE: begin
+          plp_coded <= window_plp_fec_type <= 4'd5;
+        end
+        PLP_CODING: begin
           plp_ti_mode <= window_plp_ti_mode;
           plp_mod     <= window_plp_mod;
         end
@@ -572,6 +589,10 @@ module l1p_l1_parser (
       plp_start <= window_plp_start;
     end
   end
+
+  // L1D_plp_TI_extended_interleaving is taken as absent when the FEC type
+  // sends no L1D_plp_mod, because only a sent QPSK modulation calls for it.
+  assign plp_extended = (plp_ti_mode == 2'd1 || plp_ti_mode == 2'd2) & plp_coded & (plp_mod == 4'd0);
 
   // ==========================================================================
   // Slots
@@ -638,9 +659,11 @@ module l1p_l1_parser (
       if (group_pop && state == PLP_SIZE && plp_match[k]) begin
         slot_size[k]     <= window_plp_size;
         slot_fec_type[k] <= window_plp_fec_type;
-        slot_mod[k]      <= window_plp_mod;
-        slot_cod[k]      <= window_plp_cod;
-        slot_ti_mode[k]  <= window_plp_ti_mode;
+      end
+      if (group_pop && state == PLP_CODING && plp_match[k]) begin
+        slot_mod[k]     <= window_plp_mod;
+        slot_cod[k]     <= window_plp_cod;
+        slot_ti_mode[k] <= window_plp_ti_mode;
       end
       if (group_pop && state == PLP_SUBSLICE && plp_match[k] && plp_type) begin
         slot_num_subslices[k]     <= window_num_subslices;
@@ -815,7 +838,7 @@ module l1p_l1_parser (
               unsupported <= 1'b1;
             end
           end
-          PLP_SIZE: begin
+          PLP_CODING: begin
             if (window_plp_ti_mode == 2'd3) begin
               unsupported <= 1'b1;
             end
