@@ -64,6 +64,7 @@ module l1p_l1_parser (
     PLP_BLOCK,
     PLP_SUBSLICE,
     PLP_INTERLEAVER,
+    PLP_HTI_BLOCKS,
     BSID,
     SLOT_DIVIDE,
     SLOT_WAIT,
@@ -205,6 +206,7 @@ module l1p_l1_parser (
   logic [3:0]  plp_mod;
   logic        plp_type;
   logic        plp_extended;
+  logic [3:0]  hti_blocks_left;
 
   l1p_field_buffer u_field_buffer (
     .clk       (gated_clk),
@@ -269,9 +271,12 @@ module l1p_l1_parser (
             group_width = group_width + 6'd14;
           end
           if (plp_ti_mode == 2'd2) begin
-            group_width = group_width + 6'd30;
+            group_width = group_width + 6'd17;
           end
         end
+      end
+      PLP_HTI_BLOCKS: begin
+        group_width = (hti_blocks_left == 4'd0) ? 6'd13 : 6'd12;
       end
       BSID: begin
         group_width = bsid_sent ? 6'd16 : 6'd0;
@@ -320,6 +325,8 @@ module l1p_l1_parser (
   logic        window_plp_type;
   logic [13:0] window_num_subslices;
   logic [23:0] window_subslice_interval;
+  logic        window_hti_inter_subframe;
+  logic [3:0]  window_hti_num_ti_blocks;
 
   // Subframe i > 0
   assign window_mimo           = window[39];
@@ -358,6 +365,10 @@ module l1p_l1_parser (
   assign window_num_subslices     = window[39:26];
   assign window_subslice_interval = window[25:2];
 
+  // HTI head, behind L1D_plp_TI_extended_interleaving when present
+  assign window_hti_inter_subframe = plp_extended ? window[38] : window[39];
+  assign window_hti_num_ti_blocks  = plp_extended ? window[37:34] : window[38:35];
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -372,12 +383,17 @@ module l1p_l1_parser (
   logic [13:0] slot_num_subslices [4];
   logic [23:0] slot_size [4];
   logic        tail_divides;
+  logic        hti_more;
   logic [7:0]  general_used;
   logic [7:0]  general_addr;
 
   assign tail_divides = slot_found[tail_slot] & slot_type[tail_slot]
                       & (slot_num_subslices[tail_slot] != 14'd0);
   assign divide_start = (state == SLOT_DIVIDE) & tail_divides;
+
+  // Another L1D_plp_HTI_num_fec_blocks group follows
+  assign hti_more = (state == PLP_INTERLEAVER) ? (plp_layer == 2'd0) & (plp_ti_mode == 2'd2)
+                                               : (hti_blocks_left != 4'd0);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -462,9 +478,12 @@ module l1p_l1_parser (
               state <= PLP_INTERLEAVER;
             end
           end
-          PLP_INTERLEAVER: begin
+          PLP_INTERLEAVER,
+          PLP_HTI_BLOCKS: begin
             if (group_pop) begin
-              if (plp_left != 6'd0) begin
+              if (hti_more) begin
+                state <= PLP_HTI_BLOCKS;
+              end else if (plp_left != 6'd0) begin
                 plp_left <= plp_left - 6'd1;
                 state    <= PLP_ID;
               end else if (subframe_index != num_subframes) begin
@@ -543,6 +562,7 @@ module l1p_l1_parser (
       plp_ti_mode             <= '0;
       plp_mod                 <= '0;
       plp_type                <= 1'b0;
+      hti_blocks_left         <= '0;
     end else if (parse_detail) begin
       subframe_seen <= 1'b0;
     end else if (group_pop) begin
@@ -576,6 +596,14 @@ module l1p_l1_parser (
         end
         PLP_BLOCK: begin
           plp_type <= (plp_layer == 2'd0) & window_plp_type;
+        end
+        PLP_INTERLEAVER: begin
+          hti_blocks_left <= window_hti_inter_subframe ? window_hti_num_ti_blocks : 4'd0;
+        end
+        PLP_HTI_BLOCKS: begin
+          if (hti_blocks_left != 4'd0) begin
+            hti_blocks_left <= hti_blocks_left - 4'd1;
+          end
         end
         default: begin
         end
