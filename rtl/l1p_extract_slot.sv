@@ -57,7 +57,7 @@ module l1p_extract_slot (
     if (load) begin
       case (load_word)
         3'd1:    start         <= load_data[23:0];
-        3'd3:    subslice_last <= load_data[13:0] - 14'd1;
+        3'd3:    subslice_last <= load_data[13:0];
         3'd4:    interval_last <= load_data[23:0] - 24'd1;
         3'd5:    length        <= load_data[23:0];
         default: begin

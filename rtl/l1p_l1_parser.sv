@@ -387,8 +387,7 @@ module l1p_l1_parser (
   logic [7:0]  general_used;
   logic [7:0]  general_addr;
 
-  assign tail_divides = slot_found[tail_slot] & slot_type[tail_slot]
-                      & (slot_num_subslices[tail_slot] != 14'd0);
+  assign tail_divides = slot_found[tail_slot] & slot_type[tail_slot];
   assign divide_start = (state == SLOT_DIVIDE) & tail_divides;
 
   // Another L1D_plp_HTI_num_fec_blocks group follows
@@ -700,7 +699,8 @@ module l1p_l1_parser (
     end
   end
 
-  // Subslice length
+  // Subslice length. The divisor is L1D_plp_num_subslices + 1, which
+  // reaches 16,384 and needs 15 bits.
   l1p_divider #(
     .WIDTH (24)
   ) u_divider (
@@ -708,7 +708,7 @@ module l1p_l1_parser (
     .rst_n     (rst_n),
     .start     (divide_start),
     .dividend  (slot_size[tail_slot]),
-    .divisor   ({10'd0, slot_num_subslices[tail_slot]}),
+    .divisor   ({9'd0, {1'b0, slot_num_subslices[tail_slot]} + 15'd1}),
     .done      (divide_done),
     .quotient  (quotient),
     .remainder ()
@@ -731,15 +731,14 @@ module l1p_l1_parser (
                         : (subframe_index == 8'hFF) ? 8'hFF
                         : subframe_index + 8'd1;
 
-  // Type 0 is one subslice as long as the PLP. A zero subslice count
-  // gives a zero length instead of the divider's all-ones quotient.
+  // Type 0 is written as a single subslice as long as the PLP
   always_comb begin
     if (slot_type[tail_slot]) begin
       tail_num_subslices     = slot_num_subslices[tail_slot];
       tail_subslice_interval = slot_subslice_interval[tail_slot];
-      tail_subslice_length   = (slot_num_subslices[tail_slot] != 14'd0) ? quotient : 24'd0;
+      tail_subslice_length   = quotient;
     end else begin
-      tail_num_subslices     = 14'd1;
+      tail_num_subslices     = 14'd0;
       tail_subslice_interval = 24'd0;
       tail_subslice_length   = slot_size[tail_slot];
     end
