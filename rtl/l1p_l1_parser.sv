@@ -60,9 +60,11 @@ module l1p_l1_parser (
     NUM_PLP,
     PLP_ID,
     PLP_SIZE,
+    PLP_CODING,
     PLP_BLOCK,
     PLP_SUBSLICE,
     PLP_INTERLEAVER,
+    PLP_HTI_BLOCKS,
     BSID,
     SLOT_DIVIDE,
     SLOT_WAIT,
@@ -196,11 +198,15 @@ module l1p_l1_parser (
 
   logic [7:0]  subframe_index;
   logic        subframe_sbs;
+  logic        bsid_sent;
   logic [5:0]  plp_left;
   logic [1:0]  plp_layer;
+  logic        plp_coded;
   logic [1:0]  plp_ti_mode;
   logic [3:0]  plp_mod;
   logic        plp_type;
+  logic        plp_extended;
+  logic [3:0]  hti_blocks_left;
 
   l1p_field_buffer u_field_buffer (
     .clk       (gated_clk),
@@ -245,7 +251,10 @@ module l1p_l1_parser (
         group_width = 6'd33;
       end
       PLP_SIZE: begin
-        group_width = 6'd40;
+        group_width = 6'd30;
+      end
+      PLP_CODING: begin
+        group_width = plp_coded ? 6'd10 : 6'd2;
       end
       PLP_BLOCK: begin
         group_width = ((plp_ti_mode == 2'd0) ? 6'd15 : 6'd0)
@@ -257,18 +266,20 @@ module l1p_l1_parser (
       end
       PLP_INTERLEAVER: begin
         if (plp_layer == 2'd0) begin
-          group_width = ((plp_ti_mode == 2'd1 || plp_ti_mode == 2'd2) && plp_mod == 4'd0)
-                      ? 6'd1 : 6'd0;
+          group_width = plp_extended ? 6'd1 : 6'd0;
           if (plp_ti_mode == 2'd1) begin
             group_width = group_width + 6'd14;
           end
           if (plp_ti_mode == 2'd2) begin
-            group_width = group_width + 6'd30;
+            group_width = group_width + 6'd17;
           end
         end
       end
+      PLP_HTI_BLOCKS: begin
+        group_width = (hti_blocks_left == 4'd0) ? 6'd13 : 6'd12;
+      end
       BSID: begin
-        group_width = 6'd16;
+        group_width = bsid_sent ? 6'd16 : 6'd0;
       end
       default: begin
         group_width = 6'd0;
@@ -314,6 +325,8 @@ module l1p_l1_parser (
   logic        window_plp_type;
   logic [13:0] window_num_subslices;
   logic [23:0] window_subslice_interval;
+  logic        window_hti_inter_subframe;
+  logic [3:0]  window_hti_num_ti_blocks;
 
   // Subframe i > 0
   assign window_mimo           = window[39];
@@ -332,9 +345,12 @@ module l1p_l1_parser (
   // PLP_SIZE group
   assign window_plp_size     = window[39:16];
   assign window_plp_fec_type = window[13:10];
-  assign window_plp_mod      = window[9:6];
-  assign window_plp_cod      = window[5:2];
-  assign window_plp_ti_mode  = window[1:0];
+
+  // PLP_CODING group. FEC types 6 to 15 send neither modulation nor code
+  // rate, and both are then kept as 0.
+  assign window_plp_mod     = plp_coded ? window[39:36] : 4'd0;
+  assign window_plp_cod     = plp_coded ? window[35:32] : 4'd0;
+  assign window_plp_ti_mode = plp_coded ? window[31:30] : window[39:38];
 
   // L1D_plp_type, behind the FEC block start of TI modes 0 and 1
   always_comb begin
@@ -348,6 +364,10 @@ module l1p_l1_parser (
   // PLP_SUBSLICE group
   assign window_num_subslices     = window[39:26];
   assign window_subslice_interval = window[25:2];
+
+  // HTI head, behind L1D_plp_TI_extended_interleaving when present
+  assign window_hti_inter_subframe = plp_extended ? window[38] : window[39];
+  assign window_hti_num_ti_blocks  = plp_extended ? window[37:34] : window[38:35];
 
   // ==========================================================================
   // Sequence
@@ -363,12 +383,16 @@ module l1p_l1_parser (
   logic [13:0] slot_num_subslices [4];
   logic [23:0] slot_size [4];
   logic        tail_divides;
+  logic        hti_more;
   logic [7:0]  general_used;
   logic [7:0]  general_addr;
 
-  assign tail_divides = slot_found[tail_slot] & slot_type[tail_slot]
-                      & (slot_num_subslices[tail_slot] != 14'd0);
+  assign tail_divides = slot_found[tail_slot] & slot_type[tail_slot];
   assign divide_start = (state == SLOT_DIVIDE) & tail_divides;
+
+  // Another L1D_plp_HTI_num_fec_blocks group follows
+  assign hti_more = (state == PLP_INTERLEAVER) ? (plp_layer == 2'd0) & (plp_ti_mode == 2'd2)
+                                               : (hti_blocks_left != 4'd0);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -435,6 +459,11 @@ module l1p_l1_parser (
           end
           PLP_SIZE: begin
             if (group_pop) begin
+              state <= PLP_CODING;
+            end
+          end
+          PLP_CODING: begin
+            if (group_pop) begin
               state <= PLP_BLOCK;
             end
           end
@@ -448,9 +477,12 @@ module l1p_l1_parser (
               state <= PLP_INTERLEAVER;
             end
           end
-          PLP_INTERLEAVER: begin
+          PLP_INTERLEAVER,
+          PLP_HTI_BLOCKS: begin
             if (group_pop) begin
-              if (plp_left != 6'd0) begin
+              if (hti_more) begin
+                state <= PLP_HTI_BLOCKS;
+              end else if (plp_left != 6'd0) begin
                 plp_left <= plp_left - 6'd1;
                 state    <= PLP_ID;
               end else if (subframe_index != num_subframes) begin
@@ -523,14 +555,20 @@ module l1p_l1_parser (
       subframe_mimo           <= 1'b0;
       subframe_sbs            <= 1'b0;
       subframe_seen           <= 1'b0;
+      bsid_sent               <= 1'b0;
       plp_layer               <= '0;
+      plp_coded               <= 1'b0;
       plp_ti_mode             <= '0;
       plp_mod                 <= '0;
       plp_type                <= 1'b0;
+      hti_blocks_left         <= '0;
     end else if (parse_detail) begin
       subframe_seen <= 1'b0;
     end else if (group_pop) begin
       case (state)
+        HEAD: begin
+          bsid_sent <= window[39:36] != 4'd0;
+        end
         SUBFRAME: begin
           subframe_seen <= 1'b1;
           if (subframe_index == 8'd0) begin
@@ -549,11 +587,22 @@ module l1p_l1_parser (
           plp_layer <= window_plp_layer;
         end
         PLP_SIZE: begin
+          plp_coded <= window_plp_fec_type <= 4'd5;
+        end
+        PLP_CODING: begin
           plp_ti_mode <= window_plp_ti_mode;
           plp_mod     <= window_plp_mod;
         end
         PLP_BLOCK: begin
           plp_type <= (plp_layer == 2'd0) & window_plp_type;
+        end
+        PLP_INTERLEAVER: begin
+          hti_blocks_left <= window_hti_inter_subframe ? window_hti_num_ti_blocks : 4'd0;
+        end
+        PLP_HTI_BLOCKS: begin
+          if (hti_blocks_left != 4'd0) begin
+            hti_blocks_left <= hti_blocks_left - 4'd1;
+          end
         end
         default: begin
         end
@@ -567,6 +616,10 @@ module l1p_l1_parser (
       plp_start <= window_plp_start;
     end
   end
+
+  // L1D_plp_TI_extended_interleaving is taken as absent when the FEC type
+  // sends no L1D_plp_mod, because only a sent QPSK modulation calls for it.
+  assign plp_extended = (plp_ti_mode == 2'd1 || plp_ti_mode == 2'd2) & plp_coded & (plp_mod == 4'd0);
 
   // ==========================================================================
   // Slots
@@ -633,9 +686,11 @@ module l1p_l1_parser (
       if (group_pop && state == PLP_SIZE && plp_match[k]) begin
         slot_size[k]     <= window_plp_size;
         slot_fec_type[k] <= window_plp_fec_type;
-        slot_mod[k]      <= window_plp_mod;
-        slot_cod[k]      <= window_plp_cod;
-        slot_ti_mode[k]  <= window_plp_ti_mode;
+      end
+      if (group_pop && state == PLP_CODING && plp_match[k]) begin
+        slot_mod[k]     <= window_plp_mod;
+        slot_cod[k]     <= window_plp_cod;
+        slot_ti_mode[k] <= window_plp_ti_mode;
       end
       if (group_pop && state == PLP_SUBSLICE && plp_match[k] && plp_type) begin
         slot_num_subslices[k]     <= window_num_subslices;
@@ -644,7 +699,8 @@ module l1p_l1_parser (
     end
   end
 
-  // Subslice length
+  // Subslice length. The divisor is L1D_plp_num_subslices + 1, which
+  // reaches 16,384 and needs 15 bits.
   l1p_divider #(
     .WIDTH (24)
   ) u_divider (
@@ -652,7 +708,7 @@ module l1p_l1_parser (
     .rst_n     (rst_n),
     .start     (divide_start),
     .dividend  (slot_size[tail_slot]),
-    .divisor   ({10'd0, slot_num_subslices[tail_slot]}),
+    .divisor   ({9'd0, {1'b0, slot_num_subslices[tail_slot]} + 15'd1}),
     .done      (divide_done),
     .quotient  (quotient),
     .remainder ()
@@ -675,15 +731,14 @@ module l1p_l1_parser (
                         : (subframe_index == 8'hFF) ? 8'hFF
                         : subframe_index + 8'd1;
 
-  // Type 0 is one subslice as long as the PLP. A zero subslice count
-  // gives a zero length instead of the divider's all-ones quotient.
+  // Type 0 is written as a single subslice as long as the PLP
   always_comb begin
     if (slot_type[tail_slot]) begin
       tail_num_subslices     = slot_num_subslices[tail_slot];
       tail_subslice_interval = slot_subslice_interval[tail_slot];
-      tail_subslice_length   = (slot_num_subslices[tail_slot] != 14'd0) ? quotient : 24'd0;
+      tail_subslice_length   = quotient;
     end else begin
-      tail_num_subslices     = 14'd1;
+      tail_num_subslices     = 14'd0;
       tail_subslice_interval = 24'd0;
       tail_subslice_length   = slot_size[tail_slot];
     end
@@ -810,7 +865,7 @@ module l1p_l1_parser (
               unsupported <= 1'b1;
             end
           end
-          PLP_SIZE: begin
+          PLP_CODING: begin
             if (window_plp_ti_mode == 2'd3) begin
               unsupported <= 1'b1;
             end
