@@ -132,7 +132,7 @@ module l1p_cell_input (
       3'd4:    basic_cells = 12'd259;
       3'd5:    basic_cells = 12'd163;
       3'd6:    basic_cells = 12'd112;
-      3'd7:    basic_cells = 12'd71;
+      3'd7:    basic_cells = 12'd69;
       default: basic_cells = 12'd0;
     endcase
   end
