@@ -51,34 +51,11 @@ module l1p_cell_input (
   // Port registers
   // ==========================================================================
 
-  logic        head_valid;
-  logic        head_ready;
-  logic [34:0] head;
-  logic [31:0] head_data;
-  logic        head_frame_start;
-  logic        head_preamble;
-  logic        head_subframe_start;
-
-  l1p_skid_buffer #(.WIDTH(35)) port_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .clear     (1'b0),
-    .in_valid  (cell_valid),
-    .in_ready  (cell_ready),
-    .in_data   ({cell_subframe_start, cell_preamble, cell_frame_start, cell_data}),
-    .out_valid (head_valid),
-    .out_ready (head_ready),
-    .out_data  (head)
-  );
-
-  assign head_data           = head[31:0];
-  assign head_frame_start    = head[32];
-  assign head_preamble       = head[33];
-  assign head_subframe_start = head[34];
-
   // Bootstrap mode
   logic       bs_valid_q;
   logic [2:0] bs_mode_q;
+  logic [2:0] accept_mode;
+  logic       accept_mode_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,6 +72,44 @@ module l1p_cell_input (
       end
     end
   end
+
+  // Each cell carries the mode captured by its acceptance edge, because the
+  // next frame's bootstrap pulse may come while a frame start cell still
+  // waits in the port buffer. The registered pulse is bypassed, since the
+  // capture itself lags it by one edge.
+  assign accept_mode       = bs_valid_q ? bs_mode_q : l1b_mode;
+  assign accept_mode_valid = bs_valid_q ? (bs_mode_q != 3'd0) : l1b_mode_valid;
+
+  // Port buffer
+  logic        head_valid;
+  logic        head_ready;
+  logic [38:0] head;
+  logic [31:0] head_data;
+  logic        head_frame_start;
+  logic        head_preamble;
+  logic        head_subframe_start;
+  logic [2:0]  head_mode;
+  logic        head_mode_valid;
+
+  l1p_skid_buffer #(.WIDTH(39)) port_buffer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (1'b0),
+    .in_valid  (cell_valid),
+    .in_ready  (cell_ready),
+    .in_data   ({accept_mode_valid, accept_mode, cell_subframe_start, cell_preamble,
+                 cell_frame_start, cell_data}),
+    .out_valid (head_valid),
+    .out_ready (head_ready),
+    .out_data  (head)
+  );
+
+  assign head_data           = head[31:0];
+  assign head_frame_start    = head[32];
+  assign head_preamble       = head[33];
+  assign head_subframe_start = head[34];
+  assign head_mode           = head[37:35];
+  assign head_mode_valid     = head[38];
 
   // ==========================================================================
   // Routing
@@ -125,7 +140,7 @@ module l1p_cell_input (
 
   // L1-Basic cells of each mode
   always_comb begin
-    unique case (l1b_mode)
+    unique case (head_mode)
       3'd1:    basic_cells = 12'd3820;
       3'd2:    basic_cells = 12'd934;
       3'd3:    basic_cells = 12'd484;
@@ -142,7 +157,7 @@ module l1p_cell_input (
   assign dropping   = frame_drop & ~frame_start;
   assign store_free = ~st_valid | st_ready;
   assign data_free  = ~dc_valid | dc_ready;
-  assign can_start  = ~frame_open & ~frame_start & (store_free | ~l1b_mode_valid);
+  assign can_start  = ~frame_open & ~frame_start & (store_free | ~head_mode_valid);
 
   always_comb begin
     head_ready  = 1'b0;
@@ -152,7 +167,7 @@ module l1p_cell_input (
     if (head_frame_start) begin
       head_ready  = can_start;
       start_frame = can_start;
-      to_store    = can_start & l1b_mode_valid;
+      to_store    = can_start & head_mode_valid;
     end else if (dropping || phase == PHASE_IDLE) begin
       head_ready = 1'b1;
     end else begin
@@ -199,12 +214,12 @@ module l1p_cell_input (
 
       if (take && start_frame) begin
         frame_start        <= 1'b1;
-        frame_mode         <= l1b_mode;
-        frame_mode_valid   <= l1b_mode_valid;
+        frame_mode         <= head_mode;
+        frame_mode_valid   <= head_mode_valid;
         first_data_pending <= 1'b1;
-        preamble_error     <= l1b_mode_valid & ~head_preamble;
+        preamble_error     <= head_mode_valid & ~head_preamble;
         remaining          <= 19'(basic_cells) - 19'd1;
-        phase              <= l1b_mode_valid ? PHASE_BASIC : PHASE_IDLE;
+        phase              <= head_mode_valid ? PHASE_BASIC : PHASE_IDLE;
       end else if (take && to_store) begin
         preamble_error <= ~head_preamble;
         remaining      <= remaining - 19'd1;
