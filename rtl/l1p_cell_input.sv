@@ -157,7 +157,11 @@ module l1p_cell_input (
   assign dropping   = frame_drop & ~frame_start;
   assign store_free = ~st_valid | st_ready;
   assign data_free  = ~dc_valid | dc_ready;
-  assign can_start  = ~frame_open & ~frame_start & (store_free | ~head_mode_valid);
+
+  // A frame start also waits for the data cell stage to empty, because the
+  // extractor clears its slots at frame_start and would lose a cell of the
+  // previous frame that is still held there by a stalled PLP output.
+  assign can_start  = ~frame_open & ~frame_start & data_free & (store_free | ~head_mode_valid);
 
   always_comb begin
     head_ready  = 1'b0;

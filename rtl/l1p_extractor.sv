@@ -112,8 +112,6 @@ module l1p_extractor (
   // Cell position
   // ==========================================================================
 
-  logic        waiting_first;
-  logic        stale_cell;
   logic        skid_ready;
   logic        cell_accept;
   logic        cell_step;
@@ -123,14 +121,12 @@ module l1p_extractor (
   logic [23:0] cell_count;
   logic [23:0] cell_index;
 
-  // Cells that reach the extractor after frame_start but before the new
-  // frame's first data cell belong to the old frame, whose slots are gone.
-  // They are taken and dropped so that they cannot be counted in the new
-  // frame.
-  assign stale_cell  = waiting_first & !dc_frame_first;
-  assign dc_ready    = frame_drop | stale_cell | (loaded & skid_ready);
+  // The cell input holds a frame start back until the last data cell of the
+  // previous frame has been taken here, so no cell of an old frame can meet
+  // the slots of the next one.
+  assign dc_ready    = frame_drop | (loaded & skid_ready);
   assign cell_accept = dc_valid & dc_ready;
-  assign cell_step   = cell_accept & !frame_drop & !stale_cell;
+  assign cell_step   = cell_accept & !frame_drop;
 
   // A subframe start on the first data cell still opens the next subframe
   assign cell_new_subframe = dc_frame_first | dc_subframe_start;
@@ -145,17 +141,14 @@ module l1p_extractor (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting_first <= 1'b1;
-      subframe      <= '0;
-      cell_count    <= '0;
+      subframe   <= '0;
+      cell_count <= '0;
     end else if (frame_start) begin
-      waiting_first <= 1'b1;
-      subframe      <= '0;
-      cell_count    <= '0;
+      subframe   <= '0;
+      cell_count <= '0;
     end else if (cell_step) begin
-      waiting_first <= 1'b0;
-      subframe      <= cell_subframe;
-      cell_count    <= cell_index + 24'd1;
+      subframe   <= cell_subframe;
+      cell_count <= cell_index + 24'd1;
     end
   end
 
