@@ -174,11 +174,13 @@ N (cells)     3,820  934    484    259    163    112    69
 ``bs_valid`` and ``bs_l1b_mode`` are taken into a register, and the mode is
 captured in the cycle after that. A ``bs_valid`` with ``bs_l1b_mode`` = 0
 clears the captured mode. The mode of a frame is the one captured when the
-block takes the frame's first cell from its port register. That happens in
-the cycle after the cell is accepted, or later while the previous frame is
-still open (section 2.4), so a ``bs_valid`` that comes during a frame applies
-from the next frame. A frame that starts with no mode captured is marked bad
-with ERROR_CAUSE[5], and its cells are accepted and dropped.
+frame's first cell is accepted at the port, and it travels with that cell.
+A ``bs_valid`` therefore applies to a frame when it comes at least one
+``clk`` cycle before the cycle in which the frame's first cell is accepted
+(``cell_valid`` and ``cell_ready`` both high). A ``bs_valid`` in that cycle or
+later applies to the next frame, even while the first cell still waits behind
+an open frame. A frame that starts with no mode captured is marked bad with
+ERROR_CAUSE[5], and its cells are accepted and dropped.
 
 2.2 Rules for the frequency deinterleaver
 -----------------------------------------
@@ -194,10 +196,9 @@ The following rules bind the cell source.
   decodes normally, because the formatter's size unit and every back-end unit
   return to idle on the abort. A frame whose L1 cells stop with no new frame
   start stays open.
-* ``bs_valid`` for a frame comes before the frame's first cell is offered,
-  and not again until that cell has been accepted. A ``bs_valid`` in the
-  cycle just before the block takes the first cell gives the cell count and
-  the codeword format different modes, and the frame can then hang.
+* ``bs_valid`` for a frame comes at least one cycle before the frame's first
+  cell is accepted, and not again until that cell has been accepted. A
+  second ``bs_valid`` before the acceptance replaces the first.
 * ``cell_frame_start`` is high on the first cell of every frame and only there.
 * ``cell_preamble`` is high on every L1 cell. An L1 cell with
   ``cell_preamble`` low marks the frame bad with ERROR_CAUSE[3].
@@ -237,6 +238,9 @@ them.
   rises.
 * The cell carries ``cell_frame_start`` and the previous frame is still open,
   that is, its table has not become valid and it has not been marked bad.
+* The cell carries ``cell_frame_start`` and a data cell of the previous frame
+  has not yet passed the extractor's slots, because the PLP output is
+  stalled or the slots are still loading.
 * The PLP output is stalled and the extractor's pipeline is full.
 
 ``cell_ready`` comes from the two-entry skid buffer at the port, so it falls
@@ -387,8 +391,9 @@ accepted and ``plp_ready`` has been high since. Up to three data cells can be
 accepted before the slots are loaded, and they wait inside the block until
 then. Cells leave in arrival order. When ``plp_ready`` is low the cells wait
 in the extractor's pipeline, and when it is full ``cell_ready`` falls. No cell
-is lost. Data cells of a bad frame are dropped until the next
-``cell_frame_start``.
+is lost, also at a frame start, because the next frame's first cell waits
+until every data cell of the previous frame has passed the slots. Data cells
+of a bad frame are dropped until the next ``cell_frame_start``.
 
 6. APB
 ======
@@ -654,9 +659,9 @@ PLP_SELECT write during a parse                Takes effect at the next frame's
                                                accepted applies to that frame.
 Counter read in the cycle it counts            Returns the value before the count.
 Any register read in the cycle of an event     Returns the value before the event.
-``bs_valid`` during a frame                    Applies from the next frame, except
-                                               in the cycle before the first cell
-                                               is taken (section 2.2).
+``bs_valid`` during a frame                    Applies to the next frame whose
+                                               first cell is accepted at least
+                                               one cycle later (section 2.1).
 ``cell_frame_start`` while the previous        If L1 cells of that frame are still
 frame is open                                  due, the frame is marked bad
                                                (section 2.2). Otherwise the cell

@@ -423,9 +423,16 @@ frame_open           in            high while the previous frame is processed,
 The unit keeps the L1-Basic cell count of each mode itself, 3,820, 934, 484,
 259, 163, 112 and 69 cells for modes 1 to 7. ``bs_*`` is registered once
 before capture, and a ``bs_valid`` with mode 0 clears the captured mode. The
-mode is read when a frame's first cell is taken, and the sequencer reads it
-one cycle later, so a capture at the end of the take cycle gives the two
-units different modes (Lismoren-L1P interface, section 2.2).
+captured mode and its valid flag enter the port's skid buffer with every cell,
+so a frame's first cell carries the mode that stood when it was accepted. The
+cell count, the sequencer's mode, the preamble check and the drop of a frame
+without a mode all take that copy when the cell is taken, however long it
+waited behind an open frame.
+
+A first cell is taken only when the previous frame is closed, no frame start
+is in progress, and the data cell stage is empty or hands its cell to the
+extractor in that cycle. The extractor's slot clear at ``frame_start`` can
+therefore reach no data cell of the previous frame.
 
 Cells after the L1-Basic count wait (``cell_ready`` low) until
 ``l1d_cells_valid``, so that a data cell never enters the store. A cell with
@@ -570,8 +577,8 @@ as section 5 gives.
 The extractor loads its slots from the map when ``table_valid`` rises, then
 takes data cells from the cell input and drives ``plp_*`` through its skid
 buffer. It holds ``dc_ready`` low until its slots are loaded, unless
-``frame_drop`` is high. Cells that reach it after ``frame_start`` and before
-the new frame's first data cell belong to the old frame and are dropped.
+``frame_drop`` is high, and drops cells only while ``frame_drop`` is high.
+Cells in its output buffer are never cleared.
 
 7.12 l1p_sequencer
 ------------------
