@@ -465,10 +465,9 @@ offset   name               access  reset   fields
 0x024    CW_UNCORRECTABLE   RO      0       uncorrectable codewords
 0x028    CRC_ERRORS         RO      0       frames failed on their CRC
 0x02C    BIT_CORRECTIONS    RO      0       bits corrected
-0x030    LAST_ERROR         RO      0       release 1.1 only: [6:0]
-                                            ERROR_CAUSE of the last bad
-                                            frame, [31:16] bits [15:0] of
-                                            its frame number
+0x030    LAST_ERROR         RO      0       [6:0] ERROR_CAUSE of the last
+                                            bad frame, [31:16] bits [15:0]
+                                            of its frame number
 0x040    PLP_SELECT0        RW      0       [6] enable, [5:0] plp_id
 0x044    PLP_SELECT1        RW      0       as PLP_SELECT0
 0x048    PLP_SELECT2        RW      0       as PLP_SELECT0
@@ -482,10 +481,9 @@ offset   name               access  reset   fields
 =======  =================  ======  ======  ======================================
 
 Addresses 0x034 to 0x03C, 0x050 to 0x07C, 0x098 to 0x3FC and 0x800 to 0xFFC
-are unmapped. So is 0x030 in release 1.0, where LAST_ERROR does not exist
-and a read of it ends with ``apb_pslverr``. Bits not listed below read 0, and
-writes to them are ignored. Every register except MAP is cleared by
-``rst_n`` and kept through ``apb_rst_n``.
+are unmapped. Bits not listed below read 0, and writes to them are ignored.
+Every register except MAP is cleared by ``rst_n`` and kept through
+``apb_rst_n``.
 
 6.4 Fields
 ----------
@@ -528,8 +526,7 @@ bits    name               set when
 ======  =================  =====================================================
 
 ERROR_CAUSE is cleared when the block takes a frame's first cell, so the cause
-of a frame cut short by the next frame's start is seen in release 1.0 only as
-the frame-bad event and in the counters. Release 1.1 keeps it in LAST_ERROR.
+of a frame cut short by the next frame's start is kept only in LAST_ERROR.
 The failure that marks the frame bad sets its bit, and no later failure of the
 same frame is recorded. Two bits are set together only when two failures are
 found in the same cycle. An additional parity mode other than 0 sets bit 6
@@ -574,9 +571,9 @@ CRC_ERRORS             frames marked bad by a CRC failure, of L1-Basic or
 BIT_CORRECTIONS        bits corrected in correctable codewords
 =====================  ========================================================
 
-LAST_ERROR exists in release 1.1 only. It holds the cause and the number of
-the most recent bad frame, so that software that serves the frame-bad
-interrupt late, or a frame cut short by the next start, still finds them.
+LAST_ERROR holds the cause and the number of the most recent bad frame, so
+that software that serves the frame-bad interrupt late, or a frame cut short
+by the next start, still finds them.
 It is loaded at the ``clk`` edge that sets IRQ_STATUS[1], one edge after the
 edge that sets ERROR_CAUSE. Bits [6:0] take ERROR_CAUSE, which cannot change
 between these two edges, and bits [31:16] take bits [15:0] of the frame's
