@@ -28,7 +28,7 @@ BASIC_MODES = {
     4: ("A", 0, Fraction(0), 12292),
     5: ("A", 0, Fraction(0), 12350),
     6: ("A", 0, Fraction(0), 12432),
-    7: ("A", 0, Fraction(0), 12766),
+    7: ("A", 0, Fraction(0), 12776),
 }
 
 DETAIL_MODES = {

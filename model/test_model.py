@@ -27,10 +27,12 @@ def test_basic_sizes_match_figures():
     sizes = fec.basic_sizes(1)
     assert (sizes.n_outer, sizes.n_punc, sizes.n_fec, sizes.n_repeat) == (368, 9360, 3968, 3672)
     assert (sizes.n_total, sizes.rows) == (7640, 3820)
+
+    # Mode 7 punctures B = 12,776 bits
     sizes = fec.basic_sizes(7)
-    assert (sizes.n_fec, sizes.rows) == (568, 71)
+    assert (sizes.n_punc, sizes.n_fec, sizes.rows) == (12776, 552, 69)
     cells = [fec.basic_sizes(mode).rows for mode in range(1, 8)]
-    assert cells == [3820, 934, 484, 259, 163, 112, 71]
+    assert cells == [3820, 934, 484, 259, 163, 112, 69]
 
 
 def test_detail_sizes():
