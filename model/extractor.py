@@ -11,7 +11,7 @@ def is_member(slot, n):
         return offset < slot.size
     if slot.interval == 0:
         return False
-    return offset // slot.interval < slot.num_subslices and offset % slot.interval < slot.length
+    return offset // slot.interval < slot.subslices and offset % slot.interval < slot.length
 
 
 def extract(data_cells, slots):
@@ -32,8 +32,7 @@ def extract(data_cells, slots):
             if slot.subframe == subframe and is_member(slot, n):
                 member = counts[number]
                 counts[number] += 1
-                total = slot.size if slot.plp_type == 0 else slot.members
-                output.append((number, member == 0, member == total - 1, word))
+                output.append((number, member == 0, member == slot.members - 1, word))
                 break
         n += 1
     return output

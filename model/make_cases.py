@@ -121,9 +121,9 @@ def dispersed_subframes(rng, first_ids, second_ids, sizes):
     for index, ids in enumerate((first_ids, second_ids)):
         plps = [
             random_plp(rng, ids[0], 0, sizes[index][0], L1D_plp_type=1,
-                       L1D_plp_num_subslices=8, L1D_plp_subslice_interval=100),
+                       L1D_plp_num_subslices=7, L1D_plp_subslice_interval=100),
             random_plp(rng, ids[1], 40, sizes[index][1], L1D_plp_type=1,
-                       L1D_plp_num_subslices=8, L1D_plp_subslice_interval=100),
+                       L1D_plp_num_subslices=7, L1D_plp_subslice_interval=100),
             random_plp(rng, ids[2], 800, 60),
         ]
         subframes.append(tx.subframe(plps, index=index, L1D_subframe_multiplex=index))
@@ -148,7 +148,18 @@ def run_subframes(rng):
     # Repeated L1-Detail bits over all eight preamble symbols. The frame draws
     # from a generator of its own, so the first two frames keep their cells.
     frames.append(simple_frame(np.random.default_rng(1031), 7, 1, symbols=8))
+
+    # Subslice field of 2, so three subslices of 10 cells
+    frames.append(subslice_frame())
     return frames
+
+
+def subslice_frame():
+    dispersed = tx.plp(4, 5, 30, L1D_plp_type=1, L1D_plp_num_subslices=2,
+                       L1D_plp_subslice_interval=30)
+    detail = tx.detail_fields([tx.subframe([dispersed])])
+    return tx.FrameSpec(3, 2, detail, subframe_cells=(120,), selects=(select(4), 0, 0, 0),
+                        errors=(2, 1))
 
 
 def run_stalls(rng):

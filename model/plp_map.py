@@ -45,8 +45,15 @@ class Slot:
         ]
 
     @property
+    def subslices(self):
+        """Subslice count N of a type 1 PLP, one more than the field."""
+        return self.num_subslices + 1
+
+    @property
     def members(self):
-        return self.num_subslices * self.length
+        if self.plp_type == 0:
+            return self.size
+        return self.subslices * self.length
 
 
 def select_fields(select):
@@ -61,7 +68,7 @@ def make_slot(subframe_index, plp):
     else:
         num_subslices = plp["L1D_plp_num_subslices"]
         interval = plp["L1D_plp_subslice_interval"]
-        length = size // num_subslices if num_subslices else 0
+        length = size // (num_subslices + 1)
     return Slot(True, plp_type, plp["L1D_plp_layer"], subframe_index,
                 plp["L1D_plp_id"], plp["L1D_plp_start"], size, num_subslices,
                 interval, length, plp["L1D_plp_mod"], plp["L1D_plp_cod"],

@@ -308,14 +308,14 @@ def test_extractor_type_0_and_type_1():
     slot0 = plp_map.make_slot(0, tx.plp(1, 10, 25))
     slot1 = plp_map.make_slot(0, tx.plp(2, 5, 30, L1D_plp_type=1, L1D_plp_num_subslices=4,
                                          L1D_plp_subslice_interval=20))
-    assert slot1.length == 7 and slot1.members == 28
+    assert slot1.subslices == 5 and slot1.length == 6 and slot1.members == 30
     cells = [(n, False) for n in range(120)]
     out = extractor.extract(cells, [slot0, plp_map.Slot(), plp_map.Slot(), plp_map.Slot()])
     assert [word for _, _, _, word in out] == list(range(10, 35))
     assert out[0][1] and out[-1][2] and sum(first + last for _, first, last, _ in out) == 2
     out = extractor.extract(cells, [plp_map.Slot(), slot1, plp_map.Slot(), plp_map.Slot()])
-    expected = [n for n in range(5, 120) if (n - 5) // 20 < 4 and (n - 5) % 20 < 7]
-    assert [word for _, _, _, word in out] == expected and len(expected) == 28
+    expected = [n for n in range(5, 120) if (n - 5) // 20 <= 4 and (n - 5) % 20 < 6]
+    assert [word for _, _, _, word in out] == expected and len(expected) == 30
     assert out[0][1] and out[-1][2] and all(slot == 1 for slot, _, _, _ in out)
 
     # overlap goes out once on the lower slot
@@ -331,6 +331,24 @@ def test_extractor_type_0_and_type_1():
     cells = [(n, n == 50) for n in range(60)]
     out = extractor.extract(cells, [slot2])
     assert [word for _, _, _, word in out] == [52, 53, 54]
+
+    # an interval of 0 has no members
+    slot3 = plp_map.make_slot(0, tx.plp(4, 5, 30, L1D_plp_type=1, L1D_plp_num_subslices=2))
+    assert slot3.interval == 0 and not extractor.extract([(n, False) for n in range(50)],
+                                                         [slot3])
+
+
+def test_subslice_field_is_count_less_one():
+    spec = make_cases.subslice_frame()
+    frame, (result, _) = run_spec(spec, 30)
+    assert result.good and result.map_words[3] == 2 and result.map_words[5] == 10
+    members = [word for _, _, _, word in result.plp_cells]
+    data = [word for word, _ in frame.cells[-120:]]
+    assert members == [data[n] for n in list(range(5, 15)) + list(range(35, 45))
+                       + list(range(65, 75))]
+    flags = [(first, last) for _, first, last, _ in result.plp_cells]
+    assert flags[0] == (True, False) and flags[-1] == (False, True)
+    assert sum(first + last for first, last in flags) == 2
 
 
 def test_map_overflow():
