@@ -132,18 +132,14 @@ PLP_LAYOUT = (
     ("L1D_plp_size", 24),
     ("L1D_plp_scrambler_type", 2),
     ("L1D_plp_fec_type", 4),
-    ("L1D_plp_mod", 4),
-    ("L1D_plp_cod", 4),
-    ("L1D_plp_TI_mode", 2),
 )
 
-HTI_LAYOUT = (
-    ("L1D_plp_HTI_inter_subframe", 1),
-    ("L1D_plp_HTI_num_ti_blocks", 4),
-    ("L1D_plp_HTI_num_fec_blocks_max", 12),
-    ("L1D_plp_HTI_num_fec_blocks", 12),
-    ("L1D_plp_HTI_cell_interleaver", 1),
-)
+# L1D_plp_mod and L1D_plp_cod are sent for these fec types only
+FEC_TYPES_WITH_MODULATION = range(6)
+
+
+def has_modulation(plp):
+    return plp["L1D_plp_fec_type"] in FEC_TYPES_WITH_MODULATION
 
 
 def _sbs_flags(basic, subframe, index):
@@ -181,6 +177,11 @@ def _walk(io, basic, detail):
         for plp in plps:
             for name, width in PLP_LAYOUT:
                 io.field(plp, name, width)
+            has_mod = has_modulation(plp)
+            if has_mod:
+                io.field(plp, "L1D_plp_mod", 4)
+                io.field(plp, "L1D_plp_cod", 4)
+            io.field(plp, "L1D_plp_TI_mode", 2)
             ti_mode = plp["L1D_plp_TI_mode"]
             if ti_mode == 0:
                 io.field(plp, "L1D_plp_fec_block_start", 15)
@@ -191,17 +192,26 @@ def _walk(io, basic, detail):
                 if plp["L1D_plp_type"] == 1:
                     io.field(plp, "L1D_plp_num_subslices", 14)
                     io.field(plp, "L1D_plp_subslice_interval", 24)
-                if ti_mode in (1, 2) and plp["L1D_plp_mod"] == 0:
+                # A PLP without L1D_plp_mod never carries the flag
+                if ti_mode in (1, 2) and has_mod and plp["L1D_plp_mod"] == 0:
                     io.field(plp, "L1D_plp_TI_extended_interleaving", 1)
                 if ti_mode == 1:
                     io.field(plp, "L1D_plp_CTI_depth", 3)
                     io.field(plp, "L1D_plp_CTI_start_row", 11)
                 if ti_mode == 2:
-                    for name, width in HTI_LAYOUT:
-                        io.field(plp, name, width)
+                    io.field(plp, "L1D_plp_HTI_inter_subframe", 1)
+                    io.field(plp, "L1D_plp_HTI_num_ti_blocks", 4)
+                    io.field(plp, "L1D_plp_HTI_num_fec_blocks_max", 12)
+                    if plp["L1D_plp_HTI_inter_subframe"] == 0:
+                        io.field(plp, "L1D_plp_HTI_num_fec_blocks", 12)
+                    else:
+                        io.fields(plp, "L1D_plp_HTI_num_fec_blocks", 12,
+                                  plp["L1D_plp_HTI_num_ti_blocks"] + 1)
+                    io.field(plp, "L1D_plp_HTI_cell_interleaver", 1)
             else:
                 io.field(plp, "L1D_plp_ldm_injection_level", 5)
-    io.field(detail, "L1D_bsid", 16)
+    if detail["L1D_version"] >= 1:
+        io.field(detail, "L1D_bsid", 16)
 
 
 class _Build:
@@ -210,6 +220,11 @@ class _Build:
 
     def field(self, record, name, width):
         self.writer.put(record[name], width)
+
+    def fields(self, record, name, width, count):
+        values = self.list(record, name, count)
+        for value in values:
+            self.writer.put(value, width)
 
     def list(self, record, name, count):
         if len(record[name]) != count:
@@ -224,6 +239,9 @@ class _Parse:
 
     def field(self, record, name, width):
         record[name] = self.reader.get(width)
+
+    def fields(self, record, name, width, count):
+        record[name] = [self.reader.get(width) for _ in range(count)]
 
     def list(self, record, name, count):
         record[name] = [{} for _ in range(count)]

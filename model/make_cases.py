@@ -86,6 +86,49 @@ def simple_frame(rng, basic_mode, detail_mode, ids=(3, 9, 17), sizes=(240, 120, 
     return tx.FrameSpec(basic_mode, detail_mode, detail, **settings)
 
 
+def fields_frame(rng, first, basic_mode, detail_mode, selects=None, **values):
+    """PLP 0 with the given fields, then PLP 1 selected in slot 0."""
+    plps = [tx.plp(7, 0, 150, **first), tx.plp(8, 150, 200, L1D_plp_fec_type=3,
+                                               L1D_plp_mod=4, L1D_plp_cod=9)]
+    detail = tx.detail_fields([tx.subframe(plps)], L1D_bsid=int(rng.integers(0, 1 << 16)))
+    settings = dict(subframe_cells=(370,), selects=selects or (select(8), 0, 0, 0),
+                    errors=tuple(int(e) for e in rng.integers(0, 7, 3)))
+    settings.update(values)
+    return tx.FrameSpec(basic_mode, detail_mode, detail, **settings)
+
+
+def without_modulation(rng, fec_type, basic_mode, detail_mode):
+    """PLP 0 of an fec type that sends neither L1D_plp_mod nor L1D_plp_cod,
+    selected in slot 1, with 40 reserved bytes after the fields."""
+    spec = fields_frame(rng, dict(L1D_plp_fec_type=fec_type, L1D_plp_fec_block_start=4321),
+                        basic_mode, detail_mode, selects=(select(8), select(7), 0, 0))
+    needed = len(fields.detail_field_bits(spec.basic, spec.detail)) + 32
+    spec.size_bytes = -(-needed // 8) + 40
+    return spec
+
+
+def field_frames(rng):
+    frames = []
+
+    # L1D_plp_HTI_num_fec_blocks for each TI block, four and sixteen fields
+    for blocks, basic_mode, detail_mode in ((3, 4, 3), (15, 2, 5)):
+        counts = [int(n) for n in rng.integers(1, 1 << 12, blocks + 1)]
+        hti = dict(L1D_plp_TI_mode=2, L1D_plp_HTI_inter_subframe=1,
+                   L1D_plp_HTI_num_ti_blocks=blocks, L1D_plp_HTI_num_fec_blocks_max=max(counts),
+                   L1D_plp_HTI_num_fec_blocks=counts)
+        frames.append(fields_frame(rng, hti, basic_mode, detail_mode))
+
+    # Fec types without L1D_plp_mod and L1D_plp_cod
+    for fec_type, basic_mode, detail_mode in ((6, 5, 4), (11, 3, 6), (15, 6, 2)):
+        frames.append(without_modulation(rng, fec_type, basic_mode, detail_mode))
+
+    # L1D_version 0 has no L1D_bsid, and fewer than 16 reserved bits follow
+    spec = fields_frame(rng, {}, 5, 7)
+    spec.detail["L1D_version"] = 0
+    frames.append(spec)
+    return frames
+
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
@@ -106,6 +149,10 @@ def run_modes(rng):
         if mode == 3:
             spec.detail["subframes"][0]["L1D_sbs_null_cells"] = 77
         frames.append(spec)
+
+    # These frames draw from a generator of their own, so the first seven
+    # keep their cells.
+    frames += field_frames(np.random.default_rng(1013))
     return frames
 
 

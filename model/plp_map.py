@@ -4,6 +4,8 @@
 
 from dataclasses import dataclass
 
+from . import fields
+
 MAP_WORDS = 256
 SLOTS = 4
 SLOT_WORDS = 8
@@ -71,8 +73,17 @@ def make_slot(subframe_index, plp):
         length = size // (num_subslices + 1)
     return Slot(True, plp_type, plp["L1D_plp_layer"], subframe_index,
                 plp["L1D_plp_id"], plp["L1D_plp_start"], size, num_subslices,
-                interval, length, plp["L1D_plp_mod"], plp["L1D_plp_cod"],
+                interval, length, modulation(plp), coding(plp),
                 plp["L1D_plp_fec_type"], plp["L1D_plp_TI_mode"])
+
+
+def modulation(plp):
+    """L1D_plp_mod, 0 when the fec type does not send it."""
+    return plp.get("L1D_plp_mod", 0) if fields.has_modulation(plp) else 0
+
+
+def coding(plp):
+    return plp.get("L1D_plp_cod", 0) if fields.has_modulation(plp) else 0
 
 
 def subframe_entry(basic, subframe, index):
@@ -91,7 +102,7 @@ def subframe_entry(basic, subframe, index):
 def plp_entry(index, plp):
     return [(0b10 << 30) | (index << 16) | (plp["L1D_plp_type"] << 13)
             | (plp["L1D_plp_layer"] << 11) | plp["L1D_plp_id"],
-            (plp["L1D_plp_mod"] << 28) | plp["L1D_plp_start"]]
+            (modulation(plp) << 28) | plp["L1D_plp_start"]]
 
 
 def build(basic, detail, selects):

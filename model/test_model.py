@@ -297,6 +297,66 @@ def test_fields_round_trip():
         name: basic[name] for name in fields.parse_basic(basic_bits)}
 
 
+def test_hti_fec_blocks_per_ti_block():
+    basic = tx.basic_fields()
+    lengths = {}
+    for inter, blocks in ((0, 3), (1, 3), (1, 15)):
+        counts = list(range(1, blocks + 2)) if inter else 5
+        hti = tx.plp(1, 0, 10, L1D_plp_TI_mode=2, L1D_plp_HTI_inter_subframe=inter,
+                     L1D_plp_HTI_num_ti_blocks=blocks, L1D_plp_HTI_num_fec_blocks=counts)
+        detail = tx.detail_fields([tx.subframe([hti, tx.plp(2, 10, 10)])])
+        bits = fields.detail_field_bits(basic, detail)
+        parsed, used, overrun = fields.parse_detail(basic, bits)
+        assert used == len(bits) and not overrun
+        assert parsed["subframes"][0]["plps"][0]["L1D_plp_HTI_num_fec_blocks"] == counts
+        assert parsed["subframes"][0]["plps"][1]["L1D_plp_id"] == 2
+        lengths[(inter, blocks)] = len(bits)
+
+    # Four and sixteen fields of 12 bits against one
+    assert lengths[(1, 3)] - lengths[(0, 3)] == 3 * 12
+    assert lengths[(1, 15)] - lengths[(0, 3)] == 15 * 12
+
+
+def test_fec_types_without_modulation():
+    basic = tx.basic_fields()
+    lengths = []
+    for fec_type in (5, 6, 11, 15):
+        first = tx.plp(1, 0, 10, L1D_plp_fec_type=fec_type, L1D_plp_mod=3, L1D_plp_cod=7)
+        detail = tx.detail_fields([tx.subframe([first, tx.plp(2, 10, 10)])])
+        bits = fields.detail_field_bits(basic, detail)
+        parsed, _, _ = fields.parse_detail(basic, bits)
+        plp = parsed["subframes"][0]["plps"][0]
+        assert ("L1D_plp_mod" in plp) == (fec_type <= 5)
+        lengths.append(len(bits))
+
+        # Slot word 6 and the entry's second word hold mod and cod as 0
+        words, slots, _ = plp_map.build(basic, parsed, (0x41, 0x42, 0, 0))
+        mod_cod = 0x73 if fec_type <= 5 else 0
+        assert words[6] == mod_cod | (fec_type << 8)
+        assert words[35] >> 28 == mod_cod & 0xF
+        assert slots[1].found and words[8 + 1] == 10
+    assert lengths[0] - lengths[1] == 8 and len(set(lengths[1:])) == 1
+
+
+def test_bsid_from_version_1():
+    basic = tx.basic_fields()
+    lengths = []
+    for version in (0, 1, 2):
+        detail = tx.detail_fields([tx.subframe([tx.plp(1, 0, 10)])], L1D_version=version)
+        bits = fields.detail_field_bits(basic, detail)
+        parsed, _, _ = fields.parse_detail(basic, bits)
+        assert ("L1D_bsid" in parsed) == (version >= 1)
+        lengths.append(len(bits))
+    assert lengths == [lengths[1] - 16, lengths[1], lengths[1]]
+
+    # The last field frame of the modes run leaves fewer than 16 reserved bits
+    spec = make_cases.field_frames(np.random.default_rng(1013))[-1]
+    frame, (result, _) = run_spec(spec, 31)
+    reserved = 8 * frame.basic["L1B_L1_Detail_size_bytes"] - 32 - len(
+        fields.detail_field_bits(frame.basic, spec.detail))
+    assert 0 <= reserved < 16 and result.good and "L1D_bsid" not in result.detail
+
+
 def test_l1b_register_words():
     bits = np.zeros(168, dtype=np.uint8)
     bits[[0, 31, 32, 167]] = 1

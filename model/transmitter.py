@@ -73,6 +73,9 @@ def plp(plp_id, start, size, **values):
         "L1D_plp_type": 0,
     }
     record.update(values)
+    if not fields.has_modulation(record):
+        record.pop("L1D_plp_mod", None)
+        record.pop("L1D_plp_cod", None)
     ti_mode = record["L1D_plp_TI_mode"]
     defaults = {}
     if ti_mode == 1:
@@ -80,9 +83,13 @@ def plp(plp_id, start, size, **values):
                         L1D_plp_CTI_start_row=0)
     if ti_mode == 2:
         defaults.update(L1D_plp_HTI_inter_subframe=0, L1D_plp_HTI_num_ti_blocks=1,
-                        L1D_plp_HTI_num_fec_blocks_max=8, L1D_plp_HTI_num_fec_blocks=8,
-                        L1D_plp_HTI_cell_interleaver=1)
-    if ti_mode in (1, 2) and record["L1D_plp_mod"] == 0:
+                        L1D_plp_HTI_num_fec_blocks_max=8, L1D_plp_HTI_cell_interleaver=1)
+        if record.get("L1D_plp_HTI_inter_subframe", 0):
+            blocks = record.get("L1D_plp_HTI_num_ti_blocks", 1) + 1
+            defaults["L1D_plp_HTI_num_fec_blocks"] = [8] * blocks
+        else:
+            defaults["L1D_plp_HTI_num_fec_blocks"] = 8
+    if ti_mode in (1, 2) and record.get("L1D_plp_mod") == 0:
         defaults["L1D_plp_TI_extended_interleaving"] = 0
     if record["L1D_plp_type"] == 1:
         defaults.update(L1D_plp_num_subslices=1, L1D_plp_subslice_interval=0)
@@ -104,7 +111,7 @@ def subframe(plps, index=0, **values):
 
 
 def detail_fields(subframes, **values):
-    record = {"L1D_version": 0, "L1D_num_rf": 0, "L1D_time_sec": 0,
+    record = {"L1D_version": 1, "L1D_num_rf": 0, "L1D_time_sec": 0,
               "L1D_time_msec": 0, "L1D_time_usec": 0, "L1D_time_nsec": 0,
               "L1D_bsid": 0x1234, "subframes": subframes}
     record.update(values)
