@@ -11,6 +11,7 @@ from .formatter import codeword_memory
 from .transmitter import PREAMBLE, SUBFRAME_START
 
 
+# Largest store span W of a frame's L1-Detail
 STORE_CELLS = 4096
 
 
@@ -58,19 +59,20 @@ def run_frame(mode, cells, hard_bit_words, selects):
     words = [word for word, _ in cells]
     flags = [flag for _, flag in cells]
 
-    def codeword(sizes, places, symbols):
+    def codeword(sizes, places):
         """Result and corrected bits of the next codeword, no bits when cut.
-        Missing cells of a frame that ends early count as zero cells."""
+        places holds the frame cell of each row. Missing cells of a frame
+        that ends early count as zero cells."""
         number = len(result.codewords) + len(result.optional)
         cell_words = [words[place] if place < len(words) else 0 for place in places]
-        memory = codeword_memory(sizes, cell_words, symbols)
+        memory = codeword_memory(sizes, cell_words)
         if max(places) >= len(cells) or not all(flags[place] & PREAMBLE for place in places):
             return CodewordResult(sizes, memory, False, 0, cut=True), None
         bits, count, uncorrectable = decode(sizes, hard_bit_words[number])
         return CodewordResult(sizes, memory, uncorrectable, count), bits
 
-    def required(sizes, places, symbols):
-        expected, bits = codeword(sizes, places, symbols)
+    def required(sizes, places):
+        expected, bits = codeword(sizes, places)
         result.codewords.append(expected)
         if expected.cut:
             result.error_cause |= registers.PREAMBLE_ERROR
@@ -80,7 +82,7 @@ def run_frame(mode, cells, hard_bit_words, selects):
 
     # L1-Basic
     basic_sizes = fec.basic_sizes(mode)
-    basic_bits = required(basic_sizes, range(basic_sizes.rows), 1)
+    basic_bits = required(basic_sizes, np.arange(basic_sizes.rows))
     if result.error_cause:
         return result
     if not crc.check(basic_bits):
@@ -106,16 +108,16 @@ def run_frame(mode, cells, hard_bit_words, selects):
     if count * detail_sizes.rows != basic["L1B_L1_Detail_total_cells"]:
         result.error_cause |= registers.SIZE_ERROR
         return result
-    if fec.detail_span(count, detail_sizes.rows, symbols) > STORE_CELLS:
+    if fec.store_span(count * detail_sizes.rows, symbols) > STORE_CELLS:
         result.error_cause |= registers.SIZE_ERROR
         return result
 
     # L1-Detail codewords, each from its own places in the arrival order
     first = basic_sizes.rows
-    arrivals = first + fec.detail_arrivals(count, detail_sizes.rows, symbols)
+    places = first + fec.detail_places(count, detail_sizes.rows, symbols)
     segments = []
     for number in range(count):
-        segments.append(required(detail_sizes, arrivals[number], symbols))
+        segments.append(required(detail_sizes, places[number]))
         if result.error_cause:
             break
     if result.error_cause:
@@ -123,7 +125,7 @@ def run_frame(mode, cells, hard_bit_words, selects):
         # that failed in the back end.
         if not result.codewords[-1].cut:
             for number in range(len(result.codewords) - 1, count):
-                result.optional.append(codeword(detail_sizes, arrivals[number], symbols)[0])
+                result.optional.append(codeword(detail_sizes, places[number])[0])
         return result
     first += count * detail_sizes.rows
     detail_bits = np.concatenate(segments)[:k_l1d]

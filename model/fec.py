@@ -196,39 +196,27 @@ def label_stream(sizes):
     return ((k + r) % sizes.eta) * sizes.rows + j
 
 
-def arrival_rows(rows, symbols):
-    """Row of each arrival when rows are dealt over the preamble symbols."""
-    return np.concatenate([np.arange(p, rows, symbols) for p in range(symbols)])
-
-
 # ----------------------------------------------------------------------------
 # L1-Detail arrival over the preamble symbols
 # ----------------------------------------------------------------------------
 
 
-def symbol_rows(rows, symbols):
-    """Rows q_p of one codeword in each preamble symbol p."""
-    return [-(-(rows - p) // symbols) if p < rows else 0 for p in range(symbols)]
+def spread_arrivals(total, symbols):
+    """L1-Detail arrival a(i) of each cell i of the frame's L1-Detail. The
+    cells are written row by row into P columns and read column by column,
+    and the total mod P cells left over follow in order."""
+    depth = total // symbols
+    i = np.arange(total, dtype=np.int64)
+    block = symbols * depth
+    return np.where(i < block, (i % symbols) * depth + i // symbols, i)
 
 
-def detail_arrivals(count, rows, symbols):
-    """L1-Detail arrival index of every codeword's own arrivals, shape
-    (count, rows). Symbol p carries the rows of codeword 0, then 1 and so
-    on, so row p + P * m of codeword c arrives at C * T_p + c * q_p + m."""
-    q = np.array(symbol_rows(rows, symbols), dtype=np.int64)
-    before = np.concatenate([[0], np.cumsum(q)[:-1]])
-    index = np.zeros((count, rows), dtype=np.int64)
-    for c in range(count):
-        index[c] = np.concatenate([count * before[p] + c * q[p] + np.arange(q[p])
-                                   for p in range(symbols)])
-    return index
+def detail_places(count, rows, symbols):
+    """L1-Detail arrival of row j of codeword c, shape (count, rows)."""
+    return spread_arrivals(count * rows, symbols).reshape(count, rows)
 
 
-def detail_span(count, rows, symbols):
-    """Arrivals from the first cell of codeword 1 to the last of codeword 0,
-    0 for a single codeword."""
-    if count < 2:
-        return 0
-    q = symbol_rows(rows, symbols)
-    last = min(symbols, rows) - 1
-    return count * sum(q[:last]) + q[last] - q[0]
+def store_span(total, symbols):
+    """Cells that the store holds while the first P cells of the frame's
+    L1-Detail are collected."""
+    return (symbols - 1) * (total // symbols) + 1

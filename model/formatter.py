@@ -43,9 +43,6 @@ def message_memory(sizes, row_llr):
     return Memory(memory, count == 2)
 
 
-def codeword_memory(sizes, words, symbols=1):
-    """Memory of a codeword from its cell words in arrival order."""
-    rows = fec.arrival_rows(sizes.rows, symbols) if sizes.is_detail else np.arange(sizes.rows)
-    llr = np.zeros((sizes.rows, sizes.eta), dtype=np.int64)
-    llr[rows] = demap(words, sizes.mode)
-    return message_memory(sizes, llr)
+def codeword_memory(sizes, words):
+    """Memory of a codeword from its cell words in row order."""
+    return message_memory(sizes, demap(words, sizes.mode))

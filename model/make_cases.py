@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import functools
 from dataclasses import dataclass, replace
 from pathlib import Path
 
@@ -331,29 +332,79 @@ def run_workload(rng):
     return frames
 
 
+def detail_cells(detail_mode, size_bytes):
+    """Cells N_cw x R of an L1-Detail, or None when the size is out of range."""
+    try:
+        count, k_sig = fec.detail_segments(8 * size_bytes, detail_mode)
+        return count * fec.sizes(True, detail_mode, k_sig).rows
+    except ValueError:
+        return None
+
+
+@functools.lru_cache
+def span_limits(limit=block.STORE_CELLS):
+    """(L1-Detail mode, P, bytes) of the L1-Detail with the largest store
+    span allowed, of two codewords or more, then of the one with the smallest
+    span above it, each the one of fewest cells. The frames follow the limit,
+    so that a change of the limit needs no new sizes."""
+    layouts = []
+    for mode in range(2, 8):
+        for size_bytes in range(40, 1 << 13):
+            total = detail_cells(mode, size_bytes)
+            if total is None:
+                continue
+            several = fec.detail_segments(8 * size_bytes, mode)[0] > 1
+            for symbols in range(2, 9):
+                layouts.append((fec.store_span(total, symbols), total, several,
+                                (mode, symbols, size_bytes)))
+    allowed = [(-span, total, layout) for span, total, several, layout in layouts
+               if span <= limit and several]
+    above = [(span, total, layout) for span, total, _, layout in layouts if span > limit]
+    return min(allowed)[2], min(above)[2]
+
+
+def next_span(layout):
+    """The next larger size of a layout whose store span differs."""
+    mode, symbols, size_bytes = layout
+    span = fec.store_span(detail_cells(mode, size_bytes), symbols)
+    while fec.store_span(detail_cells(mode, size_bytes), symbols) == span:
+        size_bytes += 1
+    return mode, symbols, size_bytes
+
+
 def run_spread(rng):
+    largest, smallest_above = span_limits()
+    step_above = next_span(largest)
     return [
-        # Two codewords of 1,901 cells, sent as half of A, half of B, the rest
-        # of A and the rest of B
+        # Two codewords of 1,901 cells, codeword 0 in the even and codeword 1
+        # in the odd cells of both symbols
         simple_frame(rng, 6, 4, size_bytes=870, symbols=2, slot=1),
         simple_frame(rng, 7, 7, size_bytes=1600, symbols=4, slot=2, chosen=2),
         simple_frame(rng, 5, 6, size_bytes=800, symbols=8, slot=3, chosen=0),
 
-        # Store span of 4,096 cells, then one size step above
-        simple_frame(rng, 7, 4, size_bytes=1215, symbols=5, errors=(3, 5, 7)),
-        (simple_frame(rng, 6, 4, size_bytes=1217, symbols=5), Fault(registers.SIZE_ERROR)),
+        # Largest store span allowed, then one size step above
+        simple_frame(rng, 7, largest[0], size_bytes=largest[2], symbols=largest[1],
+                     errors=(3, 5, 7)),
+        (simple_frame(rng, 6, step_above[0], size_bytes=step_above[2],
+                      symbols=step_above[1]), Fault(registers.SIZE_ERROR)),
 
         # Selected PLP on the first data cell, after a short L1-Detail
         simple_frame(rng, 7, 7, chosen=0, sizes=(200, 120, 300)),
 
-        # Smallest span above 4,096 cells
-        (simple_frame(rng, 7, 5, size_bytes=1918, symbols=6), Fault(registers.SIZE_ERROR)),
+        # Smallest span above the limit
+        (simple_frame(rng, 7, smallest_above[0], size_bytes=smallest_above[2],
+                      symbols=smallest_above[1]), Fault(registers.SIZE_ERROR)),
         simple_frame(rng, 6, 2, symbols=3, slot=2, chosen=2),
 
         # Uncorrectable first codeword, the second spread among its cells
         simple_frame(rng, 7, 6, size_bytes=800, symbols=2, errors=(1, 20, 2),
                      uncorrectable=(1,)),
         simple_frame(rng, 5, 7, slot=3, chosen=1),
+
+        # One codeword of 391 cells, so R mod P of 1, over two and three symbols
+        simple_frame(rng, 4, 4, size_bytes=39, symbols=2, ids=(21,), sizes=(240,), chosen=0),
+        simple_frame(rng, 3, 4, size_bytes=39, symbols=3, ids=(22,), sizes=(240,), chosen=0,
+                     slot=1),
     ]
 
 
@@ -431,8 +482,8 @@ def cell_index(frame, number, arrival):
     if number == 0:
         return arrival
     detail = frame.codewords[1:]
-    arrivals = fec.detail_arrivals(len(detail), detail[0].sizes.rows, frame.spec.symbols)
-    return basic_rows + int(arrivals[number - 1][arrival])
+    places = fec.detail_places(len(detail), detail[0].sizes.rows, frame.spec.symbols)
+    return basic_rows + int(np.sort(places[number - 1])[arrival])
 
 
 def failed(result, cause, count):

@@ -179,8 +179,6 @@ def test_label_positions_cover_stream_once():
     for sizes in all_codewords():
         stream = fec.label_stream(sizes).ravel()
         assert np.array_equal(np.sort(stream), np.arange(sizes.n_total))
-    assert np.array_equal(fec.arrival_rows(7, 2), [0, 2, 4, 6, 1, 3, 5])
-    assert np.array_equal(fec.arrival_rows(5, 1), np.arange(5))
 
 
 def test_high_snr_llr_signs():
@@ -232,47 +230,48 @@ def test_demapper_saturation_and_zero_csi():
 
 
 def test_detail_arrival_order():
-    assert fec.symbol_rows(7, 2) == [4, 3]
-    assert fec.symbol_rows(3, 8) == [1, 1, 1, 0, 0, 0, 0, 0]
+    # R = 5 and P = 2: rows 0, 2, 1, 3, 4
+    assert fec.spread_arrivals(5, 2).tolist() == [0, 2, 1, 3, 4]
+    assert np.argsort(fec.spread_arrivals(5, 2)).tolist() == [0, 2, 1, 3, 4]
 
-    # One symbol or one codeword keeps codeword after codeword
-    assert fec.detail_arrivals(3, 5, 1).tolist() == [list(range(5 * c, 5 * c + 5))
-                                                    for c in range(3)]
-    assert fec.detail_arrivals(1, 7, 3).tolist() == [list(range(7))]
+    # Codewords of three rows over two symbols, then seven cells over three
+    assert fec.detail_places(2, 3, 2).tolist() == [[0, 3, 1], [4, 2, 5]]
+    assert fec.spread_arrivals(7, 3).tolist() == [0, 2, 4, 1, 3, 5, 6]
 
-    # By hand: symbol 0 holds rows 0, 2, 4, 6 of A then of B
-    assert fec.detail_arrivals(2, 7, 2).tolist() == [[0, 1, 2, 3, 8, 9, 10],
-                                                     [4, 5, 6, 7, 11, 12, 13]]
-    assert fec.detail_arrivals(3, 5, 4).tolist() == [[0, 1, 6, 9, 12],
-                                                     [2, 3, 7, 10, 13],
-                                                     [4, 5, 8, 11, 14]]
+    # One symbol keeps codeword after codeword
+    assert fec.detail_places(3, 5, 1).tolist() == [list(range(5 * c, 5 * c + 5))
+                                                  for c in range(3)]
 
-    # Every arrival once, rows of one symbol in increasing order
-    for count, rows, symbols in ((2, 1901, 2), (3, 691, 4), (2, 757, 8), (4, 3, 8)):
-        index = fec.detail_arrivals(count, rows, symbols)
-        assert np.array_equal(np.sort(index.ravel()), np.arange(count * rows))
-        row = np.empty(count * rows, dtype=np.int64)
-        for c in range(count):
-            row[index[c]] = fec.arrival_rows(rows, symbols)
-        assert np.array_equal(row % symbols, np.sort(row % symbols))
+    # Every arrival once, each column in increasing cell order
+    for total, symbols in ((3802, 2), (2073, 4), (1514, 8), (391, 3), (3, 8)):
+        arrival = fec.spread_arrivals(total, symbols)
+        assert np.array_equal(np.sort(arrival), np.arange(total))
+        cell = np.argsort(arrival)
+        depth = total // symbols
+        for column in range(symbols):
+            part = cell[column * depth:(column + 1) * depth]
+            assert (part % symbols == column).all() and (np.diff(part) == symbols).all()
+        assert (cell[symbols * depth:] == np.arange(symbols * depth, total)).all()
 
 
 def test_store_span():
-    assert fec.detail_span(1, 5774, 8) == 0
-    assert fec.detail_span(5, 995, 1) == 0
-    assert fec.detail_span(2, 7, 2) == 7
-    assert fec.detail_span(3, 5, 4) == 11
-    assert fec.detail_span(2, 3, 8) == 4
-    for count, rows, symbols in ((2, 1901, 2), (3, 691, 4), (5, 995, 8), (3, 2, 5)):
-        index = fec.detail_arrivals(count, rows, symbols)
-        span = index[0, -1] - index[1, 0] + 1
-        assert fec.detail_span(count, rows, symbols) == max(span, 0)
+    assert fec.store_span(5, 2) == 3
+    assert fec.store_span(5774, 1) == 1
+    assert fec.store_span(3802, 2) == 1902
 
-    # L1-Detail mode 4 over five symbols, one size step either side of 4,096
-    for size_bytes, span in ((1215, 4096), (1217, 4103)):
-        count, k_sig = fec.detail_segments(8 * size_bytes, 4)
-        assert count == 2
-        assert fec.detail_span(count, fec.sizes(True, 4, k_sig).rows, 5) == span
+    # Cells that have arrived once the first P cells are in
+    for total, symbols in ((3802, 2), (2073, 4), (4680, 8), (391, 3), (8, 8)):
+        arrival = fec.spread_arrivals(total, symbols)
+        assert fec.store_span(total, symbols) == arrival[:symbols].max() + 1
+
+    # The spread run's frames at and above the limit
+    largest, smallest_above = make_cases.span_limits()
+    assert largest == (6, 8, 2577) and smallest_above == (4, 5, 1215)
+    assert make_cases.next_span(largest) == (6, 8, 2581)
+    for (mode, symbols, size_bytes), span in ((largest, 4096), (smallest_above, 4097),
+                                              ((6, 8, 2581), 4103)):
+        total = make_cases.detail_cells(mode, size_bytes)
+        assert fec.store_span(total, symbols) == span
 
 
 # ----------------------------------------------------------------------------
@@ -466,17 +465,18 @@ def test_spread_detail_cells():
     first = frame.codewords[0].sizes.rows
     assert len(detail) == 2 and rows == 531
 
-    # Symbol 0 holds rows 0, 3, 6 and so on of A, then of B
+    # Column p holds cells p, p + 3 and so on of both codewords, 354 each
     words = [word for word, _ in frame.cells[first:first + 2 * rows]]
-    assert words[:177] == detail[0].cells[:177]
-    assert words[177:354] == detail[1].cells[:177]
-    assert words[354:531] == detail[0].cells[177:354]
-    assert words[-177:] == detail[1].cells[-177:]
+    cells = detail[0].cells + detail[1].cells
+    assert words[:177] == detail[0].cells[0::3]
+    assert words[177:354] == detail[1].cells[0::3]
+    assert words[354:531] == detail[0].cells[1::3]
+    assert words == [cells[i] for i in np.argsort(fec.spread_arrivals(2 * rows, 3))]
 
-    # The block sees each codeword in its own arrival order
+    # The block takes each codeword's rows from their places
     assert result.good and len(sent) == 3
     for cw, expected in zip(detail, result.codewords[1:]):
-        memory = formatter.codeword_memory(cw.sizes, cw.cells, 3)
+        memory = formatter.codeword_memory(cw.sizes, cw.cells)
         assert memory.signature() == expected.memory.signature()
 
     # One symbol keeps codeword after codeword
@@ -486,16 +486,27 @@ def test_spread_detail_cells():
     assert words == frame.codewords[1].cells + frame.codewords[2].cells
     assert result.good
 
+    # The leftover cells of 391 over two symbols go last
+    spec = make_cases.simple_frame(rng, 4, 4, size_bytes=39, symbols=2, ids=(21,),
+                                   sizes=(240,), chosen=0)
+    frame, (result, _) = run_spec(spec, 29)
+    cells = frame.codewords[1].cells
+    words = [word for word, _ in frame.cells[259:259 + 391]]
+    assert words == cells[0:390:2] + cells[1:390:2] + cells[390:]
+    assert result.good
+
 
 def test_store_span_marks_frame_bad():
     rng = np.random.default_rng(20)
-    for size_bytes, good in ((1215, True), (1217, False)):
-        spec = make_cases.simple_frame(rng, 7, 4, size_bytes=size_bytes, symbols=5,
-                                       errors=(0, 0, 0))
+    largest, _ = make_cases.span_limits()
+    for (mode, symbols, size_bytes), good in ((largest, True),
+                                              (make_cases.next_span(largest), False)):
+        spec = make_cases.simple_frame(rng, 7, mode, size_bytes=size_bytes, symbols=symbols,
+                                       errors=(0,) * 5)
         fault = None if good else make_cases.Fault(registers.SIZE_ERROR)
         _, (result, sent) = run_spec(spec, 21, fault)
         assert result.good == good
-        assert len(sent) == (3 if good else 1)
+        assert len(sent) == (5 if good else 1)
         if not good:
             assert result.error_cause == registers.SIZE_ERROR
             assert result.basic is not None and not result.optional

@@ -227,9 +227,6 @@ def build_codeword(sizes, information, spec, number, rng):
     else:
         hard = corrupt(sizes, bits, errors, shortened, rng)
     rows = modulate(sizes, bits, rng, spec.noise)
-    if sizes.is_detail:
-        order = fec.arrival_rows(sizes.rows, spec.symbols)
-        rows = [rows[j] for j in order]
     return Codeword(sizes, bits, hard, rows)
 
 
@@ -273,12 +270,12 @@ def build_frame(spec, rng):
                                     spec, 0, rng)
     codewords = [basic_codeword] + detail_codewords
 
-    # L1 cells with their flags, L1-Detail symbol by symbol
+    # L1 cells with their flags, L1-Detail spread over the symbols
     cells = [[word, PREAMBLE] for word in basic_codeword.cells]
     detail_cells = [None] * (count * sizes.rows)
-    arrivals = fec.detail_arrivals(count, sizes.rows, spec.symbols)
-    for cw, places in zip(detail_codewords, arrivals):
-        for word, place in zip(cw.cells, places):
+    places = fec.detail_places(count, sizes.rows, spec.symbols)
+    for cw, rows in zip(detail_codewords, places):
+        for word, place in zip(cw.cells, rows):
             detail_cells[place] = [word, PREAMBLE]
     cells.extend(detail_cells)
     cells[0][1] |= FRAME_START | SUBFRAME_START
