@@ -42,7 +42,7 @@ DETAIL_MODES = {
 }
 
 # L1-Detail segment size of each mode, the largest K_sig of one codeword
-K_SEG = {1: 1592, 2: 3072, 3: 6312, 4: 6312, 5: 6312, 6: 6312, 7: 6312}
+K_SEG = {1: 2352, 2: 3072, 3: 6312, 4: 6312, 5: 6312, 6: 6312, 7: 6312}
 
 # ----------------------------------------------------------------------------
 # Shortening and parity permutation rows
@@ -134,7 +134,7 @@ def sizes(is_detail, mode, k_sig):
     else:
         n_repeat = 0
     p_tx = N_LDPC - k_ldpc - n_punc
-    if n_punc < 0 or p_tx < 0 or n_repeat > N_LDPC - k_ldpc:
+    if n_punc < 0 or p_tx < 0:
         raise ValueError("K_sig %d out of range" % k_sig)
     n_total = n_fec + n_repeat
     return Sizes(is_detail, mode, k_sig, code, row, k_ldpc, n_outer, n_pad,
@@ -184,8 +184,10 @@ def parity_positions(sizes):
 def stream_map(sizes):
     """Codeword bit c of each stream bit s."""
     parity = parity_positions(sizes)
-    return np.concatenate([info_positions(sizes), parity[:sizes.n_repeat],
-                           parity[:sizes.p_tx]])
+    # A repetition longer than the parity starts again at parity bit 0, so
+    # the first bits of mode 1 can be sent three times.
+    repeated = parity[np.arange(sizes.n_repeat) % len(parity)]
+    return np.concatenate([info_positions(sizes), repeated, parity[:sizes.p_tx]])
 
 
 def label_stream(sizes):

@@ -16,14 +16,19 @@ FNV_PRIME = 0x01000193
 @dataclass
 class Memory:
     llr: np.ndarray
-    twice: np.ndarray
+    copies: np.ndarray
 
     @property
-    def twice_count(self):
-        return int(self.twice.sum())
+    def added(self):
+        return self.copies >= 2
+
+    @property
+    def add_count(self):
+        """Adds of the decoder link, one for each copy after the first."""
+        return int(np.maximum(self.copies - 1, 0).sum())
 
     def signature_bytes(self):
-        return ((self.llr & 0x3F) | (self.twice.astype(np.int64) << 7)).astype(np.uint8)
+        return ((self.llr & 0x3F) | (self.added.astype(np.int64) << 7)).astype(np.uint8)
 
     def signature(self):
         h = FNV_OFFSET
@@ -32,15 +37,41 @@ class Memory:
         return h
 
 
+def copy_order(sizes):
+    """Order in which the formatter takes the copies of the codeword's bits,
+    over the flattened (rows, eta) label positions. Rows come in row order,
+    which is their order out of the store, and the bits of one row by stream
+    bit. A copy in the repetition part therefore goes ahead of the copy sent
+    once, and the lower of two repetition copies goes first."""
+    stream = fec.label_stream(sizes)
+    row = np.repeat(np.arange(sizes.rows), sizes.eta)
+    return np.lexsort((stream.ravel(), row))
+
+
 def message_memory(sizes, row_llr):
-    """Final memory from the LLRs of the rows, shape (rows, eta)."""
-    codeword_bit = fec.stream_map(sizes)[fec.label_stream(sizes)]
+    """Final memory from the LLRs of the rows, shape (rows, eta). The first
+    copy of a bit is written, and each later copy is added and saturated."""
+    order = copy_order(sizes)
+    codeword_bit = fec.stream_map(sizes)[fec.label_stream(sizes)].ravel()[order]
+    values = np.asarray(row_llr, dtype=np.int64).ravel()[order]
+
+    # Copy number of each bit, 0 for the written copy
+    position = np.argsort(codeword_bit, kind="stable")
+    ordered = codeword_bit[position]
+    copy = np.empty(len(codeword_bit), dtype=np.int64)
+    copy[position] = np.arange(len(ordered)) - np.searchsorted(ordered, ordered)
+
     memory = np.zeros(fec.N_LDPC, dtype=np.int64)
-    count = np.bincount(codeword_bit.ravel(), minlength=fec.N_LDPC)
-    np.add.at(memory, codeword_bit.ravel(), row_llr.ravel())
-    memory = np.clip(memory, -LLR_MAX, LLR_MAX)
+    for number in range(int(copy.max()) + 1):
+        chosen = copy == number
+        bits = codeword_bit[chosen]
+        if number == 0:
+            memory[bits] = values[chosen]
+        else:
+            memory[bits] = np.clip(memory[bits] + values[chosen], -LLR_MAX, LLR_MAX)
     memory[:sizes.k_ldpc][fec.shortened_mask(sizes)] = LLR_MAX
-    return Memory(memory, count == 2)
+    copies = np.bincount(codeword_bit, minlength=fec.N_LDPC)
+    return Memory(memory, copies)
 
 
 def codeword_memory(sizes, words):

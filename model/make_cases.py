@@ -130,6 +130,15 @@ def field_frames(rng):
     return frames
 
 
+def repetition_frames(rng):
+    """L1-Detail mode 1 whose repetition is longer than the parity."""
+    return [
+        simple_frame(rng, 7, 1, size_bytes=250, errors=(1, 3)),
+        simple_frame(rng, 6, 1, size_bytes=294, slot=1, chosen=2, errors=(0, 12)),
+        simple_frame(rng, 5, 1, size_bytes=400, slot=2, chosen=0, errors=(2, 5, 7)),
+    ]
+
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
@@ -151,9 +160,10 @@ def run_modes(rng):
             spec.detail["subframes"][0]["L1D_sbs_null_cells"] = 77
         frames.append(spec)
 
-    # These frames draw from a generator of their own, so the first seven
+    # These frames draw from generators of their own, so the first seven
     # keep their cells.
     frames += field_frames(np.random.default_rng(1013))
+    frames += repetition_frames(np.random.default_rng(1017))
     return frames
 
 
@@ -612,7 +622,7 @@ def write_run(name, folder):
             codewords.append((number << 24) | (int(sizes.code == "B") << 23)
                              | (int(expected.uncorrectable) << 22) | (int(codeword.cut) << 21)
                              | (int(codeword.optional) << 20) | (len(codeword.words) << 8))
-            llr.extend([expected.memory.signature(), expected.memory.twice_count, 16200])
+            llr.extend([expected.memory.signature(), expected.memory.add_count, 16200])
             hard_bits.extend(codeword.words)
         plp.extend((slot << 34) | (int(first) << 33) | (int(last) << 32) | word
                    for slot, first, last, word in result.plp_cells)

@@ -39,16 +39,37 @@ def test_detail_sizes():
     assert fec.sizes(True, 3, 6312).rows == 5774
     assert fec.sizes(True, 7, 6312).rows == 995
     assert fec.sizes(True, 2, 3072).rows == 5082
-    assert fec.sizes(True, 1, 1592).n_repeat <= 12960
     try:
-        fec.sizes(True, 1, 1600)
+        fec.sizes(True, 1, 3080)
     except ValueError:
         pass
     else:
-        raise AssertionError("K_sig 1600 in mode 1 accepted")
+        raise AssertionError("K_sig 3080 in mode 1 accepted")
     assert fec.detail_segments(31560, 7) == (5, 6312)
     assert fec.detail_segments(8000, 4) == (2, 4000)
-    assert fec.detail_segments(1592, 1) == (1, 1592)
+
+    # Mode 1 segments of 2,352 bits, so 294 bytes is the largest single codeword
+    assert fec.K_SEG == {1: 2352, 2: 3072, 3: 6312, 4: 6312, 5: 6312, 6: 6312, 7: 6312}
+    assert fec.detail_segments(8 * 294, 1) == (1, 2352)
+    assert fec.detail_segments(8 * 295, 1) == (2, 1184)
+    assert fec.detail_segments(8 * 400, 1) == (2, 1600)
+
+
+def test_mode_1_repetition_beyond_parity():
+    sizes = fec.sizes(True, 1, 2000)
+    assert (sizes.n_outer, sizes.n_punc, sizes.n_fec, sizes.n_repeat) == (2168, 3752, 11376, 16022)
+    assert (sizes.rows, sizes.p_tx) == (13699, 9208)
+
+    # Reordered parity bits 0 to 3,061 go out three times, none is punctured
+    count = np.bincount(fec.stream_map(sizes), minlength=fec.N_LDPC)
+    copies = count[fec.parity_positions(sizes)]
+    assert (copies[:3062] == 3).all() and (copies[3062:9208] == 2).all()
+    assert (copies[9208:] == 1).all()
+
+    # The largest single codeword
+    sizes = fec.sizes(True, 1, 2352)
+    assert (sizes.n_repeat, sizes.rows) == (18706, 15833)
+    assert (np.bincount(fec.stream_map(sizes)) == 3).sum() == 18706 - 12960
 
 
 def test_tables_are_permutations():
@@ -158,16 +179,17 @@ def test_stream_map_covers_codeword_once():
         shortened[:sizes.k_ldpc] = fec.shortened_mask(sizes)
         assert shortened.sum() == sizes.k_ldpc - sizes.n_outer
         assert not count[shortened].any()
-        assert count.max() <= 2
-        punctured = (count == 0) & ~shortened
-        assert punctured.sum() == fec.N_LDPC - sizes.k_ldpc - max(sizes.p_tx, sizes.n_repeat)
-        assert (count == 2).sum() == min(sizes.p_tx, sizes.n_repeat)
-        first_copies = np.unique(codeword_bit)
-        assert len(first_copies) + shortened.sum() + punctured.sum() == fec.N_LDPC
         assert np.array_equal(codeword_bit[:sizes.n_outer], fec.info_positions(sizes))
-        parity = fec.parity_positions(sizes)
-        assert np.array_equal(np.sort(parity[max(sizes.p_tx, sizes.n_repeat):]),
-                              np.nonzero(punctured)[0])
+
+        # Reordered parity bit q: repetition copies, one more below P_tx
+        parity_bits = fec.N_LDPC - sizes.k_ldpc
+        q = np.arange(parity_bits)
+        repeated = sizes.n_repeat // parity_bits + (q < sizes.n_repeat % parity_bits)
+        expected = repeated + (q < sizes.p_tx)
+        assert np.array_equal(count[fec.parity_positions(sizes)], expected), sizes
+        assert expected.max() <= 3
+        punctured = (count == 0) & ~shortened
+        assert punctured.sum() == max(parity_bits - max(sizes.p_tx, sizes.n_repeat), 0)
 
     # L1-Basic mode 1 by hand: groups 20 and 11 of parity row 0
     codeword_bit = fec.stream_map(fec.basic_sizes(1))
@@ -214,7 +236,47 @@ def test_memory_of_clean_codeword():
         expected = 9 * (1 - 2 * bits.astype(np.int64)) * count
         expected[:sizes.k_ldpc][fec.shortened_mask(sizes)] = 31
         assert np.array_equal(memory.llr, expected)
-        assert memory.twice_count == min(sizes.p_tx, sizes.n_repeat)
+        assert memory.add_count == int(np.maximum(count - 1, 0).sum())
+        assert np.array_equal(memory.added, count >= 2)
+
+
+def test_copies_added_in_row_order():
+    def final_llr(sizes, copies, values):
+        stream = fec.label_stream(sizes)
+        llr = np.zeros(stream.shape, dtype=np.int64)
+        for copy, value in zip(copies, values):
+            llr[stream == copy] = value
+        memory = message_memory(sizes, llr)
+        bit = fec.parity_positions(sizes)[0]
+        assert memory.copies[bit] == 3 and memory.added[bit]
+        return memory.llr[bit]
+
+    # 250 bytes: copies of reordered parity bit 0 at stream bits 2,168 and
+    # 15,128 of the repetition and 18,190 of the part sent once, in rows
+    # 2,168, 1,429 and 4,491, so the copy sent once is added last
+    sizes = fec.sizes(True, 1, 2000)
+    copies = [sizes.n_outer, sizes.n_outer + 12960, sizes.n_outer + sizes.n_repeat]
+    assert [c % sizes.rows for c in copies] == [2168, 1429, 4491]
+    for values, final in (((31, 31, -31), 0), ((31, -31, 31), 31), ((-31, -31, 31), 0),
+                          ((-20, -20, 15), -16)):
+        assert final_llr(sizes, copies, values) == final, values
+
+    # 294 bytes: the second repetition copy lies in row 15,480, after the copy
+    # sent once in row 5,393, so that copy is added second
+    sizes = fec.sizes(True, 1, 2352)
+    copies = [sizes.n_outer, sizes.n_outer + 12960, sizes.n_outer + sizes.n_repeat]
+    assert [c % sizes.rows for c in copies] == [2520, 15480, 5393]
+    assert final_llr(sizes, copies, (31, -31, 31)) == 0
+    assert final_llr(sizes, copies, (31, 31, -31)) == 31
+
+    # Within a row the copies go by stream bit
+    for sizes in all_codewords():
+        order = formatter.copy_order(sizes)
+        row = order // sizes.eta
+        assert np.array_equal(row, np.sort(row))
+        taken = fec.label_stream(sizes).ravel()[order]
+        same_row = row[1:] == row[:-1]
+        assert (taken[1:][same_row] > taken[:-1][same_row]).all()
 
 
 def test_demapper_saturation_and_zero_csi():
