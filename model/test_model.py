@@ -328,12 +328,14 @@ def test_store_span():
 
     # The spread run's frames at and above the limit
     largest, smallest_above = make_cases.span_limits()
-    assert largest == (6, 8, 2577) and smallest_above == (4, 5, 1215)
-    assert make_cases.next_span(largest) == (6, 8, 2581)
-    for (mode, symbols, size_bytes), span in ((largest, 4096), (smallest_above, 4097),
-                                              ((6, 8, 2581), 4103)):
-        total = make_cases.detail_cells(mode, size_bytes)
-        assert fec.store_span(total, symbols) == span
+    step_above = make_cases.next_span(largest)
+    spans = [fec.store_span(make_cases.detail_cells(mode, size_bytes), symbols)
+             for mode, symbols, size_bytes in (largest, smallest_above, step_above)]
+    assert spans[0] <= block.STORE_CELLS < min(spans[1:])
+    if block.STORE_CELLS == 4096:
+        assert (largest, smallest_above, step_above) == ((6, 8, 2577), (4, 5, 1215),
+                                                         (6, 8, 2581))
+        assert spans == [4096, 4097, 4103]
 
 
 # ----------------------------------------------------------------------------
@@ -564,11 +566,12 @@ def test_store_span_marks_frame_bad():
     for (mode, symbols, size_bytes), good in ((largest, True),
                                               (make_cases.next_span(largest), False)):
         spec = make_cases.simple_frame(rng, 7, mode, size_bytes=size_bytes, symbols=symbols,
-                                       errors=(0,) * 5)
+                                       errors=(0,) * 9)
         fault = None if good else make_cases.Fault(registers.SIZE_ERROR)
         _, (result, sent) = run_spec(spec, 21, fault)
-        assert result.good == good
-        assert len(sent) == (5 if good else 1)
+        count = fec.detail_segments(8 * size_bytes, mode)[0]
+        assert count > 1 and result.good == good
+        assert len(sent) == (1 + count if good else 1)
         if not good:
             assert result.error_cause == registers.SIZE_ERROR
             assert result.basic is not None and not result.optional
