@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import functools
 from dataclasses import dataclass, replace
 from pathlib import Path
 
@@ -86,6 +87,58 @@ def simple_frame(rng, basic_mode, detail_mode, ids=(3, 9, 17), sizes=(240, 120, 
     return tx.FrameSpec(basic_mode, detail_mode, detail, **settings)
 
 
+def fields_frame(rng, first, basic_mode, detail_mode, selects=None, **values):
+    """PLP 0 with the given fields, then PLP 1 selected in slot 0."""
+    plps = [tx.plp(7, 0, 150, **first), tx.plp(8, 150, 200, L1D_plp_fec_type=3,
+                                               L1D_plp_mod=4, L1D_plp_cod=9)]
+    detail = tx.detail_fields([tx.subframe(plps)], L1D_bsid=int(rng.integers(0, 1 << 16)))
+    settings = dict(subframe_cells=(370,), selects=selects or (select(8), 0, 0, 0),
+                    errors=tuple(int(e) for e in rng.integers(0, 7, 3)))
+    settings.update(values)
+    return tx.FrameSpec(basic_mode, detail_mode, detail, **settings)
+
+
+def without_modulation(rng, fec_type, basic_mode, detail_mode):
+    """PLP 0 of an fec type that sends neither L1D_plp_mod nor L1D_plp_cod,
+    selected in slot 1, with 40 reserved bytes after the fields."""
+    spec = fields_frame(rng, dict(L1D_plp_fec_type=fec_type, L1D_plp_fec_block_start=4321),
+                        basic_mode, detail_mode, selects=(select(8), select(7), 0, 0))
+    needed = len(fields.detail_field_bits(spec.basic, spec.detail)) + 32
+    spec.size_bytes = -(-needed // 8) + 40
+    return spec
+
+
+def field_frames(rng):
+    frames = []
+
+    # L1D_plp_HTI_num_fec_blocks for each TI block, four and sixteen fields
+    for blocks, basic_mode, detail_mode in ((3, 4, 3), (15, 2, 5)):
+        counts = [int(n) for n in rng.integers(1, 1 << 12, blocks + 1)]
+        hti = dict(L1D_plp_TI_mode=2, L1D_plp_HTI_inter_subframe=1,
+                   L1D_plp_HTI_num_ti_blocks=blocks, L1D_plp_HTI_num_fec_blocks_max=max(counts),
+                   L1D_plp_HTI_num_fec_blocks=counts)
+        frames.append(fields_frame(rng, hti, basic_mode, detail_mode))
+
+    # Fec types without L1D_plp_mod and L1D_plp_cod
+    for fec_type, basic_mode, detail_mode in ((6, 5, 4), (11, 3, 6), (15, 6, 2)):
+        frames.append(without_modulation(rng, fec_type, basic_mode, detail_mode))
+
+    # L1D_version 0 has no L1D_bsid, and fewer than 16 reserved bits follow
+    spec = fields_frame(rng, {}, 5, 7)
+    spec.detail["L1D_version"] = 0
+    frames.append(spec)
+    return frames
+
+
+def repetition_frames(rng):
+    """L1-Detail mode 1 whose repetition is longer than the parity."""
+    return [
+        simple_frame(rng, 7, 1, size_bytes=250, errors=(1, 3)),
+        simple_frame(rng, 6, 1, size_bytes=294, slot=1, chosen=2, errors=(0, 12)),
+        simple_frame(rng, 5, 1, size_bytes=400, slot=2, chosen=0, errors=(2, 5, 7)),
+    ]
+
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
@@ -106,6 +159,11 @@ def run_modes(rng):
         if mode == 3:
             spec.detail["subframes"][0]["L1D_sbs_null_cells"] = 77
         frames.append(spec)
+
+    # These frames draw from generators of their own, so the first seven
+    # keep their cells.
+    frames += field_frames(np.random.default_rng(1013))
+    frames += repetition_frames(np.random.default_rng(1017))
     return frames
 
 
@@ -121,9 +179,9 @@ def dispersed_subframes(rng, first_ids, second_ids, sizes):
     for index, ids in enumerate((first_ids, second_ids)):
         plps = [
             random_plp(rng, ids[0], 0, sizes[index][0], L1D_plp_type=1,
-                       L1D_plp_num_subslices=8, L1D_plp_subslice_interval=100),
+                       L1D_plp_num_subslices=7, L1D_plp_subslice_interval=100),
             random_plp(rng, ids[1], 40, sizes[index][1], L1D_plp_type=1,
-                       L1D_plp_num_subslices=8, L1D_plp_subslice_interval=100),
+                       L1D_plp_num_subslices=7, L1D_plp_subslice_interval=100),
             random_plp(rng, ids[2], 800, 60),
         ]
         subframes.append(tx.subframe(plps, index=index, L1D_subframe_multiplex=index))
@@ -148,7 +206,18 @@ def run_subframes(rng):
     # Repeated L1-Detail bits over all eight preamble symbols. The frame draws
     # from a generator of its own, so the first two frames keep their cells.
     frames.append(simple_frame(np.random.default_rng(1031), 7, 1, symbols=8))
+
+    # Subslice field of 2, so three subslices of 10 cells
+    frames.append(subslice_frame())
     return frames
+
+
+def subslice_frame():
+    dispersed = tx.plp(4, 5, 30, L1D_plp_type=1, L1D_plp_num_subslices=2,
+                       L1D_plp_subslice_interval=30)
+    detail = tx.detail_fields([tx.subframe([dispersed])])
+    return tx.FrameSpec(3, 2, detail, subframe_cells=(120,), selects=(select(4), 0, 0, 0),
+                        errors=(2, 1))
 
 
 def run_stalls(rng):
@@ -273,29 +342,79 @@ def run_workload(rng):
     return frames
 
 
+def detail_cells(detail_mode, size_bytes):
+    """Cells N_cw x R of an L1-Detail, or None when the size is out of range."""
+    try:
+        count, k_sig = fec.detail_segments(8 * size_bytes, detail_mode)
+        return count * fec.sizes(True, detail_mode, k_sig).rows
+    except ValueError:
+        return None
+
+
+@functools.lru_cache
+def span_limits(limit=block.STORE_CELLS):
+    """(L1-Detail mode, P, bytes) of the L1-Detail with the largest store
+    span allowed, of two codewords or more, then of the one with the smallest
+    span above it, each the one of fewest cells. The frames follow the limit,
+    so that a change of the limit needs no new sizes."""
+    layouts = []
+    for mode in range(2, 8):
+        for size_bytes in range(40, 1 << 13):
+            total = detail_cells(mode, size_bytes)
+            if total is None:
+                continue
+            several = fec.detail_segments(8 * size_bytes, mode)[0] > 1
+            for symbols in range(2, 9):
+                layouts.append((fec.store_span(total, symbols), total, several,
+                                (mode, symbols, size_bytes)))
+    allowed = [(-span, total, layout) for span, total, several, layout in layouts
+               if span <= limit and several]
+    above = [(span, total, layout) for span, total, _, layout in layouts if span > limit]
+    return min(allowed)[2], min(above)[2]
+
+
+def next_span(layout):
+    """The next larger size of a layout whose store span differs."""
+    mode, symbols, size_bytes = layout
+    span = fec.store_span(detail_cells(mode, size_bytes), symbols)
+    while fec.store_span(detail_cells(mode, size_bytes), symbols) == span:
+        size_bytes += 1
+    return mode, symbols, size_bytes
+
+
 def run_spread(rng):
+    largest, smallest_above = span_limits()
+    step_above = next_span(largest)
     return [
-        # Two codewords of 1,901 cells, sent as half of A, half of B, the rest
-        # of A and the rest of B
+        # Two codewords of 1,901 cells, codeword 0 in the even and codeword 1
+        # in the odd cells of both symbols
         simple_frame(rng, 6, 4, size_bytes=870, symbols=2, slot=1),
         simple_frame(rng, 7, 7, size_bytes=1600, symbols=4, slot=2, chosen=2),
         simple_frame(rng, 5, 6, size_bytes=800, symbols=8, slot=3, chosen=0),
 
-        # Store span of 4,096 cells, then one size step above
-        simple_frame(rng, 7, 4, size_bytes=1215, symbols=5, errors=(3, 5, 7)),
-        (simple_frame(rng, 6, 4, size_bytes=1217, symbols=5), Fault(registers.SIZE_ERROR)),
+        # Largest store span allowed, then one size step above
+        simple_frame(rng, 7, largest[0], size_bytes=largest[2], symbols=largest[1],
+                     errors=(3, 5, 7)),
+        (simple_frame(rng, 6, step_above[0], size_bytes=step_above[2],
+                      symbols=step_above[1]), Fault(registers.SIZE_ERROR)),
 
         # Selected PLP on the first data cell, after a short L1-Detail
         simple_frame(rng, 7, 7, chosen=0, sizes=(200, 120, 300)),
 
-        # Smallest span above 4,096 cells
-        (simple_frame(rng, 7, 5, size_bytes=1918, symbols=6), Fault(registers.SIZE_ERROR)),
+        # Smallest span above the limit
+        (simple_frame(rng, 7, smallest_above[0], size_bytes=smallest_above[2],
+                      symbols=smallest_above[1]), Fault(registers.SIZE_ERROR)),
         simple_frame(rng, 6, 2, symbols=3, slot=2, chosen=2),
 
         # Uncorrectable first codeword, the second spread among its cells
         simple_frame(rng, 7, 6, size_bytes=800, symbols=2, errors=(1, 20, 2),
                      uncorrectable=(1,)),
         simple_frame(rng, 5, 7, slot=3, chosen=1),
+
+        # One codeword of 391 cells, so R mod P of 1, over two and three symbols
+        simple_frame(rng, 4, 4, size_bytes=39, symbols=2, ids=(21,), sizes=(240,), chosen=0),
+        simple_frame(rng, 3, 4, size_bytes=39, symbols=3, ids=(22,), sizes=(240,), chosen=0,
+                     slot=1),
     ]
 
 
@@ -373,8 +492,8 @@ def cell_index(frame, number, arrival):
     if number == 0:
         return arrival
     detail = frame.codewords[1:]
-    arrivals = fec.detail_arrivals(len(detail), detail[0].sizes.rows, frame.spec.symbols)
-    return basic_rows + int(arrivals[number - 1][arrival])
+    places = fec.detail_places(len(detail), detail[0].sizes.rows, frame.spec.symbols)
+    return basic_rows + int(np.sort(places[number - 1])[arrival])
 
 
 def failed(result, cause, count):
@@ -503,7 +622,7 @@ def write_run(name, folder):
             codewords.append((number << 24) | (int(sizes.code == "B") << 23)
                              | (int(expected.uncorrectable) << 22) | (int(codeword.cut) << 21)
                              | (int(codeword.optional) << 20) | (len(codeword.words) << 8))
-            llr.extend([expected.memory.signature(), expected.memory.twice_count, 16200])
+            llr.extend([expected.memory.signature(), expected.memory.add_count, 16200])
             hard_bits.extend(codeword.words)
         plp.extend((slot << 34) | (int(first) << 33) | (int(last) << 32) | word
                    for slot, first, last, word in result.plp_cells)

@@ -27,26 +27,49 @@ def test_basic_sizes_match_figures():
     sizes = fec.basic_sizes(1)
     assert (sizes.n_outer, sizes.n_punc, sizes.n_fec, sizes.n_repeat) == (368, 9360, 3968, 3672)
     assert (sizes.n_total, sizes.rows) == (7640, 3820)
+
+    # Mode 7 punctures B = 12,776 bits
     sizes = fec.basic_sizes(7)
-    assert (sizes.n_fec, sizes.rows) == (568, 71)
+    assert (sizes.n_punc, sizes.n_fec, sizes.rows) == (12776, 552, 69)
     cells = [fec.basic_sizes(mode).rows for mode in range(1, 8)]
-    assert cells == [3820, 934, 484, 259, 163, 112, 71]
+    assert cells == [3820, 934, 484, 259, 163, 112, 69]
 
 
 def test_detail_sizes():
     assert fec.sizes(True, 3, 6312).rows == 5774
     assert fec.sizes(True, 7, 6312).rows == 995
     assert fec.sizes(True, 2, 3072).rows == 5082
-    assert fec.sizes(True, 1, 1592).n_repeat <= 12960
     try:
-        fec.sizes(True, 1, 1600)
+        fec.sizes(True, 1, 3080)
     except ValueError:
         pass
     else:
-        raise AssertionError("K_sig 1600 in mode 1 accepted")
+        raise AssertionError("K_sig 3080 in mode 1 accepted")
     assert fec.detail_segments(31560, 7) == (5, 6312)
     assert fec.detail_segments(8000, 4) == (2, 4000)
-    assert fec.detail_segments(1592, 1) == (1, 1592)
+
+    # Mode 1 segments of 2,352 bits, so 294 bytes is the largest single codeword
+    assert fec.K_SEG == {1: 2352, 2: 3072, 3: 6312, 4: 6312, 5: 6312, 6: 6312, 7: 6312}
+    assert fec.detail_segments(8 * 294, 1) == (1, 2352)
+    assert fec.detail_segments(8 * 295, 1) == (2, 1184)
+    assert fec.detail_segments(8 * 400, 1) == (2, 1600)
+
+
+def test_mode_1_repetition_beyond_parity():
+    sizes = fec.sizes(True, 1, 2000)
+    assert (sizes.n_outer, sizes.n_punc, sizes.n_fec, sizes.n_repeat) == (2168, 3752, 11376, 16022)
+    assert (sizes.rows, sizes.p_tx) == (13699, 9208)
+
+    # Reordered parity bits 0 to 3,061 go out three times, none is punctured
+    count = np.bincount(fec.stream_map(sizes), minlength=fec.N_LDPC)
+    copies = count[fec.parity_positions(sizes)]
+    assert (copies[:3062] == 3).all() and (copies[3062:9208] == 2).all()
+    assert (copies[9208:] == 1).all()
+
+    # The largest single codeword
+    sizes = fec.sizes(True, 1, 2352)
+    assert (sizes.n_repeat, sizes.rows) == (18706, 15833)
+    assert (np.bincount(fec.stream_map(sizes)) == 3).sum() == 18706 - 12960
 
 
 def test_tables_are_permutations():
@@ -156,16 +179,17 @@ def test_stream_map_covers_codeword_once():
         shortened[:sizes.k_ldpc] = fec.shortened_mask(sizes)
         assert shortened.sum() == sizes.k_ldpc - sizes.n_outer
         assert not count[shortened].any()
-        assert count.max() <= 2
-        punctured = (count == 0) & ~shortened
-        assert punctured.sum() == fec.N_LDPC - sizes.k_ldpc - max(sizes.p_tx, sizes.n_repeat)
-        assert (count == 2).sum() == min(sizes.p_tx, sizes.n_repeat)
-        first_copies = np.unique(codeword_bit)
-        assert len(first_copies) + shortened.sum() + punctured.sum() == fec.N_LDPC
         assert np.array_equal(codeword_bit[:sizes.n_outer], fec.info_positions(sizes))
-        parity = fec.parity_positions(sizes)
-        assert np.array_equal(np.sort(parity[max(sizes.p_tx, sizes.n_repeat):]),
-                              np.nonzero(punctured)[0])
+
+        # Reordered parity bit q: repetition copies, one more below P_tx
+        parity_bits = fec.N_LDPC - sizes.k_ldpc
+        q = np.arange(parity_bits)
+        repeated = sizes.n_repeat // parity_bits + (q < sizes.n_repeat % parity_bits)
+        expected = repeated + (q < sizes.p_tx)
+        assert np.array_equal(count[fec.parity_positions(sizes)], expected), sizes
+        assert expected.max() <= 3
+        punctured = (count == 0) & ~shortened
+        assert punctured.sum() == max(parity_bits - max(sizes.p_tx, sizes.n_repeat), 0)
 
     # L1-Basic mode 1 by hand: groups 20 and 11 of parity row 0
     codeword_bit = fec.stream_map(fec.basic_sizes(1))
@@ -177,8 +201,6 @@ def test_label_positions_cover_stream_once():
     for sizes in all_codewords():
         stream = fec.label_stream(sizes).ravel()
         assert np.array_equal(np.sort(stream), np.arange(sizes.n_total))
-    assert np.array_equal(fec.arrival_rows(7, 2), [0, 2, 4, 6, 1, 3, 5])
-    assert np.array_equal(fec.arrival_rows(5, 1), np.arange(5))
 
 
 def test_high_snr_llr_signs():
@@ -214,7 +236,47 @@ def test_memory_of_clean_codeword():
         expected = 9 * (1 - 2 * bits.astype(np.int64)) * count
         expected[:sizes.k_ldpc][fec.shortened_mask(sizes)] = 31
         assert np.array_equal(memory.llr, expected)
-        assert memory.twice_count == min(sizes.p_tx, sizes.n_repeat)
+        assert memory.add_count == int(np.maximum(count - 1, 0).sum())
+        assert np.array_equal(memory.added, count >= 2)
+
+
+def test_copies_added_in_row_order():
+    def final_llr(sizes, copies, values):
+        stream = fec.label_stream(sizes)
+        llr = np.zeros(stream.shape, dtype=np.int64)
+        for copy, value in zip(copies, values):
+            llr[stream == copy] = value
+        memory = message_memory(sizes, llr)
+        bit = fec.parity_positions(sizes)[0]
+        assert memory.copies[bit] == 3 and memory.added[bit]
+        return memory.llr[bit]
+
+    # 250 bytes: copies of reordered parity bit 0 at stream bits 2,168 and
+    # 15,128 of the repetition and 18,190 of the part sent once, in rows
+    # 2,168, 1,429 and 4,491, so the copy sent once is added last
+    sizes = fec.sizes(True, 1, 2000)
+    copies = [sizes.n_outer, sizes.n_outer + 12960, sizes.n_outer + sizes.n_repeat]
+    assert [c % sizes.rows for c in copies] == [2168, 1429, 4491]
+    for values, final in (((31, 31, -31), 0), ((31, -31, 31), 31), ((-31, -31, 31), 0),
+                          ((-20, -20, 15), -16)):
+        assert final_llr(sizes, copies, values) == final, values
+
+    # 294 bytes: the second repetition copy lies in row 15,480, after the copy
+    # sent once in row 5,393, so that copy is added second
+    sizes = fec.sizes(True, 1, 2352)
+    copies = [sizes.n_outer, sizes.n_outer + 12960, sizes.n_outer + sizes.n_repeat]
+    assert [c % sizes.rows for c in copies] == [2520, 15480, 5393]
+    assert final_llr(sizes, copies, (31, -31, 31)) == 0
+    assert final_llr(sizes, copies, (31, 31, -31)) == 31
+
+    # Within a row the copies go by stream bit
+    for sizes in all_codewords():
+        order = formatter.copy_order(sizes)
+        row = order // sizes.eta
+        assert np.array_equal(row, np.sort(row))
+        taken = fec.label_stream(sizes).ravel()[order]
+        same_row = row[1:] == row[:-1]
+        assert (taken[1:][same_row] > taken[:-1][same_row]).all()
 
 
 def test_demapper_saturation_and_zero_csi():
@@ -230,47 +292,50 @@ def test_demapper_saturation_and_zero_csi():
 
 
 def test_detail_arrival_order():
-    assert fec.symbol_rows(7, 2) == [4, 3]
-    assert fec.symbol_rows(3, 8) == [1, 1, 1, 0, 0, 0, 0, 0]
+    # R = 5 and P = 2: rows 0, 2, 1, 3, 4
+    assert fec.spread_arrivals(5, 2).tolist() == [0, 2, 1, 3, 4]
+    assert np.argsort(fec.spread_arrivals(5, 2)).tolist() == [0, 2, 1, 3, 4]
 
-    # One symbol or one codeword keeps codeword after codeword
-    assert fec.detail_arrivals(3, 5, 1).tolist() == [list(range(5 * c, 5 * c + 5))
-                                                    for c in range(3)]
-    assert fec.detail_arrivals(1, 7, 3).tolist() == [list(range(7))]
+    # Codewords of three rows over two symbols, then seven cells over three
+    assert fec.detail_places(2, 3, 2).tolist() == [[0, 3, 1], [4, 2, 5]]
+    assert fec.spread_arrivals(7, 3).tolist() == [0, 2, 4, 1, 3, 5, 6]
 
-    # By hand: symbol 0 holds rows 0, 2, 4, 6 of A then of B
-    assert fec.detail_arrivals(2, 7, 2).tolist() == [[0, 1, 2, 3, 8, 9, 10],
-                                                     [4, 5, 6, 7, 11, 12, 13]]
-    assert fec.detail_arrivals(3, 5, 4).tolist() == [[0, 1, 6, 9, 12],
-                                                     [2, 3, 7, 10, 13],
-                                                     [4, 5, 8, 11, 14]]
+    # One symbol keeps codeword after codeword
+    assert fec.detail_places(3, 5, 1).tolist() == [list(range(5 * c, 5 * c + 5))
+                                                  for c in range(3)]
 
-    # Every arrival once, rows of one symbol in increasing order
-    for count, rows, symbols in ((2, 1901, 2), (3, 691, 4), (2, 757, 8), (4, 3, 8)):
-        index = fec.detail_arrivals(count, rows, symbols)
-        assert np.array_equal(np.sort(index.ravel()), np.arange(count * rows))
-        row = np.empty(count * rows, dtype=np.int64)
-        for c in range(count):
-            row[index[c]] = fec.arrival_rows(rows, symbols)
-        assert np.array_equal(row % symbols, np.sort(row % symbols))
+    # Every arrival once, each column in increasing cell order
+    for total, symbols in ((3802, 2), (2073, 4), (1514, 8), (391, 3), (3, 8)):
+        arrival = fec.spread_arrivals(total, symbols)
+        assert np.array_equal(np.sort(arrival), np.arange(total))
+        cell = np.argsort(arrival)
+        depth = total // symbols
+        for column in range(symbols):
+            part = cell[column * depth:(column + 1) * depth]
+            assert (part % symbols == column).all() and (np.diff(part) == symbols).all()
+        assert (cell[symbols * depth:] == np.arange(symbols * depth, total)).all()
 
 
 def test_store_span():
-    assert fec.detail_span(1, 5774, 8) == 0
-    assert fec.detail_span(5, 995, 1) == 0
-    assert fec.detail_span(2, 7, 2) == 7
-    assert fec.detail_span(3, 5, 4) == 11
-    assert fec.detail_span(2, 3, 8) == 4
-    for count, rows, symbols in ((2, 1901, 2), (3, 691, 4), (5, 995, 8), (3, 2, 5)):
-        index = fec.detail_arrivals(count, rows, symbols)
-        span = index[0, -1] - index[1, 0] + 1
-        assert fec.detail_span(count, rows, symbols) == max(span, 0)
+    assert fec.store_span(5, 2) == 3
+    assert fec.store_span(5774, 1) == 1
+    assert fec.store_span(3802, 2) == 1902
 
-    # L1-Detail mode 4 over five symbols, one size step either side of 4,096
-    for size_bytes, span in ((1215, 4096), (1217, 4103)):
-        count, k_sig = fec.detail_segments(8 * size_bytes, 4)
-        assert count == 2
-        assert fec.detail_span(count, fec.sizes(True, 4, k_sig).rows, 5) == span
+    # Cells that have arrived once the first P cells are in
+    for total, symbols in ((3802, 2), (2073, 4), (4680, 8), (391, 3), (8, 8)):
+        arrival = fec.spread_arrivals(total, symbols)
+        assert fec.store_span(total, symbols) == arrival[:symbols].max() + 1
+
+    # The spread run's frames at and above the limit
+    largest, smallest_above = make_cases.span_limits()
+    step_above = make_cases.next_span(largest)
+    spans = [fec.store_span(make_cases.detail_cells(mode, size_bytes), symbols)
+             for mode, symbols, size_bytes in (largest, smallest_above, step_above)]
+    assert spans[0] <= block.STORE_CELLS < min(spans[1:])
+    if block.STORE_CELLS == 4096:
+        assert (largest, smallest_above, step_above) == ((6, 8, 2577), (4, 5, 1215),
+                                                         (6, 8, 2581))
+        assert spans == [4096, 4097, 4103]
 
 
 # ----------------------------------------------------------------------------
@@ -295,6 +360,66 @@ def test_fields_round_trip():
         name: basic[name] for name in fields.parse_basic(basic_bits)}
 
 
+def test_hti_fec_blocks_per_ti_block():
+    basic = tx.basic_fields()
+    lengths = {}
+    for inter, blocks in ((0, 3), (1, 3), (1, 15)):
+        counts = list(range(1, blocks + 2)) if inter else 5
+        hti = tx.plp(1, 0, 10, L1D_plp_TI_mode=2, L1D_plp_HTI_inter_subframe=inter,
+                     L1D_plp_HTI_num_ti_blocks=blocks, L1D_plp_HTI_num_fec_blocks=counts)
+        detail = tx.detail_fields([tx.subframe([hti, tx.plp(2, 10, 10)])])
+        bits = fields.detail_field_bits(basic, detail)
+        parsed, used, overrun = fields.parse_detail(basic, bits)
+        assert used == len(bits) and not overrun
+        assert parsed["subframes"][0]["plps"][0]["L1D_plp_HTI_num_fec_blocks"] == counts
+        assert parsed["subframes"][0]["plps"][1]["L1D_plp_id"] == 2
+        lengths[(inter, blocks)] = len(bits)
+
+    # Four and sixteen fields of 12 bits against one
+    assert lengths[(1, 3)] - lengths[(0, 3)] == 3 * 12
+    assert lengths[(1, 15)] - lengths[(0, 3)] == 15 * 12
+
+
+def test_fec_types_without_modulation():
+    basic = tx.basic_fields()
+    lengths = []
+    for fec_type in (5, 6, 11, 15):
+        first = tx.plp(1, 0, 10, L1D_plp_fec_type=fec_type, L1D_plp_mod=3, L1D_plp_cod=7)
+        detail = tx.detail_fields([tx.subframe([first, tx.plp(2, 10, 10)])])
+        bits = fields.detail_field_bits(basic, detail)
+        parsed, _, _ = fields.parse_detail(basic, bits)
+        plp = parsed["subframes"][0]["plps"][0]
+        assert ("L1D_plp_mod" in plp) == (fec_type <= 5)
+        lengths.append(len(bits))
+
+        # Slot word 6 and the entry's second word hold mod and cod as 0
+        words, slots, _ = plp_map.build(basic, parsed, (0x41, 0x42, 0, 0))
+        mod_cod = 0x73 if fec_type <= 5 else 0
+        assert words[6] == mod_cod | (fec_type << 8)
+        assert words[35] >> 28 == mod_cod & 0xF
+        assert slots[1].found and words[8 + 1] == 10
+    assert lengths[0] - lengths[1] == 8 and len(set(lengths[1:])) == 1
+
+
+def test_bsid_from_version_1():
+    basic = tx.basic_fields()
+    lengths = []
+    for version in (0, 1, 2):
+        detail = tx.detail_fields([tx.subframe([tx.plp(1, 0, 10)])], L1D_version=version)
+        bits = fields.detail_field_bits(basic, detail)
+        parsed, _, _ = fields.parse_detail(basic, bits)
+        assert ("L1D_bsid" in parsed) == (version >= 1)
+        lengths.append(len(bits))
+    assert lengths == [lengths[1] - 16, lengths[1], lengths[1]]
+
+    # The last field frame of the modes run leaves fewer than 16 reserved bits
+    spec = make_cases.field_frames(np.random.default_rng(1013))[-1]
+    frame, (result, _) = run_spec(spec, 31)
+    reserved = 8 * frame.basic["L1B_L1_Detail_size_bytes"] - 32 - len(
+        fields.detail_field_bits(frame.basic, spec.detail))
+    assert 0 <= reserved < 16 and result.good and "L1D_bsid" not in result.detail
+
+
 def test_l1b_register_words():
     bits = np.zeros(168, dtype=np.uint8)
     bits[[0, 31, 32, 167]] = 1
@@ -306,14 +431,14 @@ def test_extractor_type_0_and_type_1():
     slot0 = plp_map.make_slot(0, tx.plp(1, 10, 25))
     slot1 = plp_map.make_slot(0, tx.plp(2, 5, 30, L1D_plp_type=1, L1D_plp_num_subslices=4,
                                          L1D_plp_subslice_interval=20))
-    assert slot1.length == 7 and slot1.members == 28
+    assert slot1.subslices == 5 and slot1.length == 6 and slot1.members == 30
     cells = [(n, False) for n in range(120)]
     out = extractor.extract(cells, [slot0, plp_map.Slot(), plp_map.Slot(), plp_map.Slot()])
     assert [word for _, _, _, word in out] == list(range(10, 35))
     assert out[0][1] and out[-1][2] and sum(first + last for _, first, last, _ in out) == 2
     out = extractor.extract(cells, [plp_map.Slot(), slot1, plp_map.Slot(), plp_map.Slot()])
-    expected = [n for n in range(5, 120) if (n - 5) // 20 < 4 and (n - 5) % 20 < 7]
-    assert [word for _, _, _, word in out] == expected and len(expected) == 28
+    expected = [n for n in range(5, 120) if (n - 5) // 20 <= 4 and (n - 5) % 20 < 6]
+    assert [word for _, _, _, word in out] == expected and len(expected) == 30
     assert out[0][1] and out[-1][2] and all(slot == 1 for slot, _, _, _ in out)
 
     # overlap goes out once on the lower slot
@@ -329,6 +454,24 @@ def test_extractor_type_0_and_type_1():
     cells = [(n, n == 50) for n in range(60)]
     out = extractor.extract(cells, [slot2])
     assert [word for _, _, _, word in out] == [52, 53, 54]
+
+    # an interval of 0 has no members
+    slot3 = plp_map.make_slot(0, tx.plp(4, 5, 30, L1D_plp_type=1, L1D_plp_num_subslices=2))
+    assert slot3.interval == 0 and not extractor.extract([(n, False) for n in range(50)],
+                                                         [slot3])
+
+
+def test_subslice_field_is_count_less_one():
+    spec = make_cases.subslice_frame()
+    frame, (result, _) = run_spec(spec, 30)
+    assert result.good and result.map_words[3] == 2 and result.map_words[5] == 10
+    members = [word for _, _, _, word in result.plp_cells]
+    data = [word for word, _ in frame.cells[-120:]]
+    assert members == [data[n] for n in list(range(5, 15)) + list(range(35, 45))
+                       + list(range(65, 75))]
+    flags = [(first, last) for _, first, last, _ in result.plp_cells]
+    assert flags[0] == (True, False) and flags[-1] == (False, True)
+    assert sum(first + last for first, last in flags) == 2
 
 
 def test_map_overflow():
@@ -386,17 +529,18 @@ def test_spread_detail_cells():
     first = frame.codewords[0].sizes.rows
     assert len(detail) == 2 and rows == 531
 
-    # Symbol 0 holds rows 0, 3, 6 and so on of A, then of B
+    # Column p holds cells p, p + 3 and so on of both codewords, 354 each
     words = [word for word, _ in frame.cells[first:first + 2 * rows]]
-    assert words[:177] == detail[0].cells[:177]
-    assert words[177:354] == detail[1].cells[:177]
-    assert words[354:531] == detail[0].cells[177:354]
-    assert words[-177:] == detail[1].cells[-177:]
+    cells = detail[0].cells + detail[1].cells
+    assert words[:177] == detail[0].cells[0::3]
+    assert words[177:354] == detail[1].cells[0::3]
+    assert words[354:531] == detail[0].cells[1::3]
+    assert words == [cells[i] for i in np.argsort(fec.spread_arrivals(2 * rows, 3))]
 
-    # The block sees each codeword in its own arrival order
+    # The block takes each codeword's rows from their places
     assert result.good and len(sent) == 3
     for cw, expected in zip(detail, result.codewords[1:]):
-        memory = formatter.codeword_memory(cw.sizes, cw.cells, 3)
+        memory = formatter.codeword_memory(cw.sizes, cw.cells)
         assert memory.signature() == expected.memory.signature()
 
     # One symbol keeps codeword after codeword
@@ -406,16 +550,28 @@ def test_spread_detail_cells():
     assert words == frame.codewords[1].cells + frame.codewords[2].cells
     assert result.good
 
+    # The leftover cells of 391 over two symbols go last
+    spec = make_cases.simple_frame(rng, 4, 4, size_bytes=39, symbols=2, ids=(21,),
+                                   sizes=(240,), chosen=0)
+    frame, (result, _) = run_spec(spec, 29)
+    cells = frame.codewords[1].cells
+    words = [word for word, _ in frame.cells[259:259 + 391]]
+    assert words == cells[0:390:2] + cells[1:390:2] + cells[390:]
+    assert result.good
+
 
 def test_store_span_marks_frame_bad():
     rng = np.random.default_rng(20)
-    for size_bytes, good in ((1215, True), (1217, False)):
-        spec = make_cases.simple_frame(rng, 7, 4, size_bytes=size_bytes, symbols=5,
-                                       errors=(0, 0, 0))
+    largest, _ = make_cases.span_limits()
+    for (mode, symbols, size_bytes), good in ((largest, True),
+                                              (make_cases.next_span(largest), False)):
+        spec = make_cases.simple_frame(rng, 7, mode, size_bytes=size_bytes, symbols=symbols,
+                                       errors=(0,) * 9)
         fault = None if good else make_cases.Fault(registers.SIZE_ERROR)
         _, (result, sent) = run_spec(spec, 21, fault)
-        assert result.good == good
-        assert len(sent) == (3 if good else 1)
+        count = fec.detail_segments(8 * size_bytes, mode)[0]
+        assert count > 1 and result.good == good
+        assert len(sent) == (1 + count if good else 1)
         if not good:
             assert result.error_cause == registers.SIZE_ERROR
             assert result.basic is not None and not result.optional
