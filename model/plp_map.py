@@ -66,7 +66,7 @@ def make_slot(subframe_index, plp):
     plp_type = plp["L1D_plp_type"]
     size = plp["L1D_plp_size"]
     if plp_type == 0:
-        num_subslices, interval, length = 1, 0, size
+        num_subslices, interval, length = 0, 0, size
     else:
         num_subslices = plp["L1D_plp_num_subslices"]
         interval = plp["L1D_plp_subslice_interval"]
