@@ -59,7 +59,7 @@ module l1p_fec_params (
       3'd4:    b_constant = is_detail ? 14'd3200 : 14'd12292;
       3'd5:    b_constant = is_detail ? 14'd4284 : 14'd12350;
       3'd6:    b_constant = is_detail ? 14'd4900 : 14'd12432;
-      default: b_constant = is_detail ? 14'd8246 : 14'd12766;
+      default: b_constant = is_detail ? 14'd8246 : 14'd12776;
     endcase
     if (is_detail) begin
       case (mode)
