@@ -7,6 +7,7 @@ module l1p_fec_params (
   input  logic        rst_n,
 
   input  logic        start,
+  input  logic        abort,
   input  logic        is_detail,
   input  logic [2:0]  mode,
   input  logic [12:0] k_sig,
@@ -147,7 +148,9 @@ module l1p_fec_params (
   assign repeat_half  = 13'((17'(n_outer) * 17'd61) >> 4);
   assign fec_rounded  = (remainder == '0) ? fec_temp : fec_temp + 15'(eta) - remainder;
 
-  // The divider starts one cycle after its operand register is loaded
+  // The divider starts one cycle after its operand register is loaded. Its
+  // done is ignored while a start is pending, because a division cut short by
+  // an abort can still end in that cycle.
   assign dividend = (state == ROUND) ? fec_temp : 15'(n_short);
   assign divisor  = (state == ROUND) ? 15'(eta) : 15'd360;
 
@@ -178,6 +181,10 @@ module l1p_fec_params (
       punc_temp      <= '0;
       fec_temp       <= '0;
       held_scaled    <= '0;
+    end else if (abort) begin
+      state        <= IDLE;
+      done         <= 1'b0;
+      divide_start <= 1'b0;
     end else begin
       done         <= 1'b0;
       divide_start <= 1'b0;
@@ -213,7 +220,7 @@ module l1p_fec_params (
         // Shortened groups and bits, N_short / 360
         SHORTEN: begin
           held_scaled <= scaled_short;
-          if (divide_done) begin
+          if (divide_done && !divide_start) begin
             n_pad        <= quotient[4:0];
             n_short_part <= remainder[8:0];
             punc_temp    <= held_scaled + held_b;
@@ -235,7 +242,7 @@ module l1p_fec_params (
 
         // Round N_FEC up to whole cells
         ROUND: begin
-          if (divide_done)
+          if (divide_done && !divide_start)
             state <= FINISH;
         end
 

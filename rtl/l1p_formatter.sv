@@ -86,6 +86,7 @@ module l1p_formatter #(
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (cw_start && state == IDLE),
+    .abort        (cw_abort),
     .is_detail    (cw_is_detail),
     .mode         (cw_mode),
     .k_sig        (cw_k_sig),
@@ -744,8 +745,10 @@ module l1p_formatter #(
             end
           end
 
+          // A division cut short by an abort can still end while divide_start
+          // is high, so its done is ignored then.
           DIVIDE: begin
-            if (divide_done) begin
+            if (divide_done && !divide_start) begin
               case (divide_step)
                 3'd0: begin
                   p_tx_group  <= quotient[5:0];
