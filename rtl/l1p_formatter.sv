@@ -44,7 +44,8 @@ module l1p_formatter #(
   output logic        llr_add,
   output logic        llr_first,
   output logic        llr_last,
-  output logic        llr_code
+  output logic        llr_code,
+  output logic        link_held
 );
 
   localparam logic [1:0] SEGMENT_REPEAT = 2'd1;
@@ -641,6 +642,16 @@ module l1p_formatter #(
 
   assign {llr_data, llr_addr, llr_mask, llr_add, llr_first, llr_last, llr_code} = link_beat;
 
+  // Beat of an aborted codeword still presented
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      link_held <= 1'b0;
+    else if (llr_valid && llr_ready)
+      link_held <= 1'b0;
+    else if (cw_abort && llr_valid)
+      link_held <= 1'b1;
+  end
+
   // ==========================================================================
   // Control
   // ==========================================================================
@@ -706,7 +717,7 @@ module l1p_formatter #(
     end else begin
       cw_done      <= 1'b0;
       cw_error     <= 1'b0;
-      first_beat   <= llr_valid && llr_ready && llr_first && (state != IDLE);
+      first_beat   <= llr_valid && llr_ready && llr_first && !link_held && (state != IDLE);
       divide_start <= 1'b0;
       fill_start   <= 1'b0;
 
@@ -888,7 +899,7 @@ module l1p_formatter #(
           end
 
           default: begin
-            if (llr_valid && llr_ready && llr_last) begin
+            if (llr_valid && llr_ready && llr_last && !link_held) begin
               cw_done <= 1'b1;
               state   <= IDLE;
             end

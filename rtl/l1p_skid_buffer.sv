@@ -26,14 +26,17 @@ module l1p_skid_buffer #(
   assign out_free = ~out_valid | out_ready;
 
   // Output register
+  // A clear drops the second entry and a word taken in with it, but a word
+  // on the output stays until it is taken, so a valid word is never
+  // withdrawn.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_data  <= '0;
-    end else if (clear) begin
-      out_valid <= 1'b0;
     end else if (out_free) begin
-      if (skid_valid) begin
+      if (clear) begin
+        out_valid <= 1'b0;
+      end else if (skid_valid) begin
         out_valid <= 1'b1;
         out_data  <= skid_data;
       end else begin

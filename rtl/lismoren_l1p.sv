@@ -185,6 +185,8 @@ module lismoren_l1p #(
   logic [8:0]  cw_n_short_part;
   logic [13:0] cw_cells;
   logic        cw_sizes_valid;
+  logic        link_held;
+  logic        link_abort;
 
   l1p_formatter #(
     .LANES (LANES)
@@ -219,8 +221,13 @@ module lismoren_l1p #(
     .llr_add         (llr_add),
     .llr_first       (llr_first),
     .llr_last        (llr_last),
-    .llr_code        (llr_code)
+    .llr_code        (llr_code),
+    .link_held       (link_held)
   );
+
+  // A beat presented when a frame is aborted stays until the decoder takes
+  // it, and llr_abort stays high until then.
+  assign llr_abort = link_abort | link_held;
 
   // ==========================================================================
   // Hard bits, BCH and CRC
@@ -446,7 +453,7 @@ module lismoren_l1p #(
     .cw_sizes_valid             (cw_sizes_valid),
     .cw_cells                   (cw_cells),
     .first_beat                 (first_beat),
-    .llr_abort                  (llr_abort),
+    .llr_abort                  (link_abort),
     .discard                    (discard),
     .expected_words             (expected_words),
     .cw_ready                   (hb_cw_ready),
