@@ -19,18 +19,23 @@ module l1p_column_map (
   input  logic [8:0]       repeat_last_end,
   input  logic [4:0]       first_group,
 
+  // Parity limits as group and offset
+  input  logic [5:0]       p_tx_group,
+  input  logic [8:0]       p_tx_offset,
+  input  logic [5:0]       repeat_group,
+  input  logic [8:0]       repeat_offset,
+
   // Commands
   input  logic             place,
   input  logic             step,
-  input  logic             symbol_change,
-  input  logic [3:0]       step_size,
 
   // Current bit of every column
   output logic             ready,
   output logic [7:0][10:0] column_addr,
   output logic [7:0][1:0]  column_segment,
-  output logic [7:0][5:0]  column_group,
-  output logic [7:0][8:0]  column_offset
+  output logic [7:0][8:0]  column_offset,
+  output logic [7:0]       column_below_p_tx,
+  output logic [7:0]       column_below_repeat
 );
 
   localparam logic [1:0] SEGMENT_INFO   = 2'd0;
@@ -41,14 +46,27 @@ module l1p_column_map (
     times_45 = {group, 5'd0} + {2'd0, group, 3'd0} + {3'd0, group, 2'd0} + {5'd0, group};
   endfunction
 
+  // Reordered parity bit group x 360 + offset lies below the limit
+  function automatic logic below(input logic [5:0] group, input logic [8:0] offset,
+                                 input logic [5:0] limit_group, input logic [8:0] limit_offset);
+    below = (group < limit_group) || (group == limit_group && offset < limit_offset);
+  endfunction
+
+  function automatic logic [1:0] below_limits(input logic [5:0] group, input logic [8:0] offset,
+                                              input logic [5:0] limit_groups [2],
+                                              input logic [8:0] limit_offsets [2]);
+    for (int l = 0; l < 2; l++)
+      below_limits[l] = below(group, offset, limit_groups[l], limit_offsets[l]);
+  endfunction
+
   // ==========================================================================
   // Column state
   // ==========================================================================
 
   // Column e reads stream bits e * R + j. Each column keeps its position as a
   // run (an information group, or a group of the first copies or of the
-  // parity) and an offset in it, and steps by the row distance, so no bit
-  // needs a division by 360. Runs are 45 addresses apart and aligned to them.
+  // parity) and an offset in it, and steps by one row, so no bit needs a
+  // division by 360. Runs are 45 addresses apart and aligned to them.
 
   logic [7:0][1:0]  segment;
   logic [7:0][5:0]  group;
@@ -56,12 +74,7 @@ module l1p_column_map (
   logic [7:0][10:0] addr;
   logic [7:0][14:0] pending;
   logic [7:0]       last_run;
-  logic [7:0]       save_pending;
-  logic [7:0]       saved_last_run;
-  logic [7:0][1:0]  saved_segment;
-  logic [7:0][5:0]  saved_group;
-  logic [7:0][8:0]  saved_offset;
-  logic [7:0][10:0] saved_addr;
+  logic [7:0][1:0]  limits;
 
   logic [7:0]       active;
   logic [7:0][8:0]  remaining;
@@ -80,16 +93,22 @@ module l1p_column_map (
   assign ready          = ((pending == '0) && (engine_busy == '0)) || (active == '0);
   assign column_addr    = addr;
   assign column_segment = segment;
-  assign column_group   = group;
   assign column_offset  = offset;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      column_below_p_tx[e]   = limits[e][0];
+      column_below_repeat[e] = limits[e][1];
+    end
+  end
 
   // ==========================================================================
   // Run crossing engine
   // ==========================================================================
 
-  // Crossings are rare (one per 360 / step_size arrivals in a column), so one
-  // engine in three stages (pick, next run, write back) serves every column.
-  // The crossing flags are registered, so a flag raised before its column
+  // Crossings are rare (one per 360 arrivals in a column), so one engine in
+  // three stages (pick, next run, write back) serves every column. The
+  // crossing flags are registered, so a flag raised before its column
   // went busy is masked at the pick.
   logic        pick_valid;
   logic [2:0]  pick_column;
@@ -240,92 +259,76 @@ module l1p_column_map (
   // Column updates
   // ==========================================================================
 
+  // The comparisons with the parity limits are made for every way a column
+  // can move, ahead of the choice, and kept in registers, so that the
+  // formatter reads them without an adder or comparator in its commit path.
+  logic [5:0]  limit_groups [2];
+  logic [8:0]  limit_offsets [2];
   logic [14:0] stream_start [8];
-  logic [7:0]  current_fits;
-  logic [7:0]  current_carry;
-  logic [7:0]  saved_fits;
-  logic [7:0]  saved_carry;
+  logic [7:0]  fits;
+  logic [7:0][8:0] step_offset;
+  logic [7:0][8:0] pending_offset;
+  logic [7:0][1:0] step_limits;
+  logic [7:0][1:0] pending_limits;
+  logic [1:0]  write_limits;
+  logic [1:0]  first_limits;
+  logic [8:0]  first_offset;
 
-  // Both successors are formed at once and the symbol change picks one
+  assign limit_groups  = '{p_tx_group, repeat_group};
+  assign limit_offsets = '{p_tx_offset, repeat_offset};
+  assign first_offset  = (first_group == partial_group) ? partial_start : '0;
+  assign first_limits  = below_limits({1'b0, first_group}, first_offset, limit_groups, limit_offsets);
+  assign write_limits  = below_limits(write_group, write_start, limit_groups, limit_offsets);
+
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      stream_start[e]  = 15'(cells * 14'(e));
-      current_fits[e]  = (9'(step_size) < remaining[e]);
-      current_carry[e] = 1'(({1'b0, offset[e][2:0]} + step_size) >> 3);
-      saved_fits[e]    = ((saved_last_run[e] ? repeat_last_end : 9'd360) - saved_offset[e] > 9'd1);
-      saved_carry[e]   = (saved_offset[e][2:0] == 3'd7);
+      stream_start[e]   = 15'(cells * 14'(e));
+      fits[e]           = (remaining[e] > 9'd1);
+      step_offset[e]    = offset[e] + 1'b1;
+      pending_offset[e] = offset[e] + 9'(pending[e]);
+      step_limits[e]    = below_limits(group[e], step_offset[e], limit_groups, limit_offsets);
+      pending_limits[e] = below_limits(group[e], pending_offset[e], limit_groups, limit_offsets);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      segment        <= '0;
-      group          <= '0;
-      offset         <= '0;
-      addr           <= '0;
-      pending        <= '0;
-      last_run       <= '0;
-      save_pending   <= '0;
-      saved_segment  <= '0;
-      saved_group    <= '0;
-      saved_offset   <= '0;
-      saved_addr     <= '0;
-      saved_last_run <= '0;
+      segment  <= '0;
+      group    <= '0;
+      offset   <= '0;
+      addr     <= '0;
+      pending  <= '0;
+      last_run <= '0;
+      limits   <= '0;
     end else begin
       for (int e = 0; e < 8; e++) begin
-        // First row of a symbol
-        if (!engine_busy[e] && pending[e] == '0 && save_pending[e]) begin
-          saved_segment[e]  <= segment[e];
-          saved_group[e]    <= group[e];
-          saved_offset[e]   <= offset[e];
-          saved_addr[e]     <= addr[e];
-          saved_last_run[e] <= last_run[e];
-          save_pending[e]   <= 1'b0;
-        end
-
         if (place) begin
           segment[e]  <= SEGMENT_INFO;
           group[e]    <= {1'b0, first_group};
-          offset[e]   <= (first_group == partial_group) ? partial_start : '0;
+          offset[e]   <= first_offset;
           last_run[e] <= 1'b0;
-          addr[e]         <= times_45({1'b0, first_group}) +
-                             11'((first_group == partial_group) ? partial_start[8:3] : 6'd0);
-          pending[e]      <= active[e] ? stream_start[e] : '0;
-          save_pending[e] <= active[e];
-        end else if (step && active[e] && symbol_change) begin
-          // The next symbol starts one row after the first row of this one.
-          // A symbol of one row is still being saved, so its state is current.
-          save_pending[e] <= 1'b1;
-          if (!save_pending[e]) begin
-            segment[e]  <= saved_segment[e];
-            group[e]    <= saved_group[e];
-            last_run[e] <= saved_last_run[e];
-            offset[e]   <= saved_offset[e] + 9'(saved_fits[e]);
-            addr[e]     <= saved_addr[e] + 11'(saved_fits[e] && saved_carry[e]);
-            pending[e]  <= saved_fits[e] ? '0 : 15'd1;
-          end else if (remaining[e] > 9'd1) begin
-            offset[e] <= offset[e] + 1'b1;
+          limits[e]   <= first_limits;
+          addr[e]     <= times_45({1'b0, first_group}) + 11'(first_offset[8:3]);
+          pending[e]  <= active[e] ? stream_start[e] : '0;
+        end else if (step && active[e]) begin
+          if (fits[e]) begin
+            offset[e] <= step_offset[e];
+            limits[e] <= step_limits[e];
             addr[e]   <= addr[e] + 11'(offset[e][2:0] == 3'd7);
           end else begin
             pending[e] <= 15'd1;
-          end
-        end else if (step && active[e]) begin
-          save_pending[e] <= 1'b0;
-          if (current_fits[e]) begin
-            offset[e] <= offset[e] + 9'(step_size);
-            addr[e]   <= addr[e] + 11'(current_carry[e]);
-          end else begin
-            pending[e] <= 15'(step_size);
           end
         end else if (write_valid && write_column == 3'(e)) begin
           segment[e]  <= write_segment;
           group[e]    <= write_group;
           last_run[e] <= write_last_run;
           offset[e]   <= write_start;
+          limits[e]   <= write_limits;
           addr[e]     <= next_base + 11'(write_start[8:3]);
           pending[e]  <= write_pending;
         end else if (!engine_busy[e] && pending[e] != '0 && pending[e] < 15'(remaining[e])) begin
-          offset[e]  <= offset[e] + 9'(pending[e]);
+          offset[e]  <= pending_offset[e];
+          limits[e]  <= pending_limits[e];
           addr[e]    <= addr[e] + 11'(9'({6'd0, offset[e][2:0]} + 9'(pending[e])) >> 3);
           pending[e] <= '0;
         end

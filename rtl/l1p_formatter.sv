@@ -16,7 +16,6 @@ module l1p_formatter #(
   input  logic        cw_is_detail,
   input  logic [2:0]  cw_mode,
   input  logic [12:0] cw_k_sig,
-  input  logic [3:0]  cw_symbols,
   output logic        cw_done,
   output logic        cw_error,
   output logic        first_beat,
@@ -72,7 +71,6 @@ module l1p_formatter #(
   // ==========================================================================
 
   logic [2:0]  mode;
-  logic [3:0]  symbols;
   logic        params_done;
   logic        params_error;
   logic [3:0]  eta;
@@ -112,60 +110,23 @@ module l1p_formatter #(
   // Derived layout
   // ==========================================================================
 
-  // Five divisions on one sequential divider: P_tx / 360, N_repeat / 360,
-  // R / P and the first rows of the two partner copies / P.
-  logic [2:0]  divide_step;
+  // P_tx / 360 and N_repeat / 360 on one sequential divider
+  logic        divide_step;
   logic        divide_start;
   logic [13:0] dividend;
-  logic [13:0] divisor;
   logic        divide_done;
   logic [13:0] quotient;
   logic [13:0] remainder;
+  logic [7:0]  unused_quotient;
   logic [4:0]  unused_remainder;
 
   logic [5:0]  p_tx_group;
   logic [8:0]  p_tx_offset;
   logic [5:0]  repeat_group;
   logic [8:0]  repeat_offset;
-  logic [13:0] rows_per_symbol;
-  logic [2:0]  long_symbols;
-  logic [13:0] partner_offset;
-  logic [13:0] ahead_row_start;
-  logic [13:0] behind_row_start;
-  logic [2:0]  ahead_symbol_start;
-  logic [13:0] ahead_rank_start;
-  logic [2:0]  behind_symbol_start;
-  logic [13:0] behind_rank_start;
 
-  assign partner_offset  = (n_repeat >= cw_cells) ? n_repeat - cw_cells : n_repeat;
-  assign ahead_row_start  = partner_offset;
-  assign behind_row_start = (partner_offset == '0) ? '0 : cw_cells - partner_offset;
-
-  always_comb begin
-    case (divide_step)
-      3'd0: begin
-        dividend = p_tx;
-        divisor  = 14'd360;
-      end
-      3'd1: begin
-        dividend = n_repeat;
-        divisor  = 14'd360;
-      end
-      3'd2: begin
-        dividend = cw_cells;
-        divisor  = 14'(symbols);
-      end
-      3'd3: begin
-        dividend = ahead_row_start;
-        divisor  = 14'(symbols);
-      end
-      default: begin
-        dividend = behind_row_start;
-        divisor  = 14'(symbols);
-      end
-    endcase
-  end
-
+  assign dividend         = divide_step ? n_repeat : p_tx;
+  assign unused_quotient  = quotient[13:6];
   assign unused_remainder = remainder[13:9];
 
   l1p_divider #(.WIDTH(14)) u_divider (
@@ -173,11 +134,19 @@ module l1p_formatter #(
     .rst_n     (rst_n),
     .start     (divide_start),
     .dividend  (dividend),
-    .divisor   (divisor),
+    .divisor   (14'd360),
     .done      (divide_done),
     .quotient  (quotient),
     .remainder (remainder)
   );
+
+  // Copy shift in rows. The copy sent once lies shift rows after the copy
+  // in the repetition part, or R - shift rows before it when the stream
+  // passes into the next column in between, because N_repeat is below 2 x R.
+  logic [13:0] shift;
+  logic [13:0] turn;
+  logic        shift_near;
+  logic        turn_near;
 
   // Group tables, walked once a codeword
   logic [5:0]  table_index;
@@ -191,9 +160,6 @@ module l1p_formatter #(
   logic [5:0]  punctured_index;
   logic [8:0]  punctured_start;
   logic        punctured_present;
-  logic [13:0] symbol_start [8];
-  logic [13:0] start_sum;
-  logic [13:0] cells_less_step;
 
   assign info_groups     = cw_code ? 5'd18 : 5'd9;
   assign parity_groups   = cw_code ? 6'd27 : 6'd36;
@@ -313,136 +279,20 @@ module l1p_formatter #(
   end
 
   // ==========================================================================
-  // Arrival order
+  // Rows
   // ==========================================================================
 
-  function automatic logic [2:0] modulo_eta(input logic [3:0] value, input logic [3:0] columns);
-    case (columns)
-      4'd4:    modulo_eta = {1'b0, value[1:0]};
-      4'd6:    modulo_eta = 3'((value >= 4'd12) ? value - 4'd12 : (value >= 4'd6) ? value - 4'd6 : value);
-      4'd8:    modulo_eta = value[2:0];
-      default: modulo_eta = '0;
-    endcase
-  endfunction
-
-  logic [13:0] arrival;
+  // Rows arrive in order 0 to R - 1. The row flags say whether the copy that
+  // lies shift rows back (shift_past) or R - shift rows ahead in the stream
+  // (turn_past) has already arrived.
   logic [13:0] cell_row;
-  logic [2:0]  symbol;
+  logic [13:0] next_row;
   logic [2:0]  rotation;
   logic        last_arrival;
-  logic        symbol_end;
-  logic        next_in_symbol;
-  logic [13:0] row_ahead;
-  logic [13:0] next_symbol_row;
-  logic        symbol_start_pending;
+  logic        shift_past;
+  logic        turn_past;
 
-  assign row_ahead       = cell_row + 14'(symbols);
-  assign next_symbol_row = 14'(symbol) + 1'b1;
-  assign next_in_symbol  = !symbol_end;
-
-  // ==========================================================================
-  // Partner copies of repeated bits
-  // ==========================================================================
-
-  // A first copy in row j has its second copy in row (j + N_repeat) mod R,
-  // and a second copy its first in row (j - N_repeat) mod R. Each tracker
-  // follows that partner row and the arrival index of the row.
-  logic [13:0] ahead_row;
-  logic [2:0]  ahead_symbol;
-  logic [13:0] ahead_rank;
-  logic [13:0] ahead_arrival;
-  logic [13:0] behind_row;
-  logic [2:0]  behind_symbol;
-  logic [13:0] behind_rank;
-  logic [13:0] behind_arrival;
-  logic [13:0] saved_ahead_row;
-  logic [2:0]  saved_ahead_symbol;
-  logic [13:0] saved_ahead_rank;
-  logic [13:0] saved_behind_row;
-  logic [2:0]  saved_behind_symbol;
-  logic [13:0] saved_behind_rank;
-
-  typedef struct packed {
-    logic [13:0] row;
-    logic [2:0]  symbol;
-    logic [13:0] rank;
-    logic [13:0] arrival;
-  } partner_t;
-
-  // wrap_row is R - P, so the wrap test and the wrapped row need no adder
-  // in front of them
-  function automatic partner_t partner_step(input partner_t current, input logic [3:0] step,
-                                            input logic [13:0] wrap_row, input logic [13:0] starts [8]);
-    logic [2:0] wrapped;
-    wrapped      = 3'(current.row - wrap_row);
-    partner_step = current;
-    if (current.row < wrap_row) begin
-      partner_step.row     = current.row + 14'(step);
-      partner_step.rank    = current.rank + 1'b1;
-      partner_step.arrival = current.arrival + 1'b1;
-    end else begin
-      partner_step.row     = 14'(wrapped);
-      partner_step.symbol  = wrapped;
-      partner_step.rank    = '0;
-      partner_step.arrival = starts[wrapped];
-    end
-  endfunction
-
-  function automatic partner_t partner_next_row(input partner_t current, input logic [3:0] symbols_in,
-                                                input logic [13:0] cells, input logic [13:0] starts [8]);
-    partner_next_row     = current;
-    partner_next_row.row = current.row + 1'b1;
-    if (current.row + 1'b1 == cells) begin
-      partner_next_row.row     = '0;
-      partner_next_row.symbol  = '0;
-      partner_next_row.rank    = '0;
-      partner_next_row.arrival = '0;
-    end else if (4'(current.symbol) + 1'b1 == symbols_in) begin
-      partner_next_row.symbol  = '0;
-      partner_next_row.rank    = current.rank + 1'b1;
-      partner_next_row.arrival = current.rank + 1'b1;
-    end else begin
-      partner_next_row.symbol  = current.symbol + 1'b1;
-      partner_next_row.arrival = starts[current.symbol + 1'b1] + current.rank;
-    end
-  endfunction
-
-  partner_t ahead_current;
-  partner_t behind_current;
-  partner_t ahead_saved;
-  partner_t behind_saved;
-  partner_t ahead_next;
-  partner_t behind_next;
-
-  assign ahead_current  = '{ahead_row, ahead_symbol, ahead_rank, ahead_arrival};
-  assign behind_current = '{behind_row, behind_symbol, behind_rank, behind_arrival};
-  assign ahead_saved    = '{saved_ahead_row, saved_ahead_symbol, saved_ahead_rank, 14'd0};
-  assign behind_saved   = '{saved_behind_row, saved_behind_symbol, saved_behind_rank, 14'd0};
-
-  always_comb begin
-    if (next_in_symbol) begin
-      ahead_next  = partner_step(ahead_current, symbols, cells_less_step, symbol_start);
-      behind_next = partner_step(behind_current, symbols, cells_less_step, symbol_start);
-    end else begin
-      ahead_next  = partner_next_row(ahead_saved, symbols, cw_cells, symbol_start);
-      behind_next = partner_next_row(behind_saved, symbols, cw_cells, symbol_start);
-    end
-  end
-
-  logic ahead_before;
-  logic ahead_near;
-  logic behind_before;
-  logic behind_near;
-
-  logic signed [14:0] ahead_distance;
-  logic signed [14:0] behind_distance;
-
-  // The beat of a written copy closes at most eight arrivals after it. An
-  // added copy that follows sooner gets a second pass that closes it first.
-  assign ahead_before  = (ahead_distance > 15'sd0);
-  assign ahead_near    = ahead_before && (ahead_distance <= 15'sd8);
-  assign behind_before = (behind_distance >= 15'sd0);
-  assign behind_near   = behind_before && (behind_distance <= 15'sd8);
+  assign next_row = cell_row + 1'b1;
 
   // ==========================================================================
   // Columns
@@ -453,44 +303,57 @@ module l1p_formatter #(
   logic             columns_ready;
   logic [7:0][10:0] column_addr;
   logic [7:0][1:0]  column_segment;
-  logic [7:0][5:0]  column_group;
   logic [7:0][8:0]  column_offset;
+  logic [7:0]       column_below_p_tx;
+  logic [7:0]       column_below_repeat;
 
   l1p_column_map u_columns (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .row               (cw_row),
-    .eta               (eta),
-    .cells             (cw_cells),
-    .info_groups       (info_groups),
-    .shortened         (full_groups[17:0]),
-    .partial_group     (partial_group),
-    .partial_start     (cw_n_short_part),
-    .repeat_present    (n_repeat != '0),
-    .repeat_last_group (repeat_last_group),
-    .repeat_last_end   (repeat_last_end),
-    .first_group       (first_group),
-    .place             (place),
-    .step              (step),
-    .symbol_change     (!next_in_symbol),
-    .step_size         (symbols),
-    .ready             (columns_ready),
-    .column_addr       (column_addr),
-    .column_segment    (column_segment),
-    .column_group      (column_group),
-    .column_offset     (column_offset)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .row                 (cw_row),
+    .eta                 (eta),
+    .cells               (cw_cells),
+    .info_groups         (info_groups),
+    .shortened           (full_groups[17:0]),
+    .partial_group       (partial_group),
+    .partial_start       (cw_n_short_part),
+    .repeat_present      (n_repeat != '0),
+    .repeat_last_group   (repeat_last_group),
+    .repeat_last_end     (repeat_last_end),
+    .first_group         (first_group),
+    .p_tx_group          (p_tx_group),
+    .p_tx_offset         (p_tx_offset),
+    .repeat_group        (repeat_group),
+    .repeat_offset       (repeat_offset),
+    .place               (place),
+    .step                (step),
+    .ready               (columns_ready),
+    .column_addr         (column_addr),
+    .column_segment      (column_segment),
+    .column_offset       (column_offset),
+    .column_below_p_tx   (column_below_p_tx),
+    .column_below_repeat (column_below_repeat)
   );
 
   // ==========================================================================
-  // Arrival passes
+  // Copies of repeated bits
   // ==========================================================================
 
+  // Reordered parity bit q is sent in the repetition part (q < N_repeat) and
+  // in the part sent once (q < P_tx). Copies arrive in row order, and copies
+  // in one row in column order, which is their stream order. The first copy
+  // to arrive is written and the other is added.
+  //
+  // A beat closes at most eight arrivals after its first LLR. A copy whose
+  // other copy arrived eight or fewer rows before, or earlier in the same
+  // row, is placed in a second pass of its arrival, which first closes every
+  // open beat.
   logic [7:0]      active;
   logic [7:0]      column_add;
   logic [7:0]      column_near;
-  logic [7:0][5:0] column_llr;
   logic            near;
-  logic            second_pass;
+  logic            pass;
+  logic [7:0][5:0] column_llr;
   logic [7:0]      place_enable;
   logic [7:0][2:0] place_lane;
   logic            force_close;
@@ -500,18 +363,22 @@ module l1p_formatter #(
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      logic first_copy;
-      logic second_copy;
       logic [2:0] label;
       active[e] = (e < 32'(eta));
-      first_copy     = (column_segment[e] == SEGMENT_REPEAT) &&
-                       ((column_group[e] < p_tx_group) ||
-                        (column_group[e] == p_tx_group && column_offset[e] < p_tx_offset));
-      second_copy    = (column_segment[e] == SEGMENT_PARITY) &&
-                       ((column_group[e] < repeat_group) ||
-                        (column_group[e] == repeat_group && column_offset[e] < repeat_offset));
-      column_add[e]  = (first_copy && ahead_before) || (second_copy && behind_before);
-      column_near[e] = active[e] && ((first_copy && ahead_near) || (second_copy && behind_near));
+      case (column_segment[e])
+        SEGMENT_REPEAT: begin
+          column_add[e]  = column_below_p_tx[e] && turn_past;
+          column_near[e] = active[e] && column_add[e] && turn_near;
+        end
+        SEGMENT_PARITY: begin
+          column_add[e]  = column_below_repeat[e] && shift_past;
+          column_near[e] = active[e] && column_add[e] && shift_near;
+        end
+        default: begin
+          column_add[e]  = 1'b0;
+          column_near[e] = 1'b0;
+        end
+      endcase
       // Column e carries label position (e - r) mod eta
       label         = 3'((e >= 32'(rotation)) ? 4'(e) - 4'(rotation) : 4'(e) + eta - 4'(rotation));
       column_llr[e] = head[6*label +: 6];
@@ -522,21 +389,18 @@ module l1p_formatter #(
     if (state == FLUSH) begin
       place_enable = '0;
       force_close  = 1'b1;
-    end else if (second_pass) begin
-      place_enable = active & column_add;
+    end else if (pass) begin
+      place_enable = column_near;
       force_close  = 1'b1;
-    end else if (near) begin
-      place_enable = active & ~column_add;
-      force_close  = symbol_start_pending;
     end else begin
-      place_enable = active;
-      force_close  = symbol_start_pending;
+      place_enable = active & ~column_near;
+      force_close  = 1'b0;
     end
   end
 
   assign place        = (state == PLACE);
   assign commit       = ((state == RUN && row_count != '0 && columns_ready) || state == FLUSH) && !builder_blocked;
-  assign arrival_done = (state == RUN) && commit && (second_pass || !near);
+  assign arrival_done = (state == RUN) && commit && (pass || !near);
   assign row_read     = arrival_done;
   assign step         = arrival_done && !last_arrival;
 
@@ -658,62 +522,38 @@ module l1p_formatter #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state                <= IDLE;
-      mode                 <= '0;
-      symbols              <= 4'd1;
-      cw_done              <= 1'b0;
-      cw_error             <= 1'b0;
-      first_beat           <= 1'b0;
-      cw_sizes_valid       <= 1'b0;
-      divide_step          <= '0;
-      divide_start         <= 1'b0;
-      p_tx_group           <= '0;
-      p_tx_offset          <= '0;
-      repeat_group         <= '0;
-      repeat_offset        <= '0;
-      repeat_last_group    <= '0;
-      repeat_last_end      <= '0;
-      rows_per_symbol      <= '0;
-      long_symbols         <= '0;
-      ahead_symbol_start   <= '0;
-      ahead_rank_start     <= '0;
-      behind_symbol_start  <= '0;
-      behind_rank_start    <= '0;
-      table_index          <= '0;
-      full_groups          <= '0;
-      partial_group        <= '0;
-      punctured_group      <= '0;
-      punctured_present    <= 1'b0;
-      symbol_start         <= '{default: '0};
-      start_sum            <= '0;
-      cells_less_step      <= '0;
-      fill_start           <= 1'b0;
-      cells_issued         <= '0;
-      arrival              <= '0;
-      cell_row             <= '0;
-      symbol               <= '0;
-      rotation             <= '0;
-      symbol_start_pending <= 1'b0;
-      symbol_end           <= 1'b0;
-      last_arrival         <= 1'b0;
-      second_pass          <= 1'b0;
-      first_pending        <= 1'b0;
-      ahead_row            <= '0;
-      ahead_symbol         <= '0;
-      ahead_rank           <= '0;
-      ahead_arrival        <= '0;
-      behind_row           <= '0;
-      behind_symbol        <= '0;
-      behind_rank          <= '0;
-      behind_arrival       <= '0;
-      ahead_distance       <= '0;
-      behind_distance      <= '0;
-      saved_ahead_row      <= '0;
-      saved_ahead_symbol   <= '0;
-      saved_ahead_rank     <= '0;
-      saved_behind_row     <= '0;
-      saved_behind_symbol  <= '0;
-      saved_behind_rank    <= '0;
+      state             <= IDLE;
+      mode              <= '0;
+      cw_done           <= 1'b0;
+      cw_error          <= 1'b0;
+      first_beat        <= 1'b0;
+      cw_sizes_valid    <= 1'b0;
+      divide_step       <= 1'b0;
+      divide_start      <= 1'b0;
+      p_tx_group        <= '0;
+      p_tx_offset       <= '0;
+      repeat_group      <= '0;
+      repeat_offset     <= '0;
+      repeat_last_group <= '0;
+      repeat_last_end   <= '0;
+      shift             <= '0;
+      turn              <= '0;
+      shift_near        <= 1'b0;
+      turn_near         <= 1'b0;
+      table_index       <= '0;
+      full_groups       <= '0;
+      partial_group     <= '0;
+      punctured_group   <= '0;
+      punctured_present <= 1'b0;
+      fill_start        <= 1'b0;
+      cells_issued      <= '0;
+      cell_row          <= '0;
+      rotation          <= '0;
+      last_arrival      <= 1'b0;
+      shift_past        <= 1'b0;
+      turn_past         <= 1'b0;
+      pass              <= 1'b0;
+      first_pending     <= 1'b0;
     end else begin
       cw_done      <= 1'b0;
       cw_error     <= 1'b0;
@@ -734,7 +574,6 @@ module l1p_formatter #(
           IDLE: begin
             if (cw_start) begin
               mode           <= cw_mode;
-              symbols        <= cw_is_detail ? cw_symbols : 4'd1;
               cw_sizes_valid <= 1'b0;
               state          <= PARAMS;
             end
@@ -742,16 +581,15 @@ module l1p_formatter #(
 
           PARAMS: begin
             if (params_done) begin
-              if (params_error || symbols == '0 || symbols > 4'd8) begin
+              if (params_error) begin
                 cw_error <= 1'b1;
                 state    <= IDLE;
               end else begin
-                cw_sizes_valid  <= 1'b1;
-                cells_issued    <= '0;
-                cells_less_step <= cw_cells - 14'(symbols);
-                divide_step     <= '0;
-                divide_start    <= 1'b1;
-                state           <= DIVIDE;
+                cw_sizes_valid <= 1'b1;
+                cells_issued   <= '0;
+                divide_step    <= 1'b0;
+                divide_start   <= 1'b1;
+                state          <= DIVIDE;
               end
             end
           end
@@ -760,44 +598,26 @@ module l1p_formatter #(
           // is high, so its done is ignored then.
           DIVIDE: begin
             if (divide_done && !divide_start) begin
-              case (divide_step)
-                3'd0: begin
-                  p_tx_group  <= quotient[5:0];
-                  p_tx_offset <= remainder[8:0];
-                end
-                3'd1: begin
-                  repeat_group      <= quotient[5:0];
-                  repeat_offset     <= remainder[8:0];
-                  repeat_last_group <= (remainder[8:0] == '0) ? quotient[5:0] - 1'b1 : quotient[5:0];
-                  repeat_last_end   <= (remainder[8:0] == '0) ? 9'd360 : remainder[8:0];
-                end
-                3'd2: begin
-                  rows_per_symbol <= quotient;
-                  long_symbols    <= remainder[2:0];
-                end
-                3'd3: begin
-                  ahead_rank_start   <= quotient;
-                  ahead_symbol_start <= remainder[2:0];
-                end
-                default: begin
-                  behind_rank_start   <= quotient;
-                  behind_symbol_start <= remainder[2:0];
-                end
-              endcase
-              divide_step <= divide_step + 1'b1;
-              if (divide_step == 3'd4) begin
+              if (!divide_step) begin
+                p_tx_group   <= quotient[5:0];
+                p_tx_offset  <= remainder[8:0];
+                divide_step  <= 1'b1;
+                divide_start <= 1'b1;
+              end else begin
+                repeat_group      <= quotient[5:0];
+                repeat_offset     <= remainder[8:0];
+                repeat_last_group <= (remainder[8:0] == '0) ? quotient[5:0] - 1'b1 : quotient[5:0];
+                repeat_last_end   <= (remainder[8:0] == '0) ? 9'd360 : remainder[8:0];
+                shift             <= (n_repeat >= cw_cells) ? n_repeat - cw_cells : n_repeat;
                 table_index       <= '0;
-                start_sum         <= '0;
                 full_groups       <= '0;
                 punctured_present <= 1'b0;
                 state             <= TABLES;
-              end else begin
-                divide_start <= 1'b1;
               end
             end
           end
 
-          // Shortened and punctured groups, and the first arrival of every symbol
+          // Shortened and punctured groups, and the copy shift
           TABLES: begin
             if (table_index < 6'(cw_n_pad))
               full_groups[{1'b0, shorten_group}] <= 1'b1;
@@ -809,10 +629,12 @@ module l1p_formatter #(
               punctured_group   <= table_parity_group;
               punctured_present <= 1'b1;
             end
-            if (table_index < 6'd8) begin
-              symbol_start[table_index[2:0]] <= start_sum;
-              start_sum                      <= start_sum + rows_per_symbol + 14'(table_index[2:0] < long_symbols);
+            if (table_index == 6'd0) begin
+              turn       <= cw_cells - shift;
+              shift_near <= (shift <= 14'd8);
             end
+            if (table_index == 6'd1)
+              turn_near <= (turn <= 14'd8);
             table_index <= table_index + 1'b1;
             if (table_index == 6'd35) begin
               fill_start <= 1'b1;
@@ -821,68 +643,26 @@ module l1p_formatter #(
           end
 
           PLACE: begin
-            arrival              <= '0;
-            cell_row             <= '0;
-            symbol               <= '0;
-            rotation             <= '0;
-            symbol_start_pending <= 1'b0;
-            symbol_end           <= (14'(symbols) >= cw_cells);
-            last_arrival         <= (cw_cells == 14'd1);
-            second_pass          <= 1'b0;
-            first_pending        <= 1'b1;
-            ahead_row            <= ahead_row_start;
-            ahead_symbol         <= ahead_symbol_start;
-            ahead_rank           <= ahead_rank_start;
-            ahead_arrival        <= symbol_start[ahead_symbol_start] + ahead_rank_start;
-            behind_row           <= behind_row_start;
-            behind_symbol        <= behind_symbol_start;
-            behind_rank          <= behind_rank_start;
-            behind_arrival       <= symbol_start[behind_symbol_start] + behind_rank_start;
-            ahead_distance       <= -$signed({1'b0, symbol_start[ahead_symbol_start] + ahead_rank_start});
-            behind_distance      <= -$signed({1'b0, symbol_start[behind_symbol_start] + behind_rank_start});
-            saved_ahead_row      <= ahead_row_start;
-            saved_ahead_symbol   <= ahead_symbol_start;
-            saved_ahead_rank     <= ahead_rank_start;
-            saved_behind_row     <= behind_row_start;
-            saved_behind_symbol  <= behind_symbol_start;
-            saved_behind_rank    <= behind_rank_start;
-            state                <= RUN;
+            cell_row      <= '0;
+            rotation      <= '0;
+            last_arrival  <= (cw_cells == 14'd1);
+            pass          <= 1'b0;
+            first_pending <= 1'b1;
+            shift_past    <= (shift == '0);
+            turn_past     <= (turn == '0);
+            state         <= RUN;
           end
 
           RUN: begin
             if (commit && !arrival_done)
-              second_pass <= 1'b1;
+              pass <= 1'b1;
             if (arrival_done) begin
-              second_pass          <= 1'b0;
-              symbol_start_pending <= !next_in_symbol;
-              arrival              <= arrival + 1'b1;
-              last_arrival         <= (arrival + 14'd2 == cw_cells);
-              ahead_row            <= ahead_next.row;
-              ahead_symbol         <= ahead_next.symbol;
-              ahead_rank           <= ahead_next.rank;
-              ahead_arrival        <= ahead_next.arrival;
-              behind_row           <= behind_next.row;
-              behind_symbol        <= behind_next.symbol;
-              behind_rank          <= behind_next.rank;
-              behind_arrival       <= behind_next.arrival;
-              ahead_distance       <= $signed({1'b0, arrival + 1'b1}) - $signed({1'b0, ahead_next.arrival});
-              behind_distance      <= $signed({1'b0, arrival + 1'b1}) - $signed({1'b0, behind_next.arrival});
-              if (next_in_symbol) begin
-                cell_row   <= row_ahead;
-                symbol_end <= (row_ahead >= cells_less_step);
-                rotation   <= modulo_eta({1'b0, rotation} + symbols, eta);
-              end else begin
-                symbol              <= symbol + 1'b1;
-                cell_row            <= next_symbol_row;
-                symbol_end          <= (next_symbol_row >= cells_less_step);
-                rotation            <= modulo_eta(4'(symbol) + 1'b1, eta);
-                saved_ahead_row     <= ahead_next.row;
-                saved_ahead_symbol  <= ahead_next.symbol;
-                saved_ahead_rank    <= ahead_next.rank;
-                saved_behind_row    <= behind_next.row;
-                saved_behind_symbol <= behind_next.symbol;
-                saved_behind_rank   <= behind_next.rank;
-              end
+              pass         <= 1'b0;
+              cell_row     <= next_row;
+              last_arrival <= (cell_row + 14'd2 == cw_cells);
+              rotation     <= (eta == 4'd2 || 4'(rotation) + 1'b1 == eta) ? '0 : rotation + 1'b1;
+              shift_past   <= (next_row >= shift);
+              turn_past    <= (next_row >= turn);
               if (last_arrival)
                 state <= FLUSH;
             end

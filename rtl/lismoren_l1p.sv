@@ -199,7 +199,6 @@ module lismoren_l1p #(
     .cw_is_detail    (cw_is_detail),
     .cw_mode         (cw_mode),
     .cw_k_sig        (cw_k_sig),
-    .cw_symbols      (cw_symbols),
     .cw_done         (cw_done),
     .cw_error        (cw_error),
     .first_beat      (first_beat),
