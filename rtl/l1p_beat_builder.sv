@@ -11,7 +11,7 @@ module l1p_beat_builder (
   input  logic [7:0]       place_enable,
   input  logic [7:0][10:0] place_addr,
   input  logic [7:0][2:0]  place_lane,
-  input  logic [7:0]       place_add,
+  input  logic [7:0][1:0]  place_kind,
   input  logic [7:0][5:0]  place_llr,
   input  logic             force_close,
   input  logic             commit,
@@ -29,17 +29,18 @@ module l1p_beat_builder (
 );
 
   // Every column owns an open beat that collects its LLRs while they share an
-  // address, and a closed slot that waits for the link.
+  // address and kind, and a closed slot that waits for the link. Kind 0 is
+  // written, and kinds 1 and 2 are the first and second added copies.
   logic [7:0]       open_valid;
   logic [7:0][10:0] open_addr;
   logic [7:0][7:0]  open_mask;
   logic [7:0][47:0] open_data;
-  logic [7:0]       open_add;
+  logic [7:0][1:0]  open_kind;
   logic [7:0]       closed_valid;
   logic [7:0][10:0] closed_addr;
   logic [7:0][7:0]  closed_mask;
   logic [7:0][47:0] closed_data;
-  logic [7:0]       closed_add;
+  logic [7:0][1:0]  closed_kind;
 
   logic [7:0]       close;
 
@@ -47,7 +48,7 @@ module l1p_beat_builder (
     for (int e = 0; e < 8; e++) begin
       close[e] = open_valid[e] &&
                  (force_close ||
-                  (place_enable[e] && ((open_addr[e] != place_addr[e]) || (open_add[e] != place_add[e]))));
+                  (place_enable[e] && ((open_addr[e] != place_addr[e]) || (open_kind[e] != place_kind[e]))));
     end
   end
 
@@ -57,21 +58,34 @@ module l1p_beat_builder (
   // Link order
   // ==========================================================================
 
-  // Written beats leave before added ones. The added copy of a bit closes only
-  // after its written copy has closed, so it can never overtake it.
+  // Written beats leave first, then first adds, then second adds. A copy of a
+  // bit closes only after the beat of the copy before it has closed, so it can
+  // never overtake it.
   logic [7:0] written_closed;
-  logic [7:0] added_closed;
+  logic [7:0] first_closed;
+  logic [7:0] second_closed;
   logic [2:0] pick;
   logic       pick_found;
 
-  assign written_closed = closed_valid & ~closed_add;
-  assign added_closed   = closed_valid & closed_add;
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      written_closed[e] = closed_valid[e] && (closed_kind[e] == 2'd0);
+      first_closed[e]   = closed_valid[e] && (closed_kind[e] == 2'd1);
+      second_closed[e]  = closed_valid[e] && (closed_kind[e] == 2'd2);
+    end
+  end
 
   always_comb begin
     pick       = '0;
     pick_found = 1'b0;
     for (int e = 7; e >= 0; e--) begin
-      if (added_closed[e]) begin
+      if (second_closed[e]) begin
+        pick       = 3'(e);
+        pick_found = 1'b1;
+      end
+    end
+    for (int e = 7; e >= 0; e--) begin
+      if (first_closed[e]) begin
         pick       = 3'(e);
         pick_found = 1'b1;
       end
@@ -88,7 +102,7 @@ module l1p_beat_builder (
   assign beat_addr   = closed_addr[pick];
   assign beat_mask   = closed_mask[pick];
   assign beat_data   = closed_data[pick];
-  assign beat_add    = closed_add[pick];
+  assign beat_add    = (closed_kind[pick] != 2'd0);
   assign beat_single = ($countones(closed_valid) == 1) && (open_valid == '0);
   assign empty       = (closed_valid == '0) && (open_valid == '0);
 
@@ -126,11 +140,11 @@ module l1p_beat_builder (
           closed_addr[e] <= open_addr[e];
           closed_mask[e] <= open_mask[e];
           closed_data[e] <= open_data[e];
-          closed_add[e]  <= open_add[e];
+          closed_kind[e] <= open_kind[e];
         end
         if (place_enable[e]) begin
           open_addr[e]                       <= place_addr[e];
-          open_add[e]                        <= place_add[e];
+          open_kind[e]                       <= place_kind[e];
           for (int lane = 0; lane < 8; lane++) begin
             if (place_lane[e] == 3'(lane)) begin
               open_data[e][6*lane +: 6] <= place_llr[e];

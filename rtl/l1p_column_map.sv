@@ -15,6 +15,7 @@ module l1p_column_map (
   input  logic [4:0]       partial_group,
   input  logic [8:0]       partial_start,
   input  logic             repeat_present,
+  input  logic             repeat_wraps,
   input  logic [5:0]       repeat_last_group,
   input  logic [8:0]       repeat_last_end,
   input  logic [4:0]       first_group,
@@ -24,6 +25,8 @@ module l1p_column_map (
   input  logic [8:0]       p_tx_offset,
   input  logic [5:0]       repeat_group,
   input  logic [8:0]       repeat_offset,
+  input  logic [5:0]       wrap_group,
+  input  logic [8:0]       wrap_offset,
 
   // Commands
   input  logic             place,
@@ -35,12 +38,14 @@ module l1p_column_map (
   output logic [7:0][1:0]  column_segment,
   output logic [7:0][8:0]  column_offset,
   output logic [7:0]       column_below_p_tx,
-  output logic [7:0]       column_below_repeat
+  output logic [7:0]       column_below_repeat,
+  output logic [7:0]       column_below_wrap
 );
 
   localparam logic [1:0] SEGMENT_INFO   = 2'd0;
   localparam logic [1:0] SEGMENT_REPEAT = 2'd1;
   localparam logic [1:0] SEGMENT_PARITY = 2'd2;
+  localparam logic [1:0] SEGMENT_WRAP   = 2'd3;
 
   function automatic logic [10:0] times_45(input logic [5:0] group);
     times_45 = {group, 5'd0} + {2'd0, group, 3'd0} + {3'd0, group, 2'd0} + {5'd0, group};
@@ -52,10 +57,10 @@ module l1p_column_map (
     below = (group < limit_group) || (group == limit_group && offset < limit_offset);
   endfunction
 
-  function automatic logic [1:0] below_limits(input logic [5:0] group, input logic [8:0] offset,
-                                              input logic [5:0] limit_groups [2],
-                                              input logic [8:0] limit_offsets [2]);
-    for (int l = 0; l < 2; l++)
+  function automatic logic [2:0] below_limits(input logic [5:0] group, input logic [8:0] offset,
+                                              input logic [5:0] limit_groups [3],
+                                              input logic [8:0] limit_offsets [3]);
+    for (int l = 0; l < 3; l++)
       below_limits[l] = below(group, offset, limit_groups[l], limit_offsets[l]);
   endfunction
 
@@ -64,9 +69,10 @@ module l1p_column_map (
   // ==========================================================================
 
   // Column e reads stream bits e * R + j. Each column keeps its position as a
-  // run (an information group, or a group of the first copies or of the
-  // parity) and an offset in it, and steps by one row, so no bit needs a
-  // division by 360. Runs are 45 addresses apart and aligned to them.
+  // run (an information group, or a group of the repetition part's first or
+  // second pass over the parity, or of the parity sent once) and an offset in
+  // it, and steps by one row, so no bit needs a division by 360. Runs are 45
+  // addresses apart and aligned to them.
 
   logic [7:0][1:0]  segment;
   logic [7:0][5:0]  group;
@@ -74,7 +80,7 @@ module l1p_column_map (
   logic [7:0][10:0] addr;
   logic [7:0][14:0] pending;
   logic [7:0]       last_run;
-  logic [7:0][1:0]  limits;
+  logic [7:0][2:0]  limits;
 
   logic [7:0]       active;
   logic [7:0][8:0]  remaining;
@@ -99,6 +105,7 @@ module l1p_column_map (
     for (int e = 0; e < 8; e++) begin
       column_below_p_tx[e]   = limits[e][0];
       column_below_repeat[e] = limits[e][1];
+      column_below_wrap[e]   = limits[e][2];
     end
   end
 
@@ -203,7 +210,17 @@ module l1p_column_map (
           next_group   = '0;
         end
       end
+      // Only code A repeats, so the first pass ends after 36 groups
       SEGMENT_REPEAT: begin
+        if (repeat_wraps && engine_group == 6'd35) begin
+          next_segment = SEGMENT_WRAP;
+          next_group   = '0;
+        end else if (!repeat_wraps && engine_group == repeat_last_group) begin
+          next_segment = SEGMENT_PARITY;
+          next_group   = '0;
+        end
+      end
+      SEGMENT_WRAP: begin
         if (engine_group == repeat_last_group) begin
           next_segment = SEGMENT_PARITY;
           next_group   = '0;
@@ -237,7 +254,8 @@ module l1p_column_map (
         write_group    <= next_group;
         write_start    <= next_start;
         write_pending  <= engine_pending - 15'(engine_remaining);
-        write_last_run <= (next_segment == SEGMENT_REPEAT) && (next_group == repeat_last_group);
+        write_last_run <= (next_segment == (repeat_wraps ? SEGMENT_WRAP : SEGMENT_REPEAT)) &&
+                          (next_group == repeat_last_group);
       end
       if (place) begin
         for (int g = 0; g < 18; g++)
@@ -262,20 +280,20 @@ module l1p_column_map (
   // The comparisons with the parity limits are made for every way a column
   // can move, ahead of the choice, and kept in registers, so that the
   // formatter reads them without an adder or comparator in its commit path.
-  logic [5:0]  limit_groups [2];
-  logic [8:0]  limit_offsets [2];
+  logic [5:0]  limit_groups [3];
+  logic [8:0]  limit_offsets [3];
   logic [14:0] stream_start [8];
   logic [7:0]  fits;
   logic [7:0][8:0] step_offset;
   logic [7:0][8:0] pending_offset;
-  logic [7:0][1:0] step_limits;
-  logic [7:0][1:0] pending_limits;
-  logic [1:0]  write_limits;
-  logic [1:0]  first_limits;
+  logic [7:0][2:0] step_limits;
+  logic [7:0][2:0] pending_limits;
+  logic [2:0]  write_limits;
+  logic [2:0]  first_limits;
   logic [8:0]  first_offset;
 
-  assign limit_groups  = '{p_tx_group, repeat_group};
-  assign limit_offsets = '{p_tx_offset, repeat_offset};
+  assign limit_groups  = '{p_tx_group, repeat_group, wrap_group};
+  assign limit_offsets = '{p_tx_offset, repeat_offset, wrap_offset};
   assign first_offset  = (first_group == partial_group) ? partial_start : '0;
   assign first_limits  = below_limits({1'b0, first_group}, first_offset, limit_groups, limit_offsets);
   assign write_limits  = below_limits(write_group, write_start, limit_groups, limit_offsets);

@@ -23,7 +23,7 @@ module l1p_fec_params (
   output logic [8:0]  n_short_part,
   output logic [13:0] n_punc,
   output logic [13:0] n_fec,
-  output logic [13:0] n_repeat,
+  output logic [14:0] n_repeat,
   output logic [14:0] n_total,
   output logic [13:0] p_tx,
   output logic [13:0] cells
@@ -104,7 +104,7 @@ module l1p_fec_params (
     if (!is_detail)
       k_limit = 13'd3072;
     else if (mode == 3'd1)
-      k_limit = 13'd1592;
+      k_limit = 13'd2352;
     else if (mode == 3'd2)
       k_limit = 13'd3072;
     else
@@ -130,7 +130,7 @@ module l1p_fec_params (
   logic [13:0] punc_temp;
   logic [14:0] fec_temp;
   logic [13:0] scaled_short;
-  logic [12:0] repeat_half;
+  logic [13:0] repeat_half;
   logic [14:0] fec_rounded;
 
   l1p_divider #(.WIDTH(15)) u_divider (
@@ -145,7 +145,7 @@ module l1p_fec_params (
   );
 
   assign scaled_short = 14'(19'(n_short * held_numerator) >> held_shift);
-  assign repeat_half  = 13'((17'(n_outer) * 17'd61) >> 4);
+  assign repeat_half  = 14'((19'(n_outer) * 19'd61) >> 4);
   assign fec_rounded  = (remainder == '0) ? fec_temp : fec_temp + 15'(eta) - remainder;
 
   // The divider starts one cycle after its operand register is loaded. Its
@@ -231,9 +231,9 @@ module l1p_fec_params (
         PUNCTURE: begin
           fec_temp <= 15'(n_outer) + 15'(16200 - 32'(k_ldpc)) - 15'(punc_temp);
           if (is_detail && mode == 3'd1)
-            n_repeat <= {repeat_half, 1'b0} - 14'd508;
+            n_repeat <= {repeat_half, 1'b0} - 15'd508;
           else if (!is_detail && mode == 3'd1)
-            n_repeat <= 14'd3672;
+            n_repeat <= 15'd3672;
           else
             n_repeat <= '0;
           divide_start <= 1'b1;
@@ -250,7 +250,7 @@ module l1p_fec_params (
         default: begin
           n_fec   <= 14'(fec_rounded);
           n_punc  <= 14'(15'(punc_temp) - (fec_rounded - fec_temp));
-          n_total <= fec_rounded + 15'(n_repeat);
+          n_total <= fec_rounded + n_repeat;
           p_tx    <= 14'(15'(16200 - 32'(k_ldpc)) - (15'(punc_temp) - (fec_rounded - fec_temp)));
           cells   <= 14'(quotient + 15'(remainder != '0) + 15'(n_repeat >> 1));
           done    <= 1'b1;

@@ -49,8 +49,17 @@ module l1p_formatter #(
 
   localparam logic [1:0] SEGMENT_REPEAT = 2'd1;
   localparam logic [1:0] SEGMENT_PARITY = 2'd2;
+  localparam logic [1:0] SEGMENT_WRAP   = 2'd3;
   localparam int         COUNT_BITS     = $clog2(ROW_DEPTH + 1);
   localparam int         POINTER_BITS   = $clog2(ROW_DEPTH);
+
+  // Parity bits of code A, the only code with repetition
+  localparam logic [14:0] PARITY_A = 15'd12960;
+
+  // Shifts between the copies of a repeated bit
+  localparam int WRAP   = 0;
+  localparam int REPEAT = 1;
+  localparam int TAIL   = 2;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -74,7 +83,7 @@ module l1p_formatter #(
   logic        params_done;
   logic        params_error;
   logic [3:0]  eta;
-  logic [13:0] n_repeat;
+  logic [14:0] n_repeat;
   logic [13:0] p_tx;
   logic [12:0] unused_k_ldpc;
   logic [13:0] unused_n_punc;
@@ -113,40 +122,49 @@ module l1p_formatter #(
   // P_tx / 360 and N_repeat / 360 on one sequential divider
   logic        divide_step;
   logic        divide_start;
-  logic [13:0] dividend;
+  logic [14:0] dividend;
   logic        divide_done;
-  logic [13:0] quotient;
-  logic [13:0] remainder;
-  logic [7:0]  unused_quotient;
-  logic [4:0]  unused_remainder;
+  logic [14:0] quotient;
+  logic [14:0] remainder;
+  logic [8:0]  unused_quotient;
+  logic [5:0]  unused_remainder;
 
   logic [5:0]  p_tx_group;
   logic [8:0]  p_tx_offset;
   logic [5:0]  repeat_group;
   logic [8:0]  repeat_offset;
+  logic        repeat_wraps;
+  logic [5:0]  wrap_group;
+  logic [8:0]  wrap_offset;
 
-  assign dividend         = divide_step ? n_repeat : p_tx;
-  assign unused_quotient  = quotient[13:6];
-  assign unused_remainder = remainder[13:9];
+  assign dividend         = divide_step ? n_repeat : 15'(p_tx);
+  assign unused_quotient  = quotient[14:6];
+  assign unused_remainder = remainder[14:9];
 
-  l1p_divider #(.WIDTH(14)) u_divider (
+  l1p_divider #(.WIDTH(15)) u_divider (
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (divide_start),
     .dividend  (dividend),
-    .divisor   (14'd360),
+    .divisor   (15'd360),
     .done      (divide_done),
     .quotient  (quotient),
     .remainder (remainder)
   );
 
-  // Copy shift in rows. The copy sent once lies shift rows after the copy
-  // in the repetition part, or R - shift rows before it when the stream
-  // passes into the next column in between, because N_repeat is below 2 x R.
-  logic [13:0] shift;
-  logic [13:0] turn;
-  logic        shift_near;
-  logic        turn_near;
+  // Copy shifts in rows. A later copy in the stream lies shift rows after
+  // the earlier one, or R - shift rows before it when the stream passes into
+  // the next column in between. Both stream distances are below 2 x R.
+  logic [14:0] wrap_distance;
+  logic [14:0] repeat_distance;
+  logic [13:0] shift [3];
+  logic [13:0] turn [3];
+  logic [2:0]  shift_near;
+  logic [2:0]  shift_zero;
+  logic [2:0]  turn_near;
+
+  assign wrap_distance   = (PARITY_A >= 15'(cw_cells)) ? PARITY_A - 15'(cw_cells) : PARITY_A;
+  assign repeat_distance = (n_repeat >= 15'(cw_cells)) ? n_repeat - 15'(cw_cells) : n_repeat;
 
   // Group tables, walked once a codeword
   logic [5:0]  table_index;
@@ -163,8 +181,8 @@ module l1p_formatter #(
 
   assign info_groups     = cw_code ? 5'd18 : 5'd9;
   assign parity_groups   = cw_code ? 6'd27 : 6'd36;
-  assign punctured_index = (p_tx >= n_repeat) ? p_tx_group : repeat_group;
-  assign punctured_start = (p_tx >= n_repeat) ? p_tx_offset : repeat_offset;
+  assign punctured_index = (15'(p_tx) >= n_repeat) ? p_tx_group : repeat_group;
+  assign punctured_start = (15'(p_tx) >= n_repeat) ? p_tx_offset : repeat_offset;
 
   l1p_group_tables u_tables (
     .row           (cw_row),
@@ -282,15 +300,15 @@ module l1p_formatter #(
   // Rows
   // ==========================================================================
 
-  // Rows arrive in order 0 to R - 1. The row flags say whether the copy that
-  // lies shift rows back (shift_past) or R - shift rows ahead in the stream
-  // (turn_past) has already arrived.
+  // Rows arrive in order 0 to R - 1. For each shift the row flags say whether
+  // the copy that lies shift rows back (shift_past) or R - shift rows ahead in
+  // the stream (turn_past) has already arrived.
   logic [13:0] cell_row;
   logic [13:0] next_row;
   logic [2:0]  rotation;
   logic        last_arrival;
-  logic        shift_past;
-  logic        turn_past;
+  logic [2:0]  shift_past;
+  logic [2:0]  turn_past;
 
   assign next_row = cell_row + 1'b1;
 
@@ -306,6 +324,7 @@ module l1p_formatter #(
   logic [7:0][8:0]  column_offset;
   logic [7:0]       column_below_p_tx;
   logic [7:0]       column_below_repeat;
+  logic [7:0]       column_below_wrap;
 
   l1p_column_map u_columns (
     .clk                 (clk),
@@ -318,6 +337,7 @@ module l1p_formatter #(
     .partial_group       (partial_group),
     .partial_start       (cw_n_short_part),
     .repeat_present      (n_repeat != '0),
+    .repeat_wraps        (repeat_wraps),
     .repeat_last_group   (repeat_last_group),
     .repeat_last_end     (repeat_last_end),
     .first_group         (first_group),
@@ -325,6 +345,8 @@ module l1p_formatter #(
     .p_tx_offset         (p_tx_offset),
     .repeat_group        (repeat_group),
     .repeat_offset       (repeat_offset),
+    .wrap_group          (wrap_group),
+    .wrap_offset         (wrap_offset),
     .place               (place),
     .step                (step),
     .ready               (columns_ready),
@@ -332,27 +354,32 @@ module l1p_formatter #(
     .column_segment      (column_segment),
     .column_offset       (column_offset),
     .column_below_p_tx   (column_below_p_tx),
-    .column_below_repeat (column_below_repeat)
+    .column_below_repeat (column_below_repeat),
+    .column_below_wrap   (column_below_wrap)
   );
 
   // ==========================================================================
   // Copies of repeated bits
   // ==========================================================================
 
-  // Reordered parity bit q is sent in the repetition part (q < N_repeat) and
-  // in the part sent once (q < P_tx). Copies arrive in row order, and copies
-  // in one row in column order, which is their stream order. The first copy
-  // to arrive is written and the other is added.
+  // Reordered parity bit q is sent in the repetition part's first pass (q <
+  // N_repeat), in its second pass (q < N_repeat - 12960) and in the part
+  // sent once (q < P_tx). Copies arrive in row order, and copies in one row
+  // in column order, which is their stream order. The first copy to arrive
+  // is written, and each later one is added with kind 1 or 2, its count of
+  // copies that arrived before it.
   //
   // A beat closes at most eight arrivals after its first LLR. A copy whose
-  // other copy arrived eight or fewer rows before, or earlier in the same
-  // row, is placed in a second pass of its arrival, which first closes every
-  // open beat.
+  // previous copy arrived eight or fewer rows before is placed in a later
+  // pass of its arrival, which first closes every open beat. A copy whose
+  // previous copy lies in the same row takes the pass after that copy's.
   logic [7:0]      active;
-  logic [7:0]      column_add;
-  logic [7:0]      column_near;
-  logic            near;
-  logic            pass;
+  logic [7:0][1:0] column_kind;
+  logic [7:0][1:0] level;
+  logic [1:0]      pass;
+  logic            any_level_one;
+  logic            any_level_two;
+  logic            last_pass;
   logic [7:0][5:0] column_llr;
   logic [7:0]      place_enable;
   logic [7:0][2:0] place_lane;
@@ -363,44 +390,70 @@ module l1p_formatter #(
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
+      logic [1:0] arrived;
+      logic       near;
+      logic       same_row;
       logic [2:0] label;
       active[e] = (e < 32'(eta));
+      arrived   = '0;
+      near      = 1'b0;
+      same_row  = 1'b0;
+      // Other copies of the bit in this column that came earlier
       case (column_segment[e])
         SEGMENT_REPEAT: begin
-          column_add[e]  = column_below_p_tx[e] && turn_past;
-          column_near[e] = active[e] && column_add[e] && turn_near;
+          arrived[0] = column_below_wrap[e] && turn_past[WRAP];
+          arrived[1] = column_below_p_tx[e] && turn_past[REPEAT];
+          near       = (arrived[0] && turn_near[WRAP]) || (arrived[1] && turn_near[REPEAT]);
+        end
+        SEGMENT_WRAP: begin
+          arrived[0] = shift_past[WRAP];
+          arrived[1] = column_below_p_tx[e] && turn_past[TAIL];
+          near       = (arrived[0] && shift_near[WRAP]) || (arrived[1] && turn_near[TAIL]);
+          same_row   = arrived[0] && shift_zero[WRAP];
         end
         SEGMENT_PARITY: begin
-          column_add[e]  = column_below_repeat[e] && shift_past;
-          column_near[e] = active[e] && column_add[e] && shift_near;
+          arrived[0] = column_below_repeat[e] && shift_past[REPEAT];
+          arrived[1] = column_below_wrap[e] && shift_past[TAIL];
+          near       = (arrived[0] && shift_near[REPEAT]) || (arrived[1] && shift_near[TAIL]);
+          same_row   = (arrived[0] && shift_zero[REPEAT]) || (arrived[1] && shift_zero[TAIL]);
         end
         default: begin
-          column_add[e]  = 1'b0;
-          column_near[e] = 1'b0;
         end
       endcase
+      column_kind[e] = 2'(arrived[0]) + 2'(arrived[1]);
+      // Only QPSK repeats bits, so two copies in one row lie in columns 0
+      // and 1
+      if (e == 1 && same_row)
+        level[e] = level[0] + 1'b1;
+      else
+        level[e] = {1'b0, near};
       // Column e carries label position (e - r) mod eta
       label         = 3'((e >= 32'(rotation)) ? 4'(e) - 4'(rotation) : 4'(e) + eta - 4'(rotation));
       column_llr[e] = head[6*label +: 6];
       place_lane[e] = column_offset[e][2:0];
     end
-    near = |column_near;
+
+    any_level_one = 1'b0;
+    any_level_two = 1'b0;
+    for (int e = 0; e < 8; e++) begin
+      any_level_one = any_level_one || (active[e] && level[e] == 2'd1);
+      any_level_two = any_level_two || (active[e] && level[e] == 2'd2);
+    end
+    last_pass = (pass == 2'd2) || (pass == 2'd1 && !any_level_two) || (!any_level_one && !any_level_two);
 
     if (state == FLUSH) begin
       place_enable = '0;
       force_close  = 1'b1;
-    end else if (pass) begin
-      place_enable = column_near;
-      force_close  = 1'b1;
     end else begin
-      place_enable = active & ~column_near;
-      force_close  = 1'b0;
+      for (int e = 0; e < 8; e++)
+        place_enable[e] = active[e] && (level[e] == pass);
+      force_close = (pass != 2'd0);
     end
   end
 
   assign place        = (state == PLACE);
   assign commit       = ((state == RUN && row_count != '0 && columns_ready) || state == FLUSH) && !builder_blocked;
-  assign arrival_done = (state == RUN) && commit && (pass || !near);
+  assign arrival_done = (state == RUN) && commit && last_pass;
   assign row_read     = arrival_done;
   assign step         = arrival_done && !last_arrival;
 
@@ -424,7 +477,7 @@ module l1p_formatter #(
     .place_enable (place_enable),
     .place_addr   (column_addr),
     .place_lane   (place_lane),
-    .place_add    (column_add),
+    .place_kind   (column_kind),
     .place_llr    (column_llr),
     .force_close  (force_close),
     .commit       (commit),
@@ -534,12 +587,16 @@ module l1p_formatter #(
       p_tx_offset       <= '0;
       repeat_group      <= '0;
       repeat_offset     <= '0;
+      repeat_wraps      <= 1'b0;
+      wrap_group        <= '0;
+      wrap_offset       <= '0;
       repeat_last_group <= '0;
       repeat_last_end   <= '0;
-      shift             <= '0;
-      turn              <= '0;
-      shift_near        <= 1'b0;
-      turn_near         <= 1'b0;
+      shift             <= '{default: '0};
+      turn              <= '{default: '0};
+      shift_near        <= '0;
+      shift_zero        <= '0;
+      turn_near         <= '0;
       table_index       <= '0;
       full_groups       <= '0;
       partial_group     <= '0;
@@ -550,9 +607,9 @@ module l1p_formatter #(
       cell_row          <= '0;
       rotation          <= '0;
       last_arrival      <= 1'b0;
-      shift_past        <= 1'b0;
-      turn_past         <= 1'b0;
-      pass              <= 1'b0;
+      shift_past        <= '0;
+      turn_past         <= '0;
+      pass              <= '0;
       first_pending     <= 1'b0;
     end else begin
       cw_done      <= 1'b0;
@@ -604,11 +661,19 @@ module l1p_formatter #(
                 divide_step  <= 1'b1;
                 divide_start <= 1'b1;
               end else begin
+                // The second pass of the repetition part covers N_repeat -
+                // 12960 bits, whose group is 36 less with the same offset
                 repeat_group      <= quotient[5:0];
                 repeat_offset     <= remainder[8:0];
-                repeat_last_group <= (remainder[8:0] == '0) ? quotient[5:0] - 1'b1 : quotient[5:0];
+                repeat_wraps      <= (n_repeat > PARITY_A);
+                wrap_group        <= (n_repeat > PARITY_A) ? quotient[5:0] - 6'd36 : '0;
+                wrap_offset       <= (n_repeat > PARITY_A) ? remainder[8:0] : '0;
+                repeat_last_group <= ((remainder[8:0] == '0) ? quotient[5:0] - 1'b1 : quotient[5:0]) -
+                                     ((n_repeat > PARITY_A) ? 6'd36 : 6'd0);
                 repeat_last_end   <= (remainder[8:0] == '0) ? 9'd360 : remainder[8:0];
-                shift             <= (n_repeat >= cw_cells) ? n_repeat - cw_cells : n_repeat;
+                shift[WRAP]       <= 14'(wrap_distance);
+                shift[REPEAT]     <= 14'(repeat_distance);
+                shift[TAIL]       <= 14'(n_repeat - PARITY_A);
                 table_index       <= '0;
                 full_groups       <= '0;
                 punctured_present <= 1'b0;
@@ -617,7 +682,7 @@ module l1p_formatter #(
             end
           end
 
-          // Shortened and punctured groups, and the copy shift
+          // Shortened and punctured groups, and the copy shifts
           TABLES: begin
             if (table_index < 6'(cw_n_pad))
               full_groups[{1'b0, shorten_group}] <= 1'b1;
@@ -630,11 +695,16 @@ module l1p_formatter #(
               punctured_present <= 1'b1;
             end
             if (table_index == 6'd0) begin
-              turn       <= cw_cells - shift;
-              shift_near <= (shift <= 14'd8);
+              for (int x = 0; x < 3; x++) begin
+                turn[x]       <= cw_cells - shift[x];
+                shift_near[x] <= (shift[x] <= 14'd8);
+                shift_zero[x] <= (shift[x] == '0);
+              end
             end
-            if (table_index == 6'd1)
-              turn_near <= (turn <= 14'd8);
+            if (table_index == 6'd1) begin
+              for (int x = 0; x < 3; x++)
+                turn_near[x] <= (turn[x] <= 14'd8);
+            end
             table_index <= table_index + 1'b1;
             if (table_index == 6'd35) begin
               fill_start <= 1'b1;
@@ -646,23 +716,27 @@ module l1p_formatter #(
             cell_row      <= '0;
             rotation      <= '0;
             last_arrival  <= (cw_cells == 14'd1);
-            pass          <= 1'b0;
+            pass          <= '0;
             first_pending <= 1'b1;
-            shift_past    <= (shift == '0);
-            turn_past     <= (turn == '0);
+            for (int x = 0; x < 3; x++) begin
+              shift_past[x] <= (shift[x] == '0);
+              turn_past[x]  <= (turn[x] == '0);
+            end
             state         <= RUN;
           end
 
           RUN: begin
             if (commit && !arrival_done)
-              pass <= 1'b1;
+              pass <= pass + 1'b1;
             if (arrival_done) begin
-              pass         <= 1'b0;
+              pass         <= '0;
               cell_row     <= next_row;
               last_arrival <= (cell_row + 14'd2 == cw_cells);
               rotation     <= (eta == 4'd2 || 4'(rotation) + 1'b1 == eta) ? '0 : rotation + 1'b1;
-              shift_past   <= (next_row >= shift);
-              turn_past    <= (next_row >= turn);
+              for (int x = 0; x < 3; x++) begin
+                shift_past[x] <= (next_row >= shift[x]);
+                turn_past[x]  <= (next_row >= turn[x]);
+              end
               if (last_arrival)
                 state <= FLUSH;
             end
