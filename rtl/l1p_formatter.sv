@@ -16,7 +16,6 @@ module l1p_formatter #(
   input  logic        cw_is_detail,
   input  logic [2:0]  cw_mode,
   input  logic [12:0] cw_k_sig,
-  input  logic [3:0]  cw_symbols,
   output logic        cw_done,
   output logic        cw_error,
   output logic        first_beat,
@@ -44,13 +43,23 @@ module l1p_formatter #(
   output logic        llr_add,
   output logic        llr_first,
   output logic        llr_last,
-  output logic        llr_code
+  output logic        llr_code,
+  output logic        link_held
 );
 
   localparam logic [1:0] SEGMENT_REPEAT = 2'd1;
   localparam logic [1:0] SEGMENT_PARITY = 2'd2;
+  localparam logic [1:0] SEGMENT_WRAP   = 2'd3;
   localparam int         COUNT_BITS     = $clog2(ROW_DEPTH + 1);
   localparam int         POINTER_BITS   = $clog2(ROW_DEPTH);
+
+  // Parity bits of code A, the only code with repetition
+  localparam logic [14:0] PARITY_A = 15'd12960;
+
+  // Shifts between the copies of a repeated bit
+  localparam int WRAP   = 0;
+  localparam int REPEAT = 1;
+  localparam int TAIL   = 2;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -71,11 +80,10 @@ module l1p_formatter #(
   // ==========================================================================
 
   logic [2:0]  mode;
-  logic [3:0]  symbols;
   logic        params_done;
   logic        params_error;
   logic [3:0]  eta;
-  logic [13:0] n_repeat;
+  logic [14:0] n_repeat;
   logic [13:0] p_tx;
   logic [12:0] unused_k_ldpc;
   logic [13:0] unused_n_punc;
@@ -86,6 +94,7 @@ module l1p_formatter #(
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (cw_start && state == IDLE),
+    .abort        (cw_abort),
     .is_detail    (cw_is_detail),
     .mode         (cw_mode),
     .k_sig        (cw_k_sig),
@@ -110,72 +119,52 @@ module l1p_formatter #(
   // Derived layout
   // ==========================================================================
 
-  // Five divisions on one sequential divider: P_tx / 360, N_repeat / 360,
-  // R / P and the first rows of the two partner copies / P.
-  logic [2:0]  divide_step;
+  // P_tx / 360 and N_repeat / 360 on one sequential divider
+  logic        divide_step;
   logic        divide_start;
-  logic [13:0] dividend;
-  logic [13:0] divisor;
+  logic [14:0] dividend;
   logic        divide_done;
-  logic [13:0] quotient;
-  logic [13:0] remainder;
-  logic [4:0]  unused_remainder;
+  logic [14:0] quotient;
+  logic [14:0] remainder;
+  logic [8:0]  unused_quotient;
+  logic [5:0]  unused_remainder;
 
   logic [5:0]  p_tx_group;
   logic [8:0]  p_tx_offset;
   logic [5:0]  repeat_group;
   logic [8:0]  repeat_offset;
-  logic [13:0] rows_per_symbol;
-  logic [2:0]  long_symbols;
-  logic [13:0] partner_offset;
-  logic [13:0] ahead_row_start;
-  logic [13:0] behind_row_start;
-  logic [2:0]  ahead_symbol_start;
-  logic [13:0] ahead_rank_start;
-  logic [2:0]  behind_symbol_start;
-  logic [13:0] behind_rank_start;
+  logic        repeat_wraps;
+  logic [5:0]  wrap_group;
+  logic [8:0]  wrap_offset;
 
-  assign partner_offset  = (n_repeat >= cw_cells) ? n_repeat - cw_cells : n_repeat;
-  assign ahead_row_start  = partner_offset;
-  assign behind_row_start = (partner_offset == '0) ? '0 : cw_cells - partner_offset;
+  assign dividend         = divide_step ? n_repeat : 15'(p_tx);
+  assign unused_quotient  = quotient[14:6];
+  assign unused_remainder = remainder[14:9];
 
-  always_comb begin
-    case (divide_step)
-      3'd0: begin
-        dividend = p_tx;
-        divisor  = 14'd360;
-      end
-      3'd1: begin
-        dividend = n_repeat;
-        divisor  = 14'd360;
-      end
-      3'd2: begin
-        dividend = cw_cells;
-        divisor  = 14'(symbols);
-      end
-      3'd3: begin
-        dividend = ahead_row_start;
-        divisor  = 14'(symbols);
-      end
-      default: begin
-        dividend = behind_row_start;
-        divisor  = 14'(symbols);
-      end
-    endcase
-  end
-
-  assign unused_remainder = remainder[13:9];
-
-  l1p_divider #(.WIDTH(14)) u_divider (
+  l1p_divider #(.WIDTH(15)) u_divider (
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (divide_start),
     .dividend  (dividend),
-    .divisor   (divisor),
+    .divisor   (15'd360),
     .done      (divide_done),
     .quotient  (quotient),
     .remainder (remainder)
   );
+
+  // Copy shifts in rows. A later copy in the stream lies shift rows after
+  // the earlier one, or R - shift rows before it when the stream passes into
+  // the next column in between. Both stream distances are below 2 x R.
+  logic [14:0] wrap_distance;
+  logic [14:0] repeat_distance;
+  logic [13:0] shift [3];
+  logic [13:0] turn [3];
+  logic [2:0]  shift_near;
+  logic [2:0]  shift_zero;
+  logic [2:0]  turn_near;
+
+  assign wrap_distance   = (PARITY_A >= 15'(cw_cells)) ? PARITY_A - 15'(cw_cells) : PARITY_A;
+  assign repeat_distance = (n_repeat >= 15'(cw_cells)) ? n_repeat - 15'(cw_cells) : n_repeat;
 
   // Group tables, walked once a codeword
   logic [5:0]  table_index;
@@ -189,14 +178,11 @@ module l1p_formatter #(
   logic [5:0]  punctured_index;
   logic [8:0]  punctured_start;
   logic        punctured_present;
-  logic [13:0] symbol_start [8];
-  logic [13:0] start_sum;
-  logic [13:0] cells_less_step;
 
   assign info_groups     = cw_code ? 5'd18 : 5'd9;
   assign parity_groups   = cw_code ? 6'd27 : 6'd36;
-  assign punctured_index = (p_tx >= n_repeat) ? p_tx_group : repeat_group;
-  assign punctured_start = (p_tx >= n_repeat) ? p_tx_offset : repeat_offset;
+  assign punctured_index = (15'(p_tx) >= n_repeat) ? p_tx_group : repeat_group;
+  assign punctured_start = (15'(p_tx) >= n_repeat) ? p_tx_offset : repeat_offset;
 
   l1p_group_tables u_tables (
     .row           (cw_row),
@@ -311,136 +297,20 @@ module l1p_formatter #(
   end
 
   // ==========================================================================
-  // Arrival order
+  // Rows
   // ==========================================================================
 
-  function automatic logic [2:0] modulo_eta(input logic [3:0] value, input logic [3:0] columns);
-    case (columns)
-      4'd4:    modulo_eta = {1'b0, value[1:0]};
-      4'd6:    modulo_eta = 3'((value >= 4'd12) ? value - 4'd12 : (value >= 4'd6) ? value - 4'd6 : value);
-      4'd8:    modulo_eta = value[2:0];
-      default: modulo_eta = '0;
-    endcase
-  endfunction
-
-  logic [13:0] arrival;
+  // Rows arrive in order 0 to R - 1. For each shift the row flags say whether
+  // the copy that lies shift rows back (shift_past) or R - shift rows ahead in
+  // the stream (turn_past) has already arrived.
   logic [13:0] cell_row;
-  logic [2:0]  symbol;
+  logic [13:0] next_row;
   logic [2:0]  rotation;
   logic        last_arrival;
-  logic        symbol_end;
-  logic        next_in_symbol;
-  logic [13:0] row_ahead;
-  logic [13:0] next_symbol_row;
-  logic        symbol_start_pending;
+  logic [2:0]  shift_past;
+  logic [2:0]  turn_past;
 
-  assign row_ahead       = cell_row + 14'(symbols);
-  assign next_symbol_row = 14'(symbol) + 1'b1;
-  assign next_in_symbol  = !symbol_end;
-
-  // ==========================================================================
-  // Partner copies of repeated bits
-  // ==========================================================================
-
-  // A first copy in row j has its second copy in row (j + N_repeat) mod R,
-  // and a second copy its first in row (j - N_repeat) mod R. Each tracker
-  // follows that partner row and the arrival index of the row.
-  logic [13:0] ahead_row;
-  logic [2:0]  ahead_symbol;
-  logic [13:0] ahead_rank;
-  logic [13:0] ahead_arrival;
-  logic [13:0] behind_row;
-  logic [2:0]  behind_symbol;
-  logic [13:0] behind_rank;
-  logic [13:0] behind_arrival;
-  logic [13:0] saved_ahead_row;
-  logic [2:0]  saved_ahead_symbol;
-  logic [13:0] saved_ahead_rank;
-  logic [13:0] saved_behind_row;
-  logic [2:0]  saved_behind_symbol;
-  logic [13:0] saved_behind_rank;
-
-  typedef struct packed {
-    logic [13:0] row;
-    logic [2:0]  symbol;
-    logic [13:0] rank;
-    logic [13:0] arrival;
-  } partner_t;
-
-  // wrap_row is R - P, so the wrap test and the wrapped row need no adder
-  // in front of them
-  function automatic partner_t partner_step(input partner_t current, input logic [3:0] step,
-                                            input logic [13:0] wrap_row, input logic [13:0] starts [8]);
-    logic [2:0] wrapped;
-    wrapped      = 3'(current.row - wrap_row);
-    partner_step = current;
-    if (current.row < wrap_row) begin
-      partner_step.row     = current.row + 14'(step);
-      partner_step.rank    = current.rank + 1'b1;
-      partner_step.arrival = current.arrival + 1'b1;
-    end else begin
-      partner_step.row     = 14'(wrapped);
-      partner_step.symbol  = wrapped;
-      partner_step.rank    = '0;
-      partner_step.arrival = starts[wrapped];
-    end
-  endfunction
-
-  function automatic partner_t partner_next_row(input partner_t current, input logic [3:0] symbols_in,
-                                                input logic [13:0] cells, input logic [13:0] starts [8]);
-    partner_next_row     = current;
-    partner_next_row.row = current.row + 1'b1;
-    if (current.row + 1'b1 == cells) begin
-      partner_next_row.row     = '0;
-      partner_next_row.symbol  = '0;
-      partner_next_row.rank    = '0;
-      partner_next_row.arrival = '0;
-    end else if (4'(current.symbol) + 1'b1 == symbols_in) begin
-      partner_next_row.symbol  = '0;
-      partner_next_row.rank    = current.rank + 1'b1;
-      partner_next_row.arrival = current.rank + 1'b1;
-    end else begin
-      partner_next_row.symbol  = current.symbol + 1'b1;
-      partner_next_row.arrival = starts[current.symbol + 1'b1] + current.rank;
-    end
-  endfunction
-
-  partner_t ahead_current;
-  partner_t behind_current;
-  partner_t ahead_saved;
-  partner_t behind_saved;
-  partner_t ahead_next;
-  partner_t behind_next;
-
-  assign ahead_current  = '{ahead_row, ahead_symbol, ahead_rank, ahead_arrival};
-  assign behind_current = '{behind_row, behind_symbol, behind_rank, behind_arrival};
-  assign ahead_saved    = '{saved_ahead_row, saved_ahead_symbol, saved_ahead_rank, 14'd0};
-  assign behind_saved   = '{saved_behind_row, saved_behind_symbol, saved_behind_rank, 14'd0};
-
-  always_comb begin
-    if (next_in_symbol) begin
-      ahead_next  = partner_step(ahead_current, symbols, cells_less_step, symbol_start);
-      behind_next = partner_step(behind_current, symbols, cells_less_step, symbol_start);
-    end else begin
-      ahead_next  = partner_next_row(ahead_saved, symbols, cw_cells, symbol_start);
-      behind_next = partner_next_row(behind_saved, symbols, cw_cells, symbol_start);
-    end
-  end
-
-  logic ahead_before;
-  logic ahead_near;
-  logic behind_before;
-  logic behind_near;
-
-  logic signed [14:0] ahead_distance;
-  logic signed [14:0] behind_distance;
-
-  // The beat of a written copy closes at most eight arrivals after it. An
-  // added copy that follows sooner gets a second pass that closes it first.
-  assign ahead_before  = (ahead_distance > 15'sd0);
-  assign ahead_near    = ahead_before && (ahead_distance <= 15'sd8);
-  assign behind_before = (behind_distance >= 15'sd0);
-  assign behind_near   = behind_before && (behind_distance <= 15'sd8);
+  assign next_row = cell_row + 1'b1;
 
   // ==========================================================================
   // Columns
@@ -451,44 +321,66 @@ module l1p_formatter #(
   logic             columns_ready;
   logic [7:0][10:0] column_addr;
   logic [7:0][1:0]  column_segment;
-  logic [7:0][5:0]  column_group;
   logic [7:0][8:0]  column_offset;
+  logic [7:0]       column_below_p_tx;
+  logic [7:0]       column_below_repeat;
+  logic [7:0]       column_below_wrap;
 
   l1p_column_map u_columns (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .row               (cw_row),
-    .eta               (eta),
-    .cells             (cw_cells),
-    .info_groups       (info_groups),
-    .shortened         (full_groups[17:0]),
-    .partial_group     (partial_group),
-    .partial_start     (cw_n_short_part),
-    .repeat_present    (n_repeat != '0),
-    .repeat_last_group (repeat_last_group),
-    .repeat_last_end   (repeat_last_end),
-    .first_group       (first_group),
-    .place             (place),
-    .step              (step),
-    .symbol_change     (!next_in_symbol),
-    .step_size         (symbols),
-    .ready             (columns_ready),
-    .column_addr       (column_addr),
-    .column_segment    (column_segment),
-    .column_group      (column_group),
-    .column_offset     (column_offset)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .row                 (cw_row),
+    .eta                 (eta),
+    .cells               (cw_cells),
+    .info_groups         (info_groups),
+    .shortened           (full_groups[17:0]),
+    .partial_group       (partial_group),
+    .partial_start       (cw_n_short_part),
+    .repeat_present      (n_repeat != '0),
+    .repeat_wraps        (repeat_wraps),
+    .repeat_last_group   (repeat_last_group),
+    .repeat_last_end     (repeat_last_end),
+    .first_group         (first_group),
+    .p_tx_group          (p_tx_group),
+    .p_tx_offset         (p_tx_offset),
+    .repeat_group        (repeat_group),
+    .repeat_offset       (repeat_offset),
+    .wrap_group          (wrap_group),
+    .wrap_offset         (wrap_offset),
+    .place               (place),
+    .step                (step),
+    .ready               (columns_ready),
+    .column_addr         (column_addr),
+    .column_segment      (column_segment),
+    .column_offset       (column_offset),
+    .column_below_p_tx   (column_below_p_tx),
+    .column_below_repeat (column_below_repeat),
+    .column_below_wrap   (column_below_wrap)
   );
 
   // ==========================================================================
-  // Arrival passes
+  // Copies of repeated bits
   // ==========================================================================
 
+  // Reordered parity bit q is sent in the repetition part's first pass (q <
+  // N_repeat), in its second pass (q < N_repeat - 12960) and in the part
+  // sent once (q < P_tx). Copies arrive in row order, and copies in one row
+  // in column order, which is their stream order. The first copy to arrive
+  // is written, and each later one is added with kind 1 or 2, its count of
+  // copies that arrived before it.
+  //
+  // A beat closes at most eight arrivals after its first LLR. A copy whose
+  // previous copy arrived eight or fewer rows before is placed in a later
+  // pass of its arrival, which first closes every open beat. A copy whose
+  // previous copy lies in the same row takes the pass after that copy's.
   logic [7:0]      active;
-  logic [7:0]      column_add;
-  logic [7:0]      column_near;
+  logic [7:0][1:0] column_kind;
+  logic [7:0][1:0] level;
+  logic [1:0]      pass;
+  logic            any_level_one;
+  logic            any_level_two;
+  logic            last_pass;
   logic [7:0][5:0] column_llr;
-  logic            near;
-  logic            second_pass;
   logic [7:0]      place_enable;
   logic [7:0][2:0] place_lane;
   logic            force_close;
@@ -498,43 +390,70 @@ module l1p_formatter #(
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      logic first_copy;
-      logic second_copy;
+      logic [1:0] arrived;
+      logic       near;
+      logic       same_row;
       logic [2:0] label;
       active[e] = (e < 32'(eta));
-      first_copy     = (column_segment[e] == SEGMENT_REPEAT) &&
-                       ((column_group[e] < p_tx_group) ||
-                        (column_group[e] == p_tx_group && column_offset[e] < p_tx_offset));
-      second_copy    = (column_segment[e] == SEGMENT_PARITY) &&
-                       ((column_group[e] < repeat_group) ||
-                        (column_group[e] == repeat_group && column_offset[e] < repeat_offset));
-      column_add[e]  = (first_copy && ahead_before) || (second_copy && behind_before);
-      column_near[e] = active[e] && ((first_copy && ahead_near) || (second_copy && behind_near));
+      arrived   = '0;
+      near      = 1'b0;
+      same_row  = 1'b0;
+      // Other copies of the bit in this column that came earlier
+      case (column_segment[e])
+        SEGMENT_REPEAT: begin
+          arrived[0] = column_below_wrap[e] && turn_past[WRAP];
+          arrived[1] = column_below_p_tx[e] && turn_past[REPEAT];
+          near       = (arrived[0] && turn_near[WRAP]) || (arrived[1] && turn_near[REPEAT]);
+        end
+        SEGMENT_WRAP: begin
+          arrived[0] = shift_past[WRAP];
+          arrived[1] = column_below_p_tx[e] && turn_past[TAIL];
+          near       = (arrived[0] && shift_near[WRAP]) || (arrived[1] && turn_near[TAIL]);
+          same_row   = arrived[0] && shift_zero[WRAP];
+        end
+        SEGMENT_PARITY: begin
+          arrived[0] = column_below_repeat[e] && shift_past[REPEAT];
+          arrived[1] = column_below_wrap[e] && shift_past[TAIL];
+          near       = (arrived[0] && shift_near[REPEAT]) || (arrived[1] && shift_near[TAIL]);
+          same_row   = (arrived[0] && shift_zero[REPEAT]) || (arrived[1] && shift_zero[TAIL]);
+        end
+        default: begin
+        end
+      endcase
+      column_kind[e] = 2'(arrived[0]) + 2'(arrived[1]);
+      // Only QPSK repeats bits, so two copies in one row lie in columns 0
+      // and 1
+      if (e == 1 && same_row)
+        level[e] = level[0] + 1'b1;
+      else
+        level[e] = {1'b0, near};
       // Column e carries label position (e - r) mod eta
       label         = 3'((e >= 32'(rotation)) ? 4'(e) - 4'(rotation) : 4'(e) + eta - 4'(rotation));
       column_llr[e] = head[6*label +: 6];
       place_lane[e] = column_offset[e][2:0];
     end
-    near = |column_near;
+
+    any_level_one = 1'b0;
+    any_level_two = 1'b0;
+    for (int e = 0; e < 8; e++) begin
+      any_level_one = any_level_one || (active[e] && level[e] == 2'd1);
+      any_level_two = any_level_two || (active[e] && level[e] == 2'd2);
+    end
+    last_pass = (pass == 2'd2) || (pass == 2'd1 && !any_level_two) || (!any_level_one && !any_level_two);
 
     if (state == FLUSH) begin
       place_enable = '0;
       force_close  = 1'b1;
-    end else if (second_pass) begin
-      place_enable = active & column_add;
-      force_close  = 1'b1;
-    end else if (near) begin
-      place_enable = active & ~column_add;
-      force_close  = symbol_start_pending;
     end else begin
-      place_enable = active;
-      force_close  = symbol_start_pending;
+      for (int e = 0; e < 8; e++)
+        place_enable[e] = active[e] && (level[e] == pass);
+      force_close = (pass != 2'd0);
     end
   end
 
   assign place        = (state == PLACE);
   assign commit       = ((state == RUN && row_count != '0 && columns_ready) || state == FLUSH) && !builder_blocked;
-  assign arrival_done = (state == RUN) && commit && (second_pass || !near);
+  assign arrival_done = (state == RUN) && commit && last_pass;
   assign row_read     = arrival_done;
   assign step         = arrival_done && !last_arrival;
 
@@ -558,7 +477,7 @@ module l1p_formatter #(
     .place_enable (place_enable),
     .place_addr   (column_addr),
     .place_lane   (place_lane),
-    .place_add    (column_add),
+    .place_kind   (column_kind),
     .place_llr    (column_llr),
     .force_close  (force_close),
     .commit       (commit),
@@ -640,72 +559,62 @@ module l1p_formatter #(
 
   assign {llr_data, llr_addr, llr_mask, llr_add, llr_first, llr_last, llr_code} = link_beat;
 
+  // Beat of an aborted codeword still presented
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      link_held <= 1'b0;
+    else if (llr_valid && llr_ready)
+      link_held <= 1'b0;
+    else if (cw_abort && llr_valid)
+      link_held <= 1'b1;
+  end
+
   // ==========================================================================
   // Control
   // ==========================================================================
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state                <= IDLE;
-      mode                 <= '0;
-      symbols              <= 4'd1;
-      cw_done              <= 1'b0;
-      cw_error             <= 1'b0;
-      first_beat           <= 1'b0;
-      cw_sizes_valid       <= 1'b0;
-      divide_step          <= '0;
-      divide_start         <= 1'b0;
-      p_tx_group           <= '0;
-      p_tx_offset          <= '0;
-      repeat_group         <= '0;
-      repeat_offset        <= '0;
-      repeat_last_group    <= '0;
-      repeat_last_end      <= '0;
-      rows_per_symbol      <= '0;
-      long_symbols         <= '0;
-      ahead_symbol_start   <= '0;
-      ahead_rank_start     <= '0;
-      behind_symbol_start  <= '0;
-      behind_rank_start    <= '0;
-      table_index          <= '0;
-      full_groups          <= '0;
-      partial_group        <= '0;
-      punctured_group      <= '0;
-      punctured_present    <= 1'b0;
-      symbol_start         <= '{default: '0};
-      start_sum            <= '0;
-      cells_less_step      <= '0;
-      fill_start           <= 1'b0;
-      cells_issued         <= '0;
-      arrival              <= '0;
-      cell_row             <= '0;
-      symbol               <= '0;
-      rotation             <= '0;
-      symbol_start_pending <= 1'b0;
-      symbol_end           <= 1'b0;
-      last_arrival         <= 1'b0;
-      second_pass          <= 1'b0;
-      first_pending        <= 1'b0;
-      ahead_row            <= '0;
-      ahead_symbol         <= '0;
-      ahead_rank           <= '0;
-      ahead_arrival        <= '0;
-      behind_row           <= '0;
-      behind_symbol        <= '0;
-      behind_rank          <= '0;
-      behind_arrival       <= '0;
-      ahead_distance       <= '0;
-      behind_distance      <= '0;
-      saved_ahead_row      <= '0;
-      saved_ahead_symbol   <= '0;
-      saved_ahead_rank     <= '0;
-      saved_behind_row     <= '0;
-      saved_behind_symbol  <= '0;
-      saved_behind_rank    <= '0;
+      state             <= IDLE;
+      mode              <= '0;
+      cw_done           <= 1'b0;
+      cw_error          <= 1'b0;
+      first_beat        <= 1'b0;
+      cw_sizes_valid    <= 1'b0;
+      divide_step       <= 1'b0;
+      divide_start      <= 1'b0;
+      p_tx_group        <= '0;
+      p_tx_offset       <= '0;
+      repeat_group      <= '0;
+      repeat_offset     <= '0;
+      repeat_wraps      <= 1'b0;
+      wrap_group        <= '0;
+      wrap_offset       <= '0;
+      repeat_last_group <= '0;
+      repeat_last_end   <= '0;
+      shift             <= '{default: '0};
+      turn              <= '{default: '0};
+      shift_near        <= '0;
+      shift_zero        <= '0;
+      turn_near         <= '0;
+      table_index       <= '0;
+      full_groups       <= '0;
+      partial_group     <= '0;
+      punctured_group   <= '0;
+      punctured_present <= 1'b0;
+      fill_start        <= 1'b0;
+      cells_issued      <= '0;
+      cell_row          <= '0;
+      rotation          <= '0;
+      last_arrival      <= 1'b0;
+      shift_past        <= '0;
+      turn_past         <= '0;
+      pass              <= '0;
+      first_pending     <= 1'b0;
     end else begin
       cw_done      <= 1'b0;
       cw_error     <= 1'b0;
-      first_beat   <= llr_valid && llr_ready && llr_first && (state != IDLE);
+      first_beat   <= llr_valid && llr_ready && llr_first && !link_held && (state != IDLE);
       divide_start <= 1'b0;
       fill_start   <= 1'b0;
 
@@ -722,7 +631,6 @@ module l1p_formatter #(
           IDLE: begin
             if (cw_start) begin
               mode           <= cw_mode;
-              symbols        <= cw_is_detail ? cw_symbols : 4'd1;
               cw_sizes_valid <= 1'b0;
               state          <= PARAMS;
             end
@@ -730,60 +638,51 @@ module l1p_formatter #(
 
           PARAMS: begin
             if (params_done) begin
-              if (params_error || symbols == '0 || symbols > 4'd8) begin
+              if (params_error) begin
                 cw_error <= 1'b1;
                 state    <= IDLE;
               end else begin
-                cw_sizes_valid  <= 1'b1;
-                cells_issued    <= '0;
-                cells_less_step <= cw_cells - 14'(symbols);
-                divide_step     <= '0;
-                divide_start    <= 1'b1;
-                state           <= DIVIDE;
+                cw_sizes_valid <= 1'b1;
+                cells_issued   <= '0;
+                divide_step    <= 1'b0;
+                divide_start   <= 1'b1;
+                state          <= DIVIDE;
               end
             end
           end
 
+          // A division cut short by an abort can still end while divide_start
+          // is high, so its done is ignored then.
           DIVIDE: begin
-            if (divide_done) begin
-              case (divide_step)
-                3'd0: begin
-                  p_tx_group  <= quotient[5:0];
-                  p_tx_offset <= remainder[8:0];
-                end
-                3'd1: begin
-                  repeat_group      <= quotient[5:0];
-                  repeat_offset     <= remainder[8:0];
-                  repeat_last_group <= (remainder[8:0] == '0) ? quotient[5:0] - 1'b1 : quotient[5:0];
-                  repeat_last_end   <= (remainder[8:0] == '0) ? 9'd360 : remainder[8:0];
-                end
-                3'd2: begin
-                  rows_per_symbol <= quotient;
-                  long_symbols    <= remainder[2:0];
-                end
-                3'd3: begin
-                  ahead_rank_start   <= quotient;
-                  ahead_symbol_start <= remainder[2:0];
-                end
-                default: begin
-                  behind_rank_start   <= quotient;
-                  behind_symbol_start <= remainder[2:0];
-                end
-              endcase
-              divide_step <= divide_step + 1'b1;
-              if (divide_step == 3'd4) begin
+            if (divide_done && !divide_start) begin
+              if (!divide_step) begin
+                p_tx_group   <= quotient[5:0];
+                p_tx_offset  <= remainder[8:0];
+                divide_step  <= 1'b1;
+                divide_start <= 1'b1;
+              end else begin
+                // The second pass of the repetition part covers N_repeat -
+                // 12960 bits, whose group is 36 less with the same offset
+                repeat_group      <= quotient[5:0];
+                repeat_offset     <= remainder[8:0];
+                repeat_wraps      <= (n_repeat > PARITY_A);
+                wrap_group        <= (n_repeat > PARITY_A) ? quotient[5:0] - 6'd36 : '0;
+                wrap_offset       <= (n_repeat > PARITY_A) ? remainder[8:0] : '0;
+                repeat_last_group <= ((remainder[8:0] == '0) ? quotient[5:0] - 1'b1 : quotient[5:0]) -
+                                     ((n_repeat > PARITY_A) ? 6'd36 : 6'd0);
+                repeat_last_end   <= (remainder[8:0] == '0) ? 9'd360 : remainder[8:0];
+                shift[WRAP]       <= 14'(wrap_distance);
+                shift[REPEAT]     <= 14'(repeat_distance);
+                shift[TAIL]       <= 14'(n_repeat - PARITY_A);
                 table_index       <= '0;
-                start_sum         <= '0;
                 full_groups       <= '0;
                 punctured_present <= 1'b0;
                 state             <= TABLES;
-              end else begin
-                divide_start <= 1'b1;
               end
             end
           end
 
-          // Shortened and punctured groups, and the first arrival of every symbol
+          // Shortened and punctured groups, and the copy shifts
           TABLES: begin
             if (table_index < 6'(cw_n_pad))
               full_groups[{1'b0, shorten_group}] <= 1'b1;
@@ -795,9 +694,16 @@ module l1p_formatter #(
               punctured_group   <= table_parity_group;
               punctured_present <= 1'b1;
             end
-            if (table_index < 6'd8) begin
-              symbol_start[table_index[2:0]] <= start_sum;
-              start_sum                      <= start_sum + rows_per_symbol + 14'(table_index[2:0] < long_symbols);
+            if (table_index == 6'd0) begin
+              for (int x = 0; x < 3; x++) begin
+                turn[x]       <= cw_cells - shift[x];
+                shift_near[x] <= (shift[x] <= 14'd8);
+                shift_zero[x] <= (shift[x] == '0);
+              end
+            end
+            if (table_index == 6'd1) begin
+              for (int x = 0; x < 3; x++)
+                turn_near[x] <= (turn[x] <= 14'd8);
             end
             table_index <= table_index + 1'b1;
             if (table_index == 6'd35) begin
@@ -807,67 +713,29 @@ module l1p_formatter #(
           end
 
           PLACE: begin
-            arrival              <= '0;
-            cell_row             <= '0;
-            symbol               <= '0;
-            rotation             <= '0;
-            symbol_start_pending <= 1'b0;
-            symbol_end           <= (14'(symbols) >= cw_cells);
-            last_arrival         <= (cw_cells == 14'd1);
-            second_pass          <= 1'b0;
-            first_pending        <= 1'b1;
-            ahead_row            <= ahead_row_start;
-            ahead_symbol         <= ahead_symbol_start;
-            ahead_rank           <= ahead_rank_start;
-            ahead_arrival        <= symbol_start[ahead_symbol_start] + ahead_rank_start;
-            behind_row           <= behind_row_start;
-            behind_symbol        <= behind_symbol_start;
-            behind_rank          <= behind_rank_start;
-            behind_arrival       <= symbol_start[behind_symbol_start] + behind_rank_start;
-            ahead_distance       <= -$signed({1'b0, symbol_start[ahead_symbol_start] + ahead_rank_start});
-            behind_distance      <= -$signed({1'b0, symbol_start[behind_symbol_start] + behind_rank_start});
-            saved_ahead_row      <= ahead_row_start;
-            saved_ahead_symbol   <= ahead_symbol_start;
-            saved_ahead_rank     <= ahead_rank_start;
-            saved_behind_row     <= behind_row_start;
-            saved_behind_symbol  <= behind_symbol_start;
-            saved_behind_rank    <= behind_rank_start;
-            state                <= RUN;
+            cell_row      <= '0;
+            rotation      <= '0;
+            last_arrival  <= (cw_cells == 14'd1);
+            pass          <= '0;
+            first_pending <= 1'b1;
+            for (int x = 0; x < 3; x++) begin
+              shift_past[x] <= (shift[x] == '0);
+              turn_past[x]  <= (turn[x] == '0);
+            end
+            state         <= RUN;
           end
 
           RUN: begin
             if (commit && !arrival_done)
-              second_pass <= 1'b1;
+              pass <= pass + 1'b1;
             if (arrival_done) begin
-              second_pass          <= 1'b0;
-              symbol_start_pending <= !next_in_symbol;
-              arrival              <= arrival + 1'b1;
-              last_arrival         <= (arrival + 14'd2 == cw_cells);
-              ahead_row            <= ahead_next.row;
-              ahead_symbol         <= ahead_next.symbol;
-              ahead_rank           <= ahead_next.rank;
-              ahead_arrival        <= ahead_next.arrival;
-              behind_row           <= behind_next.row;
-              behind_symbol        <= behind_next.symbol;
-              behind_rank          <= behind_next.rank;
-              behind_arrival       <= behind_next.arrival;
-              ahead_distance       <= $signed({1'b0, arrival + 1'b1}) - $signed({1'b0, ahead_next.arrival});
-              behind_distance      <= $signed({1'b0, arrival + 1'b1}) - $signed({1'b0, behind_next.arrival});
-              if (next_in_symbol) begin
-                cell_row   <= row_ahead;
-                symbol_end <= (row_ahead >= cells_less_step);
-                rotation   <= modulo_eta({1'b0, rotation} + symbols, eta);
-              end else begin
-                symbol              <= symbol + 1'b1;
-                cell_row            <= next_symbol_row;
-                symbol_end          <= (next_symbol_row >= cells_less_step);
-                rotation            <= modulo_eta(4'(symbol) + 1'b1, eta);
-                saved_ahead_row     <= ahead_next.row;
-                saved_ahead_symbol  <= ahead_next.symbol;
-                saved_ahead_rank    <= ahead_next.rank;
-                saved_behind_row    <= behind_next.row;
-                saved_behind_symbol <= behind_next.symbol;
-                saved_behind_rank   <= behind_next.rank;
+              pass         <= '0;
+              cell_row     <= next_row;
+              last_arrival <= (cell_row + 14'd2 == cw_cells);
+              rotation     <= (eta == 4'd2 || 4'(rotation) + 1'b1 == eta) ? '0 : rotation + 1'b1;
+              for (int x = 0; x < 3; x++) begin
+                shift_past[x] <= (next_row >= shift[x]);
+                turn_past[x]  <= (next_row >= turn[x]);
               end
               if (last_arrival)
                 state <= FLUSH;
@@ -885,7 +753,7 @@ module l1p_formatter #(
           end
 
           default: begin
-            if (llr_valid && llr_ready && llr_last) begin
+            if (llr_valid && llr_ready && llr_last && !link_held) begin
               cw_done <= 1'b1;
               state   <= IDLE;
             end

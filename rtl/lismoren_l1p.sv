@@ -181,9 +181,9 @@ module lismoren_l1p #(
   logic [8:0]  cw_n_short_part;
   logic [13:0] cw_cells;
   logic        cw_sizes_valid;
+  logic        link_held;
+  logic        link_abort;
 
-  // The store hands over every codeword in row order, so the formatter is
-  // given a single preamble symbol.
   l1p_formatter #(
     .LANES (LANES)
   ) u_formatter (
@@ -195,7 +195,6 @@ module lismoren_l1p #(
     .cw_is_detail    (cw_is_detail),
     .cw_mode         (cw_mode),
     .cw_k_sig        (cw_k_sig),
-    .cw_symbols      (4'd1),
     .cw_done         (cw_done),
     .cw_error        (cw_error),
     .first_beat      (first_beat),
@@ -217,8 +216,13 @@ module lismoren_l1p #(
     .llr_add         (llr_add),
     .llr_first       (llr_first),
     .llr_last        (llr_last),
-    .llr_code        (llr_code)
+    .llr_code        (llr_code),
+    .link_held       (link_held)
   );
+
+  // A beat presented when a frame is aborted stays until the decoder takes
+  // it, and llr_abort stays high until then.
+  assign llr_abort = link_abort | link_held;
 
   // ==========================================================================
   // Hard bits, BCH and CRC
@@ -442,7 +446,7 @@ module lismoren_l1p #(
     .cw_sizes_valid             (cw_sizes_valid),
     .cw_cells                   (cw_cells),
     .first_beat                 (first_beat),
-    .llr_abort                  (llr_abort),
+    .llr_abort                  (link_abort),
     .discard                    (discard),
     .expected_words             (expected_words),
     .cw_ready                   (hb_cw_ready),
