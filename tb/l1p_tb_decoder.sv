@@ -36,6 +36,12 @@ module l1p_tb_decoder #(
   localparam int  ABORT_CYCLES = 16;
   localparam int  HOLD_CYCLES  = 40000;
   localparam int  READY_EDGES  = 4;
+  localparam int  MAX_ADDS     = 2;
+  localparam int  STALL_LIMIT  = 256;
+
+  // An abort held beyond 16 cycles by a waiting beat must be low by the
+  // second edge after that beat is taken
+  localparam int  ABORT_FALL_CYCLES = 2;
 
   // ==========================================================================
   // Case data
@@ -63,13 +69,31 @@ module l1p_tb_decoder #(
   int frame_first   = 0;
   int frame_end     = 0;
 
+  // Frames that follow the current one without a bench step between them
+  typedef struct {
+    int frame;
+    int first;
+    int end_codeword;
+    int latency;
+  } queued_t;
+
+  queued_t queued [$];
+
+  // llr_ready held low from arm_stall until hold_after edges after the
+  // next rise of a frame abort
+  bit stall_armed   = 1'b0;
+  int stall_edges   = 0;
+  int stall_left    = 0;
+  int hold_after    = 0;
+  int stall_hits    = 0;
+
   // ==========================================================================
   // Receive state
   // ==========================================================================
 
   byte          memory  [N_LDPC];
   bit           written [N_LDPC];
-  bit           added   [N_LDPC];
+  byte          added   [N_LDPC];
   bit           receiving     = 1'b0;
   bit           skipping      = 1'b0;
   int           current       = 0;
@@ -87,6 +111,8 @@ module l1p_tb_decoder #(
   bit           frame_abort   = 1'b0;
   int           abort_beats   = 0;
   int           abort_length  = 0;
+  int           abort_taken   = 0;
+  bit           after_abort   = 1'b0;
   int           frame_aborts  = 0;
   int           abort_rises   = 0;
   bit           frame_closed  = 1'b0;
@@ -115,6 +141,10 @@ module l1p_tb_decoder #(
   longint       hold_until      = 0;
   bit           reset_hold      = 1'b0;
   int           reset_words     = 0;
+
+  // Beat waiting at the last edge
+  bit           beat_held       = 1'b0;
+  logic [71:0]  beat_value      = '0;
 
   int           error_count     = 0;
 
@@ -191,6 +221,18 @@ module l1p_tb_decoder #(
     end
   endtask
 
+  task automatic queue_frame(input int frame, input int first_codeword, input int end_codeword,
+                             input int latency);
+    queued.push_back('{frame: frame, first: first_codeword, end_codeword: end_codeword, latency: latency});
+  endtask
+
+  task automatic arm_stall(input int edges);
+    stall_armed = 1'b1;
+    stall_edges = 0;
+    stall_left  = -1;
+    hold_after  = edges;
+  endtask
+
   // Every required codeword that is not cut must have been received whole.
   // Optional ones are sent as a prefix, which the codeword order ensures.
   task automatic close_frame();
@@ -206,6 +248,15 @@ module l1p_tb_decoder #(
   // ==========================================================================
 
   task automatic start_codeword();
+    queued_t entry;
+
+    if (!receiving && next_codeword >= frame_end && queued.size() > 0) begin
+      close_frame();
+      entry = queued.pop_front();
+      expect_frame(entry.frame, entry.first, entry.end_codeword);
+      latency_min = entry.latency;
+      latency_max = entry.latency;
+    end
     if (receiving) begin
       fail($sformatf("llr_first inside codeword %0d after %0d beats", current, beats));
     end
@@ -220,7 +271,7 @@ module l1p_tb_decoder #(
     for (int c = 0; c < N_LDPC; c++) begin
       memory[c]  = 0;
       written[c] = 1'b0;
-      added[c]   = 1'b0;
+      added[c]   = 0;
     end
 
     if (frame_closed) begin
@@ -280,8 +331,8 @@ module l1p_tb_decoder #(
           end
         end else if (!written[position]) begin
           fail($sformatf("codeword %0d: bit %0d added before it was written", current, position));
-        end else if (added[position]) begin
-          fail($sformatf("codeword %0d: bit %0d added twice", current, position));
+        end else if (added[position] >= MAX_ADDS) begin
+          fail($sformatf("codeword %0d: bit %0d added more than %0d times", current, position, MAX_ADDS));
         end else begin
           sum = int'(memory[position]) + value;
           if (sum > LLR_MAX) begin
@@ -290,7 +341,7 @@ module l1p_tb_decoder #(
           if (sum < -LLR_MAX) begin
             sum = -LLR_MAX;
           end
-          added[position]  = 1'b1;
+          added[position]++;
           memory[position] = byte'(sum);
           twice_count++;
         end
@@ -311,7 +362,7 @@ module l1p_tb_decoder #(
 
     signature = 32'h811C9DC5;
     for (int c = 0; c < N_LDPC; c++) begin
-      code_byte = {added[c], 1'b0, memory[c][5:0]};
+      code_byte = {added[c] != 0, 1'b0, memory[c][5:0]};
       signature = (signature ^ {24'h0, code_byte}) * 32'h01000193;
     end
 
@@ -430,6 +481,7 @@ module l1p_tb_decoder #(
   always @(posedge clk) begin
     bit beat;
     bit word;
+    bit held_before;
 
     beat = llr_valid && llr_ready && (rst_n || reset_edges >= 2);
     word = hb_valid && hb_ready && (rst_n || reset_edges >= 2);
@@ -443,14 +495,38 @@ module l1p_tb_decoder #(
       fail("llr_valid high during core reset");
     end
 
+    // A waiting beat stays as it is until taken
+    if (rst_n && beat_held &&
+        (llr_valid !== 1'b1 || {llr_data, llr_addr, llr_mask, llr_add, llr_first, llr_last, llr_code} !== beat_value)) begin
+      fail($sformatf("LLR beat withdrawn or changed at cycle %0d before it was taken (llr_valid %b, llr_abort %b)",
+                     cycle, llr_valid, llr_abort));
+    end
+    held_before = beat_held;
+    beat_held   = rst_n && llr_valid === 1'b1 && llr_ready !== 1'b1;
+    beat_value  = {llr_data, llr_addr, llr_mask, llr_add, llr_first, llr_last, llr_code};
+
+    // Stall over an abort
+    if (stall_armed) begin
+      stall_edges++;
+      if (stall_left < 0 && stall_edges > STALL_LIMIT) begin
+        fail($sformatf("llr_abort did not rise within %0d cycles of the stall", STALL_LIMIT));
+        stall_armed = 1'b0;
+      end
+    end
+
     // After a frame abort up to two beats of the dropped codeword may
     // still leave the link's skid buffer, but none after a reset
     if (llr_abort === 1'b1) begin
       if (!abort_before && rst_n) begin
         frame_abort  = 1'b1;
         abort_length = 0;
+        abort_taken  = 0;
         frame_closed = 1'b1;
         abort_rises++;
+        if (stall_armed && stall_left < 0) begin
+          stall_left = hold_after;
+          stall_hits += int'(held_before);
+        end
       end
       if (!rst_n) begin
         frame_abort = 1'b0;
@@ -460,6 +536,7 @@ module l1p_tb_decoder #(
       end
       if (beat) begin
         abort_beats++;
+        abort_taken = abort_length;
         if (!frame_abort || abort_beats > 2) begin
           fail($sformatf("LLR beat %0d accepted while llr_abort is high", abort_beats));
         end
@@ -477,14 +554,26 @@ module l1p_tb_decoder #(
       end
       abort_all();
     end else begin
+      // At least 16 cycles, and longer only up to the take of a beat that
+      // was waiting
       if (frame_abort) begin
         frame_aborts++;
-        if (abort_length != ABORT_CYCLES && !long_aborts) begin
-          fail($sformatf("llr_abort high for %0d cycles after a frame was marked bad, expected %0d",
-                         abort_length, ABORT_CYCLES));
+        after_abort = 1'b1;
+        if (!long_aborts && (abort_length < ABORT_CYCLES ||
+                             abort_length > ABORT_CYCLES && abort_length + 1 - abort_taken > ABORT_FALL_CYCLES)) begin
+          fail($sformatf("llr_abort high for %0d cycles after a frame was marked bad, with the last beat taken in cycle %0d of them, expected %0d, or up to %0d after that beat",
+                         abort_length, abort_taken, ABORT_CYCLES, ABORT_FALL_CYCLES));
         end
       end
       frame_abort = 1'b0;
+
+      // Beats of the aborted codeword end with the abort
+      if (after_abort && llr_valid === 1'b1) begin
+        if (llr_first !== 1'b1) begin
+          fail($sformatf("LLR beat of the aborted codeword presented at cycle %0d after llr_abort fell", cycle));
+        end
+        after_abort = 1'b0;
+      end
       abort_beats = 0;
       if (word) begin
         take_word();
@@ -513,12 +602,21 @@ module l1p_tb_decoder #(
     end
 
     abort_before = (llr_abort === 1'b1);
+    if (!rst_n) begin
+      after_abort = 1'b0;
+    end
+    if (stall_armed && stall_left >= 0) begin
+      if (stall_left == 0) begin
+        stall_armed = 1'b0;
+      end
+      stall_left--;
+    end
 
     #(DRIVE_NS);
 
     // The next codeword's first beat waits until late words are out
     llr_ready = (stall_percent > 0) ? ($urandom_range(99, 0) >= stall_percent) : 1'b1;
-    if (llr_valid === 1'b1 && llr_first === 1'b1 && late_pending() > 0) begin
+    if (llr_valid === 1'b1 && llr_first === 1'b1 && late_pending() > 0 || stall_armed) begin
       llr_ready = 1'b0;
     end
 
