@@ -173,6 +173,42 @@ module l1p_tb_cell_source #(
     idle_cell();
   endtask
 
+  // Bootstrap pulse from the time of the call, one cycle long
+  task automatic pulse(input int mode);
+    bs_valid    = 1'b1;
+    bs_l1b_mode = mode[2:0];
+    @(posedge clk);
+    #(DRIVE_NS);
+    bs_valid    = 1'b0;
+    bs_l1b_mode = '0;
+  endtask
+
+  // Cells first to end_index - 1 of cells.hex, back to back from the time
+  // of the call, each held until accepted
+  task automatic send_cells(input int frame, input int first, input int end_index, input int data_from);
+    for (int i = first; i < end_index; i++) begin
+      current_index       = i;
+      current_frame       = frame;
+      cell_valid          = 1'b1;
+      cell_data           = cells[i][31:0];
+      cell_frame_start    = cells[i][32];
+      cell_preamble       = cells[i][33];
+      cell_subframe_start = cells[i][34];
+      cell_is_data        = (i >= data_from);
+      do begin
+        @(posedge clk);
+      end while (rst_n && !cell_ready);
+
+      accepted++;
+      if (i == frame_first[frame]) begin
+        started_frame = frame;
+        start_cycle   = cycle;
+      end
+      #(DRIVE_NS);
+    end
+    idle_cell();
+  endtask
+
   // A bootstrap pulse that clears the mode, so that every later frame starts
   // with no mode captured
   task automatic clear_mode();

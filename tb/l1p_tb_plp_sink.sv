@@ -48,6 +48,15 @@ module l1p_tb_plp_sink #(
   bit          held           = 1'b0;
   logic [35:0] held_value     = '0;
 
+  // Frames sent again take their cells from these ranges of plp.hex, in
+  // turn, in place of the running index
+  int          range_first [$];
+  int          range_end   [$];
+  bit          ranges_on      = 1'b0;
+
+  // plp_ready held low for this many cycles from the next drive
+  int          hold_left      = 0;
+
   initial begin
     plp_ready = 1'b1;
   end
@@ -58,6 +67,14 @@ module l1p_tb_plp_sink #(
       $display("BENCH ERROR %t plp: %s", $time, text);
     end
   endfunction
+
+  task automatic expect_range(input int first, input int end_index);
+    if (end_index > first) begin
+      range_first.push_back(first);
+      range_end.push_back(end_index);
+    end
+    ranges_on = 1'b1;
+  endtask
 
   task automatic load(input string dir, input int count);
     expected_count = count;
@@ -74,6 +91,26 @@ module l1p_tb_plp_sink #(
     bit          found;
 
     actual = {plp_slot, plp_first, plp_last, plp_data};
+    if (ranges_on) begin
+      if (range_first.size() == 0) begin
+        fail($sformatf("extra PLP cell: slot %0d first %b last %b data %08h", plp_slot, plp_first, plp_last,
+                       plp_data));
+      end else begin
+        wanted = expected[range_first[0]];
+        if (actual !== wanted) begin
+          fail($sformatf("PLP cell %0d of plp.hex: slot %0d first %b last %b data %08h, expected slot %0d first %b last %b data %08h",
+                         range_first[0], plp_slot, plp_first, plp_last, plp_data, wanted[35:34], wanted[33],
+                         wanted[32], wanted[31:0]));
+        end
+        range_first[0]++;
+        if (range_first[0] >= range_end[0]) begin
+          void'(range_first.pop_front());
+          void'(range_end.pop_front());
+        end
+      end
+      index++;
+      return;
+    end
     if (index >= expected_count) begin
       fail($sformatf("extra PLP cell %0d: slot %0d first %b last %b data %08h", index, plp_slot,
                      plp_first, plp_last, plp_data));
@@ -135,6 +172,10 @@ module l1p_tb_plp_sink #(
 
     #(DRIVE_NS);
     plp_ready = (stall_percent > 0) ? ($urandom_range(99, 0) >= stall_percent) : 1'b1;
+    if (hold_left > 0) begin
+      plp_ready = 1'b0;
+      hold_left--;
+    end
   end
 
 endmodule

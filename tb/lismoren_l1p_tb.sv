@@ -36,6 +36,14 @@ module lismoren_l1p_tb;
   localparam int  MAX_TRIALS     = 64;
   localparam int  BURST_SETTLE   = 40;
   localparam int  PHASE_EDGES    = 100;
+  localparam int  LONG_HOLD      = 24;
+  localparam int  SHORT_HOLD     = 6;
+  localparam int  OPEN_LATENCY   = 3000;
+  localparam int  FIXED_LATENCY  = 200;
+  localparam int  TABLE_LIMIT    = 20000;
+  localparam int  LAST_CELL_EDGES = 16;
+  localparam int  STALL_CELLS    = 30;
+  localparam int  SCENARIO_LIMIT = 80000;
 
   // ==========================================================================
   // Register map
@@ -324,6 +332,7 @@ module lismoren_l1p_tb;
   int          optional_rank  [MAX_FRAMES];
   int          frame_mode     [MAX_FRAMES];
   int          basic_limit    [MAX_FRAMES];
+  int          plp_start      [MAX_FRAMES + 1];
   int          frame_count    = 0;
   int          codeword_count = 0;
 
@@ -359,6 +368,13 @@ module lismoren_l1p_tb;
   int     run_latency_max   = 250;
   int     release_edges     = 0;
   int     straddled         = 0;
+  int     hold_cell         = -1;
+  int     hold_edges        = 0;
+  int     plp_hold_cell     = -1;
+  int     plp_hold_cycles   = 0;
+  string  scenario          = "";
+  string  scenario_only     = "";
+  int     scenario_frame_b  = -1;
 
   function automatic void fail(input string text);
     bench_errors++;
@@ -420,6 +436,23 @@ module lismoren_l1p_tb;
     if (total_errors() >= ERROR_LIMIT) begin
       $display("BENCH FAIL %0d errors, run stopped", total_errors());
       $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Stalls started by a cell
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (rst_n && cell_valid && cell_ready) begin
+      if (u_cells.current_index == hold_cell) begin
+        u_decoder.arm_stall(hold_edges);
+        hold_cell = -1;
+      end
+      if (u_cells.current_index == plp_hold_cell) begin
+        u_sink.hold_left = plp_hold_cycles;
+        plp_hold_cell    = -1;
+      end
     end
   end
 
@@ -1573,8 +1606,10 @@ module lismoren_l1p_tb;
     int last;
     int cut_frames;
     int rises_before;
+    int hits_before;
     int good;
     bit cells_aborted;
+    bit held;
 
     last = frame;
     while ((frame_table[last][25] || frame_table[last][26]) && last + 1 < frame_count) begin
@@ -1601,6 +1636,33 @@ module lismoren_l1p_tb;
     aborts_before = u_decoder.frame_aborts;
     rises_before  = u_decoder.abort_rises;
     expect_codewords(frame);
+    for (int f = frame; f <= last; f++) begin
+      plp_start[f] = u_sink.index;
+    end
+
+    // The decoder holds llr_ready low over the abort of a frame cut short in
+    // L1-Detail, from the next frame's first cell, and of a frame with an
+    // L1-Detail cell whose cell_preamble is low, from that cell
+    hold_cell   = -1;
+    hits_before = u_decoder.stall_hits;
+    for (int f = frame; f <= last; f++) begin
+      if (frame_mode[f] == 0 || frame_table[f][24] || !frame_table[f][3]) begin
+        continue;
+      end
+      if (frame_table[f][25] && u_cells.frame_cells(f) > basic_cells[frame_mode[f]] + SKID_CELLS) begin
+        hold_cell  = u_cells.frame_first[f + 1];
+        hold_edges = SHORT_HOLD;
+      end
+      for (int i = u_cells.frame_first[f] + basic_cells[frame_mode[f]];
+           i < u_cells.frame_first[f + 1] && i < data_start(f, frame_mode[f]); i++) begin
+        if (!u_cells.cells[i][33]) begin
+          hold_cell  = i;
+          hold_edges = LONG_HOLD;
+          break;
+        end
+      end
+    end
+    held = hold_cell >= 0;
 
     attempt_aborted       = 1'b0;
     frame_over            = 1'b0;
@@ -1653,6 +1715,14 @@ module lismoren_l1p_tb;
       end
     join
     interrupted = attempt_aborted;
+    if (held && !interrupted) begin
+      if (u_decoder.stall_hits != hits_before + 1) begin
+        fail($sformatf("frame %0d: no LLR beat was waiting with llr_ready low when llr_abort rose", frame));
+      end else begin
+        $display("frame %0d: LLR beat held with llr_ready low over the rise of llr_abort, taken %0d cycles later",
+                 frame, hold_edges + 1);
+      end
+    end
 
     // A cut frame counts as started and never as good
     if (!interrupted && cut_frames > 0 && test != "core_reset") begin
@@ -1838,6 +1908,445 @@ module lismoren_l1p_tb;
   endtask
 
   // ==========================================================================
+  // Scenarios at frame boundaries
+  // ==========================================================================
+
+  task automatic write_selects(input int frame);
+    for (int s = 0; s < 4; s++) begin
+      write_check(PLP_SELECT + 12'(4 * s), select_table[4 * frame + s], $sformatf("PLP_SELECT%0d", s));
+    end
+  endtask
+
+  task automatic wait_frame_count(input logic [31:0] value);
+    logic [31:0] data;
+    bit          slverr;
+    bit          done;
+
+    do begin
+      apb_read(FRAME_COUNT, data, slverr, done);
+    end while (!done || slverr || data < value);
+  endtask
+
+  // A good frame of a scenario: STATUS once the frame is over, then its
+  // registers against the case. captured is the last mode given on bs_*.
+  task automatic check_table(input int frame, input int captured);
+    logic [31:0] status;
+    logic [31:0] cause;
+    logic [31:0] expected;
+    bit          slverr;
+    bit          done;
+    bit          overflow;
+    longint      deadline;
+
+    deadline = cycle + TABLE_LIMIT;
+    do begin
+      apb_read(STATUS, status, slverr, done);
+    end while ((!done || slverr || !(status[0] || status[1])) && cycle < deadline);
+    if (!(status[0] || status[1])) begin
+      fail($sformatf("%s: frame %0d neither valid nor bad %0d cycles after its start, STATUS %08h, %0d beats of codeword %0d received without llr_last",
+                     scenario, frame, TABLE_LIMIT, status, u_decoder.receiving ? u_decoder.beats : 0,
+                     u_decoder.current));
+      return;
+    end
+    overflow = map_table[MAP_WORDS * frame + 32][16];
+    expected = {20'h0, 1'b1, 3'(captured), 5'h0, overflow, 2'b01};
+    if ((status & 32'h0000_0F1F) !== expected) begin
+      apb_read(ERROR_CAUSE, cause, slverr, done);
+      fail($sformatf("%s: frame %0d STATUS %08h, expected %08h under mask 00000F1F (ERROR_CAUSE %08h)", scenario,
+                     frame, status, expected, cause));
+      return;
+    end
+    read_check(ERROR_CAUSE, 32'h0, 32'hFFFF_FFFF, $sformatf("%s: frame %0d ERROR_CAUSE", scenario, frame));
+    check_l1b(frame);
+    check_map(frame);
+  endtask
+
+  task automatic use_decoder(input int frame, input int latency);
+    u_decoder.expect_frame(frame, frame_codeword_first[frame], frame_codeword_first[frame + 1]);
+    u_decoder.latency_min = latency;
+    u_decoder.latency_max = latency;
+  endtask
+
+  // Frame A gets a bootstrap pulse of cut_mode and the first cut_cells L1
+  // cells of frame source, one a cycle. In the next cycle a pulse carries
+  // the mode of frame B, whose L1 cells follow gap cycles later.
+  task automatic cut_at_start(input int cut_cells, input int cut_mode, input int gap, input int source,
+                              input int frame);
+    logic [31:0] count;
+    logic [31:0] good;
+    int          mode;
+    int          rises;
+    int          aborts;
+
+    mode = int'(frame_table[frame][30:28]);
+    write_selects(frame);
+    write_check(IRQ_STATUS, IRQ_ALL, "IRQ_STATUS");
+    read_value(FRAME_COUNT, "FRAME_COUNT", count);
+    read_value(GOOD_FRAMES, "GOOD_FRAMES", good);
+    rises  = u_decoder.abort_rises;
+    aborts = u_decoder.frame_aborts;
+    use_decoder(frame, FIXED_LATENCY);
+    u_cells.started_frame = -1;
+
+    fork
+      begin
+        @(posedge clk);
+        #(DRIVE_NS);
+        u_cells.pulse(cut_mode);
+        repeat (2) begin
+          @(posedge clk);
+          #(DRIVE_NS);
+        end
+        u_cells.send_cells(source, u_cells.frame_first[source], u_cells.frame_first[source] + cut_cells, MAX_CELLS);
+        u_cells.pulse(mode);
+        repeat (gap) begin
+          @(posedge clk);
+          #(DRIVE_NS);
+        end
+        u_cells.send_cells(frame, u_cells.frame_first[frame], data_start(frame, mode), MAX_CELLS);
+      end
+      begin
+        // A partly sent L1-Basic codeword of A is dropped at the abort
+        wait (u_decoder.abort_rises > rises);
+        u_decoder.expect_frame(frame, frame_codeword_first[frame], frame_codeword_first[frame + 1]);
+      end
+      begin
+        wait (u_cells.started_frame == frame);
+        wait_frame_count(count + 2);
+        check_table(frame, mode);
+      end
+    join
+
+    check_irq(32'h3, IRQ_ALL);
+    read_check(LAST_ERROR, {16'(count + 1), 16'h0008}, 32'hFFFF_FFFF, {scenario, ": LAST_ERROR"});
+    read_check(FRAME_COUNT, count + 2, 32'hFFFF_FFFF, {scenario, ": FRAME_COUNT"});
+    read_check(GOOD_FRAMES, good + 1, 32'hFFFF_FFFF, {scenario, ": GOOD_FRAMES"});
+    wait (!u_decoder.frame_abort);
+    if (u_decoder.frame_aborts != aborts + 1) begin
+      fail($sformatf("%s: llr_abort rose %0d times, expected once", scenario, u_decoder.frame_aborts - aborts));
+    end
+    u_decoder.close_frame();
+  endtask
+
+  // Frame A is held open by a slow decoder and sends no data cells. The
+  // first cell of frame B follows it at once and waits in the port, and in
+  // the cycle after it is accepted a pulse gives the mode of frame C.
+  task automatic bootstrap_in_open_frame(input int frame_a, input int frame_b, input int frame_c);
+    logic [31:0] count;
+    logic [31:0] good;
+    int          mode_a;
+    int          mode_b;
+    int          mode_c;
+    int          aborts;
+    bit          b_checked;
+
+    mode_a = int'(frame_table[frame_a][30:28]);
+    mode_b = int'(frame_table[frame_b][30:28]);
+    mode_c = int'(frame_table[frame_c][30:28]);
+    write_selects(frame_b);
+    write_check(IRQ_STATUS, IRQ_ALL, "IRQ_STATUS");
+    read_value(FRAME_COUNT, "FRAME_COUNT", count);
+    read_value(GOOD_FRAMES, "GOOD_FRAMES", good);
+    aborts = u_decoder.frame_aborts;
+    use_decoder(frame_a, OPEN_LATENCY);
+    u_decoder.queue_frame(frame_b, frame_codeword_first[frame_b], frame_codeword_first[frame_b + 1], FIXED_LATENCY);
+    u_decoder.queue_frame(frame_c, frame_codeword_first[frame_c], frame_codeword_first[frame_c + 1], FIXED_LATENCY);
+    u_sink.expect_range(plp_start[frame_b], plp_start[frame_b + 1]);
+    u_sink.expect_range(plp_start[frame_c], plp_start[frame_c + 1]);
+    u_cells.started_frame = -1;
+    b_checked             = 1'b0;
+
+    fork
+      begin
+        @(posedge clk);
+        #(DRIVE_NS);
+        u_cells.pulse(mode_a);
+        repeat (2) begin
+          @(posedge clk);
+          #(DRIVE_NS);
+        end
+        u_cells.send_cells(frame_a, u_cells.frame_first[frame_a], data_start(frame_a, mode_a), MAX_CELLS);
+        u_cells.pulse(mode_b);
+        u_cells.send_cells(frame_b, u_cells.frame_first[frame_b], u_cells.frame_first[frame_b + 1],
+                           data_start(frame_b, mode_b));
+        wait (b_checked);
+        u_cells.send_cells(frame_c, u_cells.frame_first[frame_c], u_cells.frame_first[frame_c + 1],
+                           data_start(frame_c, mode_c));
+      end
+      begin
+        wait (u_cells.started_frame == frame_b);
+        #(DRIVE_NS);
+        u_cells.pulse(mode_c);
+      end
+      begin
+        wait_frame_count(count + 2);
+        check_table(frame_b, mode_c);
+        check_irq(32'h1, IRQ_ALL);
+        write_selects(frame_c);
+        b_checked = 1'b1;
+        wait_frame_count(count + 3);
+        check_table(frame_c, mode_c);
+        check_irq(32'h1, IRQ_ALL);
+      end
+    join
+
+    wait (u_sink.range_first.size() == 0);
+    read_check(FRAME_COUNT, count + 3, 32'hFFFF_FFFF, {scenario, ": FRAME_COUNT"});
+    read_check(GOOD_FRAMES, good + 3, 32'hFFFF_FFFF, {scenario, ": GOOD_FRAMES"});
+    if (u_decoder.frame_aborts != aborts) begin
+      fail($sformatf("%s: llr_abort rose %0d times, expected never", scenario, u_decoder.frame_aborts - aborts));
+    end
+    u_decoder.close_frame();
+  endtask
+
+  // The last member cell of a copy leaves at most LAST_CELL_EDGES cycles
+  // after its acceptance, beyond the stall
+  task automatic check_last_cell(input int copy, input int remaining, input int stall);
+    int waited;
+
+    waited = 0;
+    while (u_sink.range_first.size() > remaining && waited < stall + LAST_CELL_EDGES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_sink.range_first.size() > remaining) begin
+      fail($sformatf("%s: copy %0d: its last member cell not taken at plp_* %0d cycles after its acceptance, with plp_ready low for %0d cycles",
+                     scenario, copy, waited, stall));
+    end
+  endtask
+
+  // The frame is sent once per stall length with its data cells up to the
+  // last member cell, and each time the next frame's pulse and first cell
+  // follow that cell at once. plp_ready is held low from the third last data
+  // cell. A last copy without a stall ends the sequence.
+  task automatic stall_at_next_start(input int frame);
+    int          stalls [6] = '{1, 2, 5, 12, 27, 40};
+    logic [31:0] count;
+    logic [31:0] good;
+    logic [31:0] last_word;
+    int          mode;
+    int          last_cell;
+    int          aborts;
+    int          copies;
+    int          members;
+
+    mode      = int'(frame_table[frame][30:28]);
+    last_word = u_sink.expected[plp_start[frame + 1] - 1][31:0];
+    last_cell = -1;
+    for (int i = data_start(frame, mode); i < u_cells.frame_first[frame + 1] && last_cell < 0; i++) begin
+      if (u_cells.cells[i][31:0] == last_word) begin
+        last_cell = i;
+      end
+    end
+    if (last_cell < 0) begin
+      fail($sformatf("%s: no data cell of frame %0d carries its last PLP cell", scenario, frame));
+      return;
+    end
+    if (last_cell + 1 - data_start(frame, mode) > STALL_CELLS) begin
+      last_cell = data_start(frame, mode) + STALL_CELLS - 1;
+    end
+    members = last_cell + 1 - data_start(frame, mode);
+    copies = $size(stalls) + 1;
+    $display("%s: frame %0d sent %0d times with %0d data cells", scenario, frame, copies,
+             last_cell + 1 - data_start(frame, mode));
+
+    write_selects(frame);
+    write_check(IRQ_STATUS, IRQ_ALL, "IRQ_STATUS");
+    read_value(FRAME_COUNT, "FRAME_COUNT", count);
+    read_value(GOOD_FRAMES, "GOOD_FRAMES", good);
+    aborts = u_decoder.frame_aborts;
+    use_decoder(frame, FIXED_LATENCY);
+    for (int copy = 0; copy < copies; copy++) begin
+      if (copy > 0) begin
+        u_decoder.queue_frame(frame, frame_codeword_first[frame], frame_codeword_first[frame + 1], FIXED_LATENCY);
+      end
+      u_sink.expect_range(plp_start[frame], plp_start[frame] + members);
+    end
+
+    @(posedge clk);
+    #(DRIVE_NS);
+    for (int copy = 0; copy < copies; copy++) begin
+      u_cells.pulse(mode);
+      if (copy == 0) begin
+        repeat (2) begin
+          @(posedge clk);
+          #(DRIVE_NS);
+        end
+      end
+      plp_hold_cell   = (copy < $size(stalls)) ? last_cell - 2 : -1;
+      plp_hold_cycles = (copy < $size(stalls)) ? stalls[copy] : 0;
+      u_cells.send_cells(frame, u_cells.frame_first[frame], last_cell + 1, data_start(frame, mode));
+      fork
+        automatic int number = copy;
+        automatic int left   = copies - copy - 1;
+        automatic int stall  = plp_hold_cycles;
+        check_last_cell(number, left, stall);
+      join_none
+    end
+
+    wait (u_sink.range_first.size() == 0);
+    check_irq(32'h1, IRQ_ALL);
+    read_check(FRAME_COUNT, count + 32'(copies), 32'hFFFF_FFFF, {scenario, ": FRAME_COUNT"});
+    read_check(GOOD_FRAMES, good + 32'(copies), 32'hFFFF_FFFF, {scenario, ": GOOD_FRAMES"});
+    if (u_decoder.frame_aborts != aborts) begin
+      fail($sformatf("%s: llr_abort rose %0d times, expected never", scenario, u_decoder.frame_aborts - aborts));
+    end
+    u_decoder.close_frame();
+  endtask
+
+  // After a failed scenario a core reset clears the block and the bench
+  // units for the next one
+  task automatic recover();
+    @(posedge apb_clk);
+    #(APB_DRIVE_NS);
+    apb_rst_n         = 1'b0;
+    u_apb.apb_psel    = 1'b0;
+    u_apb.apb_penable = 1'b0;
+    u_apb.in_access   = 1'b0;
+    u_apb.unlock_bus();
+    @(posedge clk);
+    #(DRIVE_NS);
+    rst_n = 1'b0;
+    u_cells.idle_cell();
+    u_cells.bs_valid    = 1'b0;
+    u_cells.bs_l1b_mode = '0;
+    u_decoder.queued.delete();
+    u_decoder.stall_armed = 1'b0;
+    u_sink.range_first.delete();
+    u_sink.range_end.delete();
+    u_sink.hold_left = 0;
+    plp_hold_cell    = -1;
+    repeat (RESET_CYCLES) begin
+      @(posedge clk);
+    end
+    #(DRIVE_NS);
+    rst_n = 1'b1;
+    @(posedge apb_clk);
+    #(APB_DRIVE_NS);
+    apb_rst_n = 1'b1;
+    wait (llr_abort === 1'b0);
+    apb_cycles(1);
+    wait_core_up("after a failed scenario");
+    write_check(IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE");
+  endtask
+
+  // One scenario, stopped when it runs over its cycle limit
+  task automatic run_scenario(input string name, input int kind, input int a, input int b, input int c, input int d);
+    int errors_before;
+    bit timed_out;
+
+    if (scenario_only != "" && scenario_only != name) begin
+      return;
+    end
+    scenario      = name;
+    errors_before = total_errors();
+    timed_out     = 1'b0;
+    $display("scenario %s at cycle %0d", name, cycle);
+    fork
+      begin
+        case (kind)
+          0:       cut_at_start(a, b, c, d, scenario_frame_b);
+          1:       bootstrap_in_open_frame(a, b, c);
+          default: stall_at_next_start(a);
+        endcase
+      end
+      begin
+        repeat (SCENARIO_LIMIT) begin
+          @(posedge clk);
+        end
+        timed_out = 1'b1;
+      end
+    join_any
+    disable fork;
+    if (timed_out) begin
+      fail($sformatf("%s: not over after %0d cycles, cell %0d of frame %0d offered, %0d PLP cells taken", name,
+                     SCENARIO_LIMIT, u_cells.current_index - u_cells.frame_first[u_cells.current_frame],
+                     u_cells.current_frame, u_sink.index));
+    end
+    if (total_errors() > errors_before) begin
+      recover();
+    end
+  endtask
+
+  // The scenarios take their frames from the case by mode and content
+  task automatic run_scenarios();
+    int good_frames [$];
+    int frame_b;
+    int frame_c;
+    int frame_a;
+    int source;
+    int plp_frame;
+    int cut_mode;
+
+    foreach (frame_table[f]) begin
+      if (f < frame_count && frame_table[f][31]) begin
+        good_frames.push_back(f);
+      end
+    end
+    if (good_frames.size() < 3) begin
+      fail("the case has fewer than three good frames for the scenarios");
+      return;
+    end
+
+    // Frames cut in their first cells, followed by a good frame of mode 6
+    frame_b = good_frames[0];
+    foreach (good_frames[i]) begin
+      if (frame_table[good_frames[i]][30:28] == 6) begin
+        frame_b = good_frames[i];
+        break;
+      end
+    end
+    source           = (frame_b == 0) ? 1 : 0;
+    cut_mode         = (frame_table[frame_b][30:28] == 2) ? 3 : 2;
+    scenario_frame_b = frame_b;
+    run_scenario("cut_3", 0, 3, cut_mode, 2, source);
+    run_scenario("cut_5", 0, 5, cut_mode, 2, source);
+    run_scenario("cut_8", 0, 8, cut_mode, 2, source);
+    run_scenario("cut_12", 0, 12, cut_mode, 2, source);
+    run_scenario("cut_24", 0, 24, cut_mode, 2, source);
+    run_scenario("cut_same_mode", 0, 8, int'(frame_table[frame_b][30:28]), 2, source);
+    run_scenario("cut_held_back", 0, 8, cut_mode, 30, source);
+
+    // A frame held open with two codewords, then frames of two other modes
+    frame_a = -1;
+    frame_b = -1;
+    frame_c = -1;
+    foreach (good_frames[i]) begin
+      if (frame_a < 0 && frame_table[good_frames[i]][23:16] == 2) begin
+        frame_a = good_frames[i];
+      end else if (frame_b < 0) begin
+        frame_b = good_frames[i];
+      end else if (frame_c < 0 && frame_table[good_frames[i]][30:28] != frame_table[frame_b][30:28]) begin
+        frame_c = good_frames[i];
+      end
+    end
+    if (frame_a < 0 || frame_b < 0 || frame_c < 0) begin
+      fail("the case has no frames for the bootstrap scenario");
+    end else begin
+      run_scenario("bootstrap_open", 1, frame_a, frame_b, frame_c, 0);
+    end
+
+    // A good frame whose PLP cells start at its first data cell
+    plp_frame = -1;
+    foreach (good_frames[i]) begin
+      if (plp_start[good_frames[i] + 1] > plp_start[good_frames[i]] && plp_frame < 0 &&
+          u_sink.expected[plp_start[good_frames[i]]][31:0] ==
+          u_cells.cells[data_start(good_frames[i], int'(frame_table[good_frames[i]][30:28]))][31:0]) begin
+        plp_frame = good_frames[i];
+      end
+    end
+    if (plp_frame < 0) begin
+      fail("the case has no frame for the output stall scenario");
+    end else begin
+      run_scenario("stall_end", 2, plp_frame, 0, 0, 0);
+    end
+
+    if (u_decoder.receiving) begin
+      fail($sformatf("codeword %0d still being received after the scenarios", u_decoder.current));
+    end
+  endtask
+
+  // ==========================================================================
   // End of run
   // ==========================================================================
 
@@ -1913,6 +2422,7 @@ module lismoren_l1p_tb;
       $finish;
     end
     load_case();
+    void'($value$plusargs("scenario=%s", scenario_only));
     seed = int'(meta[5]);
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -1958,6 +2468,7 @@ module lismoren_l1p_tb;
 
     // Frames, with replays after core resets
     frame = 0;
+    plp_start[frame_count] = int'(meta[3]);
     while (frame < frame_count) begin
       core_kind = (test == "core_reset" && core_resets < 3 && frame_table[frame][31]) ? core_resets : -1;
       apb_kind  = (test == "apb_reset") ? frame % 2 : -1;
@@ -1978,6 +2489,9 @@ module lismoren_l1p_tb;
     drain_and_check();
     if (test != "core_reset") begin
       check_counters(frame_count);
+    end
+    if (test == "aborts") begin
+      run_scenarios();
     end
     if (test == "core_reset" && core_resets != 3) begin
       fail($sformatf("%0d core resets made, 3 planned", core_resets));
