@@ -337,7 +337,7 @@ module lismoren_l1p_tb;
   int          codeword_count = 0;
 
   // L1-Basic cells of modes 1 to 7
-  int basic_cells [8] = '{0, 3820, 934, 484, 259, 163, 112, 71};
+  int basic_cells [8] = '{0, 3820, 934, 484, 259, 163, 112, 69};
 
   // ==========================================================================
   // Run state
