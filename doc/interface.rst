@@ -206,10 +206,11 @@ The following rules bind the cell source.
 * L1-Basic cells arrive in row order. The L1-Detail cells are spread over
   the P = L1B_preamble_num_symbols + 1 preamble symbols in the order of
   ATSC A/322, taken over all the L1-Detail cells of the frame, as the
-  Lismoren-L1P microarchitecture gives in section 3.4. A frame whose spread
-  needs a store span W above 4,096 cells, as defined there, is marked bad
-  with ERROR_CAUSE[2] before any L1-Detail cell is accepted. With P = 1
-  every L1-Detail that the block supports fits.
+  Lismoren-L1P microarchitecture gives in section 3.4. A frame of two or
+  more L1-Detail codewords whose spread needs a store span W above 4,096
+  cells, as defined there, is marked bad with ERROR_CAUSE[2] before any
+  L1-Detail cell enters the store. An L1-Detail of one codeword, and every
+  L1-Detail with P = 1, is never rejected for its span.
 
 2.3 Subframes
 -------------
@@ -282,23 +283,35 @@ The block keeps the following rules on every codeword.
 * A bit sent twice (repetition, mode 1) is added in exactly one further beat,
   and a bit sent three times in exactly two. Each of these beats comes after
   the beat of the copy before it.
+* The copies of a bit are sent in arrival order. The first copy to arrive is
+  written and every later copy is added, in the order of arrival.
 * A codeword's beats all come before the next codeword's first beat.
 * No beat is presented while ``llr_abort`` is high after a reset.
-* When a frame is aborted (section 3.3), at most two beats of the aborted
-  codeword can still be presented. A beat presented when ``llr_abort`` rises
-  stays presented, unchanged, until the decoder takes it. No beat of the
-  aborted codeword is presented once ``llr_abort`` has fallen.
+* When a frame is aborted (section 3.3), at most one beat of the aborted
+  codeword is presented while ``llr_abort`` is high. It is the beat that was
+  presented and not taken at the edge at which ``llr_abort`` rose, and it
+  stays unchanged until the decoder takes it.
+* No beat of the aborted codeword is presented once ``llr_abort`` has fallen,
+  and the next codeword's first beat comes no earlier than the edge at which
+  it falls.
 
-The final message memory then holds the values that the Lismoren-L1P
+Arrival order is the order in which the block takes the rows (cells) of the
+codeword, and within one row the order of its columns, which is stream order
+(Lismoren-L1P microarchitecture, section 3.2). The rows are taken in row
+order, except those of a single L1-Detail codeword spread over more than one
+preamble symbol, which are taken in the order of ATSC A/322 (Lismoren-L1P
+microarchitecture, section 3.4). When two copies of a bit lie in one row, the
+copy in the repetition part is therefore written. With LLR_1, LLR_2 and LLR_3
+in arrival order, a bit sent three times ends as sat(sat(LLR_1 + LLR_2) +
+LLR_3). The final message memory holds the values that the Lismoren-L1P
 microarchitecture tabulates in section 3.2 for bits that are shortened,
 punctured, or sent once, twice or three times.
 
 The order is otherwise free. The block chooses the order and grouping of its
-beats, where the fill beats of shortened and punctured bits fall among the
-beats of the cells, and which copy of a bit sent twice is written and which is
-added. The beat with ``llr_last`` may be a fill beat. The decoder must accept
-beats in any order that keeps the rules above, and the testbench checks only
-the final memory and these rules.
+beats, and where the fill beats of shortened and punctured bits fall among
+the beats of the cells. The beat with ``llr_last`` may be a fill beat. The
+decoder must accept beats in any order that keeps the rules above, and the
+testbench checks only the final memory and these rules.
 
 3.3 Abort
 ---------
@@ -306,10 +319,11 @@ the final memory and these rules.
 ``llr_abort`` is high while ``rst_n`` is asserted and for 16 ``clk`` cycles
 after the core leaves reset. It falls between 16 and 32 cycles after ``rst_n``
 rises. It is also raised when a frame is marked bad, whatever the cause, so
-that the decoder drops a partly sent codeword. It then stays high for 16
-cycles, and longer while a beat of the aborted codeword is still presented and
-not taken. The decoder must therefore keep taking beats while ``llr_abort`` is
-high, or the abort does not end.
+that the decoder drops a partly sent codeword. It then falls 16 cycles after
+its rise, or later, at the edge at which the decoder takes the beat of the
+aborted codeword that is still presented (section 3.2). The decoder must
+therefore keep taking beats while ``llr_abort`` is high, or the abort does
+not end.
 
 The block may send the codewords that follow one still being decoded, so when
 a codeword fails, each later codeword of its frame may have been sent not at
@@ -319,7 +333,6 @@ every codeword of this block that it holds, both beats received and hard bits
 not yet returned. A decoder that is still returning words of a dropped
 codeword may finish them, and the block takes and discards them, but it must
 return no such word after it has accepted the first beat of the next codeword.
-The block starts no codeword while ``llr_abort`` is high.
 
 4. Hard-bit link
 ================
@@ -543,8 +556,9 @@ bits    name               failure
 2       size               a codeword size is out of range, N_cw x R
                            differs from L1B_L1_Detail_total_cells,
                            L1B_L1_Detail_fec_type is 7,
-                           L1B_L1_Detail_size_bytes is 0, or the
-                           spread L1-Detail exceeds the store
+                           L1B_L1_Detail_size_bytes is 0, or an
+                           L1-Detail of two or more codewords is spread
+                           too widely for the store
 3       preamble           an L1 cell arrived with ``cell_preamble`` low,
                            or a new frame started while L1 cells were
                            still due
@@ -663,7 +677,9 @@ Any register read in the cycle of an event     Returns the value before the even
 frame is open                                  due, the frame is marked bad
                                                (section 2.2). Otherwise the cell
                                                waits until that frame's table is
-                                               valid or it is marked bad.
+                                               valid or it is marked bad, and its
+                                               data cells have passed the
+                                               extractor's slots (section 2.4).
 A data cell in several slots                   Goes out once, with the lowest slot
                                                number.
 =============================================  ====================================

@@ -135,8 +135,7 @@ N_outer = 2168, N_punc = 3752, N_FEC = 11376, N_repeat = 16022 and 13,699
 cells, and its reordered parity bits 0 to 3061 are sent three times.
 
 The expected value of each of the 16,200 codeword bits after the link is
-given below. LLR_1, LLR_2 and LLR_3 are the copies of a bit in the order of
-their beats, which is the order in which their rows reach the formatter
+given below. LLR_1, LLR_2 and LLR_3 are the copies of a bit in arrival order
 (section 3.3), and sat() saturates to [-31, +31].
 
 ===========================  ============================================
@@ -152,11 +151,12 @@ sent three times             sat(sat(LLR_1 + LLR_2) + LLR_3)
 3.3 Beats
 ---------
 
-The formatter takes the cells of a codeword in row order, for L1-Detail as
-well (section 3.4). It sends their bits in that order and the shortened and
-punctured bits as fill beats. The bench checks only the final memory and the
-rules of the Lismoren-L1P interface, section 3.2, not the order or grouping of
-beats.
+The formatter takes the cells of a codeword in row order. The one exception
+is a single L1-Detail codeword (N_cw = 1) spread over P > 1 preamble
+symbols, whose rows it takes in A/322 arrival order (section 3.4). It sends
+their bits in that order and the shortened and punctured bits as fill beats.
+The testbench checks only the final memory and the rules of the
+Lismoren-L1P interface, section 3.2, not the order or grouping of beats.
 
 The demapper inside the formatter has no ready on its output. The formatter
 therefore keeps a row buffer of 12 entries and issues a cell to the
@@ -164,21 +164,44 @@ demapper only against a credit, an entry that no row in the buffer or cell
 in flight has claimed.
 
 Beats are coalesced per column. Each of the ``eta`` columns of a row owns an
-open beat, which collects consecutive LLRs of one address and one kind
-(written or added), up to eight rows. An open beat is closed when its
-column's next LLR has another address or kind, and at the codeword's end.
-Closed beats go to the link with written beats ahead of added ones.
+open beat, which collects consecutive LLRs of one address and one kind, up to
+eight rows. The kind is 0 for a written LLR, 1 for a first add and 2 for a
+second add. An open beat is closed when its column's next LLR has another
+address or kind, and at the codeword's end. Closed beats go to the link with
+written beats first, then first adds, then second adds.
 
-The copy of a repeated bit in the lowest row is written, and every later
-copy is added (``llr_add``). If two copies lie in one row, the copy in the
-repetition part is written. A beat closes at most eight rows after its first
-LLR, so copies that are more than eight rows apart reach the link in row
-order. When two copies of a bit are eight or fewer rows apart, the later row
-takes two passes. The first places the written copies, and the second closes
-every open beat and places the added copies. Among whole-byte sizes this
-happens only for L1-Detail mode 1 with K_sig = 512, at about 2.7 cycles a
-cell, and the result is still correct. The copies of a bit sent three times
-are always more than eight rows apart.
+A repeated bit is sent in the repetition part's first pass (reordered parity
+bit ``q < N_repeat``), in its second pass (``q < N_repeat - 12960``) and in
+the parity part (``q < P_tx``). The copies arrive with their rows, and the
+copies in one row in column order (column ``e`` of row ``j`` carries stream
+bit ``e * R + j``). The first copy to arrive is written and each later copy
+is added with the kind of its place in arrival order. When two copies share a
+row, the copy in the repetition part comes first in column order and is
+written.
+
+A beat closes at most eight arrivals after its first LLR, so a copy whose
+previous copy arrived more than eight rows earlier reaches the link after
+it. A row that holds a copy whose previous copy arrived eight or fewer rows
+earlier, or in the same row, takes further passes. The first pass places the
+other copies, and each later pass first closes every open beat and then
+places the copies that wait for it. In row order, among whole-byte sizes,
+this happens only for L1-Detail mode 1 with K_sig = 512, and the copies of a
+bit sent three times are always more than eight rows apart. In the arrival
+order of a single spread codeword it happens for two copies at K_sig = 472
+to 544, and for three copies at K_sig = 1,600 and 1,880 with P = 2, 3, 4 or
+6. The result is correct in every case.
+
+The formatter's rate in mode 1 with ``llr_ready`` high is given below. Even
+the slowest size stays far below the 16 cycles of a 256-NUC cell, which set
+the deadline (Lismoren-L1P specification, section 4).
+
+============================================  ==================
+L1-Detail mode 1 codeword                     cycles a cell
+============================================  ==================
+K_sig = 512                                   2.76
+K_sig = 2,000 and 2,352                       about 1.04
+every other whole-byte size                   at most 1.41
+============================================  ==================
 
 Fill beats carry +31 (shortened) or 0 (punctured) in every lane, with the
 mask selecting the bits, and use the link cycles that the cell beats leave
@@ -201,31 +224,36 @@ column by column and appends the ``N mod P`` cells left over. With
 For one codeword of R = 5 rows and P = 2, the rows arrive in the order 0, 2,
 1, 3, 4. With P = 1 the cells arrive in row order.
 
-The store reads the cells in row order, cell ``i`` from place
-``first + a(i)``, where ``first`` is the place of the first L1-Detail
-arrival. The formatter therefore takes the rows of every codeword in row
-order, as for L1-Basic.
+With two or more codewords (N_cw >= 2) the store reads the frame's cells in
+row order, cell ``i`` from place ``first + a(i)``, where ``first`` is the
+place of the first L1-Detail arrival. The formatter then takes the rows of
+every codeword in row order, as for L1-Basic.
 
-A store place is written again only after every earlier arrival has been
-read. With ``k`` the next cell to read, the places below
-``first + floor(k / P)`` are free while ``k < P * Q``, and the places below
-``first + k`` after that. Cell ``k = m * P + P - 1`` of the last column is
-arrival ``(P - 1) * Q + m`` and is read while the places from ``first + m``
-on are held, so the store must hold a span of
+A store place is written again only once no later read needs it. With ``k``
+the next cell to read, the places below ``first + ceil(k / P)`` are free
+while ``k < P * Q``, and the places below ``first + k`` after that. Cell
+``k = m * P + P - 1``, the last column of row ``m``, is arrival
+``(P - 1) * Q + m`` and is read while the places from ``first + m + 1`` on
+are held, so the store must hold a span of
 
-    W = (P - 1) * Q + 1
+    W = (P - 1) * floor(N / P)
 
-cells. A frame with W above 4,096 is marked bad with a size error
-(ERROR_CAUSE[2]) before any L1-Detail cell is taken. The table below gives
-the largest L1-Detail that fits for each P.
+cells, 0 for P = 1. A frame with N_cw >= 2 and W above 4,096 is marked bad
+with a size error (ERROR_CAUSE[2]) before any L1-Detail cell enters the
+store. The largest L1-Detail that fits, ``N = P * floor(4096 / (P - 1)) +
+P - 1`` cells, is given below for each P.
 
 ========  =====  =====  =====  =====  =====  =====  =====
 P         2      3      4      5      6      7      8
 ========  =====  =====  =====  =====  =====  =====  =====
-N, cells  8,191  6,143  5,463  5,119  4,919  4,780  4,687
+N, cells  8,193  6,146  5,463  5,124  4,919  4,780  4,687
 ========  =====  =====  =====  =====  =====  =====  =====
 
-With P = 1, W is 1 and every L1-Detail fits.
+A single codeword (N_cw = 1, so N = R) spread over P > 1 symbols is read
+from the store in arrival order. It needs a span of one place and is never
+rejected for its span. The formatter takes its rows in arrival order, that
+is rows ``p, p + P, ..., p + (Q - 1) * P`` for ``p = 0`` to ``P - 1`` with
+``Q = floor(R / P)``, and then the leftover rows ``P * Q`` to ``R - 1``.
 
 4. Outer code, descrambling and CRC
 ===================================
@@ -381,11 +409,14 @@ wrapper                ports
                        ``test_mode``, ``rst_n_out``, asserted at once,
                        released after two edges, bypassed in ``test_mode``
 ``l1p_skid_buffer``    parameter ``WIDTH``, with ``clk``, ``rst_n``,
-                       ``in_valid``, ``in_ready``, ``in_data``,
+                       ``clear``, ``in_valid``, ``in_ready``, ``in_data``,
                        ``out_valid``, ``out_ready`` and ``out_data``. It has
                        two entries, and ``in_ready``, ``out_valid`` and
                        ``out_data`` are driven from registers. Every
                        valid/ready port interface of the block uses one.
+                       ``clear`` drops the second entry and a word taken
+                       in with it, and a word on the output stays until it
+                       is taken. Only the LLR link's instance is cleared.
 =====================  =======================================================
 
 7.1 l1p_cell_input
@@ -410,10 +441,15 @@ l1_last_cell         out           pulse, the frame's last L1 cell was taken
 preamble_error       out           pulse, an L1 cell came with cell_preamble low
 frame_cut            out           a cell_frame_start cell waits while L1 cells
                                    of the open frame are still due
-l1b_mode             out     3     mode captured from bs_* (1 to 7, 0 if none)
+l1b_mode             out     3     mode captured from bs_* (1 to 7, 0 if none),
+                                   for STATUS
 l1b_mode_valid       out           a mode is captured
+frame_mode           out     3     the mode that the frame's first cell carried,
+                                   for the sequencer
+frame_mode_valid     out           that cell carried a captured mode
 l1d_cells            in      19    L1B_L1_Detail_total_cells
-l1d_cells_valid      in            high once L1-Basic is parsed and good
+l1d_cells_valid      in            rises with layout_load once the
+                                   L1-Detail size checks have passed
 frame_drop           in            drop cells until the next cell_frame_start
 frame_open           in            high while the previous frame is processed,
                                    and a cell_frame_start cell waits until it
@@ -435,7 +471,8 @@ extractor in that cycle. The extractor's slot clear at ``frame_start`` can
 therefore reach no data cell of the previous frame.
 
 Cells after the L1-Basic count wait (``cell_ready`` low) until
-``l1d_cells_valid``, so that a data cell never enters the store. A cell with
+``l1d_cells_valid``, so that a data cell never enters the store and no
+L1-Detail cell enters it before the size checks. A cell with
 ``cell_frame_start`` that arrives while the open frame is still short of
 its L1-Basic count, or of its L1-Detail count once that is known, raises
 ``frame_cut``. The sequencer marks the frame bad, and the cell then starts
@@ -451,19 +488,32 @@ The store holds 4,096 cells in eight ``l1p_sram_512x32`` banks, with the
 arrival index modulo 8 selecting the bank. It takes ``in_valid/in_ready/in_data``
 from the cell input and drives ``out_valid/out_ready/out_data`` to the
 formatter. ``out_valid`` comes from a register. The first cell leaves 4 cycles
-after it is accepted, and later cells one a cycle. Up to three cells are read
-ahead, one bank each. ``flush`` (from the sequencer) empties the store, and a
-flush wins over a write in the same cycle.
+after it is accepted. Up to three cells are read ahead, one bank each, and a
+read waits while its bank still holds a cell read ahead. ``flush`` (from the
+sequencer) empties the store, and a flush wins over a write in the same
+cycle.
 
 L1-Basic is read in arrival order. When the sequencer has checked the
-L1-Detail sizes it pulses ``layout_load`` with P and Q = floor(N / P). The
-store then reads the L1-Detail cells in row order, cell ``i`` from place
-``first + a(i)``, and frees places as section 3.4 gives. A read waits a cycle
-when its bank still holds a cell read ahead.
+L1-Detail sizes it pulses ``layout_load`` with P and Q = floor(N / P). With
+N_cw >= 2 the store then reads the L1-Detail cells in row order, cell ``i``
+from place ``first + a(i)``, and frees places as section 3.4 gives. A single
+L1-Detail codeword is read in arrival order.
+
+Reads in arrival order take one cell a cycle. In row order the reads of a
+spread layout step by Q places, and several reads in a row can hit one
+bank. With Q a multiple of 8 the
+cells of a row lie in one bank, and with Q = 1 mod 8 at P = 2, or Q = 0, 1
+or 4 mod 8 at P = 3, nearby reads collide. The store then gives at worst one
+cell every two cycles. At P = 8 with Q a multiple of 8, eight reads in a row
+share one bank and take three cycles each. The deadline budget of the
+Lismoren-L1P specification, section 4, still holds. A QPSK backlog of 4,096
+cells takes 8,192 cycles at two cycles a cell and 12,288 at three, and a
+256-NUC cell takes 16 cycles in the demapper in any case.
 
 ``in_ready`` falls when 4,096 places lie between the oldest place not yet
-freed and the newest. The sequencer rejects every layout whose span W exceeds
-the store (section 3.4), so the store never waits on itself.
+freed and the newest. The sequencer rejects every layout of two or more
+codewords whose span W exceeds the store, and a single codeword needs one
+place, so the store never waits on itself.
 
 7.3 l1p_demapper
 ----------------
@@ -477,10 +527,13 @@ output into its row buffer. Cells leave in order.
 7.4 l1p_fec_params
 ------------------
 
-The unit takes ``start``, ``is_detail``, ``mode`` [2:0] and ``k_sig`` [12:0].
-It pulses ``done`` with ``error`` and the sizes of section 3.1, which are
-held until the next ``start``. ``error`` is set for a K_sig of 0, a K_sig
-above K_seg (3,072 for L1-Basic) or mode 0.
+The unit takes ``start``, ``abort``, ``is_detail``, ``mode`` [2:0] and
+``k_sig`` [12:0]. It pulses ``done`` with ``error`` and the sizes of section
+3.1, which are held until the next ``start``. ``error`` is set for a K_sig of
+0, a K_sig above K_seg (3,072 for L1-Basic) or mode 0. ``abort`` (the
+formatter's ``cw_abort``) returns the unit to idle. A division done that
+ends in the cycle in which a new division starts is ignored, because it
+belongs to a division cut short by the abort.
 
 7.5 l1p_formatter
 -----------------
@@ -491,9 +544,15 @@ reads the codeword's ``R`` cells from the store, demaps them, and drives the
 LLR link ports (``llr_*`` except ``llr_abort``) through its skid buffer. It
 pulses ``cw_done`` after the beat with ``llr_last`` has been accepted. For a
 K_sig of 0 or above K_seg, or mode 0, it pulses ``cw_error`` instead of
-``cw_done`` and sends nothing. ``cw_abort`` from the sequencer stops the
-codeword at once, drops the rows still in the demapper and clears the beats
-that have not reached the skid buffer. The sizes of the current codeword stay
+``cw_done`` and sends nothing.
+
+``cw_abort`` from the sequencer stops the codeword at once, returns the size
+unit to idle, drops the rows still in the demapper and clears the beats that
+have not reached the link's skid buffer. The skid buffer drops its second
+entry, and a beat on its output stays, unchanged, until the decoder takes
+it. ``link_held`` is high from the abort until that beat is taken, and the
+top drives ``llr_abort`` as the sequencer's ``llr_abort`` OR ``link_held``.
+The sizes of the current codeword stay
 on ``cw_code``, ``cw_n_outer`` [12:0], ``cw_row`` [2:0], ``cw_n_pad`` [4:0],
 ``cw_n_short_part`` [8:0] and ``cw_cells`` [13:0] from ``cw_sizes_valid``
 until the next ``cw_start``, for the BCH decoder and the sequencer.
@@ -550,19 +609,48 @@ TI mode 3. ``parse_error`` is set when the fields run past
 8 x L1B_L1_Detail_size_bytes - 32 bits. Parsing and map writes finish in
 either case.
 
-The parse follows the L1-Detail syntax of ATSC A/322, in which the fields
-below are sent only under the condition given.
+The parse follows the L1-Detail syntax of ATSC A/322. L1D_bsid follows the
+subframes only for L1D_version 1 or above. The fields of each PLP are taken
+in the groups below, one group a cycle once its bits are in the field
+buffer. A PLP therefore takes six groups, and one more for each
+L1D_plp_HTI_num_fec_blocks field, and the parser still takes at least 8 bits
+a cycle on average.
 
-==============================  =============================================
-field                           sent
-==============================  =============================================
-L1D_bsid                        for L1D_version 1 or above
-L1D_plp_mod, L1D_plp_cod        for L1D_plp_fec_type 0 to 5
-L1D_plp_HTI_num_fec_blocks      for k = 0 to L1D_plp_HTI_num_ti_blocks when
-                                L1D_plp_TI_mode is 2 and
-                                L1D_plp_HTI_inter_subframe is 1, otherwise
-                                once
-==============================  =============================================
+================  ==========================================  ===================================
+group             fields (bits)                               sent
+================  ==========================================  ===================================
+id                L1D_plp_id (6), L1D_plp_lls_flag (1),       always
+                  L1D_plp_layer (2), L1D_plp_start (24)
+size              L1D_plp_size (24),                          always
+                  L1D_plp_scrambler_type (2),
+                  L1D_plp_fec_type (4)
+coding            L1D_plp_mod (4), L1D_plp_cod (4)            for L1D_plp_fec_type 0 to 5
+                  L1D_plp_TI_mode (2)                         always
+block             L1D_plp_fec_block_start (15)                for TI mode 0
+                  L1D_plp_CTI_fec_block_start (22)            for TI mode 1
+                  L1D_plp_type (1)                            for layer 0
+                  L1D_plp_ldm_injection_level (5)             for layers 1 to 3
+subslice          L1D_plp_num_subslices (14),                 for layer 0 and type 1
+                  L1D_plp_subslice_interval (24)
+interleaver       L1D_plp_TI_extended_interleaving (1)        for layer 0, TI mode 1 or 2, and
+                                                              L1D_plp_mod sent and 0
+                  L1D_plp_CTI_depth (3),                      for layer 0 and TI mode 1
+                  L1D_plp_CTI_start_row (11)
+                  L1D_plp_HTI_inter_subframe (1),             for layer 0 and TI mode 2
+                  L1D_plp_HTI_num_ti_blocks (4),
+                  L1D_plp_HTI_num_fec_blocks_max (12)
+HTI blocks        L1D_plp_HTI_num_fec_blocks (12), one        for layer 0 and TI mode 2,
+                  group each                                  L1D_plp_HTI_num_ti_blocks + 1
+                                                              times when
+                                                              L1D_plp_HTI_inter_subframe is 1
+                                                              and once otherwise
+                  L1D_plp_HTI_cell_interleaver (1), in the    for layer 0 and TI mode 2
+                  last group
+================  ==========================================  ===================================
+
+For L1D_plp_fec_type 6 to 15, which send no L1D_plp_mod, A/322 does not say
+whether L1D_plp_TI_extended_interleaving is sent. The parser takes it as
+absent.
 
 7.10 l1p_plp_map
 ----------------
@@ -600,19 +688,23 @@ are listed below.
   check state, before any L1-Detail cell is taken. An
   L1B_L1_Detail_fec_type of 7 or an L1B_L1_Detail_size_bytes of 0 is a size
   error.
-* The first L1-Detail codeword is started before any L1-Detail cell enters,
-  and N_cw x R is compared with L1B_L1_Detail_total_cells. A difference, or
-  a span W above 4,096 cells (section 3.4), is a size error (ERROR_CAUSE[2]).
-  ``layout_load`` follows with ``l1d_cells_valid``.
+* The first L1-Detail codeword is started before any L1-Detail cell enters
+  the store, and N_cw x R is compared with L1B_L1_Detail_total_cells. A
+  difference, or with N_cw >= 2 a span W above 4,096 cells (section 3.4), is
+  a size error (ERROR_CAUSE[2]). Otherwise ``layout_load`` and
+  ``l1d_cells_valid`` rise together, which lets the first L1-Detail cell
+  into the store.
 * ``frame_cut`` marks the open frame bad with ERROR_CAUSE[3], as an L1 cell
   with ``cell_preamble`` low does.
 * ``expected_words`` is 102 for code A and 203 for code B.
 * A failed frame flushes the store, aborts the formatter and raises
-  ``llr_abort``, so that the decoder drops a partly sent codeword.
-  ``llr_abort`` stays high for 16 cycles, and longer while a beat of the
-  aborted codeword waits in the link's skid buffer. At most two such beats can
-  still leave while it is high, and none after it falls. ``llr_abort`` is also
-  high during the core reset and for 16 cycles after its release.
+  ``llr_abort``, so that the decoder drops a partly sent codeword. The
+  sequencer holds its ``llr_abort`` for 16 cycles, and the formatter's
+  ``link_held`` keeps the top's ``llr_abort`` high while the one beat of the
+  aborted codeword that can remain waits on the link (section 7.5). Every
+  back-end unit returns to idle on the abort, so a frame cut in any of its
+  cells leaves nothing for the next frame. ``llr_abort`` is also high during
+  the core reset and for 16 cycles after its release.
 * A codeword already in the hard-bit buffer when its frame fails is still
   decoded, so that the buffer is released. The next L1-Basic codeword waits
   until the BCH decoder is idle, and ``cw_start`` waits while ``llr_abort``
