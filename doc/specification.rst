@@ -40,8 +40,9 @@ unit                       function
                            L1B_L1_Detail_total_cells are L1-Detail, and the
                            rest are data cells.
 ``l1p_cell_store``         Holds up to 4,096 L1 cells in eight 512x32 macros,
-                           reads them codeword by codeword and frees each
-                           place once every earlier cell has been read.
+                           reads them in row order, a single spread
+                           L1-Detail codeword in arrival order, and frees
+                           each place once no later read needs it.
 ``l1p_formatter``          Undoes the bit interleaving and the parity
                            permutation, coalesces the LLRs of each column
                            into addressed, masked LLR beats, and sends up to
@@ -93,8 +94,9 @@ that failure only.
   failure that it causes.
 * A codeword size out of range, an L1-Detail cell total that does not match
   its codewords, an L1B_L1_Detail_fec_type of 7, an
-  L1B_L1_Detail_size_bytes of 0, or an L1-Detail spread over the preamble
-  symbols too widely for the store (section 3).
+  L1B_L1_Detail_size_bytes of 0, or an L1-Detail of two or more codewords
+  spread over the preamble symbols too widely for the store (section 3).
+  These are found before any L1-Detail cell enters the store.
 * An L1 cell with ``cell_preamble`` low, or a ``cell_frame_start`` while L1
   cells of the frame are still due.
 * A wrong hard-bit word count.
@@ -102,16 +104,20 @@ that failure only.
 * An unsupported field value, or an L1-Detail parse that runs past the
   fields (section 2).
 
-The store is then flushed, the formatter stops, and ``llr_abort`` is raised
-for at least 16 cycles so that the decoder drops a partly sent codeword. The
-codewords after a failed one may have been sent in part or whole, and the
-hard-bit words returned for them are discarded until the next frame's first
-beat. A codeword already in the hard-bit buffer is still decoded, so that the
-buffer is released. The next frame's L1-Basic codeword is not started until
-the BCH decoder is idle and ``llr_abort`` is low. The remaining cells of a bad
-frame are accepted and dropped until the next ``cell_frame_start``, so that
-the following frame always enters. ``table_valid`` is cleared at every frame
-start. STATUS, ERROR_CAUSE and ``apb_irq`` report the failure.
+The store is then flushed, the formatter and its size unit return to idle,
+and ``llr_abort`` is raised so that the decoder drops a partly sent
+codeword. It stays high for 16 cycles, and longer while a beat of the
+aborted codeword still waits on the link (Lismoren-L1P interface, section
+3.3). The codewords after a failed one may have been sent in part or whole,
+and the hard-bit words returned for them are discarded until the next
+frame's first beat. A codeword already in the hard-bit buffer is still
+decoded, so that the buffer is released. The next frame's L1-Basic codeword
+is not started until the BCH decoder is idle and ``llr_abort`` is low. The
+remaining cells of a bad frame are accepted and dropped until the next
+``cell_frame_start``, so that the following frame always enters, and a frame
+cut in any of its cells leaves nothing behind that disturbs it.
+``table_valid`` is cleared at every frame start. STATUS, ERROR_CAUSE and
+``apb_irq`` report the failure.
 
 2. Supported signaling
 ======================
@@ -145,7 +151,7 @@ the frame is marked bad once its CRC has passed. The injection level of an
 enhanced-layer PLP is parsed so that the parse stays aligned, and a slot
 selects only a PLP of layer 0.
 
-Three points of ATSC A/322 could not be confirmed against the standard's own
+Four points of ATSC A/322 could not be confirmed against the standard's own
 text, which was read only as far as an open-source transmitter implements it.
 They are assumptions of this design and of its reference model.
 
@@ -165,6 +171,11 @@ They are assumptions of this design and of its reference model.
   and LDM (A/322, L1 signaling, L1-Detail syntax). The transmitter sends one
   subframe, so the fields of later subframes are taken from the syntax as
   written. Fields for the cases flagged above are not known to the parser.
+* L1D_plp_TI_extended_interleaving for L1D_plp_fec_type 6 to 15 (A/322, L1
+  signaling, L1-Detail syntax). The field is sent for TI mode 1 or 2 when
+  L1D_plp_mod equals 0, and A/322 does not say whether it is sent when
+  L1D_plp_mod is absent. The block takes it as absent (Lismoren-L1P
+  microarchitecture, section 7.9).
 
 3. Derived sizes
 ================
@@ -197,10 +208,12 @@ L1-Detail  7     B     6,312  6,480    0          8,240      0       0       995
 
 L1-Detail codewords of modes 1 to 3 can be larger than the store. Mode 1
 exceeds it from K_sig = 424 bits, mode 2 from 2,416 and mode 3 from 4,328. The
-store frees a place once every earlier cell has been read, so codewords of any
-size stream through when the preamble has one symbol. Over P preamble symbols,
-A/322 writes the frame's L1-Detail cells into P columns and sends them column
-by column, so the store must hold about (P - 1) / P of the L1-Detail at once.
+store frees a place as soon as no later read needs it, so codewords of any
+size stream through when the preamble has one symbol. Over P preamble
+symbols, A/322 writes the frame's L1-Detail cells into P columns and sends
+them column by column. A single codeword is read in that order and streams
+through as well. Two or more codewords are read in row order, so the store
+must hold about (P - 1) / P of the L1-Detail at once.
 The Lismoren-L1P microarchitecture derives this span W in section 3.4 and
 tabulates the largest L1-Detail that fits for each P. W must not exceed 4,096
 cells, and a frame beyond it is marked bad with a size error. L1-Detail of up
@@ -232,6 +245,9 @@ in which the block holds ``hb_ready`` low.
 
 The worst case is a store full of 256-NUC L1-Detail cells when the last L1
 cell is accepted, because each such cell takes 16 demapper cycles at 16 lanes.
+A QPSK cell takes at most 3 cycles, where the store's bank collisions or the
+formatter's extra passes slow it (Lismoren-L1P microarchitecture, sections
+3.3 and 7.2).
 The table below gives the budget at ``LANES`` = 16, in cycles.
 
 =================================================================  =========
@@ -509,11 +525,9 @@ The RTL was frozen at commit c410925. Its synthesis gives 57,704 cells
 flip-flop is counted at the area of its scan twin. The frozen outline below
 follows from that area at the same 45 % (the derivation is written out in
 the floorplan script). Later RTL changes need a reason from a report, a
-review or a failing test. Two followed, each for a failing test: commit
-a518f59 raises ``llr_abort`` for a frame that fails at its first cell, and
-commit 3b0b622 reads the cell store codeword by codeword (section 3). With
-them the synthesis gives 60,035 cells, and the outline stays as frozen, at
-45.3 % utilization at the floorplan.
+review or a failing test, and the Lismoren-L1P design review lists them. The
+synthesis of commit 74dac98 (run 8) gives 60,035 cells, and the outline
+stays as frozen, at 45.3 % utilization at the floorplan.
 
 =======================================================  ===================
 item                                                     frozen value
