@@ -13,8 +13,12 @@ kept only faults that it could show with a failing case. Every finding was
 fixed in the plan, and the fixes are part of the specification, the
 interface and the microarchitecture documents. The review of the
 implementation added DR-15 to DR-18, and the plan of release 1.1 DR-19 to
-DR-22. Severity is serious where the fault
-breaks a function or a target, and minor where it costs margin.
+DR-22. DR-20 to DR-22 concern the functional ECO of release 1.1 (commit
+419a850), which later releases do not use because LAST_ERROR is built from
+the RTL. The corrections of the design to ATSC A/322 and to the interface
+added DR-23 to DR-33, and the corrected arrival order and segmentation were
+reviewed in the same way. Severity is serious where the fault breaks a
+function or a target, and minor where it costs margin.
 
 1. Findings
 ===========
@@ -28,15 +32,15 @@ run that checked it, and a cover in sign-off names the check.
 id     failing case                     severity  fix in the design                covered by
 =====  ===============================  ========  ===============================  ===============================
 DR-1   The store freed a codeword's     serious   The store is read codeword by    large and spread, pass in run 8
-       cells only after formatting                codeword by computed cell
-       it, so an L1-Detail mode 3                 index, with one cursor per
-       codeword with K_sig 6,312                  preamble symbol, and frees a
-       (5,774 cells) filled the                   place once every earlier
-       4,096-cell store and the                   arrival has been read. A
-       block hung.                                codeword of any size streams
-                                                  through at P = 1, and a spread
-                                                  whose span exceeds 4,096 cells
-                                                  is a size error.
+       cells only after formatting it,            codeword by computed cell
+       so an L1-Detail mode 3 codeword            index, with one cursor per
+       with K_sig 6,312 (5,774 cells)             preamble symbol (replaced by
+       filled the 4,096-cell store and            DR-32), and frees a place once
+       the block hung.                            every earlier arrival has been
+                                                  read. A codeword of any size
+                                                  streams through at P = 1, and a
+                                                  spread whose span exceeds 4,096
+                                                  cells is a size error.
 DR-2   The deadline counted one         serious   The budget covers a full store   workload, passes in run 8
        codeword, but a full store of              and two back ends. Syndromes,    (FIGURE table_cycles 67,632)
        256-NUC L1-Detail cells behind             Chien search, descrambling,
@@ -44,9 +48,9 @@ DR-2   The deadline counted one         serious   The budget covers a full store
        84,000 to 92,000 cycles.                   cycle, and ``LANES`` is at
                                                   least 16 (72,236 cycles).
 DR-3   Repetition in mode 1 sends       serious   The LLR link has ``llr_add``,    modes and large, pass in run 8
-       parity bits twice, up to about             and the decoder adds the
-       4,700 rows apart, and up to                second copy with saturation.
-       10 kbit of first copies had no
+       parity bits twice, up to about             and the decoder adds the second
+       4,700 rows apart, and up to 10             copy with saturation. The copy
+       kbit of first copies had no                placement is replaced by DR-33.
        place to wait.
 DR-4   A toggle handshake across the    serious   Four-phase request and           core_reset and apb_reset, pass
        APB crossing made a phantom                acknowledge that return to       in run 8
@@ -81,7 +85,7 @@ DR-9   Routing by ``cell_preamble``     serious   Cells are routed by count, dat
        sent the preamble's data cells             cells of the preamble belong to  run 8
        to the store and shifted every             subframe 0, and L1-Detail rows
        PLP's cell count.                          follow the dealing over P
-                                                  symbols.
+                                                  symbols (replaced by DR-32).
 DR-10  ``cell_ready`` depended on the   serious   Every port is registered, and    the bench's registered-output
        offered cell, leaving 0.925 ns             each ready has a two-entry       check in every run, passes in
        from pin to pin against at                 skid buffer.                     run 8, and sign-off timing of
@@ -182,16 +186,16 @@ R2-1   Data cells that arrive before     already handled   Cells after the L1-Ba
                                                                                              L1-Detail
 R2-2   A frame that fails while later    already handled   Every failure raises              aborts, with later codewords
        codewords are in the decoder      for failures,     ``llr_abort`` for 16 cycles       sent in part and whole and
-       leaves them there, and their      fixed for cut     and discards returned words       returned after the failure,
-       hard bits are taken as the next   frames            until the next ``llr_first``.     and two frames cut short
-       frame's.                                            A new frame start while L1
-                                                           cells are due now marks the
+       leaves them there, and their      fixed for cut     (replaced by DR-28) and discards  returned after the failure, and
+       hard bits are taken as the next   frames            returned words until the next     two frames cut short
+       frame's.                                            ``llr_first``. A new frame start
+                                                           while L1 cells are due marks the
                                                            frame bad instead of waiting.
 R2-3   L1-Detail of two codewords over   fixed             The store is read codeword by     spread (P = 2 to 8, two to
-       two preamble symbols arrives as                     codeword by computed index, and   three codewords, W = 4,096
-       half of A, half of B, the rest                      a span W above 4,096 cells is     good, 4,097 and 4,103 bad),
-       of A and the rest of B, and a                       a size error.                     workload at P = 2
-       FIFO store mixes them.
+       two preamble symbols arrives as                     codeword by computed index        three codewords, W = 4,096
+       half of A, half of B, the rest                      (replaced by DR-32), and a span   good, 4,097 and 4,103 bad),
+       of A and the rest of B, and a                       W above 4,096 cells is a size     workload at P = 2
+       FIFO store mixes them.                              error.
 R2-4   An APB write outstanding at a     already handled   The core side takes a request     core_reset, 16 ``rst_n``
        short ``rst_n`` pulse is                            only after it has seen the        pulses over one ``apb_clk``
        performed after the reset.                          synchronized request low since    period, each write ends with
@@ -200,4 +204,122 @@ R2-5   ``hb_ready`` is high during       already handled   ``hb_ready`` is low i
        reset, so words are accepted                        and rises after the release       through every reset, and words
        while the buffer is in reset.                       while ``llr_abort`` is high.      offered through it are taken
                                                                                              only after the release
+=====  ================================  ================  ================================  ===============================
+
+3. Corrections to ATSC A/322 and the interface
+==============================================
+
+The design was corrected for the eleven faults below, in which it departed
+from ATSC A/322 or from its own interface. The cover names the testbench run
+and the frame or scenario that checks the fix.
+
+=====  ===============================  ========  ===============================  ===============================
+id     failing case                     severity  fix in the design                covered by
+=====  ===============================  ========  ===============================  ===============================
+DR-23  L1D_plp_num_subslices was read   serious   The map keeps the field as       subframes, frame 3
+       as the subslice count, where               sent. L is floor(Z / (field +
+       A/322 sends the count less one,            1)), and a type 1 PLP has
+       so a dispersed PLP lost its                (field + 1) x L members.
+       last subslice and its
+       ``plp_last``.
+DR-24  L1-Basic mode 7 was laid out     serious   Mode 7 L1-Basic punctures        modes, frame 6, and every mode
+       with 71 cells and N_FEC 568                12,776 bits, and the cell input  7 frame (workload)
+       instead of the 69 cells and 552            counts 69 L1-Basic cells.
+       bits that A/322's puncturing of
+       12,776 bits gives, so L1-Detail
+       started two cells late.
+DR-25  Inter-subframe hybrid TI sends   serious   The field is parsed              modes, frames 7 and 8
+       one L1D_plp_HTI_num_fec_blocks             L1D_plp_HTI_num_ti_blocks + 1
+       per TI block, and the parse                times when
+       read one, so every later field             L1D_plp_HTI_inter_subframe is
+       was misread.                               1, one cycle each.
+DR-26  L1D_plp_mod and L1D_plp_cod      serious   Both are parsed for FEC types 0  modes, frames 9 to 11
+       were parsed for FEC types 6 to             to 5 only and read 0 in the map
+       15, which do not send them, so             otherwise.
+       the rest of the PLP was
+       misread.
+DR-27  L1D_bsid was parsed for          serious   L1D_bsid is parsed only for      modes, frame 12
+       L1D_version 0, which does not              L1D_version 1 or above.
+       send it.
+DR-28  A beat that the decoder held     serious   The link's skid buffer drops     errors, frame 15, and aborts,
+       off was withdrawn as                       only its second entry at a       frame 6, with the decoder
+       ``llr_abort`` rose, which                  clear, so the presented beat     stand-in's hold check on every
+       breaks the valid/ready rule of             stays until it is taken, and     beat
+       the link.                                  ``llr_abort`` stays high until
+                                                  then (``link_held``).
+DR-29  A frame cut in its first cells   serious   The size unit takes the abort,   aborts, scenarios cut_3, cut_5,
+       left the size unit running, so             returns to idle and ignores a    cut_8 and cut_12
+       the next frame's L1-Basic took             division done that ends as a
+       stale sizes or the formatter               new division starts. Every
+       waited for sizes that never                back-end unit returns to idle
+       came.                                      on the abort.
+DR-30  A bootstrap pulse that came      serious   The captured mode travels with   aborts, scenario bootstrap_open
+       after a frame's first cell was             every cell through the port's
+       accepted, while that cell                  skid buffer, so a frame takes
+       waited behind an open frame,               the mode that stood when its
+       set that frame's mode.                     first cell was accepted.
+DR-31  With the PLP output stalled, a   serious   A first cell is taken only once  aborts, scenario stall_end
+       frame's last member cells were             the previous frame's data cells
+       lost at the next frame's start,            have passed the extractor's
+       when the extractor cleared its             slots.
+       slots.
+DR-32  Spread L1-Detail was expected    serious   The store reads two or more      spread, frames 0 to 3, 10 and
+       with the rows of each codeword             codewords in row order at place  11, and the single-codeword
+       dealt over the symbols, where              first + a(i), and a single       frames of R4-1
+       A/322 writes the frame's cells             codeword is read and formatted
+       row by row into P columns and              in arrival order (R4-1).
+       sends them column by column.
+DR-33  L1-Detail mode 1 was segmented   serious   K_seg is 2,352 in mode 1. The    modes, frames 13 to 15
+       at 1,592 bits instead of                   repetition starts again at the
+       A/322's 2,352, and a repetition            first reordered parity bit, and
+       longer than the 12,960 parity              a bit sent three times is
+       bits had no third copy.                    written once and added twice in
+                                                  arrival order.
+=====  ===============================  ========  ===============================  ===============================
+
+4. Review of the corrected plan
+===============================
+
+The corrected arrival order and segmentation were reviewed as the plan was,
+and the review gave the six cases below. The table gives the
+outcome, and the cover names the check.
+
+=====  ================================  ================  ================================  ===============================
+id     failing case                      outcome           design                            covered by
+=====  ================================  ================  ================================  ===============================
+R4-1   A single L1-Detail codeword       fixed             The store reads a single          spread, single-codeword frames
+       spread over P > 1 symbols was                       codeword in arrival order with a  over P > 1
+       read in row order and needed the                    span of one place, and the
+       full span. One mode 1 codeword                      formatter takes its rows in
+       with K_sig 2,352 (15,833 cells)                     A/322 arrival order.
+       over two symbols needed 7,917
+       cells and was rejected.
+R4-2   In row order the reads of a       documented        At worst one cell every two       the read rate and budget in the
+       spread layout can hit one store                     cycles, or three at P = 8 with Q  Lismoren-L1P microarchitecture,
+       bank in a row, so the store                         a multiple of 8, within the       section 7.2
+       gives fewer than one cell a                         deadline budget.
+       cycle.
+R4-3   The interface left free the       fixed             The copies go in arrival order,   modes, frames 13 to 15, final
+       order in which the copies of a                      the first written and the later   memory against the model
+       bit sent three times are added,                     ones added in that order, as a
+       but the saturated sum depends on                    rule of the Lismoren-L1P
+       it, so the final memory was not                     interface, section 3.2.
+       defined.
+R4-4   The documents put the span check  fixed             The check comes before any        every run checks that at most
+       before any L1-Detail cell is                        L1-Detail cell enters the store,  two cells beyond the L1-Basic
+       accepted, but two cells after                       and ``l1d_cells_valid`` rises     count are accepted before its
+       the last L1-Basic cell are                          with ``layout_load`` after the    last hard-bit word
+       accepted into the port's skid                       size checks.
+       buffer at once.
+R4-5   The specification's verification  the verification  The verification status is        the run of the corrected design
+       status names passes of the        status is stated  written from the run of the
+       testbench on RTL that predates    after the run     corrected design.
+       the corrections of section 3.
+R4-6   The store held the start of the   fixed             Places below first + ceil(k / P)  spread, boundary frames at the
+       row being read after its first                      are freed while k < P x Q, and W  recomputed limit
+       cell had been read, so the span                     = (P - 1) x floor(N / P) is
+       was (P - 1) x Q + 1 and                             checked for N_cw >= 2 only.
+       L1-Detail at the limit, 8,192
+       and 8,193 cells at P = 2, was
+       rejected.
 =====  ================================  ================  ================================  ===============================
