@@ -32,7 +32,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place cts route finish equivalence early bench cases signoff \
         check-floorplan check-flow ci clean grt timing-cts timing-grt timing-route views views-frozen pin-tables \
-        bench-sim FORCE
+        bench-sim ir-sources check-ir-sources FORCE
 
 all: place
 
@@ -291,6 +291,20 @@ check-floorplan: $(BUILD)/place/$(TOP).odb
 	    --floorplan $(BUILD)/floorplan/$(TOP).def
 	python3 scripts/test_check_floorplan.py $(BUILD)/place/$(TOP).def flow/config.mk flow/pins
 
+# The IR check feeds each met5 strap at its west and east ends only, as the
+# parent does. The points are written from the finished DEF and held to every
+# layout of the same grid that is built.
+IR_SOURCES := signoff/$(TOP)_ir_sources.toml
+
+ir-sources: $(BUILD)/finish/$(TOP).odb
+	python3 scripts/test_ir_sources.py
+	python3 scripts/ir_sources.py $(BUILD)/finish/$(TOP).def --out $(IR_SOURCES)
+
+check-ir-sources: $(BUILD)/place/$(TOP).odb
+	python3 scripts/test_ir_sources.py
+	python3 scripts/ir_sources.py $(BUILD)/place/$(TOP).def \
+	    $(wildcard $(BUILD)/finish/$(TOP).def $(ECO)/$(TOP).def $(ECO2)/$(TOP).def) --check $(IR_SOURCES)
+
 early: $(BUILD)/place/$(TOP).odb
 	$(SIGNOFF) --early $(BUILD)/place/$(TOP).def
 
@@ -304,7 +318,7 @@ bench-sim:
 cases:
 	python3 -m model.make_cases
 
-ci: bench bench-eco2 bench-sim place check-flow equivalence early check-floorplan
+ci: bench bench-eco2 bench-sim place check-flow equivalence early check-floorplan check-ir-sources
 
 # Every stage to GDS, the ECOs on it, the whole sign-off of the three designs
 # and the project's own checks on each. SIGNOFF_ARGS=--record renews
