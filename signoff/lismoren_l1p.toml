@@ -2,7 +2,7 @@
 # lismoren_l1p.toml  Sign-off configuration of the block
 # ============================================================================
 
-include = "signoff/lismoren_l1p.limits.toml"
+include = ["signoff/lismoren_l1p.limits.toml", "signoff/lismoren_l1p_ir_sources.toml"]
 design  = "design.json"
 patience = 3
 
@@ -125,6 +125,9 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # Power
 # ----------------------------------------------------------------------------
 
+# The IR check feeds each supply net only at the west and east ends of its
+# met5 straps, where the parent joins them. Those points are generated into
+# the included lismoren_l1p_ir_sources.toml.
 [power]
 workload = "test=workload"
 
