@@ -215,38 +215,106 @@ edges. The met5 straps cross every macro, and vias join them to those rings.
 3.3 Connection by the parent
 ----------------------------
 
-The parent connects to the block's met5 supply pins and to nothing else of
-the grid. The kit has no routing layer above met5, so the parent cannot run
-a grid of its own across the block. It joins its own met5 straps to the ends
-of the block's straps, in line with them, at the west and east edges, where
-the straps end 10.12 um inside the die. The short VSS strap at
-y = 1,365.10 um can be reached from the west only. The abstract LEF
-obstructs every layer from li1 to met5 over the whole die, so the parent's
-signals and grid pass around the block.
+The block is fed only at the ends of its met5 straps. The kit has no routing
+layer above met5, so the parent cannot run a grid of its own across the
+block, and it connects to nothing of the grid but the met5 supply pins. The
+parent joins one of its own met5 straps to each end of every block strap, in
+line with it, at the west and east edges, where the straps end 10.12 um
+inside the die. Each strap then carries the supply inward from both ends
+along its 5,483.20 um. The short VSS strap at y = 1,365.10 um ends 23.12 um
+inside the west edge and at x = 3,005.52 um in the east, so it is joined at
+the west edge only. The abstract LEF obstructs every layer from li1 to met5
+over the whole die, so the parent's signals and grid pass around the block.
+
+The parent must join both ends of all 25 VDD straps and all 25 full-length
+VSS straps, and the west end of the short VSS strap. With one edge left
+unjoined, every strap would carry its whole load from the other end and
+drop about I x R / 2 instead of I x R / 8, four times the figure of
+section 4 and beyond the limit. A single unjoined end, which the
+neighbouring straps partly cover through met4, was not analysed. The parent
+must also hold the drop of its own grid, from its supply to these strap
+ends, within the remainder given in section 4.
+
+The feed points are listed below. Each is a square of the strap width on
+the last 3.2 um of a strap, and the IR check of sign-off holds the supply
+at these points and nowhere else.
+
+=====  ======  ===============================  ==============================================
+net    points  x (um)                           strap centres, y (um)
+=====  ======  ===============================  ==============================================
+VDD    50      10.12 to 13.32 and               51.68 + 54.4 k for k = 0 to 24
+               5,490.12 to 5,493.32
+VSS    51      10.12 to 13.32 and               24.48 + 54.4 k for k = 0 to 24
+               5,490.12 to 5,493.32
+VSS            23.12 to 26.32                   1,365.10 (short strap, west end only)
+=====  ======  ===============================  ==============================================
+
+``make ir-sources`` writes the points from the finished DEF into the
+sign-off configuration, which the frozen and kit-update ECO designs share.
+``make check-ir-sources``, part of ``make ci``, fails when the placed,
+finished or ECO DEF gives other points, so that a grid change is caught
+before sign-off.
 
 4. IR drop
 ==========
 
-Run 10 took the static drop with every met5 pin shape held at the ideal
-supply along its whole length, which stands for a parent that feeds the grid
-at those pins. The specification's limit is 3% of the 1.8-V supply, 54 mV,
-on each rail (the Lismoren-L1P specification, section 8.4). The parent's
-drop up to the block's pins adds to the block's own, so the parent keeps its
-share within the remainder. That share also holds the drop along the
-block's met5 straps from the points at which the parent feeds them, because
-run 10 held each strap at the supply over its full length. The figures rest
-on the SRAMs' power views, so they are estimates.
+The static drop was taken with the supply held only at the strap ends of
+section 3.3, as the parent will feed the block. The specification's limit
+is 3% of the 1.8-V supply, 54 mV, on each rail (Lismoren-L1P specification,
+section 8.4). The parent's drop up to the strap ends adds to the block's
+own, so the parent must keep its drop within the remainder given below.
+The figures were taken with ``signoff run ... --only ir`` on the frozen
+layout as rebuilt at commit 21bb115, whose RTL carries the LAST_ERROR
+register, and on the kit-update ECO made from it. Both keep the grid of
+section 3.2. They rest on the SRAMs' power views, so they are estimates.
 
-=====  ==========================  ============================  ==========================
-rail   block's drop, run 10        worst point                   left to the parent
-       (estimate)                                                (estimate)
-=====  ==========================  ============================  ==========================
-VDD    1.29 mV, 0.072%             cell-store bank 4 macro       52.7 mV, 2.93%
-VSS    1.46 mV, 0.081%             cell-store bank 0 macro       52.5 mV, 2.92%
-=====  ==========================  ============================  ==========================
+=====  ==========  ========================  ========================================  ========================
+rail   design      block's drop (estimate)   worst point                               left to the parent
+                                                                                       (estimate)
+=====  ==========  ========================  ========================================  ========================
+VDD    frozen      22.3 mV, 1.24%            cell-store bank 7 macro,                  31.7 mV, 1.76%
+                                             (2,612.11, 282.43) um
+VDD    ECO         22.5 mV, 1.25%            as frozen                                 31.5 mV, 1.75%
+VSS    frozen      22.2 mV, 1.23%            cell-store bank 3 macro,                  31.8 mV, 1.77%
+                                             (2,612.11, 1,131.13) um
+VSS    ECO         22.4 mV, 1.25%            as frozen                                 31.6 mV, 1.75%
+=====  ==========  ========================  ========================================  ========================
 
-The power at the workload in run 10 is 188.7 mW at the typical corner, of
-which the SRAMs take 121.6 mW. Both figures are estimates.
+The power at the workload of the frozen layout is 189.0 mW at the typical
+corner, of which the SRAMs take 121.7 mW with the specification's 8 mW per
+macro. This is 105 mA on each rail. The ECO draws 191 mW. All three figures
+are estimates. The rest of this section describes the frozen layout.
+
+Nearly all of the drop lies along the met5 straps. A strap is 5,483.20 um
+of 3.2-um met5 at 0.0285 ohm per square, or 48.8 ohm from end to end, and
+the 25 straps of a rail carry about 4.2 mA each. Fed from both ends with a
+spread load, a strap drops about I x R / 8, which is 26 mV. The grid below
+met5 adds less than 1 mV. The drop along the middle straps, taken from the
+segment currents of the IR check, is listed below against the distance
+from the west edge of the die.
+
+==========  ===================  ===================
+x (um)      VDD, y = 704.48 um   VSS, y = 731.68 um
+==========  ===================  ===================
+11.72       0.0 mV               0.0 mV
+1,000       13.5 mV              13.3 mV
+2,000       20.7 mV              20.5 mV
+2,500       21.5 mV              21.3 mV
+3,000       20.5 mV              20.4 mV
+4,000       15.5 mV              15.3 mV
+5,491.72    0.0 mV               0.0 mV
+==========  ===================  ===================
+
+The deepest drop lies near x = 2.5 mm, at the east banks of the cell store
+(banks 3 and 7), which sit near the middle of the block. The west ends carry
+more current than the east ends, up to 8.8 mA against 1.4 to 1.6 mA,
+because banks 0 and 4 lie next to the west edge and draw their current
+through the straps that cross them.
+
+Run 10 gave 1.29 mV on VDD and 1.46 mV on VSS, with every met5 pin shape
+held at the supply along its whole length. That left out the drop along the
+straps, so those figures and the remainders of 52.7 and 52.5 mV derived
+from them must not be used for the parent's budget.
 
 5. Clocks and resets
 ====================
