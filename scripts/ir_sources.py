@@ -46,7 +46,10 @@ def read_def(path):
             raise GridError(f"{path}: SPECIALNETS statement does not start with '- NAME': {' '.join(tokens[:6])}")
         use = next((tokens[i + 1] for i in range(len(tokens) - 1) if tokens[i] == "USE"), None)
         if use in ("POWER", "GROUND"):
-            nets[tokens[1]] = strap_segments(tokens, path)
+            try:
+                nets[tokens[1]] = strap_segments(tokens, path)
+            except (ValueError, IndexError):
+                raise GridError(f"{path}: the special wiring of {tokens[1]} can not be read")
     if not nets:
         raise GridError(f"{path}: SPECIALNETS has no net with USE POWER or USE GROUND")
 

@@ -43,6 +43,7 @@ BROKEN = {
     "VDD without a met5 strap": layout(VDD.replace("NEW met5 3200", "NEW met4 3200"), VSS),
     "vertical met5 wire": layout(VDD.replace("( 190000 20000 )", "( 10000 50000 )"), VSS),
     "no SPECIALNETS": HEAD + "END DESIGN\n",
+    "strap without its second point": layout(VDD.replace("( 190000 20000 )", "( 190000 )"), VSS),
     "strap that reaches no die edge": layout(VDD.replace("( 10000 20000 ) ( 190000 20000 )", "( 80000 20000 ) ( 120000 20000 )"), VSS),
 }
 
