@@ -32,7 +32,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place cts route finish equivalence early bench cases signoff \
         check-floorplan check-flow ci clean grt timing-cts timing-grt timing-route views views-frozen pin-tables \
-        bench-sim mutants-last-error FORCE
+        bench-sim mutants-last-error ir-sources check-ir-sources FORCE
 
 all: place
 
@@ -290,6 +290,20 @@ check-floorplan: $(BUILD)/place/$(TOP).odb
 	    --floorplan $(BUILD)/floorplan/$(TOP).def
 	python3 scripts/test_check_floorplan.py $(BUILD)/place/$(TOP).def flow/config.mk flow/pins
 
+# The IR check feeds each met5 strap at its west and east ends only, as the
+# parent does. The points are written from the finished DEF and held to every
+# layout of the same grid that is built.
+IR_SOURCES := signoff/$(TOP)_ir_sources.toml
+
+ir-sources: $(BUILD)/finish/$(TOP).odb
+	python3 scripts/test_ir_sources.py
+	python3 scripts/ir_sources.py $(BUILD)/finish/$(TOP).def --out $(IR_SOURCES)
+
+check-ir-sources: $(BUILD)/place/$(TOP).odb
+	python3 scripts/test_ir_sources.py
+	python3 scripts/ir_sources.py $(BUILD)/place/$(TOP).def \
+	    $(wildcard $(BUILD)/finish/$(TOP).def $(ECO)/$(TOP).def) --check $(IR_SOURCES)
+
 early: $(BUILD)/place/$(TOP).odb
 	$(SIGNOFF) --early $(BUILD)/place/$(TOP).def
 
@@ -307,7 +321,7 @@ cases:
 mutants-last-error:
 	python3 scripts/last_error_mutants.py --work $(BUILD)/mutants_last_error --simulator "$(SIMULATE)" --jobs 4
 
-ci: bench bench-sim place check-flow equivalence early check-floorplan
+ci: bench bench-sim place check-flow equivalence early check-floorplan check-ir-sources
 
 # Every stage to GDS, the kit-update ECO on it, the whole sign-off of both
 # designs and the project's own checks on each. SIGNOFF_ARGS=--record renews
