@@ -16,14 +16,14 @@ module l1p_cell_store (
   // L1-Detail layout over the preamble symbols
   input  logic        layout_load,
   input  logic [3:0]  layout_symbols,
-  input  logic [11:0] layout_rows
+  input  logic [12:0] layout_rows
 );
 
   localparam logic [12:0] DEPTH = 13'd4096;
 
   // Cell indices count arrivals modulo 8192. The sequencer rejects a layout
   // whose span exceeds the store, so the read index is never more than 4096
-  // places behind the next write or 4094 ahead of it, and the differences
+  // places behind the next write or 4095 ahead of it, and the differences
   // below never wrap.
 
   // ==========================================================================
@@ -74,8 +74,8 @@ module l1p_cell_store (
   logic        spread;
   logic [2:0]  column;
   logic [2:0]  last_column;
-  logic [11:0] row_step;
-  logic [11:0] rows_left;
+  logic [12:0] row_step;
+  logic [12:0] rows_left;
   logic [12:0] row_place;
 
   // The bank read registers hold up to three cells read ahead. A step along
@@ -113,8 +113,9 @@ module l1p_cell_store (
   assign out_fire   = out_valid & out_ready;
 
   // Every unread cell of the matrix lies at or after the start of the row
-  // being read, which is therefore the oldest place still needed.
-  assign oldest = spread ? row_place : read_index;
+  // being read. Once that row's first column has been read, its start place
+  // is free as well.
+  assign oldest = spread ? row_place + 13'(column != '0) : read_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -162,14 +163,14 @@ module l1p_cell_store (
           read_index <= read_index + 13'd1;
         end else if (column != last_column) begin
           column     <= column + 3'd1;
-          read_index <= read_index + 13'(row_step);
-        end else if (rows_left == 12'd1) begin
+          read_index <= read_index + row_step;
+        end else if (rows_left == 13'd1) begin
           column     <= '0;
           spread     <= 1'b0;
           read_index <= read_index + 13'd1;
         end else begin
           column     <= '0;
-          rows_left  <= rows_left - 12'd1;
+          rows_left  <= rows_left - 13'd1;
           row_place  <= row_place + 13'd1;
           read_index <= row_place + 13'd1;
         end

@@ -21,7 +21,7 @@ module l1p_sequencer (
   output logic         store_flush,
   output logic         layout_load,
   output logic [3:0]   layout_symbols,
-  output logic [11:0]  layout_rows,
+  output logic [12:0]  layout_rows,
 
   // Formatter
   output logic         cw_start,
@@ -547,18 +547,18 @@ module l1p_sequencer (
           // more is cut here, but is already too wide for the store when P > 1.
           S_DIVIDE_ROWS: begin
             if (divide_done) begin
-              layout_rows <= divide_quotient[11:0];
+              layout_rows <= divide_quotient[12:0];
               cell_sum    <= '0;
               sum_left    <= detail_codewords;
-              span_sum    <= 19'd1;
+              span_sum    <= '0;
               span_left   <= 3'(layout_symbols - 4'd1);
               sum_settled <= 1'b0;
               state       <= S_DETAIL_CELLS;
             end
           end
 
-          // N_cw times the codeword's cells and W = (P - 1) x Q + 1, compared
-          // a cycle after the sums
+          // N_cw times the codeword's cells and W = (P - 1) x Q, compared a
+          // cycle after the sums
           S_DETAIL_CELLS: begin
             if (sum_left != 6'd0 || span_left != 3'd0) begin
               if (sum_left != 6'd0) begin

@@ -112,7 +112,7 @@ module lismoren_l1p #(
   logic        frame_cut;
   logic        layout_load;
   logic [3:0]  layout_symbols;
-  logic [11:0] layout_rows;
+  logic [12:0] layout_rows;
 
   l1p_cell_input u_cell_input (
     .clk                 (clk),
