@@ -31,6 +31,8 @@ module l1p_column_map (
   // Commands
   input  logic             place,
   input  logic             step,
+  input  logic [3:0]       step_size,
+  input  logic             symbol_change,
 
   // Current bit of every column
   output logic             ready,
@@ -71,8 +73,9 @@ module l1p_column_map (
   // Column e reads stream bits e * R + j. Each column keeps its position as a
   // run (an information group, or a group of the repetition part's first or
   // second pass over the parity, or of the parity sent once) and an offset in
-  // it, and steps by one row, so no bit needs a division by 360. Runs are 45
-  // addresses apart and aligned to them.
+  // it, and steps by the row distance, so no bit needs a division by 360.
+  // Runs are 45 addresses apart and aligned to them. The position of a
+  // symbol's first row is saved, and the next symbol starts one row after it.
 
   logic [7:0][1:0]  segment;
   logic [7:0][5:0]  group;
@@ -81,6 +84,13 @@ module l1p_column_map (
   logic [7:0][14:0] pending;
   logic [7:0]       last_run;
   logic [7:0][2:0]  limits;
+  logic [7:0]       save_pending;
+  logic [7:0][1:0]  saved_segment;
+  logic [7:0][5:0]  saved_group;
+  logic [7:0][8:0]  saved_offset;
+  logic [7:0][10:0] saved_addr;
+  logic [7:0]       saved_last_run;
+  logic [7:0][2:0]  saved_limits;
 
   logic [7:0]       active;
   logic [7:0][8:0]  remaining;
@@ -284,9 +294,13 @@ module l1p_column_map (
   logic [8:0]  limit_offsets [3];
   logic [14:0] stream_start [8];
   logic [7:0]  fits;
+  logic [7:0]  unit_fits;
+  logic [7:0]  saved_fits;
   logic [7:0][8:0] step_offset;
+  logic [7:0][8:0] unit_offset;
   logic [7:0][8:0] pending_offset;
   logic [7:0][2:0] step_limits;
+  logic [7:0][2:0] unit_limits;
   logic [7:0][2:0] pending_limits;
   logic [2:0]  write_limits;
   logic [2:0]  first_limits;
@@ -301,40 +315,87 @@ module l1p_column_map (
   always_comb begin
     for (int e = 0; e < 8; e++) begin
       stream_start[e]   = 15'(cells * 14'(e));
-      fits[e]           = (remaining[e] > 9'd1);
-      step_offset[e]    = offset[e] + 1'b1;
+      fits[e]           = (remaining[e] > 9'(step_size));
+      unit_fits[e]      = (remaining[e] > 9'd1);
+      saved_fits[e]     = ((saved_last_run[e] ? repeat_last_end : 9'd360) - saved_offset[e] > 9'd1);
+      step_offset[e]    = offset[e] + 9'(step_size);
+      unit_offset[e]    = offset[e] + 1'b1;
       pending_offset[e] = offset[e] + 9'(pending[e]);
       step_limits[e]    = below_limits(group[e], step_offset[e], limit_groups, limit_offsets);
+      unit_limits[e]    = below_limits(group[e], unit_offset[e], limit_groups, limit_offsets);
       pending_limits[e] = below_limits(group[e], pending_offset[e], limit_groups, limit_offsets);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      segment  <= '0;
-      group    <= '0;
-      offset   <= '0;
-      addr     <= '0;
-      pending  <= '0;
-      last_run <= '0;
-      limits   <= '0;
+      segment        <= '0;
+      group          <= '0;
+      offset         <= '0;
+      addr           <= '0;
+      pending        <= '0;
+      last_run       <= '0;
+      limits         <= '0;
+      save_pending   <= '0;
+      saved_segment  <= '0;
+      saved_group    <= '0;
+      saved_offset   <= '0;
+      saved_addr     <= '0;
+      saved_last_run <= '0;
+      saved_limits   <= '0;
     end else begin
       for (int e = 0; e < 8; e++) begin
+        // First row of a symbol, with the limits of the row after it
+        if (!engine_busy[e] && pending[e] == '0 && save_pending[e]) begin
+          saved_segment[e]  <= segment[e];
+          saved_group[e]    <= group[e];
+          saved_offset[e]   <= offset[e];
+          saved_addr[e]     <= addr[e];
+          saved_last_run[e] <= last_run[e];
+          saved_limits[e]   <= unit_limits[e];
+          save_pending[e]   <= 1'b0;
+        end
+
         if (place) begin
-          segment[e]  <= SEGMENT_INFO;
-          group[e]    <= {1'b0, first_group};
-          offset[e]   <= first_offset;
-          last_run[e] <= 1'b0;
-          limits[e]   <= first_limits;
-          addr[e]     <= times_45({1'b0, first_group}) + 11'(first_offset[8:3]);
-          pending[e]  <= active[e] ? stream_start[e] : '0;
-        end else if (step && active[e]) begin
-          if (fits[e]) begin
-            offset[e] <= step_offset[e];
-            limits[e] <= step_limits[e];
+          segment[e]      <= SEGMENT_INFO;
+          group[e]        <= {1'b0, first_group};
+          offset[e]       <= first_offset;
+          last_run[e]     <= 1'b0;
+          limits[e]       <= first_limits;
+          addr[e]         <= times_45({1'b0, first_group}) + 11'(first_offset[8:3]);
+          pending[e]      <= active[e] ? stream_start[e] : '0;
+          save_pending[e] <= active[e];
+        end else if (step && active[e] && symbol_change) begin
+          // A symbol of one row is still being saved, so its state is current
+          save_pending[e] <= 1'b1;
+          if (!save_pending[e]) begin
+            segment[e]  <= saved_segment[e];
+            group[e]    <= saved_group[e];
+            last_run[e] <= saved_last_run[e];
+            if (saved_fits[e]) begin
+              offset[e] <= saved_offset[e] + 1'b1;
+              limits[e] <= saved_limits[e];
+              addr[e]   <= saved_addr[e] + 11'(saved_offset[e][2:0] == 3'd7);
+            end else begin
+              offset[e]  <= saved_offset[e];
+              addr[e]    <= saved_addr[e];
+              pending[e] <= 15'd1;
+            end
+          end else if (unit_fits[e]) begin
+            offset[e] <= unit_offset[e];
+            limits[e] <= unit_limits[e];
             addr[e]   <= addr[e] + 11'(offset[e][2:0] == 3'd7);
           end else begin
             pending[e] <= 15'd1;
+          end
+        end else if (step && active[e]) begin
+          save_pending[e] <= 1'b0;
+          if (fits[e]) begin
+            offset[e] <= step_offset[e];
+            limits[e] <= step_limits[e];
+            addr[e]   <= addr[e] + 11'(5'({1'b0, offset[e][2:0]} + 5'(step_size)) >> 3);
+          end else begin
+            pending[e] <= 15'(step_size);
           end
         end else if (write_valid && write_column == 3'(e)) begin
           segment[e]  <= write_segment;

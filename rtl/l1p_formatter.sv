@@ -16,6 +16,7 @@ module l1p_formatter #(
   input  logic        cw_is_detail,
   input  logic [2:0]  cw_mode,
   input  logic [12:0] cw_k_sig,
+  input  logic [3:0]  cw_symbols,
   output logic        cw_done,
   output logic        cw_error,
   output logic        first_beat,
@@ -80,6 +81,7 @@ module l1p_formatter #(
   // ==========================================================================
 
   logic [2:0]  mode;
+  logic [3:0]  symbols;
   logic        params_done;
   logic        params_error;
   logic [3:0]  eta;
@@ -119,10 +121,12 @@ module l1p_formatter #(
   // Derived layout
   // ==========================================================================
 
-  // P_tx / 360 and N_repeat / 360 on one sequential divider
-  logic        divide_step;
+  // P_tx / 360 and N_repeat / 360 on one sequential divider, and for a
+  // codeword spread over P symbols R / P and the copy shifts / P
+  logic [2:0]  divide_step;
   logic        divide_start;
   logic [14:0] dividend;
+  logic [14:0] divisor;
   logic        divide_done;
   logic [14:0] quotient;
   logic [14:0] remainder;
@@ -136,8 +140,21 @@ module l1p_formatter #(
   logic        repeat_wraps;
   logic [5:0]  wrap_group;
   logic [8:0]  wrap_offset;
+  logic [13:0] shift [3];
+  logic [13:0] turn [3];
 
-  assign dividend         = divide_step ? n_repeat : 15'(p_tx);
+  always_comb begin
+    case (divide_step)
+      3'd0:    dividend = 15'(p_tx);
+      3'd1:    dividend = n_repeat;
+      3'd2:    dividend = 15'(cw_cells);
+      3'd3:    dividend = 15'(shift[WRAP]);
+      3'd4:    dividend = 15'(shift[REPEAT]);
+      default: dividend = 15'(shift[TAIL]);
+    endcase
+  end
+
+  assign divisor          = (divide_step < 3'd2) ? 15'd360 : 15'(symbols);
   assign unused_quotient  = quotient[14:6];
   assign unused_remainder = remainder[14:9];
 
@@ -146,7 +163,7 @@ module l1p_formatter #(
     .rst_n     (rst_n),
     .start     (divide_start),
     .dividend  (dividend),
-    .divisor   (15'd360),
+    .divisor   (divisor),
     .done      (divide_done),
     .quotient  (quotient),
     .remainder (remainder)
@@ -157,11 +174,7 @@ module l1p_formatter #(
   // the next column in between. Both stream distances are below 2 x R.
   logic [14:0] wrap_distance;
   logic [14:0] repeat_distance;
-  logic [13:0] shift [3];
-  logic [13:0] turn [3];
-  logic [2:0]  shift_near;
   logic [2:0]  shift_zero;
-  logic [2:0]  turn_near;
 
   assign wrap_distance   = (PARITY_A >= 15'(cw_cells)) ? PARITY_A - 15'(cw_cells) : PARITY_A;
   assign repeat_distance = (n_repeat >= 15'(cw_cells)) ? n_repeat - 15'(cw_cells) : n_repeat;
@@ -300,17 +313,119 @@ module l1p_formatter #(
   // Rows
   // ==========================================================================
 
-  // Rows arrive in order 0 to R - 1. For each shift the row flags say whether
-  // the copy that lies shift rows back (shift_past) or R - shift rows ahead in
-  // the stream (turn_past) has already arrived.
+  // A codeword spread over P symbols arrives as rows p, p + P, ... p + (Q -
+  // 1) x P for p = 0 to P - 1, with Q = floor(R / P), and then rows P x Q to R
+  // - 1. Every other codeword has P = 1 and arrives in row order.
   logic [13:0] cell_row;
-  logic [13:0] next_row;
+  logic [2:0]  row_class;
+  logic [13:0] class_rows_left;
+  logic        leftover;
+  logic [13:0] arrival_count;
   logic [2:0]  rotation;
   logic        last_arrival;
-  logic [2:0]  shift_past;
-  logic [2:0]  turn_past;
+  logic [2:0]  last_class;
+  logic        class_end;
+  logic        into_leftover;
+  logic        symbol_change;
+  logic [3:0]  step_size;
+  logic [13:0] next_row;
+  logic [2:0]  next_class;
+  logic [2:0]  next_rotation;
 
-  assign next_row = cell_row + 1'b1;
+  // Arrival constants, set once a codeword
+  logic [13:0] full_rows;
+  logic [2:0]  spare_rows;
+  logic [13:0] matrix_rows;
+  logic        few_rows;
+  logic [13:0] shift_rows [3];
+  logic [2:0]  shift_class [3];
+  logic [13:0] turn_rows [3];
+  logic [2:0]  turn_class [3];
+  logic [3:0]  shift_wrap [3];
+  logic [3:0]  turn_wrap [3];
+  logic [13:0] shift_limit [3];
+  logic [13:0] turn_limit [3];
+  logic [2:0]  shift_behind_near;
+  logic [2:0]  shift_ahead_near;
+  logic [2:0]  turn_behind_near;
+  logic [2:0]  turn_ahead_near;
+
+  function automatic logic [2:0] modulo_eta(input logic [4:0] value, input logic [3:0] size);
+    if (value >= {size, 1'b0})
+      modulo_eta = 3'(value - {size, 1'b0});
+    else if (value >= 5'(size))
+      modulo_eta = 3'(value - 5'(size));
+    else
+      modulo_eta = 3'(value);
+  endfunction
+
+  assign last_class    = 3'(symbols - 4'd1);
+  assign class_end     = (class_rows_left == '0);
+  assign into_leftover = leftover || (class_end && row_class == last_class);
+  assign symbol_change = class_end && !leftover && (row_class != last_class);
+  assign step_size     = into_leftover ? 4'd1 : symbols;
+  assign next_class    = symbol_change ? row_class + 1'b1 : row_class;
+
+  always_comb begin
+    if (symbol_change)
+      next_row = 14'(row_class) + 1'b1;
+    else
+      next_row = cell_row + 14'(step_size);
+
+    if (eta == 4'd2)
+      next_rotation = '0;
+    else if (symbol_change)
+      next_rotation = modulo_eta(5'(row_class) + 1'b1, eta);
+    else
+      next_rotation = modulo_eta(5'(rotation) + 5'(step_size), eta);
+  end
+
+  // Another copy of a bit in row j lies in row j - D or j + D, with D a
+  // shift or a turn. Below row P x Q, row j - D has arrived when j mod P >=
+  // D mod P, and row j + D when it lies below P x Q and j mod P + D mod P >=
+  // P. Such copies are D / P arrivals apart when D mod P = 0, and can be
+  // eight or fewer apart otherwise only for j + D with D mod P = P - 1, as
+  // long as Q is 10 or more. Every earlier copy of a leftover row, and every
+  // copy when Q is below 10, is taken as close.
+  logic [13:0] upcoming_row;
+  logic [2:0]  upcoming_class;
+  logic        upcoming_leftover;
+  logic [2:0]  upcoming_back_arrived;
+  logic [2:0]  upcoming_back_near;
+  logic [2:0]  upcoming_ahead_arrived;
+  logic [2:0]  upcoming_ahead_near;
+  logic [2:0]  back_arrived;
+  logic [2:0]  back_near;
+  logic [2:0]  ahead_arrived;
+  logic [2:0]  ahead_near;
+
+  always_comb begin
+    for (int x = 0; x < 3; x++) begin
+      // Copy earlier in the stream
+      if (upcoming_row >= shift[x]) begin
+        upcoming_back_arrived[x] = upcoming_leftover || (upcoming_class >= shift_class[x]);
+        upcoming_back_near[x]    = upcoming_leftover || shift_behind_near[x];
+      end else begin
+        upcoming_back_arrived[x] = !upcoming_leftover && (upcoming_row < turn_limit[x]) &&
+                                   (4'(upcoming_class) >= turn_wrap[x]);
+        upcoming_back_near[x]    = turn_ahead_near[x];
+      end
+
+      // Copy later in the stream
+      if (upcoming_row >= turn[x]) begin
+        upcoming_ahead_arrived[x] = upcoming_leftover || (upcoming_class >= turn_class[x]);
+        upcoming_ahead_near[x]    = upcoming_leftover || turn_behind_near[x];
+      end else begin
+        upcoming_ahead_arrived[x] = !upcoming_leftover && (upcoming_row < shift_limit[x]) &&
+                                    (4'(upcoming_class) >= shift_wrap[x]);
+        upcoming_ahead_near[x]    = shift_ahead_near[x];
+      end
+    end
+  end
+
+  assign upcoming_row      = (state == PLACE) ? '0 : next_row;
+  assign upcoming_class    = (state == PLACE) ? '0 : next_class;
+  assign upcoming_leftover = (state == PLACE) ? (matrix_rows == '0) : into_leftover;
 
   // ==========================================================================
   // Columns
@@ -349,6 +464,8 @@ module l1p_formatter #(
     .wrap_offset         (wrap_offset),
     .place               (place),
     .step                (step),
+    .step_size           (step_size),
+    .symbol_change       (symbol_change),
     .ready               (columns_ready),
     .column_addr         (column_addr),
     .column_segment      (column_segment),
@@ -364,13 +481,13 @@ module l1p_formatter #(
 
   // Reordered parity bit q is sent in the repetition part's first pass (q <
   // N_repeat), in its second pass (q < N_repeat - 12960) and in the part
-  // sent once (q < P_tx). Copies arrive in row order, and copies in one row
-  // in column order, which is their stream order. The first copy to arrive
-  // is written, and each later one is added with kind 1 or 2, its count of
-  // copies that arrived before it.
+  // sent once (q < P_tx). Copies arrive in the order of their rows' arrival,
+  // and copies in one row in column order, which is their stream order. The
+  // first copy to arrive is written, and each later one is added with kind 1
+  // or 2, its count of copies that arrived before it.
   //
   // A beat closes at most eight arrivals after its first LLR. A copy whose
-  // previous copy arrived eight or fewer rows before is placed in a later
+  // previous copy arrived eight or fewer arrivals before is placed in a later
   // pass of its arrival, which first closes every open beat. A copy whose
   // previous copy lies in the same row takes the pass after that copy's.
   logic [7:0]      active;
@@ -401,20 +518,20 @@ module l1p_formatter #(
       // Other copies of the bit in this column that came earlier
       case (column_segment[e])
         SEGMENT_REPEAT: begin
-          arrived[0] = column_below_wrap[e] && turn_past[WRAP];
-          arrived[1] = column_below_p_tx[e] && turn_past[REPEAT];
-          near       = (arrived[0] && turn_near[WRAP]) || (arrived[1] && turn_near[REPEAT]);
+          arrived[0] = column_below_wrap[e] && ahead_arrived[WRAP];
+          arrived[1] = column_below_p_tx[e] && ahead_arrived[REPEAT];
+          near       = (arrived[0] && ahead_near[WRAP]) || (arrived[1] && ahead_near[REPEAT]);
         end
         SEGMENT_WRAP: begin
-          arrived[0] = shift_past[WRAP];
-          arrived[1] = column_below_p_tx[e] && turn_past[TAIL];
-          near       = (arrived[0] && shift_near[WRAP]) || (arrived[1] && turn_near[TAIL]);
+          arrived[0] = back_arrived[WRAP];
+          arrived[1] = column_below_p_tx[e] && ahead_arrived[TAIL];
+          near       = (arrived[0] && back_near[WRAP]) || (arrived[1] && ahead_near[TAIL]);
           same_row   = arrived[0] && shift_zero[WRAP];
         end
         SEGMENT_PARITY: begin
-          arrived[0] = column_below_repeat[e] && shift_past[REPEAT];
-          arrived[1] = column_below_wrap[e] && shift_past[TAIL];
-          near       = (arrived[0] && shift_near[REPEAT]) || (arrived[1] && shift_near[TAIL]);
+          arrived[0] = column_below_repeat[e] && back_arrived[REPEAT];
+          arrived[1] = column_below_wrap[e] && back_arrived[TAIL];
+          near       = (arrived[0] && back_near[REPEAT]) || (arrived[1] && back_near[TAIL]);
           same_row   = (arrived[0] && shift_zero[REPEAT]) || (arrived[1] && shift_zero[TAIL]);
         end
         default: begin
@@ -577,11 +694,12 @@ module l1p_formatter #(
     if (!rst_n) begin
       state             <= IDLE;
       mode              <= '0;
+      symbols           <= 4'd1;
       cw_done           <= 1'b0;
       cw_error          <= 1'b0;
       first_beat        <= 1'b0;
       cw_sizes_valid    <= 1'b0;
-      divide_step       <= 1'b0;
+      divide_step       <= '0;
       divide_start      <= 1'b0;
       p_tx_group        <= '0;
       p_tx_offset       <= '0;
@@ -594,9 +712,23 @@ module l1p_formatter #(
       repeat_last_end   <= '0;
       shift             <= '{default: '0};
       turn              <= '{default: '0};
-      shift_near        <= '0;
       shift_zero        <= '0;
-      turn_near         <= '0;
+      full_rows         <= '0;
+      spare_rows        <= '0;
+      matrix_rows       <= '0;
+      few_rows          <= 1'b0;
+      shift_rows        <= '{default: '0};
+      shift_class       <= '{default: '0};
+      turn_rows         <= '{default: '0};
+      turn_class        <= '{default: '0};
+      shift_wrap        <= '{default: '0};
+      turn_wrap         <= '{default: '0};
+      shift_limit       <= '{default: '0};
+      turn_limit        <= '{default: '0};
+      shift_behind_near <= '0;
+      shift_ahead_near  <= '0;
+      turn_behind_near  <= '0;
+      turn_ahead_near   <= '0;
       table_index       <= '0;
       full_groups       <= '0;
       partial_group     <= '0;
@@ -605,10 +737,16 @@ module l1p_formatter #(
       fill_start        <= 1'b0;
       cells_issued      <= '0;
       cell_row          <= '0;
+      row_class         <= '0;
+      class_rows_left   <= '0;
+      leftover          <= 1'b0;
+      arrival_count     <= '0;
       rotation          <= '0;
       last_arrival      <= 1'b0;
-      shift_past        <= '0;
-      turn_past         <= '0;
+      back_arrived      <= '0;
+      back_near         <= '0;
+      ahead_arrived     <= '0;
+      ahead_near        <= '0;
       pass              <= '0;
       first_pending     <= 1'b0;
     end else begin
@@ -631,6 +769,7 @@ module l1p_formatter #(
           IDLE: begin
             if (cw_start) begin
               mode           <= cw_mode;
+              symbols        <= cw_symbols;
               cw_sizes_valid <= 1'b0;
               state          <= PARAMS;
             end
@@ -644,7 +783,7 @@ module l1p_formatter #(
               end else begin
                 cw_sizes_valid <= 1'b1;
                 cells_issued   <= '0;
-                divide_step    <= 1'b0;
+                divide_step    <= '0;
                 divide_start   <= 1'b1;
                 state          <= DIVIDE;
               end
@@ -655,25 +794,54 @@ module l1p_formatter #(
           // is high, so its done is ignored then.
           DIVIDE: begin
             if (divide_done && !divide_start) begin
-              if (!divide_step) begin
-                p_tx_group   <= quotient[5:0];
-                p_tx_offset  <= remainder[8:0];
-                divide_step  <= 1'b1;
-                divide_start <= 1'b1;
-              end else begin
+              divide_step  <= divide_step + 1'b1;
+              divide_start <= 1'b1;
+              case (divide_step)
+                3'd0: begin
+                  p_tx_group  <= quotient[5:0];
+                  p_tx_offset <= remainder[8:0];
+                end
+
                 // The second pass of the repetition part covers N_repeat -
                 // 12960 bits, whose group is 36 less with the same offset
-                repeat_group      <= quotient[5:0];
-                repeat_offset     <= remainder[8:0];
-                repeat_wraps      <= (n_repeat > PARITY_A);
-                wrap_group        <= (n_repeat > PARITY_A) ? quotient[5:0] - 6'd36 : '0;
-                wrap_offset       <= (n_repeat > PARITY_A) ? remainder[8:0] : '0;
-                repeat_last_group <= ((remainder[8:0] == '0) ? quotient[5:0] - 1'b1 : quotient[5:0]) -
-                                     ((n_repeat > PARITY_A) ? 6'd36 : 6'd0);
-                repeat_last_end   <= (remainder[8:0] == '0) ? 9'd360 : remainder[8:0];
-                shift[WRAP]       <= 14'(wrap_distance);
-                shift[REPEAT]     <= 14'(repeat_distance);
-                shift[TAIL]       <= 14'(n_repeat - PARITY_A);
+                3'd1: begin
+                  repeat_group      <= quotient[5:0];
+                  repeat_offset     <= remainder[8:0];
+                  repeat_wraps      <= (n_repeat > PARITY_A);
+                  wrap_group        <= (n_repeat > PARITY_A) ? quotient[5:0] - 6'd36 : '0;
+                  wrap_offset       <= (n_repeat > PARITY_A) ? remainder[8:0] : '0;
+                  repeat_last_group <= ((remainder[8:0] == '0) ? quotient[5:0] - 1'b1 : quotient[5:0]) -
+                                       ((n_repeat > PARITY_A) ? 6'd36 : 6'd0);
+                  repeat_last_end   <= (remainder[8:0] == '0) ? 9'd360 : remainder[8:0];
+                  shift[WRAP]       <= 14'(wrap_distance);
+                  shift[REPEAT]     <= 14'(repeat_distance);
+                  shift[TAIL]       <= 14'(n_repeat - PARITY_A);
+                end
+
+                3'd2: begin
+                  full_rows  <= quotient[13:0];
+                  spare_rows <= remainder[2:0];
+                end
+
+                3'd3: begin
+                  shift_rows[WRAP]  <= quotient[13:0];
+                  shift_class[WRAP] <= remainder[2:0];
+                end
+
+                3'd4: begin
+                  shift_rows[REPEAT]  <= quotient[13:0];
+                  shift_class[REPEAT] <= remainder[2:0];
+                end
+
+                default: begin
+                  shift_rows[TAIL]  <= quotient[13:0];
+                  shift_class[TAIL] <= remainder[2:0];
+                end
+              endcase
+
+              // Row order needs no division by P
+              if (divide_step == 3'd5 || (divide_step == 3'd1 && symbols == 4'd1)) begin
+                divide_start      <= 1'b0;
                 table_index       <= '0;
                 full_groups       <= '0;
                 punctured_present <= 1'b0;
@@ -697,14 +865,45 @@ module l1p_formatter #(
             if (table_index == 6'd0) begin
               for (int x = 0; x < 3; x++) begin
                 turn[x]       <= cw_cells - shift[x];
-                shift_near[x] <= (shift[x] <= 14'd8);
                 shift_zero[x] <= (shift[x] == '0);
               end
+              if (symbols == 4'd1) begin
+                full_rows   <= cw_cells;
+                spare_rows  <= '0;
+                shift_rows  <= shift;
+                shift_class <= '{default: '0};
+              end
             end
+
+            // Turn R - shift by P from R = Q x P + L
             if (table_index == 6'd1) begin
-              for (int x = 0; x < 3; x++)
-                turn_near[x] <= (turn[x] <= 14'd8);
+              matrix_rows <= cw_cells - 14'(spare_rows);
+              few_rows    <= (full_rows < 14'd10);
+              for (int x = 0; x < 3; x++) begin
+                if (spare_rows >= shift_class[x]) begin
+                  turn_class[x] <= spare_rows - shift_class[x];
+                  turn_rows[x]  <= full_rows - shift_rows[x];
+                end else begin
+                  turn_class[x] <= 3'(4'(spare_rows) + symbols - 4'(shift_class[x]));
+                  turn_rows[x]  <= full_rows - shift_rows[x] - 1'b1;
+                end
+              end
             end
+
+            // Arrival limits and closeness of the copies
+            if (table_index == 6'd2) begin
+              for (int x = 0; x < 3; x++) begin
+                shift_wrap[x]        <= symbols - 4'(shift_class[x]);
+                turn_wrap[x]         <= symbols - 4'(turn_class[x]);
+                shift_limit[x]       <= (matrix_rows > shift[x]) ? matrix_rows - shift[x] : '0;
+                turn_limit[x]        <= (matrix_rows > turn[x]) ? matrix_rows - turn[x] : '0;
+                shift_behind_near[x] <= few_rows || (shift_class[x] == '0 && shift_rows[x] <= 14'd8);
+                shift_ahead_near[x]  <= few_rows || (shift_class[x] == last_class && full_rows <= shift_rows[x] + 14'd9);
+                turn_behind_near[x]  <= few_rows || (turn_class[x] == '0 && turn_rows[x] <= 14'd8);
+                turn_ahead_near[x]   <= few_rows || (turn_class[x] == last_class && full_rows <= turn_rows[x] + 14'd9);
+              end
+            end
+
             table_index <= table_index + 1'b1;
             if (table_index == 6'd35) begin
               fill_start <= 1'b1;
@@ -713,30 +912,38 @@ module l1p_formatter #(
           end
 
           PLACE: begin
-            cell_row      <= '0;
-            rotation      <= '0;
-            last_arrival  <= (cw_cells == 14'd1);
-            pass          <= '0;
-            first_pending <= 1'b1;
-            for (int x = 0; x < 3; x++) begin
-              shift_past[x] <= (shift[x] == '0);
-              turn_past[x]  <= (turn[x] == '0);
-            end
-            state         <= RUN;
+            cell_row        <= '0;
+            row_class       <= '0;
+            class_rows_left <= full_rows - 1'b1;
+            leftover        <= upcoming_leftover;
+            arrival_count   <= '0;
+            rotation        <= '0;
+            last_arrival    <= (cw_cells == 14'd1);
+            back_arrived    <= upcoming_back_arrived;
+            back_near       <= upcoming_back_near;
+            ahead_arrived   <= upcoming_ahead_arrived;
+            ahead_near      <= upcoming_ahead_near;
+            pass            <= '0;
+            first_pending   <= 1'b1;
+            state           <= RUN;
           end
 
           RUN: begin
             if (commit && !arrival_done)
               pass <= pass + 1'b1;
             if (arrival_done) begin
-              pass         <= '0;
-              cell_row     <= next_row;
-              last_arrival <= (cell_row + 14'd2 == cw_cells);
-              rotation     <= (eta == 4'd2 || 4'(rotation) + 1'b1 == eta) ? '0 : rotation + 1'b1;
-              for (int x = 0; x < 3; x++) begin
-                shift_past[x] <= (next_row >= shift[x]);
-                turn_past[x]  <= (next_row >= turn[x]);
-              end
+              pass            <= '0;
+              cell_row        <= next_row;
+              row_class       <= next_class;
+              class_rows_left <= symbol_change ? full_rows - 1'b1 : class_rows_left - 1'b1;
+              leftover        <= into_leftover;
+              arrival_count   <= arrival_count + 1'b1;
+              last_arrival    <= (arrival_count + 14'd2 == cw_cells);
+              rotation        <= next_rotation;
+              back_arrived    <= upcoming_back_arrived;
+              back_near       <= upcoming_back_near;
+              ahead_arrived   <= upcoming_ahead_arrived;
+              ahead_near      <= upcoming_ahead_near;
               if (last_arrival)
                 state <= FLUSH;
             end

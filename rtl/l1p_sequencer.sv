@@ -28,6 +28,7 @@ module l1p_sequencer (
   output logic         cw_is_detail,
   output logic [2:0]   cw_mode,
   output logic [12:0]  cw_k_sig,
+  output logic [3:0]   cw_symbols,
   output logic         cw_abort,
   input  logic         cw_done,
   input  logic         cw_error,
@@ -342,6 +343,7 @@ module l1p_sequencer (
       cw_is_detail        <= 1'b0;
       cw_mode             <= '0;
       cw_k_sig            <= '0;
+      cw_symbols          <= 4'd1;
       cw_abort            <= 1'b0;
       abort_link          <= 1'b0;
       expected_words      <= WORDS_CODE_A;
@@ -390,8 +392,9 @@ module l1p_sequencer (
       count_good_frame   <= 1'b0;
       count_crc_error    <= 1'b0;
       cells_differ       <= cell_sum != l1d_total_cells;
-      span_bad           <= (span_sum > STORE_CELLS) ||
-                            (layout_symbols != 4'd1 && l1d_total_cells[18:16] != '0);
+      span_bad           <= (detail_codewords != 6'd1) &&
+                            ((span_sum > STORE_CELLS) ||
+                             (layout_symbols != 4'd1 && l1d_total_cells[18:16] != '0));
 
       // L1-Basic checks, registered because the parser's fields are stable
       // well before they are used
@@ -438,6 +441,7 @@ module l1p_sequencer (
         cw_is_detail        <= 1'b0;
         cw_mode             <= l1b_mode;
         cw_k_sig            <= BASIC_K_SIG;
+        cw_symbols          <= 4'd1;
         expected_words      <= WORDS_CODE_A;
         crc_bytes           <= BASIC_CRC_BYTES;
         crc_seen            <= 1'b0;
@@ -520,6 +524,7 @@ module l1p_sequencer (
               cw_mode        <= detail_mode;
               cw_k_sig       <= {divide_ceiling[9:0], 3'b000};
               layout_symbols <= {1'b0, preamble_num_symbols} + 4'd1;
+              cw_symbols     <= (detail_codewords == 6'd1) ? {1'b0, preamble_num_symbols} + 4'd1 : 4'd1;
               expected_words <= (detail_mode >= 3'd3) ? WORDS_CODE_B : WORDS_CODE_A;
               crc_bytes      <= (l1d_size_bytes >= 13'd4) ? l1d_size_bytes - 13'd4 : 13'd0;
               format_left    <= detail_codewords;
@@ -545,9 +550,10 @@ module l1p_sequencer (
 
           // Full rows Q of the L1-Detail matrix. A total of 65,536 cells or
           // more is cut here, but is already too wide for the store when P > 1.
+          // A single codeword is read in arrival order and has no matrix.
           S_DIVIDE_ROWS: begin
             if (divide_done) begin
-              layout_rows <= divide_quotient[12:0];
+              layout_rows <= (detail_codewords == 6'd1) ? 13'd0 : divide_quotient[12:0];
               cell_sum    <= '0;
               sum_left    <= detail_codewords;
               span_sum    <= '0;

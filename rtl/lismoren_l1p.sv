@@ -170,6 +170,7 @@ module lismoren_l1p #(
   logic        cw_is_detail;
   logic [2:0]  cw_mode;
   logic [12:0] cw_k_sig;
+  logic [3:0]  cw_symbols;
   logic        cw_abort;
   logic        cw_done;
   logic        cw_error;
@@ -195,6 +196,7 @@ module lismoren_l1p #(
     .cw_is_detail    (cw_is_detail),
     .cw_mode         (cw_mode),
     .cw_k_sig        (cw_k_sig),
+    .cw_symbols      (cw_symbols),
     .cw_done         (cw_done),
     .cw_error        (cw_error),
     .first_beat      (first_beat),
@@ -440,6 +442,7 @@ module lismoren_l1p #(
     .cw_is_detail               (cw_is_detail),
     .cw_mode                    (cw_mode),
     .cw_k_sig                   (cw_k_sig),
+    .cw_symbols                 (cw_symbols),
     .cw_abort                   (cw_abort),
     .cw_done                    (cw_done),
     .cw_error                   (cw_error),
