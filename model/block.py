@@ -11,7 +11,7 @@ from .formatter import codeword_memory
 from .transmitter import PREAMBLE, SUBFRAME_START
 
 
-# Largest store span W of a frame's L1-Detail
+# Largest store span W of an L1-Detail of several codewords
 STORE_CELLS = 4096
 
 
@@ -59,20 +59,21 @@ def run_frame(mode, cells, hard_bit_words, selects):
     words = [word for word, _ in cells]
     flags = [flag for _, flag in cells]
 
-    def codeword(sizes, places):
+    def codeword(sizes, places, ranks=None):
         """Result and corrected bits of the next codeword, no bits when cut.
-        places holds the frame cell of each row. Missing cells of a frame
-        that ends early count as zero cells."""
+        places holds the frame cell of each row and ranks the order in which
+        the formatter takes the rows. Missing cells of a frame that ends
+        early count as zero cells."""
         number = len(result.codewords) + len(result.optional)
         cell_words = [words[place] if place < len(words) else 0 for place in places]
-        memory = codeword_memory(sizes, cell_words)
+        memory = codeword_memory(sizes, cell_words, ranks)
         if max(places) >= len(cells) or not all(flags[place] & PREAMBLE for place in places):
             return CodewordResult(sizes, memory, False, 0, cut=True), None
         bits, count, uncorrectable = decode(sizes, hard_bit_words[number])
         return CodewordResult(sizes, memory, uncorrectable, count), bits
 
-    def required(sizes, places):
-        expected, bits = codeword(sizes, places)
+    def required(sizes, places, ranks=None):
+        expected, bits = codeword(sizes, places, ranks)
         result.codewords.append(expected)
         if expected.cut:
             result.error_cause |= registers.PREAMBLE_ERROR
@@ -108,16 +109,17 @@ def run_frame(mode, cells, hard_bit_words, selects):
     if count * detail_sizes.rows != basic["L1B_L1_Detail_total_cells"]:
         result.error_cause |= registers.SIZE_ERROR
         return result
-    if fec.store_span(count * detail_sizes.rows, symbols) > STORE_CELLS:
+    if count > 1 and fec.store_span(count * detail_sizes.rows, symbols) > STORE_CELLS:
         result.error_cause |= registers.SIZE_ERROR
         return result
 
     # L1-Detail codewords, each from its own places in the arrival order
     first = basic_sizes.rows
     places = first + fec.detail_places(count, detail_sizes.rows, symbols)
+    ranks = fec.row_ranks(count, detail_sizes.rows, symbols)
     segments = []
     for number in range(count):
-        segments.append(required(detail_sizes, places[number]))
+        segments.append(required(detail_sizes, places[number], ranks))
         if result.error_cause:
             break
     if result.error_cause:
@@ -125,7 +127,7 @@ def run_frame(mode, cells, hard_bit_words, selects):
         # that failed in the back end.
         if not result.codewords[-1].cut:
             for number in range(len(result.codewords) - 1, count):
-                result.optional.append(codeword(detail_sizes, places[number])[0])
+                result.optional.append(codeword(detail_sizes, places[number], ranks)[0])
         return result
     first += count * detail_sizes.rows
     detail_bits = np.concatenate(segments)[:k_l1d]

@@ -218,7 +218,17 @@ def detail_places(count, rows, symbols):
     return spread_arrivals(count * rows, symbols).reshape(count, rows)
 
 
+def row_ranks(count, rows, symbols):
+    """Rank of each row of an L1-Detail codeword in the order in which the
+    formatter takes the rows. A single codeword streams in arrival order,
+    while the store gives each codeword of several back in row order."""
+    if count == 1:
+        return spread_arrivals(rows, symbols)
+    return np.arange(rows, dtype=np.int64)
+
+
 def store_span(total, symbols):
-    """Cells that the store holds while the first P cells of the frame's
-    L1-Detail are collected."""
-    return (symbols - 1) * (total // symbols) + 1
+    """Store span W of an L1-Detail of several codewords, the arrival of the
+    last of the frame's first P cells. A single codeword is never held for
+    its span."""
+    return (symbols - 1) * (total // symbols)

@@ -37,21 +37,23 @@ class Memory:
         return h
 
 
-def copy_order(sizes):
+def copy_order(sizes, ranks=None):
     """Order in which the formatter takes the copies of the codeword's bits,
-    over the flattened (rows, eta) label positions. Rows come in row order,
-    which is their order out of the store, and the bits of one row by stream
-    bit. A copy in the repetition part therefore goes ahead of the copy sent
-    once, and the lower of two repetition copies goes first."""
+    over the flattened (rows, eta) label positions. The rows come by their
+    rank (row order when none is given), and the bits of one row by stream
+    bit. The first copy taken is written and each later one is added."""
     stream = fec.label_stream(sizes)
-    row = np.repeat(np.arange(sizes.rows), sizes.eta)
+    if ranks is None:
+        ranks = np.arange(sizes.rows)
+    row = np.repeat(np.asarray(ranks, dtype=np.int64), sizes.eta)
     return np.lexsort((stream.ravel(), row))
 
 
-def message_memory(sizes, row_llr):
-    """Final memory from the LLRs of the rows, shape (rows, eta). The first
-    copy of a bit is written, and each later copy is added and saturated."""
-    order = copy_order(sizes)
+def message_memory(sizes, row_llr, ranks=None):
+    """Final memory from the LLRs of the rows, shape (rows, eta), with the
+    rows taken by rank. The first copy of a bit is written, and each later
+    copy is added and saturated."""
+    order = copy_order(sizes, ranks)
     codeword_bit = fec.stream_map(sizes)[fec.label_stream(sizes)].ravel()[order]
     values = np.asarray(row_llr, dtype=np.int64).ravel()[order]
 
@@ -74,6 +76,6 @@ def message_memory(sizes, row_llr):
     return Memory(memory, copies)
 
 
-def codeword_memory(sizes, words):
+def codeword_memory(sizes, words, ranks=None):
     """Memory of a codeword from its cell words in row order."""
-    return message_memory(sizes, demap(words, sizes.mode))
+    return message_memory(sizes, demap(words, sizes.mode), ranks)

@@ -167,11 +167,30 @@ def run_modes(rng):
     return frames
 
 
+def single_frame(rng, basic_mode, detail_mode, size_bytes, symbols, plp_id, slot=0, **values):
+    """One L1-Detail codeword over the given preamble symbols and one PLP of
+    60 cells, selected."""
+    return simple_frame(rng, basic_mode, detail_mode, ids=(plp_id,), sizes=(60,), chosen=0,
+                        slot=slot, size_bytes=size_bytes, symbols=symbols, **values)
+
+
 def run_large(rng):
-    return [
+    frames = [
         simple_frame(rng, 2, 3, size_bytes=789, errors=(4, 9)),
         simple_frame(rng, 3, 1, size_bytes=199, errors=(2, 11)),
     ]
+
+    # Single codewords whose span (P - 1) x floor(R / P) lies above the limit
+    # of several codewords. They draw from a generator of their own, so the
+    # first two frames keep their cells.
+    own = np.random.default_rng(1021)
+    frames += [
+        single_frame(own, 6, 1, 250, 2, 33, opposed_triples=4, errors=(1, 4)),
+        single_frame(own, 4, 3, 789, 4, 34, slot=1, errors=(2, 6)),
+        single_frame(own, 7, 1, 200, 4, 35, slot=2, opposed_triples=4, errors=(0, 3)),
+        single_frame(own, 5, 1, 235, 6, 36, slot=3, errors=(3, 1)),
+    ]
+    return frames
 
 
 def dispersed_subframes(rng, first_ids, second_ids, sizes):
@@ -353,23 +372,22 @@ def detail_cells(detail_mode, size_bytes):
 
 @functools.lru_cache
 def span_limits(limit=block.STORE_CELLS):
-    """(L1-Detail mode, P, bytes) of the L1-Detail with the largest store
-    span allowed, of two codewords or more, then of the one with the smallest
-    span above it, each the one of fewest cells. The frames follow the limit,
-    so that a change of the limit needs no new sizes."""
+    """(L1-Detail mode, P, bytes) of the L1-Detail of two codewords or more
+    with the largest store span allowed, then of the one with the smallest
+    span above it, each the one of fewest cells. A single codeword is never
+    judged by its span. The frames follow the limit, so that a change of the
+    limit needs no new sizes."""
     layouts = []
     for mode in range(2, 8):
         for size_bytes in range(40, 1 << 13):
             total = detail_cells(mode, size_bytes)
-            if total is None:
+            if total is None or fec.detail_segments(8 * size_bytes, mode)[0] < 2:
                 continue
-            several = fec.detail_segments(8 * size_bytes, mode)[0] > 1
             for symbols in range(2, 9):
-                layouts.append((fec.store_span(total, symbols), total, several,
+                layouts.append((fec.store_span(total, symbols), total,
                                 (mode, symbols, size_bytes)))
-    allowed = [(-span, total, layout) for span, total, several, layout in layouts
-               if span <= limit and several]
-    above = [(span, total, layout) for span, total, _, layout in layouts if span > limit]
+    allowed = [(-span, total, layout) for span, total, layout in layouts if span <= limit]
+    above = [(span, total, layout) for span, total, layout in layouts if span > limit]
     return min(allowed)[2], min(above)[2]
 
 
@@ -382,10 +400,41 @@ def next_span(layout):
     return mode, symbols, size_bytes
 
 
+def residue_bytes(detail_mode, symbols, leftover):
+    """Smallest L1-Detail size from 40 bytes of a single codeword whose R mod P
+    is 0, or other than 0 when leftover is set."""
+    for size_bytes in range(40, 400):
+        total = detail_cells(detail_mode, size_bytes)
+        single = fec.detail_segments(8 * size_bytes, detail_mode)[0] == 1
+        if total and single and bool(total % symbols) == leftover:
+            return size_bytes
+    raise ValueError("no size of mode %d for P = %d" % (detail_mode, symbols))
+
+
+def single_codeword_frames(rng):
+    """Single codewords streamed in arrival order over several symbols."""
+    frames = [
+        # Copies of a bit six, one and six arrivals apart, the last with R odd
+        single_frame(rng, 7, 1, 200, 2, 40, errors=(2, 5)),
+        single_frame(rng, 3, 1, 64, 2, 41, slot=1),
+        single_frame(rng, 2, 1, 65, 2, 42, slot=2),
+    ]
+
+    # R mod P of 0 and of more, modes 2 to 7. Mode 2 has R a multiple of 6.
+    layouts = ((5, 4, 2, False), (6, 3, 2, True), (7, 2, 3, False), (4, 5, 3, True),
+               (3, 7, 5, False), (2, 6, 5, True), (1, 3, 8, False), (6, 7, 8, True),
+               (4, 2, 5, True))
+    for index, (basic_mode, detail_mode, symbols, leftover) in enumerate(layouts):
+        size_bytes = residue_bytes(detail_mode, symbols, leftover)
+        frames.append(single_frame(rng, basic_mode, detail_mode, size_bytes, symbols,
+                                   43 + index, slot=index % 4))
+    return frames
+
+
 def run_spread(rng):
     largest, smallest_above = span_limits()
     step_above = next_span(largest)
-    return [
+    frames = [
         # Two codewords of 1,901 cells, codeword 0 in the even and codeword 1
         # in the odd cells of both symbols
         simple_frame(rng, 6, 4, size_bytes=870, symbols=2, slot=1),
@@ -416,6 +465,8 @@ def run_spread(rng):
         simple_frame(rng, 3, 4, size_bytes=39, symbols=3, ids=(22,), sizes=(240,), chosen=0,
                      slot=1),
     ]
+    frames += single_codeword_frames(np.random.default_rng(1033))
+    return frames
 
 
 def run_aborts(rng):
@@ -436,6 +487,11 @@ def run_aborts(rng):
         frames.append(failure)
         frames.append(simple_frame(rng, 7 - index % 3, 7 - (2 * index) % 5,
                                    slot=index % 4, chosen=index % 3))
+
+    # All 30 data cells belong to the PLP selected in slot 0, so that the
+    # output stall over the next frame start ends on plp_last
+    frames.append(simple_frame(np.random.default_rng(1039), 7, 7, ids=(25,), sizes=(30,),
+                               chosen=0, subframe_cells=(30,)))
     return frames
 
 

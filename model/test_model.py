@@ -279,6 +279,67 @@ def test_copies_added_in_row_order():
         assert (taken[1:][same_row] > taken[:-1][same_row]).all()
 
 
+def test_single_codeword_copies_in_arrival_order():
+    # 250 bytes over two symbols: even rows 0 to 13,696, odd rows 1 to
+    # 13,697, then the leftover row 13,698
+    sizes = fec.sizes(True, 1, 2000)
+    ranks = fec.row_ranks(1, sizes.rows, 2)
+    assert sizes.rows == 13699
+    assert np.argsort(ranks).tolist() == (list(range(0, 13697, 2)) + list(range(1, 13698, 2))
+                                          + [13698])
+    assert np.array_equal(fec.row_ranks(2, sizes.rows, 2), np.arange(sizes.rows))
+
+    # Rows in arrival order, and by stream bit within a row
+    order = formatter.copy_order(sizes, ranks)
+    row = order // sizes.eta
+    assert np.array_equal(ranks[row], np.arange(sizes.rows).repeat(sizes.eta))
+    taken = fec.label_stream(sizes).ravel()[order]
+    same_row = row[1:] == row[:-1]
+    assert (taken[1:][same_row] > taken[:-1][same_row]).all()
+
+    # Reordered parity bit 1 arrives in rows 1,430, 4,492 and 2,169, so
+    # +31, +31 and -31 in that order end on 0, and on 31 in row order
+    stream = fec.label_stream(sizes)
+    copies = {1430: sizes.n_outer + 12961, 4492: sizes.n_outer + sizes.n_repeat + 1,
+              2169: sizes.n_outer + 1}
+    assert [c % sizes.rows for c in copies.values()] == list(copies)
+    assert ranks[list(copies)].tolist() == [715, 2246, 7933]
+    llr = np.zeros(stream.shape, dtype=np.int64)
+    for copy, value in zip(copies.values(), (31, 31, -31)):
+        llr[stream == copy] = value
+    bit = fec.parity_positions(sizes)[1]
+    assert message_memory(sizes, llr, ranks).llr[bit] == 0
+    assert message_memory(sizes, llr).llr[bit] == 31
+
+    # The first copy to arrive is written, so a pair sums alike in both orders
+    for rows in (4678, 11274):
+        sizes = fec.sizes(True, 1, {4678: 512, 11274: 1600}[rows])
+        assert sizes.rows == rows
+        rng = np.random.default_rng(rows)
+        llr = rng.integers(-31, 32, (sizes.rows, sizes.eta))
+        arrival = message_memory(sizes, llr, fec.row_ranks(1, sizes.rows, 2))
+        in_rows = message_memory(sizes, llr)
+        twice = arrival.copies == 2
+        assert np.array_equal(arrival.llr[twice], in_rows.llr[twice])
+        assert arrival.add_count == in_rows.add_count
+
+
+def test_opposed_triples():
+    rng = np.random.default_rng(30)
+    for k_sig, symbols in ((2000, 2), (1600, 4)):
+        sizes = fec.sizes(True, 1, k_sig)
+        spec = make_cases.single_frame(rng, 7, 1, k_sig // 8, symbols, 40)
+        codeword = tx.build_codeword(sizes, rng.integers(0, 2, k_sig), spec, 1, rng)
+        bits = tx.oppose_triples(codeword, symbols, 4)
+        ranks = fec.row_ranks(1, sizes.rows, symbols)
+        arrival = formatter.codeword_memory(sizes, codeword.cells, ranks)
+        in_rows = formatter.codeword_memory(sizes, codeword.cells)
+        assert len(bits) == 4 and (arrival.copies[bits] == 3).all()
+        assert (arrival.llr[bits] == 0).all()
+        assert np.array_equal(np.abs(in_rows.llr[bits]), [31] * 4)
+        assert np.array_equal(in_rows.llr[bits], 31 * (1 - 2 * codeword.bits[bits].astype(int)))
+
+
 def test_demapper_saturation_and_zero_csi():
     words = np.array([(255 << 24) | (0x800 << 12) | 0x7FF, (0 << 24) | (362 << 12) | 362])
     llr = demap(words, 1)
@@ -292,9 +353,11 @@ def test_demapper_saturation_and_zero_csi():
 
 
 def test_detail_arrival_order():
-    # R = 5 and P = 2: rows 0, 2, 1, 3, 4
+    # R = 5 and P = 2: rows 0, 2, 1, 3, 4, which a single codeword keeps
     assert fec.spread_arrivals(5, 2).tolist() == [0, 2, 1, 3, 4]
     assert np.argsort(fec.spread_arrivals(5, 2)).tolist() == [0, 2, 1, 3, 4]
+    assert np.argsort(fec.row_ranks(1, 5, 2)).tolist() == [0, 2, 1, 3, 4]
+    assert fec.row_ranks(3, 5, 2).tolist() == [0, 1, 2, 3, 4]
 
     # Codewords of three rows over two symbols, then seven cells over three
     assert fec.detail_places(2, 3, 2).tolist() == [[0, 3, 1], [4, 2, 5]]
@@ -317,14 +380,14 @@ def test_detail_arrival_order():
 
 
 def test_store_span():
-    assert fec.store_span(5, 2) == 3
-    assert fec.store_span(5774, 1) == 1
-    assert fec.store_span(3802, 2) == 1902
+    assert fec.store_span(5, 2) == 2
+    assert fec.store_span(5774, 1) == 0
+    assert fec.store_span(3802, 2) == 1901
 
-    # Cells that have arrived once the first P cells are in
+    # Arrival of the last of the first P cells
     for total, symbols in ((3802, 2), (2073, 4), (4680, 8), (391, 3), (8, 8)):
         arrival = fec.spread_arrivals(total, symbols)
-        assert fec.store_span(total, symbols) == arrival[:symbols].max() + 1
+        assert fec.store_span(total, symbols) == arrival[:symbols].max()
 
     # The spread run's frames at and above the limit
     largest, smallest_above = make_cases.span_limits()
@@ -332,10 +395,12 @@ def test_store_span():
     spans = [fec.store_span(make_cases.detail_cells(mode, size_bytes), symbols)
              for mode, symbols, size_bytes in (largest, smallest_above, step_above)]
     assert spans[0] <= block.STORE_CELLS < min(spans[1:])
+    for mode, _, size_bytes in (largest, smallest_above, step_above):
+        assert fec.detail_segments(8 * size_bytes, mode)[0] > 1
     if block.STORE_CELLS == 4096:
-        assert (largest, smallest_above, step_above) == ((6, 8, 2577), (4, 5, 1215),
-                                                         (6, 8, 2581))
-        assert spans == [4096, 4097, 4103]
+        assert (largest, smallest_above, step_above) == ((4, 5, 1215), (5, 2, 3196),
+                                                         (4, 5, 1217))
+        assert spans == [4096, 4097, 4100]
 
 
 # ----------------------------------------------------------------------------
@@ -575,6 +640,14 @@ def test_store_span_marks_frame_bad():
         if not good:
             assert result.error_cause == registers.SIZE_ERROR
             assert result.basic is not None and not result.optional
+
+    # A single codeword is never judged by its span
+    for mode, symbols, size_bytes in ((1, 2, 250), (3, 4, 789)):
+        spec = make_cases.single_frame(rng, 6, mode, size_bytes, symbols, 33, errors=(0, 0))
+        _, (result, sent) = run_spec(spec, 22)
+        rows = sent[1].expected.sizes.rows
+        assert fec.store_span(rows, symbols) > block.STORE_CELLS
+        assert result.good and len(sent) == 2
 
 
 def test_frame_cut_short():

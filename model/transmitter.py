@@ -8,7 +8,7 @@ import numpy as np
 
 from . import bch, crc, fec, fields, scrambler
 from .constellations import SCALE, points
-from .demapper import pack_cell
+from .demapper import LLR_MAX, demap, pack_cell
 
 # Cell flags as in the case files
 SUBFRAME_START = 4
@@ -138,6 +138,7 @@ class FrameSpec:
     shortened_errors: tuple = ()
     uncorrectable: tuple = ()
     crc_error: bool = False
+    opposed_triples: int = 0
     basic_crc_error: bool = False
     basic_changes: dict = field(default_factory=dict)
     noise: float = 0.04
@@ -230,6 +231,46 @@ def build_codeword(sizes, information, spec, number, rng):
     return Codeword(sizes, bits, hard, rows)
 
 
+def oppose_triples(codeword, symbols, count):
+    """Force the cells of count bits sent three times, in a single L1-Detail
+    codeword, so that their LLRs are +31, +31 and -31 in arrival order for a
+    sent 0 and the negatives for a sent 1. Only triples in three rows of
+    their own whose last arrival is not their last row are taken, so that
+    row order would end on 31 and arrival order ends on 0."""
+    sizes = codeword.sizes
+    ranks = fec.row_ranks(1, sizes.rows, symbols)
+    stream = fec.label_stream(sizes)
+    codeword_bit = fec.stream_map(sizes)[stream]
+    labels = codeword.bits[codeword_bit]
+    weights = 1 << (sizes.eta - 1 - np.arange(sizes.eta))
+    x, y = points(sizes.mode)
+    copies = np.bincount(codeword_bit.ravel(), minlength=fec.N_LDPC)
+    taken_rows = set()
+    chosen = []
+    for bit in np.nonzero(copies == 3)[0]:
+        if len(chosen) == count:
+            break
+        rows, positions = np.nonzero(codeword_bit == bit)
+        if len(set(rows.tolist()) | taken_rows) != len(taken_rows) + 3:
+            continue
+        order = np.lexsort((stream[rows, positions], ranks[rows]))
+        rows, positions = rows[order], positions[order]
+        if rows[2] == rows.max():
+            continue
+        for row, position, flipped in zip(rows, positions, (0, 0, 1)):
+            label = labels[row].copy()
+            label[position] ^= flipped
+            index = int(label.astype(np.int64) @ weights)
+            word = pack_cell(x[index], y[index], 255)
+            wanted = LLR_MAX * (1 - 2 * int(label[position]))
+            assert demap([word], sizes.mode)[0, position] == wanted
+            codeword.cells[row] = word
+        taken_rows.update(rows.tolist())
+        chosen.append(int(bit))
+    assert len(chosen) == count, "too few triples to oppose"
+    return chosen
+
+
 # ----------------------------------------------------------------------------
 # Frame
 # ----------------------------------------------------------------------------
@@ -258,6 +299,9 @@ def build_frame(spec, rng):
         segment = padded[number * k_sig:(number + 1) * k_sig]
         detail_codewords.append(build_codeword(sizes, segment, spec, number + 1, rng))
     basic["L1B_L1_Detail_total_cells"] = sum(cw.sizes.rows for cw in detail_codewords)
+    if spec.opposed_triples:
+        assert count == 1
+        oppose_triples(detail_codewords[0], spec.symbols, spec.opposed_triples)
 
     # Fields that disagree with the frame
     basic.update(spec.basic_changes)
