@@ -490,7 +490,7 @@ def run_aborts(rng):
 
     # All 30 data cells belong to the PLP selected in slot 0, so that the
     # output stall over the next frame start ends on plp_last
-    frames.append(simple_frame(np.random.default_rng(1039), 7, 7, ids=(25,), sizes=(30,),
+    frames.append(simple_frame(np.random.default_rng(1039), 6, 5, ids=(25,), sizes=(30,),
                                chosen=0, subframe_cells=(30,)))
     return frames
 
