@@ -2117,8 +2117,11 @@ module lismoren_l1p_tb;
 
   // The frame is sent once per stall length with its data cells up to the
   // last member cell, and each time the next frame's pulse and first cell
-  // follow that cell at once. plp_ready is held low from the third last data
-  // cell. A last copy without a stall ends the sequence.
+  // follow that cell at once. plp_ready is held low from the acceptance of
+  // the last member cell, which then waits in the data cell stage while the
+  // next frame's first cell reaches the cell input. A stall from an earlier
+  // cell drains before that first cell arrives. A last copy without a stall
+  // ends the sequence.
   task automatic stall_at_next_start(input int frame);
     int          stalls [6] = '{1, 2, 5, 12, 27, 40};
     logic [31:0] count;
@@ -2173,7 +2176,7 @@ module lismoren_l1p_tb;
           #(DRIVE_NS);
         end
       end
-      plp_hold_cell   = (copy < $size(stalls)) ? last_cell - 2 : -1;
+      plp_hold_cell   = (copy < $size(stalls)) ? last_cell : -1;
       plp_hold_cycles = (copy < $size(stalls)) ? stalls[copy] : 0;
       u_cells.send_cells(frame, u_cells.frame_first[frame], last_cell + 1, data_start(frame, mode));
       fork
@@ -2277,6 +2280,9 @@ module lismoren_l1p_tb;
     int source;
     int plp_frame;
     int cut_mode;
+    int candidate;
+    int members;
+    int first;
 
     foreach (frame_table[f]) begin
       if (f < frame_count && frame_table[f][31]) begin
@@ -2326,13 +2332,17 @@ module lismoren_l1p_tb;
       run_scenario("bootstrap_open", 1, frame_a, frame_b, frame_c, 0);
     end
 
-    // A good frame whose PLP cells start at its first data cell
+    // A good frame whose data cells, at most STALL_CELLS, all belong to slot 0
     plp_frame = -1;
     foreach (good_frames[i]) begin
-      if (plp_start[good_frames[i] + 1] > plp_start[good_frames[i]] && plp_frame < 0 &&
-          u_sink.expected[plp_start[good_frames[i]]][31:0] ==
-          u_cells.cells[data_start(good_frames[i], int'(frame_table[good_frames[i]][30:28]))][31:0]) begin
-        plp_frame = good_frames[i];
+      candidate = good_frames[i];
+      members   = plp_start[candidate + 1] - plp_start[candidate];
+      first     = data_start(candidate, int'(frame_table[candidate][30:28]));
+      if (plp_frame < 0 && members > 0 && members <= STALL_CELLS &&
+          members == u_cells.frame_first[candidate + 1] - first &&
+          u_sink.expected[plp_start[candidate]][35:34] == 2'd0 &&
+          u_sink.expected[plp_start[candidate]][31:0] == u_cells.cells[first][31:0]) begin
+        plp_frame = candidate;
       end
     end
     if (plp_frame < 0) begin
