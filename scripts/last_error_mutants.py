@@ -74,9 +74,22 @@ def read_list(path):
 
 
 def mutate(source, name, text, mutated):
-    """The source with the mutant applied, and the line it changes."""
+    """The source with the mutant applied, and the line it changes.
+
+    TEXT may end in '<<< ANCHOR', and then names the last line holding the
+    text above the one line that holds ANCHOR, for text that recurs in the
+    file, such as a reset condition.
+    """
     lines = source.splitlines()
-    hits = [number for number, line in enumerate(lines, 1) if text in line]
+    text, _, anchor = (part.strip() for part in text.partition("<<<"))
+    if anchor:
+        marks = [number for number, line in enumerate(lines, 1) if anchor in line]
+        if len(marks) != 1:
+            raise MutantError(f"{name}: anchor '{anchor}' lies in {len(marks)} lines of {TARGET}, not 1")
+        above = [number for number in range(1, marks[0]) if text in lines[number - 1]]
+        hits = above[-1:]
+    else:
+        hits = [number for number, line in enumerate(lines, 1) if text in line]
     if len(hits) != 1:
         raise MutantError(f"{name}: '{text}' lies in {len(hits)} lines of {TARGET}, not 1")
     number = hits[0]
