@@ -16,7 +16,7 @@ up to four selected PLPs and passes them to the time deinterleaver. The LDPC
 decoder is outside the block.
 
 The block is one flat hard macro, ``lismoren_l1p``, on sky130hd. Synthesis of
-commit 74dac98 (sign-off run 8) gives 60,035 standard cells beside ten SRAM
+commit d7f55aa (sign-off run 18) gives 59,313 standard cells beside ten SRAM
 macros. The block runs at 80 MHz on ``clk`` and takes register accesses over
 APB on its own clock, ``apb_clk``. Its ports and registers are specified in
 the Lismoren-L1P interface, and the units, number formats and bit-exact
@@ -276,8 +276,8 @@ deadline is missed.
 
 The demapper sets ``LANES``. At 8 lanes the backlog alone takes 4,096 x 32 =
 131,072 cycles, so ``LANES`` must be 16 or 32. At 32 lanes the backlog takes
-32,768 cycles and the total is 39,468. Synthesis at 16 lanes gives 60,035
-cells at commit 74dac98 (run 8), against the 38,000 cells of the plan.
+32,768 cycles and the total is 39,468. Synthesis at 16 lanes gives 59,313
+cells at commit d7f55aa (run 18), against the 38,000 cells of the plan.
 ``LANES`` therefore stays at 16, the smallest value that meets the deadline,
 and the outline is recomputed from the measured area at RTL freeze
 (section 8.1).
@@ -288,19 +288,17 @@ table_cycles, which the specification's goal holds to 80,000. The same run
 prints FIGURE extract_latency, the largest number of cycles from the
 acceptance of a member data cell at ``cell_*`` to its presentation on
 ``plp_*`` while ``plp_ready`` is high, which the specification's goal holds
-to 4. The figures of the workload run in sign-off run 8 (commit 74dac98) are
+to 4. The figures of the workload run in sign-off run 18 (commit d7f55aa) are
 compared with the limits and the derived values below.
 
 =========================  ===========  ================  ==========
 figure                     limit        derived           measured
 =========================  ===========  ================  ==========
-table_cycles               80,000       72,236            67,632
+table_cycles               80,000       72,236            67,481
 extract_latency            4                              3
-llr_beats per codeword                  at least 2,025    3,032
-cycles of the run                                         186,683
+llr_beats per codeword                  at least 2,025    2,032
+cycles of the run                                         188,789
 =========================  ===========  ================  ==========
-
-The modes run at commit e0a205e sent 2,025 to 2,481 beats per codeword.
 
 5. Timing budget
 ================
@@ -526,7 +524,7 @@ flip-flop is counted at the area of its scan twin. The frozen outline below
 follows from that area at the same 45 % (the derivation is written out in
 the floorplan script). Later RTL changes need a reason from a report, a
 review or a failing test, and the Lismoren-L1P design review lists them. The
-synthesis of commit 74dac98 (run 8) gives 60,035 cells, and the outline
+synthesis of commit d7f55aa (run 18) gives 59,313 cells, and the outline
 stays as frozen, at 45.3 % utilization at the floorplan.
 
 =======================================================  ===================
@@ -753,66 +751,7 @@ and outline. Two targets of its own are checked by the project's scripts
 on the ECO's DEF: no banned instance, and every macro, pin and the die as
 frozen.
 
-10. Release 1.1
-===============
-
-Release 1.1 adds one read-only register, LAST_ERROR at 0x030, which keeps the
-cause and the number of the most recent bad frame (Lismoren-L1P interface,
-section 6.4). It is the only change of the interface. Release 1.0, the frozen
-design and the kit-update ECO, keeps its RTL, scripts and sign-off.
-
-10.1 Change
------------
-
-The register unit gains 23 flip-flops, seven for the cause and 16 for the
-frame number, loaded by the frame-bad event. The frame number is the frame
-counter plus a frame start still in flight, because the counter takes a start
-one edge late and a frame can be marked bad at its own start. The read
-decoder maps 0x030. No other register changes its next state, which the
-equivalence of the final netlist with the resynthesized RTL proves. The
-RTL, model and testbench changes are patches in ``eco/`` that the build
-applies to a copy of the released sources.
-
-10.2 ECO
---------
-
-The change is made as a functional ECO on the routed database of the
-kit-update ECO, because that database is on the current kit. The patched
-RTL is synthesized with the frozen synthesis script and settings. The fan-in
-cones of the new and changed registers (LAST_ERROR and the read response,
-``reg_rdata`` and ``reg_error``) are copied from that netlist into the
-database, each boundary net matched by the name of the register, macro or
-port that drives it, and the gates of the old cones that nothing reads any
-more are swept. Every other cell keeps its master and place.
-
-The frozen synthesis does not know the kit update, so the copied cones bring
-banned cells, mostly ``a22oi_1``. Each is replaced by the kit-update ECO's
-rule, the smallest allowed drive of its own family, before legalization.
-The new flip-flops are scan flip-flops on ``clk``, joined to the ungated
-leaf of the nearest ``clk`` flip-flop, and each is stitched in front of its
-nearest flip-flop of the shortest ``clk`` chain. The chains stay balanced
-within one flip-flop and keep their ends, and the ``apb_clk`` chain is not
-touched. A new cell starts at the centre of its fixed pins and then takes
-the nearest place that a swept cell left, and legalization keeps a free site
-beside each new cell.
-
-Start cells are locked through legalization and marked do-not-touch through
-repair, so repair sizes and buffers new cells and nets only. Wires of
-touched nets are destroyed and routed again incrementally under the kit's
-layer RC, antennas are repaired, and filler, metal fill and the GDS follow.
-The router moves wires of nets that it was not asked to touch as well, so
-setup and hold are signed off over the whole block.
-
-The release 1.1 design is signed off by its own configuration with the same
-limits, the kit's scaled extraction rules at every corner, the patched RTL
-as its design and the resynthesized netlist as its synthesized netlist. Its
-comparison with the kit-update ECO's routed layout keeps ports, pins, pin
-order, outline, placement and the clock tree. The new flip-flops and the
-swept gates are the only exceptions, listed in a file that the build writes
-and checks. The banned-cell, macro, floorplan and scan-shift checks run on
-its DEF and netlist.
-
-11. Verification status
+10. Verification status
 =======================
 
 All twelve runs of the testbench (modes, large, subframes, stalls, errors,
