@@ -436,9 +436,8 @@ from one test clock.
 =================
 
 ``make views`` writes the hand-off views of the frozen routed block into
-``build/handoff/`` (``make views-frozen``), those of the ECO design into
-``build/handoff/eco/`` (``make views-eco``) and those of release 1.1 into
-``build/handoff/eco2/`` (``make views-eco2``). Each corner's SPEF and Liberty
+``build/handoff/`` (``make views-frozen``) and those of the ECO design into
+``build/handoff/eco/`` (``make views-eco``). Each corner's SPEF and Liberty
 model are written in a session of their own, because a session that loads
 several corners gives the fast model the slow corner's clock-to-output and
 would hide hold misses in the parent. The views are listed below. Run 10 wrote every view of the
@@ -553,68 +552,37 @@ A parent that has balanced its ``clk`` tree to the frozen block's latency
 must take the ECO's 0.13 ns later arrival into account at the port
 registers of sections 2 and 5.
 
-9. Release 1.1
-==============
+9. Changes from release 1.1
+===========================
 
-Release 1.1 adds the read-only register LAST_ERROR at 0x030 (Lismoren-L1P
-interface, section 6.4) as a functional ECO on the routed kit-update ECO. It
-keeps the outline, every macro and every pin of sections 1 to 3, the port
-list and the clock and reset rules of section 5, so a parent that holds the
-kit-update ECO takes release 1.1 by exchanging views. Its pin tables equal
-release 1.0's. The differences are listed below.
+The release after 1.1 is laid out again from RTL that holds LAST_ERROR and
+the corrections of the Lismoren-L1P design review, section 3, on the frozen
+outline, macro places, pins and power grid, and then taken through the same
+kit-update ECO. A parent that holds release 1.1 keeps its floorplan and
+supply connections and exchanges the views. The changes that a parent or its
+software sees are listed below.
 
-=============================  ==================================  ==================================
-item                           kit-update ECO                      release 1.1
-=============================  ==================================  ==================================
-registers                      as in the interface, 0x030          LAST_ERROR at 0x030
-                               unmapped
-flip-flops                     10,394                              10,417
-scan chains 0 to 6             1,475 or 1,476 flip-flops           1,478 or 1,479 flip-flops
-standard cells                 as routed in run 11                 the read response's cones copied
-                                                                   from the resynthesized RTL, the
-                                                                   old ones swept, every other cell
-                                                                   in place
-extraction rules               the kit's, met1 to met3 scaled by   the same
-                               1.10
-hand-off views                 ``build/handoff/eco/``              ``build/handoff/eco2/``, with the
-                                                                   same file names
-=============================  ==================================  ==================================
-
-The chains of release 1.1 are listed below. Each new flip-flop joined the
-shortest ``clk`` chain in front of its nearest flip-flop there, so no chain
-end moved and chain 7 is unchanged. A test program that shifts the chains
-of release 1.0 must take the new lengths.
-
-=====  ===========  ==================  ==================
-chain  clock        release 1.0         release 1.1
-=====  ===========  ==================  ==================
-0      ``clk``      1,475               1,478
-1      ``clk``      1,475               1,478
-2      ``clk``      1,476               1,479
-3      ``clk``      1,475               1,479
-4      ``clk``      1,476               1,479
-5      ``clk``      1,475               1,479
-6      ``clk``      1,476               1,479
-7      ``apb_clk``  66                  66
-total               10,394              10,417
-=====  ===========  ==================  ==================
-
-The main figures are compared in the following table, from run 14 for the
-kit-update ECO and from run 16 (commit f22cb31) for release 1.1, both
-extracted with the raised rules. The release run of release 1.1, run 17 at
-commit 419a850, signed off all three designs and gave the same figures.
-Timing and power rest on the SRAMs' typical-only views and are estimates.
-
-=====================================  ==================  ==================
-figure                                 ECO, run 14         release 1.1, run 16
-=====================================  ==================  ==================
-setup slack, ``func``, ss              +1.182 ns           +1.182 ns
-hold slack, ff                         +0.137 ns           +0.137 ns
-setup slack, ``shift``, ss             +17.204 ns          +17.166 ns
-``clk`` latency at ss                  3.43 ns             3.44 ns
-``clk`` skew at ss                     0.45 ns             0.45 ns
-cell area                              824,078 um2         827,634 um2
-utilization after routing              47.4%               47.4%
-wire length                            4.21 m              4.31 m
-power at the workload                  190.8 mW            191.0 mW
-=====================================  ==================  ==================
+==================================  ============================================================
+item                                change
+==================================  ============================================================
+L1-Basic mode 7                     69 cells, not 71 (Lismoren-L1P interface, section 2.1)
+``bs_valid``                        applies to the frame whose first cell is accepted at least
+                                    one cycle later, even while that cell waits behind an open
+                                    frame (interface, section 2.1)
+``cell_ready``                      also low for a frame start while a data cell of the
+                                    previous frame has not passed the extractor (section 2.4)
+L1-Detail parse                     L1D_plp_num_subslices as the count less one, hybrid TI
+                                    blocks, mod and cod only for fec types 0 to 5, L1D_bsid
+                                    from L1D_version 1 (interface, section 5.1, and map words)
+spread L1-Detail                    the arrival order of ATSC A/322, with a span limit only for
+                                    two codewords or more (interface, section 2.2)
+L1-Detail mode 1                    segments of 2,352 bits, and a bit can be sent three times,
+                                    with two adds on the LLR link (interface, section 3.2)
+``llr_abort``                       at least 16 cycles, and longer until the decoder takes a
+                                    beat that waited when it rose (interface, section 3.3)
+IR drop                             taken with the supply fed at the strap ends only, which
+                                    leaves the parent the remainder of section 4
+scan chains                         lengths of the new netlist (section 6)
+hand-off views                      ``build/handoff/`` and ``build/handoff/eco/`` as in
+                                    release 1.0
+==================================  ============================================================
