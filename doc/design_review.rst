@@ -211,7 +211,10 @@ R2-5   ``hb_ready`` is high during       already handled   ``hb_ready`` is low i
 
 The design was corrected for the eleven faults below, in which it departed
 from ATSC A/322 or from its own interface. The cover names the testbench run
-and the frame or scenario that checks the fix.
+and the frame or scenario that checks the fix. Every cover passes in the
+bench of sign-off run 18 (commit d7f55aa) and again after the tests that
+followed it, which renumber the frames of ``large`` and ``spread`` as given
+here.
 
 =====  ===============================  ========  ===============================  ===============================
 id     failing case                     severity  fix in the design                covered by
@@ -287,11 +290,11 @@ outcome, and the cover names the check.
 =====  ================================  ================  ================================  ===============================
 id     failing case                      outcome           design                            covered by
 =====  ================================  ================  ================================  ===============================
-R4-1   A single L1-Detail codeword       fixed             The store reads a single          spread, single-codeword frames
-       spread over P > 1 symbols was                       codeword in arrival order with a  over P > 1
-       read in row order and needed the                    span of one place, and the
-       full span. One mode 1 codeword                      formatter takes its rows in
-       with K_sig 2,352 (15,833 cells)                     A/322 arrival order.
+R4-1   A single L1-Detail codeword       fixed             The store reads a single          large, frames 1 to 4 (mode 1 at
+       spread over P > 1 symbols was                       codeword in arrival order with a  250 bytes over two symbols, mode
+       read in row order and needed the                    span of one place, and the        3 at K_sig 6,312 over four, mode
+       full span. One mode 1 codeword                      formatter takes its rows in       1 at K_sig 1,600 and 1,880), and
+       with K_sig 2,352 (15,833 cells)                     A/322 arrival order.              spread, frames 12 to 23
        over two symbols needed 7,917
        cells and was rejected.
 R4-2   In row order the reads of a       documented        At worst one cell every two       the read rate and budget in the
@@ -299,10 +302,10 @@ R4-2   In row order the reads of a       documented        At worst one cell eve
        bank in a row, so the store                         a multiple of 8, within the       section 7.2
        gives fewer than one cell a                         deadline budget.
        cycle.
-R4-3   The interface left free the       fixed             The copies go in arrival order,   modes, frames 13 to 15, final
-       order in which the copies of a                      the first written and the later   memory against the model
-       bit sent three times are added,                     ones added in that order, as a
-       but the saturated sum depends on                    rule of the Lismoren-L1P
+R4-3   The interface left free the       fixed             The copies go in arrival order,   modes, frames 13 to 15, and
+       order in which the copies of a                      the first written and the later   large, frames 1 and 3, with
+       bit sent three times are added,                     ones added in that order, as a    saturating triples whose result
+       but the saturated sum depends on                    rule of the Lismoren-L1P          depends on the order
        it, so the final memory was not                     interface, section 3.2.
        defined.
 R4-4   The documents put the span check  fixed             The check comes before any        every run checks that at most
@@ -311,12 +314,12 @@ R4-4   The documents put the span check  fixed             The check comes befor
        the last L1-Basic cell are                          with ``layout_load`` after the    last hard-bit word
        accepted into the port's skid                       size checks.
        buffer at once.
-R4-5   The specification's verification  the verification  The verification status is        the run of the corrected design
-       status names passes of the        status is stated  written from the run of the
+R4-5   The specification's verification  the verification  The verification status is        run 18, Lismoren-L1P
+       status names passes of the        status is stated  written from the run of the       specification, section 10
        testbench on RTL that predates    after the run     corrected design.
        the corrections of section 3.
-R4-6   The store held the start of the   fixed             Places below first + ceil(k / P)  spread, boundary frames at the
-       row being read after its first                      are freed while k < P x Q, and W  recomputed limit
+R4-6   The store held the start of the   fixed             Places below first + ceil(k / P)  spread, frames 3 (W = 4,096,
+       row being read after its first                      are freed while k < P x Q, and W  good), 4 (4,100) and 6 (4,097)
        cell had been read, so the span                     = (P - 1) x floor(N / P) is
        was (P - 1) x Q + 1 and                             checked for N_cw >= 2 only.
        L1-Detail at the limit, 8,192

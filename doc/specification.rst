@@ -16,7 +16,7 @@ up to four selected PLPs and passes them to the time deinterleaver. The LDPC
 decoder is outside the block.
 
 The block is one flat hard macro, ``lismoren_l1p``, on sky130hd. Synthesis of
-commit d7f55aa (sign-off run 18) gives 59,313 standard cells beside ten SRAM
+commit d7f55aa (sign-off run 18) gives 59,303 standard cells beside ten SRAM
 macros. The block runs at 80 MHz on ``clk`` and takes register accesses over
 APB on its own clock, ``apb_clk``. Its ports and registers are specified in
 the Lismoren-L1P interface, and the units, number formats and bit-exact
@@ -276,7 +276,7 @@ deadline is missed.
 
 The demapper sets ``LANES``. At 8 lanes the backlog alone takes 4,096 x 32 =
 131,072 cycles, so ``LANES`` must be 16 or 32. At 32 lanes the backlog takes
-32,768 cycles and the total is 39,468. Synthesis at 16 lanes gives 59,313
+32,768 cycles and the total is 39,468. Synthesis at 16 lanes gives 59,303
 cells at commit d7f55aa (run 18), against the 38,000 cells of the plan.
 ``LANES`` therefore stays at 16, the smallest value that meets the deadline,
 and the outline is recomputed from the measured area at RTL freeze
@@ -524,7 +524,7 @@ flip-flop is counted at the area of its scan twin. The frozen outline below
 follows from that area at the same 45 % (the derivation is written out in
 the floorplan script). Later RTL changes need a reason from a report, a
 review or a failing test, and the Lismoren-L1P design review lists them. The
-synthesis of commit d7f55aa (run 18) gives 59,313 cells, and the outline
+synthesis of commit d7f55aa (run 18) gives 59,303 cells, and the outline
 stays as frozen, at 45.3 % utilization at the floorplan.
 
 =======================================================  ===================
