@@ -756,13 +756,12 @@ frozen.
 
 All twelve runs of the testbench (modes, large, subframes, stalls, errors,
 overflow, core_reset, apb_reset, registers, workload, spread and aborts) pass
-on the RTL of commit 3b0b622 under the sign-off command's bench check in
+on the RTL of commit d7f55aa under the sign-off command's bench check in
 Verilator, on the synthesized and routed netlists from random and all-ones
-starts, and in the four-state simulator (run 10, commit 5978d23). The
-sign-off results of the routed design are in the README and in the records
-of the runs. The
-cases are written by the reference model from test frames with the
-properties below.
+starts, and in the four-state simulator (run 18). The sign-off results of the
+routed design are in the README and in the records of the runs. The cases
+are written by the reference model from test frames with the properties
+below.
 
 =============================  ================================================
 item                           in the test frames
@@ -774,17 +773,18 @@ L1-Detail padding              zero bits, scrambled with their codeword
 channel state                  random from 16 to 255, with 1 % of the cells at 0
 noise                          Gaussian, sigma 0.04 of the unit amplitude, on I
                                and Q
+forced triples                 in two frames of ``large``, bits sent three
+                               times whose LLRs are +31, +31 and -31 in
+                               arrival order
 =============================  ================================================
 
-On release 1.1 the patched testbench, which also checks LAST_ERROR, passes
-all twelve runs under the sign-off command and in the four-state simulator
-(run 16, commit f22cb31, and the release run, run 17 at commit 419a850).
-
 The ``errors`` run makes every failure of ERROR_CAUSE, a failed L1-Basic
-among them, each followed by a good frame. It found that a frame failing at
-its first cell raised no ``llr_abort``. The sequencer was mended after the
-sign-off of run 5, and run 7 signs off the change. The ``spread`` run sends
-L1-Detail of two and three codewords over two to eight preamble symbols,
-with spans W of 4,096 (good), 4,097 and 4,103 cells (bad). The ``aborts``
-run fails frames before their last codeword, with later codewords sent in
-part and whole, and cuts frames short by the next frame start.
+among them, each followed by a good frame. The ``spread`` run sends
+L1-Detail of two codewords or more over two to eight preamble symbols, with
+spans W of 4,096 (good), 4,097 and 4,100 cells (bad), and single codewords
+of every mode over two to eight symbols. The ``aborts`` run fails frames
+before their last codeword, with later codewords sent in part and whole,
+cuts frames short by the next frame start, and ends with the frame-boundary
+scenarios of the Lismoren-L1P design review, section 3. Each fault of that
+section was shown by a case that failed on the RTL before its correction
+and passes on the RTL of commit d7f55aa.
