@@ -10,10 +10,10 @@ Lismoren-L1P is placed in the demodulator as one flat hard macro,
 ``lismoren_l1p``, on sky130hd. It is a strip between the frequency
 deinterleaver to the north and the BICM decoder to the south, with the APB
 on its east edge and the scan and test ports on its west edge. It contains
-ten SRAM macros and 60,035 synthesized cells, runs at 80 MHz on ``clk`` and
+ten SRAM macros and 59,303 synthesized cells, runs at 80 MHz on ``clk`` and
 has full scan in eight chains.
 
-The figures in this document come from sign-off run 10 (commit 5978d23),
+The figures in this document come from sign-off run 18 (commit d7f55aa),
 which gave SIGNOFF PASS, and from the routed layout and hand-off views of
 that run. Figures that rest on the SRAMs' typical-only timing or power views
 are estimates and are marked so. The block is handed over as frozen, after
@@ -28,7 +28,7 @@ hold for all three.
 -----------
 
 The outline was frozen at RTL freeze and is kept in the routed layout. Its
-coordinates, from the routed DEF of run 10, are listed below.
+coordinates, from the routed DEF of run 18, are listed below.
 
 =============================  ================================================
 item                           value
@@ -71,7 +71,7 @@ west   1,392.64     chip's test control             18     scan chains, ``scan_e
 2.1 Pin shapes and reference files
 ----------------------------------
 
-In the routed DEF of run 10 every signal pin is a rectangle on the die
+In the routed DEF of run 18 every signal pin is a rectangle on the die
 edge, with its longer side running into the die. North and south pins are on
 met2 and measure 0.14 by 0.49 um. East and west pins are on met3 and measure
 0.30 by 0.80 um. Every pin lies on the kit's routing track of its layer, so
@@ -81,7 +81,7 @@ offsets and places the block's origin on a multiple of 0.46 um in x and
 
 The tables below give each edge's pin groups in order, with the span of
 their centres in um from the block's origin and their pitch, taken from the
-routed DEF of run 10. The full order, with the coordinates of every pin, is
+routed DEF of run 18. The full order, with the coordinates of every pin, is
 written by ``make views`` into ``build/handoff/`` (and, for the ECO
 design, into ``build/handoff/eco/``) as
 ``lismoren_l1p_pins_north.csv``, ``lismoren_l1p_pins_south.csv``,
@@ -180,7 +180,7 @@ chains 3 to 0        ``scan_out[3]``, ``scan_in[3]``, and so on to     8      72
 The block has one supply net, VDD at 1.8 V nominal, and one ground, VSS.
 The SRAM supplies vccd1 and vssd1 are joined to VDD and VSS inside the
 block, so the parent sees two supply pins. Both are horizontal straps on
-met5, the block's top layer, as listed below from the routed DEF of run 10.
+met5, the block's top layer, as listed below from the routed DEF of run 18.
 
 =====  ======  ================================================================
 pin    shapes  straps on met5, 3.2 um wide
@@ -197,8 +197,8 @@ VSS    26      25 straps from x = 10.12 to 5,493.32 um, centred at
 --------------
 
 Signals are routed on met1 to met4, and the grid uses met4 and met5 for its
-straps with the cell rails on met1. Run 10 found no signal net above met4.
-The layers of the grid in run 10 are listed below. The pitch is that of
+straps with the cell rails on met1. Run 18 found no signal net above met4.
+The layers of the grid in run 18 are listed below. The pitch is that of
 one net, and VDD and VSS alternate at half of it.
 
 =====  ============================================  ===========  ==========  ==========
@@ -263,9 +263,9 @@ section 3.3, as the parent will feed the block. The specification's limit
 is 3% of the 1.8-V supply, 54 mV, on each rail (Lismoren-L1P specification,
 section 8.4). The parent's drop up to the strap ends adds to the block's
 own, so the parent must keep its drop within the remainder given below.
-The figures were taken with ``signoff run ... --only ir`` on the frozen
-layout as rebuilt at commit 21bb115, whose RTL carries the LAST_ERROR
-register, and on the kit-update ECO made from it. Both keep the grid of
+The figures were taken by the IR check of sign-off run 18 (commit
+d7f55aa), whose RTL carries the LAST_ERROR register, on the frozen layout
+and on the kit-update ECO made from it. Both keep the grid of
 section 3.2. They rest on the SRAMs' power views, so they are estimates.
 
 =====  ==========  ========================  ========================================  ========================
@@ -275,12 +275,12 @@ rail   design      block's drop (estimate)   worst point                        
 VDD    frozen      22.3 mV, 1.24%            cell-store bank 7 macro,                  31.7 mV, 1.76%
                                              (2,612.11, 282.43) um
 VDD    ECO         22.5 mV, 1.25%            as frozen                                 31.5 mV, 1.75%
-VSS    frozen      22.2 mV, 1.23%            cell-store bank 3 macro,                  31.8 mV, 1.77%
+VSS    frozen      22.8 mV, 1.27%            cell-store bank 3 macro,                  31.2 mV, 1.73%
                                              (2,612.11, 1,131.13) um
 VSS    ECO         22.4 mV, 1.25%            as frozen                                 31.6 mV, 1.75%
 =====  ==========  ========================  ========================================  ========================
 
-The power at the workload of the frozen layout is 189.0 mW at the typical
+The power at the workload of the frozen layout is 189.6 mW at the typical
 corner, of which the SRAMs take 121.7 mW with the specification's 8 mW per
 macro. This is 105 mA on each rail. The ECO draws 191 mW. All three figures
 are estimates. The rest of this section describes the frozen layout.
@@ -289,7 +289,7 @@ Nearly all of the drop lies along the met5 straps. A strap is 5,483.20 um
 of 3.2-um met5 at 0.0285 ohm per square, or 48.8 ohm from end to end, and
 the 25 straps of a rail carry about 4.2 mA each. Fed from both ends with a
 spread load, a strap drops about I x R / 8, which is 26 mV. The grid below
-met5 adds less than 1 mV. The drop along the middle straps, taken from the
+met5 adds about 1 mV. The drop along the middle straps, taken from the
 segment currents of the IR check, is listed below against the distance
 from the west edge of the die.
 
@@ -297,17 +297,17 @@ from the west edge of the die.
 x (um)      VDD, y = 704.48 um   VSS, y = 731.68 um
 ==========  ===================  ===================
 11.72       0.0 mV               0.0 mV
-1,000       13.5 mV              13.3 mV
-2,000       20.7 mV              20.5 mV
-2,500       21.5 mV              21.3 mV
-3,000       20.5 mV              20.4 mV
-4,000       15.5 mV              15.3 mV
+1,000       12.9 mV              12.8 mV
+2,000       20.8 mV              20.6 mV
+2,500       21.4 mV              21.3 mV
+3,000       20.6 mV              20.5 mV
+4,000       15.7 mV              15.6 mV
 5,491.72    0.0 mV               0.0 mV
 ==========  ===================  ===================
 
 The deepest drop lies near x = 2.5 mm, at the east banks of the cell store
 (banks 3 and 7), which sit near the middle of the block. The west ends carry
-more current than the east ends, up to 8.8 mA against 1.4 to 1.6 mA,
+more current than the east ends, up to 8.9 mA against 1.4 to 1.7 mA,
 because banks 0 and 4 lie next to the west edge and draw their current
 through the straps that cross them.
 
@@ -323,7 +323,7 @@ from them must not be used for the parent's budget.
 ----------
 
 The block has two clocks, asynchronous to each other. Their periods and the
-clock trees of run 10 are listed below. The latency is the mean arrival of
+clock trees of run 18 are listed below. The latency is the mean arrival of
 the clock at the registers, from the clock pin. The port skew is the
 largest distance of a port register's clock from that mean.
 
@@ -333,13 +333,13 @@ item                        ``clk``                 ``apb_clk``
 pin                         north, x = 3,037.15 um  east, y = 660.62 um
 period in ``func``          12.5 ns (80 MHz)        40 ns (25 MHz)
 period in ``shift``         50 ns (20 MHz)          50 ns (20 MHz)
-latency at ss, tt, ff       3.30, 1.84, 1.24 ns     0.99, 0.58, 0.40 ns
-port skew at ss, tt, ff     0.22, 0.10, 0.05 ns     0.02, 0.01, 0.01 ns
-port registers              387                     57
+latency at ss, tt, ff       3.42, 1.92, 1.29 ns     1.26, 0.73, 0.49 ns
+port skew at ss, tt, ff     0.22, 0.13, 0.10 ns     0.02, 0.02, 0.02 ns
+port registers              396                     58
 ==========================  ======================  ======================
 
-In run 10 the tree reaches 10,414 clock pins, with a skew of 0.40 ns at ss
-and a clock-pin slew of at most 109 ps at tt. The port budgets of the
+In run 18 the tree reaches 10,417 clock pins, with a skew of 0.34 ns at ss
+and a clock-pin slew of at most 106 ps at tt. The port budgets of the
 Lismoren-L1P interface, section 1, are set against the mean arrival inside
 the block. They hold when the parent balances its tree so that the block's
 registers are clocked together with the neighbours' registers, which means
@@ -392,21 +392,21 @@ after the release               cells dropped until one with        held transfe
 
 Full scan uses eight chains, stitched after placement, and no chain mixes
 clock domains. Chains 0 to 6 shift on ``clk`` and chain 7 on ``apb_clk``,
-and no chain ends on the first stage of a synchronizer. The chains of run 10
+and no chain ends on the first stage of a synchronizer. The chains of run 18
 are listed below.
 
 =====  ===========  ==========  ===========================
 chain  clock        flip-flops  ports
 =====  ===========  ==========  ===========================
 0      ``clk``      1,475       ``scan_in[0]``, ``scan_out[0]``
-1      ``clk``      1,475       ``scan_in[1]``, ``scan_out[1]``
+1      ``clk``      1,476       ``scan_in[1]``, ``scan_out[1]``
 2      ``clk``      1,476       ``scan_in[2]``, ``scan_out[2]``
-3      ``clk``      1,475       ``scan_in[3]``, ``scan_out[3]``
+3      ``clk``      1,476       ``scan_in[3]``, ``scan_out[3]``
 4      ``clk``      1,476       ``scan_in[4]``, ``scan_out[4]``
-5      ``clk``      1,475       ``scan_in[5]``, ``scan_out[5]``
+5      ``clk``      1,476       ``scan_in[5]``, ``scan_out[5]``
 6      ``clk``      1,476       ``scan_in[6]``, ``scan_out[6]``
 7      ``apb_clk``  66          ``scan_in[7]``, ``scan_out[7]``
-total               10,394
+total               10,397
 =====  ===========  ==========  ===========================
 
 In functional operation the parent ties ``scan_en`` and ``test_mode`` low.
@@ -415,7 +415,7 @@ runs ``clk`` and ``apb_clk`` at 50 ns (20 MHz). ``scan_en`` is also the test
 enable of every clock gate, so every flip-flop is clocked during shift. Each
 scan port has an external budget of 20 ns in ``shift``, for inputs and
 outputs alike, and the parent's path between its test controller and the
-port must fit in it. The scan-shift check of run 10 shifted every chain of
+port must fit in it. The scan-shift check of run 18 shifted every chain of
 the routed netlist in 4,620 cycles at 50 ns.
 
 The ``shift`` mode leaves ``scan_en`` free with the same 20 ns budget, so the
@@ -429,7 +429,7 @@ The parent connects the eight chains to its own test controller, or joins
 them into chains of the chip. No chain mixes clocks, so the block contains
 no lockup latch. A parent that joins chain 7 to a ``clk`` chain puts a
 lockup latch between them, because the two trees differ in latency by
-2.31 ns at ss (3.30 against 0.99 ns, run 10) even when both clocks come
+2.16 ns at ss (3.42 against 1.26 ns, run 18) even when both clocks come
 from one test clock.
 
 7. Hand-off views
@@ -440,8 +440,8 @@ from one test clock.
 ``build/handoff/eco/`` (``make views-eco``). Each corner's SPEF and Liberty
 model are written in a session of their own, because a session that loads
 several corners gives the fast model the slow corner's clock-to-output and
-would hide hold misses in the parent. The views are listed below. Run 10 wrote every view of the
-table except the pin files, which were added to ``make views`` after it.
+would hide hold misses in the parent. The views are listed below. Run 18
+wrote every view of the table.
 
 ==================================  ===========================================
 file                                content
@@ -485,11 +485,11 @@ items of the block's constraints, as listed below.
   are ``set_max_delay`` exceptions with ``-to`` points, which the models
   do not carry.
 
-The crossings were signed off against those bounds in run 10, so the parent
+The crossings were signed off against those bounds in run 18, so the parent
 treats ``clk`` and ``apb_clk`` as asynchronous. A parent that relates the
 two clocks times these paths more tightly than the block's sign-off. The SDC
 of each mode keeps the block's own drivers, loads and derates, so that the
-block's netlist can be timed flat with its SPEF. The views of run 10 were
+block's netlist can be timed flat with its SPEF. The views of run 18 were
 built but have not been read back by a parent design.
 
 8. Kit-update ECO
@@ -512,10 +512,10 @@ outline, macros                as in section 1                     unchanged
 signal and supply pins         as in sections 2 and 3              unchanged
 port list                      as in the Lismoren-L1P interface,   unchanged
                                section 1
-standard cells                 as routed in run 10                 banned cells swapped and cells
+standard cells                 as routed in run 18                 banned cells swapped and cells
                                                                    resized in place, with local
                                                                    legalization
-routing                        as routed in run 10                 rerouted locally around the
+routing                        as routed in run 18                 rerouted locally around the
                                                                    changed cells
 extraction rules               the kit's                           the kit's, with the capacitance
                                                                    of met1 to met3 scaled by 1.10
@@ -526,31 +526,31 @@ hand-off views                 ``build/handoff/``                  ``build/hando
 The parent therefore exchanges views only. The netlists, SPEF, Liberty
 models and SDC of the ECO design replace those of the frozen design, and
 their SPEF and Liberty are extracted and timed with the scaled rules. The
-figures of sections 4 to 6 are those of the frozen design in run 10.
+figures of sections 4 to 6 are those of the frozen design in run 18.
 
 The main figures of both designs are compared in the following table,
-from the release run, run 14 at commit ae0938c, which signed off both; the
-ECO's are extracted with the raised rules. Timing and power rest on the
-SRAMs' typical-only views and are estimates.
+from sign-off run 18 (commit d7f55aa). The ECO's figures are extracted with
+the raised rules. Timing and power rest on the SRAMs' typical-only views and
+are estimates.
 
 =====================================  ==================  ==================
-figure                                 frozen, run 14      ECO, run 14
+figure                                 frozen, run 18      ECO, run 18
 =====================================  ==================  ==================
-banned instances                       6,287               0
-setup slack, ``func``, ss              +1.317 ns           +1.182 ns
-hold slack, ff                         +0.135 ns           +0.137 ns
-setup slack, ``shift``, ss             +17.749 ns          +17.204 ns
-``clk`` latency at ss                  3.30 ns             3.43 ns
-``clk`` skew at ss                     0.40 ns             0.45 ns
-cell area                              786,204 um2         824,078 um2
-utilization after routing              46.9%               47.4%
-wire length                            4.17 m              4.21 m
-power at the workload                  188.7 mW            190.8 mW
+banned instances                       5,996               0
+setup slack, ``func``, ss              +1.425 ns           +1.182 ns
+hold slack, ff                         +0.096 ns           +0.137 ns
+setup slack, ``shift``, ss             +17.175 ns          +17.204 ns
+``clk`` latency at ss                  3.42 ns             3.43 ns
+``clk`` skew at ss                     0.34 ns             0.45 ns
+cell area                              794,447 um2         824,078 um2
+utilization after routing              47.0%               47.4%
+wire length                            4.22 m              4.21 m
+power at the workload                  189.6 mW            190.8 mW
 =====================================  ==================  ==================
 
 A parent that has balanced its ``clk`` tree to the frozen block's latency
-must take the ECO's 0.13 ns later arrival into account at the port
-registers of sections 2 and 5.
+must take the difference between the two ``clk`` latencies above into
+account at the port registers of sections 2 and 5.
 
 9. Changes from release 1.1
 ===========================
