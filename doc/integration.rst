@@ -311,11 +311,6 @@ more current than the east ends, up to 8.9 mA against 1.4 to 1.7 mA,
 because banks 0 and 4 lie next to the west edge and draw their current
 through the straps that cross them.
 
-Run 10 gave 1.29 mV on VDD and 1.46 mV on VSS, with every met5 pin shape
-held at the supply along its whole length. That left out the drop along the
-straps, so those figures and the remainders of 52.7 and 52.5 mV derived
-from them must not be used for the parent's budget.
-
 5. Clocks and resets
 ====================
 
