@@ -145,9 +145,8 @@ DR-19  FRAME_COUNT takes a frame        serious   LAST_ERROR is loaded with     
        ``cell_preamble`` low, back-to-                                             ``aborts`` (cut frames read
        back bad starts) would record                                               after the next start) and
        the previous frame's number. A                                              ``registers`` (cycle sweep),
-       bench of mid-frame failures                                                 release 1.1 bench,
-       misses it.                                                                  ``tb/README.rst`` section 11,
-                                                                                   pass in run 16
+       bench of mid-frame failures                                                 ``tb/README.rst`` section 11,
+       misses it.                                                                  pass in runs 16 and 18
 DR-20  The frozen synthesis bans no     serious   Banned masters of the copied     the banned-cell check on the
        kit-update cell, so the copied             cones are replaced by the        release 1.1 DEF (``make
        read multiplexer brings back               kit-update rule, the smallest    check-eco2``), with its fault
