@@ -961,11 +961,25 @@ module lismoren_l1p_tb;
     end
   endtask
 
+  // A MAP read costs about 45 clk cycles, so after a good frame only the
+  // words that either frame's case gives as nonzero are read. The whole
+  // window is read again after a reset or an abort, since a bad frame can
+  // leave words of its own parse.
+  int map_reference = -1;
+
+  always @(negedge rst_n or posedge llr_abort) begin
+    map_reference = -1;
+  end
+
   task automatic check_map(input int frame);
     for (int i = 0; i < MAP_WORDS; i++) begin
-      read_check(MAP + 12'(4 * i), map_table[MAP_WORDS * frame + i], 32'hFFFF_FFFF,
-                 $sformatf("frame %0d MAP word %0d", frame, i));
+      if (map_reference < 0 || map_table[MAP_WORDS * frame + i] != '0 ||
+          map_table[MAP_WORDS * map_reference + i] != '0) begin
+        read_check(MAP + 12'(4 * i), map_table[MAP_WORDS * frame + i], 32'hFFFF_FFFF,
+                   $sformatf("frame %0d MAP word %0d", frame, i));
+      end
     end
+    map_reference = frame;
   endtask
 
   // Polls STATUS until the frame's table is valid or the frame is bad, then
