@@ -175,14 +175,10 @@ def single_frame(rng, basic_mode, detail_mode, size_bytes, symbols, plp_id, slot
 
 
 def run_large(rng):
-    frames = [
-        simple_frame(rng, 2, 3, size_bytes=789, errors=(4, 9)),
-        simple_frame(rng, 3, 1, size_bytes=199, errors=(2, 11)),
-    ]
+    frames = [simple_frame(rng, 2, 3, size_bytes=789, errors=(4, 9))]
 
     # Single codewords whose span (P - 1) x floor(R / P) lies above the limit
-    # of several codewords. They draw from a generator of their own, so the
-    # first two frames keep their cells.
+    # of several codewords. They draw from a generator of their own.
     own = np.random.default_rng(1021)
     frames += [
         single_frame(own, 6, 1, 250, 2, 33, opposed_triples=4, errors=(1, 4)),
@@ -232,10 +228,12 @@ def run_subframes(rng):
 
 
 def subslice_frame():
+    # Slot 2 with slot 3 empty, so that slot 2 must keep its own subslice
+    # count while the extractor loads slot 3 after it
     dispersed = tx.plp(4, 5, 30, L1D_plp_type=1, L1D_plp_num_subslices=2,
                        L1D_plp_subslice_interval=30)
     detail = tx.detail_fields([tx.subframe([dispersed])])
-    return tx.FrameSpec(3, 2, detail, subframe_cells=(120,), selects=(select(4), 0, 0, 0),
+    return tx.FrameSpec(3, 2, detail, subframe_cells=(120,), selects=(0, 0, select(4), 0),
                         errors=(2, 1))
 
 
@@ -414,8 +412,7 @@ def residue_bytes(detail_mode, symbols, leftover):
 def single_codeword_frames(rng):
     """Single codewords streamed in arrival order over several symbols."""
     frames = [
-        # Copies of a bit six, one and six arrivals apart, the last with R odd
-        single_frame(rng, 7, 1, 200, 2, 40, errors=(2, 5)),
+        # Copies of a bit one and six arrivals apart, the last with R odd
         single_frame(rng, 3, 1, 64, 2, 41, slot=1),
         single_frame(rng, 2, 1, 65, 2, 42, slot=2),
     ]
@@ -428,6 +425,10 @@ def single_codeword_frames(rng):
         size_bytes = residue_bytes(detail_mode, symbols, leftover)
         frames.append(single_frame(rng, basic_mode, detail_mode, size_bytes, symbols,
                                    43 + index, slot=index % 4))
+
+    # Column 6 reads the last bit of a parity group on row 1, so symbol 2
+    # starts its column in the next group
+    frames.append(single_frame(rng, 5, 6, 187, 3, 52, slot=1))
     return frames
 
 

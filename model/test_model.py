@@ -529,7 +529,9 @@ def test_extractor_type_0_and_type_1():
 def test_subslice_field_is_count_less_one():
     spec = make_cases.subslice_frame()
     frame, (result, _) = run_spec(spec, 30)
-    assert result.good and result.map_words[3] == 2 and result.map_words[5] == 10
+    assert result.good and result.map_words[16 + 3] == 2 and result.map_words[16 + 5] == 10
+    assert result.map_words[24:32] == [0] * 8
+    assert all(slot == 2 for slot, _, _, _ in result.plp_cells)
     members = [word for _, _, _, word in result.plp_cells]
     data = [word for word, _ in frame.cells[-120:]]
     assert members == [data[n] for n in list(range(5, 15)) + list(range(35, 45))
