@@ -963,11 +963,11 @@ module lismoren_l1p_tb;
 
   // A MAP read costs about 45 clk cycles, so after a good frame only the
   // words that either frame's case gives as nonzero are read. The whole
-  // window is read again after a reset or an abort, since a bad frame can
-  // leave words of its own parse.
+  // window is read again after a core reset and after a bad frame that
+  // reached an L1-Detail codeword, since its parse can leave words behind.
   int map_reference = -1;
 
-  always @(negedge rst_n or posedge llr_abort) begin
+  always @(negedge rst_n) begin
     map_reference = -1;
   end
 
@@ -1634,6 +1634,12 @@ module lismoren_l1p_tb;
     end
     cut_frames = last - frame;
     next       = last + 1;
+
+    for (int f = frame; f <= last; f++) begin
+      if (!frame_table[f][31] && frame_table[f][23:16] >= 8'd2) begin
+        map_reference = -1;
+      end
+    end
 
     for (int f = frame; f <= last; f++) begin
       if (frame_table[f][30:28] != 0) begin
