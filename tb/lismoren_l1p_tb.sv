@@ -961,25 +961,11 @@ module lismoren_l1p_tb;
     end
   endtask
 
-  // A MAP read costs about 45 clk cycles, so after a good frame only the
-  // words that either frame's case gives as nonzero are read. The whole
-  // window is read again after a core reset and after a bad frame that
-  // reached an L1-Detail codeword, since its parse can leave words behind.
-  int map_reference = -1;
-
-  always @(negedge rst_n) begin
-    map_reference = -1;
-  end
-
   task automatic check_map(input int frame);
     for (int i = 0; i < MAP_WORDS; i++) begin
-      if (map_reference < 0 || map_table[MAP_WORDS * frame + i] != '0 ||
-          map_table[MAP_WORDS * map_reference + i] != '0) begin
-        read_check(MAP + 12'(4 * i), map_table[MAP_WORDS * frame + i], 32'hFFFF_FFFF,
-                   $sformatf("frame %0d MAP word %0d", frame, i));
-      end
+      read_check(MAP + 12'(4 * i), map_table[MAP_WORDS * frame + i], 32'hFFFF_FFFF,
+                 $sformatf("frame %0d MAP word %0d", frame, i));
     end
-    map_reference = frame;
   endtask
 
   // Polls STATUS until the frame's table is valid or the frame is bad, then
@@ -1634,12 +1620,6 @@ module lismoren_l1p_tb;
     end
     cut_frames = last - frame;
     next       = last + 1;
-
-    for (int f = frame; f <= last; f++) begin
-      if (!frame_table[f][31] && frame_table[f][23:16] >= 8'd2) begin
-        map_reference = -1;
-      end
-    end
 
     for (int f = frame; f <= last; f++) begin
       if (frame_table[f][30:28] != 0) begin
