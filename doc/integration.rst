@@ -16,10 +16,9 @@ has full scan in eight chains.
 The figures in this document come from sign-off run 18 (commit d7f55aa),
 which gave SIGNOFF PASS, and from the routed layout and hand-off views of
 that run. Figures that rest on the SRAMs' typical-only timing or power views
-are estimates and are marked so. The block is handed over as frozen, after
-the kit-update ECO, and as release 1.1 with the LAST_ERROR register.
-Sections 8 and 9 show that the placement, pins and supply connections below
-hold for all three.
+are estimates and are marked so. The block is handed over as frozen and
+after the kit-update ECO. Section 8 shows that the placement, pins and
+supply connections below hold for both.
 
 1. Outline and placement
 ========================
@@ -277,12 +276,12 @@ VDD    frozen      22.3 mV, 1.24%            cell-store bank 7 macro,           
 VDD    ECO         22.5 mV, 1.25%            as frozen                                 31.5 mV, 1.75%
 VSS    frozen      22.8 mV, 1.27%            cell-store bank 3 macro,                  31.2 mV, 1.73%
                                              (2,612.11, 1,131.13) um
-VSS    ECO         22.4 mV, 1.25%            as frozen                                 31.6 mV, 1.75%
+VSS    ECO         23.0 mV, 1.28%            as frozen                                 31.0 mV, 1.72%
 =====  ==========  ========================  ========================================  ========================
 
 The power at the workload of the frozen layout is 189.6 mW at the typical
 corner, of which the SRAMs take 121.7 mW with the specification's 8 mW per
-macro. This is 105 mA on each rail. The ECO draws 191 mW. All three figures
+macro. This is 105 mA on each rail. The ECO draws 191.6 mW. All three figures
 are estimates. The rest of this section describes the frozen layout.
 
 Nearly all of the drop lies along the met5 straps. A strap is 5,483.20 um
@@ -532,20 +531,20 @@ are estimates.
 figure                                 frozen, run 18      ECO, run 18
 =====================================  ==================  ==================
 banned instances                       5,996               0
-setup slack, ``func``, ss              +1.425 ns           +1.182 ns
-hold slack, ff                         +0.096 ns           +0.137 ns
-setup slack, ``shift``, ss             +17.175 ns          +17.204 ns
-``clk`` latency at ss                  3.42 ns             3.43 ns
-``clk`` skew at ss                     0.34 ns             0.45 ns
-cell area                              794,447 um2         824,078 um2
+setup slack, ``func``, ss              +1.425 ns           +0.766 ns
+hold slack, ff                         +0.096 ns           +0.108 ns
+setup slack, ``shift``, ss             +17.175 ns          +16.757 ns
+``clk`` latency at ss                  3.42 ns             3.54 ns
+``clk`` skew at ss                     0.34 ns             0.35 ns
+cell area                              794,447 um2         830,109 um2
 utilization after routing              47.0%               47.4%
-wire length                            4.22 m              4.21 m
-power at the workload                  189.6 mW            190.8 mW
+wire length                            4.22 m              4.25 m
+power at the workload                  189.6 mW            191.6 mW
 =====================================  ==================  ==================
 
 A parent that has balanced its ``clk`` tree to the frozen block's latency
-must take the difference between the two ``clk`` latencies above into
-account at the port registers of sections 2 and 5.
+must take the ECO's 0.12 ns later arrival into account at the port
+registers of sections 2 and 5.
 
 9. Changes from release 1.1
 ===========================

@@ -669,13 +669,12 @@ unit length of met1 to met3 by 10 %. The ECO must leave every macro in place
 and meet every target of this specification.
 
 The stage budget of section 5.1 plans 5 % of the period, 0.625 ns, as setup
-reserve for the slower replacements and the added wire capacitance. Run 8
-(commit 74dac98) left +0.472 ns at ss in ``func``, short of that reserve.
-The repair after the clock tree now aims at a setup margin of 0.7 ns, and
-sign-off run 10 (commit 5978d23) gives a worst setup slack of +1.317 ns at
-ss, 10.5 % of the period, for 3.1 % more cell area. The 45 % starting
-utilization leaves room in the rows for larger replacement cells, and the
-floorplan uses no feature that a cell swap would disturb.
+reserve for the slower replacements and the added wire capacitance. The
+repair after the clock tree aims at a setup margin of 0.7 ns. Sign-off run 18
+(commit d7f55aa) gives the frozen design +1.425 ns at ss, and the ECO, which
+costs 0.659 ns under the raised capacitance, keeps +0.766 ns. The 45 %
+starting utilization leaves room in the rows for larger replacement cells,
+and the floorplan uses no feature that a cell swap would disturb.
 
 9.1 Kit update files
 --------------------
