@@ -594,8 +594,8 @@ module lismoren_l1p_tb;
   // Case loading
   // ==========================================================================
 
-  // The bench's own tree, from the path of this file, so that a patched
-  // copy reads its own cases when run from the project's root
+  // The bench's own tree, from the path of this file, so that a copy of
+  // the sources reads its own cases when run from the project's root
   function automatic string source_root();
     string path;
     int    slashes;
