@@ -514,8 +514,8 @@ module l1p_tb_decoder #(
       end
     end
 
-    // After a frame abort up to two beats of the dropped codeword may
-    // still leave the link's skid buffer, but none after a reset
+    // After a frame abort the one beat that waited at the rise may still
+    // be taken, but none after a reset
     if (llr_abort === 1'b1) begin
       if (!abort_before && rst_n) begin
         frame_abort  = 1'b1;
@@ -537,7 +537,7 @@ module l1p_tb_decoder #(
       if (beat) begin
         abort_beats++;
         abort_taken = abort_length;
-        if (!frame_abort || abort_beats > 2) begin
+        if (!frame_abort || abort_beats > 1) begin
           fail($sformatf("LLR beat %0d accepted while llr_abort is high", abort_beats));
         end
       end
