@@ -38,10 +38,14 @@ synthesis of commit d7f55aa has 59,303 cells and 10,397 registers, against
 59,515 and 10,417 in release 1.1. The IR check feeds the supply only at the
 west and east ends of the met5 straps, as the parent does.
 
-Before the run, the four-state bench passed 12 of 12 runs, the sign-off's
-bench, coverage and mutant checks passed, and ``--only slack,electrical``
-on the layout of the corrected RTL gave +1.425 ns of setup and +0.096 ns of
-hold.
+Two layouts were checked with ``signoff run ... --only slack,electrical``
+before the run, each about 12 minutes of flow and check. The first, at
+commit 4c28a5b with the parser, store and cell input corrected but not yet
+the formatter, gave +1.588 ns of setup and +0.120 ns of hold. The second,
+at commit 6df72fa with every RTL correction, gave +1.425 ns and +0.096 ns,
+the figures that run 18 then signed off, and the four-state bench and the
+sign-off's bench, coverage and mutant checks passed on it. Both checks
+passed, so the whole sign-off followed.
 
 3. The frozen design
 --------------------
@@ -141,8 +145,9 @@ static IR drop is taken in this run with the supply fed at the strap ends
 only, so it is not comparable with run 17's pin-fed figure. Release 1.1's
 own design (run 17's third column) is not built any more.
 
-After this run the tests for two surviving mutants were added and frames
-of ``large`` and ``spread`` renumbered. The sign-off's bench, coverage and
+After this run the tests for two surviving mutants were added, frames
+of ``large`` and ``spread`` renumbered, and the decoder stand-in held to
+one waiting beat at an abort (it allowed two). The sign-off's bench, coverage and
 mutant checks on that commit gave 98.80% and 98.61% coverage and caught 26
 of 30 and 17 of 20 mutants, and CI passed on it in 18 minutes.
 

@@ -37,6 +37,8 @@ run   what                          commit    stage        WNS ns  TNS ns    hol
 17    release 1.1, frozen           419a850   sign-off     +1.317  0.000     +0.135    0    0                  46.9%
 17    release 1.1, ECO              419a850   sign-off     +1.182  0.000     +0.137    0    0                  47.4%
 17    release 1.1, LAST_ERROR ECO   419a850   sign-off     +1.182  0.000     +0.137    0    0                  47.4%
+18    layout check, partial fixes   4c28a5b   GDS          +1.588  0.000     +0.120    —    0                  —
+18    layout check, all RTL fixes   6df72fa   GDS          +1.425  0.000     +0.096    —    0                  —
 18    corrected RTL, frozen         d7f55aa   sign-off     +1.425  0.000     +0.096    0    0                  47.0%
 18    corrected RTL, ECO            d7f55aa   sign-off     +0.766  0.000     +0.108    0    0                  47.4%
 ====  ============================  ========  ===========  ======  ========  ========  ===  =================  ============
